@@ -303,6 +303,7 @@ module pwr_slice #(
   inst_bins u_inst_bins (
     .clk          (clk_core),
     .rst          (rst),
+    .scan_en      (scan_en),
     .e3_valid     (e3_valid),
     .e3_first     (e3_first),
     .e3_wend      (e3_wend),
