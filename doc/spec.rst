@@ -1,0 +1,603 @@
+=======================
+pwr_slice Specification
+=======================
+
+1 Design
+========
+
+The pwr_slice block estimates the switching power of one emulation cluster. In
+each clk_core cycle it accepts a toggle word of LANES nets together with the
+index of their group. It reads the 16-bit capacitance of each net of that
+group from the weight store and adds the capacitances of the nets that
+toggled. The group sums are accumulated into a 32-bit total for each frame,
+which leaves at the east edge with a frame number. They are also accumulated
+into a 48-bit sum and a 16-bit count of active frames for each of 128
+hierarchy instances. Two bin banks take turns, one window each, and the bank
+of a closed window is drained on a second stream and cleared.
+
+The arithmetic is that of a digital compute-in-memory macro. One-bit inputs
+gate stored weights into an adder tree at the memory boundary, and an
+accumulator adds the tree outputs of successive cycles ("RDCIM: RISC-V
+Supported Full-Digital Computing-in-Memory Processor With High Energy
+Efficiency and Low Area Overhead", section II). Here the weights are read from
+SRAM macros, and the gating and the first levels of the tree stand beside the
+read pins. The frame accumulator adds without the shift of a bit-serial
+accumulator, because each toggle bit has a weight of one. The sums keep full
+precision, as in the digital-domain macros of "From macro to
+microarchitecture: reviews and trends of SRAM-based compute-in-memory
+circuits", section 2.4. Each width below therefore follows from the largest
+sum that it must hold.
+
+The main figures at LANES = 128 are given in the following table.
+
+=====================================  ===============================================
+Item                                   Value
+=====================================  ===============================================
+Nets per word, groups, nets per slice  128, 256, 32,768
+Weight store                           8 fakeram7_256x256, one 2,048-bit row per group
+Bin banks                              2 fakeregfile_128x64, 128 entries of 64 bits
+Group sum                              23 bits
+Frame total and frame number           32 bits and 16 bits
+Instance entry                         48-bit sum and 16-bit active-frame count
+Throughput                             one word per cycle
+Latency                                6 cycles from the last word to the total
+Frame total FIFO                       16 entries
+=====================================  ===============================================
+
+Ports, registers and ordering rules are given in the pwr_slice Interface
+Specification. Edges, port budgets and hand-off views are given in the
+pwr_slice Integration Notes.
+
+2 Sizes and the parameter LANES
+===============================
+
+LANES is the only size parameter of pwr_slice. It takes the values 96, 112 and
+128, and each 16 lanes add one weight macro. Group size, net capacity and
+throughput scale with it. The sizes that follow from LANES are listed in the
+following table.
+
+===================  ==========  ===========  ===========
+Item                 LANES = 96  LANES = 112  LANES = 128
+===================  ==========  ===========  ===========
+MACROS = LANES / 16  6           7            8
+ROW_BITS = 16 LANES  1,536       1,792        2,048
+Nets per slice       24,576      28,672       32,768
+STAGING words        48          56           64
+ID[7:0]              0x60        0x70         0x80
+Largest group sum    6,291,360   7,339,920    8,388,480
+===================  ==========  ===========  ===========
+
+2.1 Widths and overflow bounds
+------------------------------
+
+A weight is an unsigned 16-bit capacitance with an LSB of 0.01 fF and cannot
+exceed 65,535. Each width follows from the largest sum, as listed below.
+
+* A lane_sum unit adds 16 weights. The largest sum, 16 × 65,535 = 1,048,560,
+  is below :math:`2^{20}`, and each of its two carry-save vectors has 20 bits.
+* The group sum adds LANES weights. At LANES = 128 the largest sum is
+  8,388,480, which is 128 below :math:`2^{23}`. At LANES = 96 it already
+  exceeds :math:`2^{22}`, and the group sum therefore has 23 bits at all three
+  sizes.
+* A frame holds up to 256 words. Its largest total, 256 × 8,388,480 =
+  2,147,450,880, is below :math:`2^{31}`. The 32-bit total stays exact for
+  frames of up to 512 words and wraps beyond that.
+* An instance receives at most the whole of each frame, and a window holds at
+  most 65,535 frames. The largest instance sum, 65,535 × 2,147,450,880 =
+  140,733,193,420,800, is below :math:`2^{47}`, which leaves the 48-bit sum
+  one bit of margin.
+* The active-frame count rises at most once per frame and stays below
+  :math:`2^{16}` within a window. This is why a WINDOW_LEN of 0 stands for
+  65,535 frames and not 65,536.
+* The 16-bit frame number wraps by design.
+
+Both vectors of a carry-save pair are non-negative and add up to the sum, so
+neither exceeds it. The 20-bit vectors of lane_sum and the 23-bit vectors of
+tree_merge therefore drop no carry.
+
+3 Clocks, resets and modes
+==========================
+
+The block has two clocks, which are listed in the following table.
+
+========  ======  ========================================  ========================
+Clock     Period  Relation                                  Units
+========  ======  ========================================  ========================
+clk_core  1.0 ns                                            all units except cfg_axi
+clk_cfg   2.0 ns  rises on alternate clk_core rising edges  cfg_axi
+========  ======  ========================================  ========================
+
+Both clocks come from one source, and their trees are balanced to one
+insertion delay. Paths between the domains are timed at one clk_core period,
+with no synchronizer and no timing exception. The clk_cfg domain holds the
+AXI4-Lite slave, the capture flops of the south inputs, the cfg side of the
+register bridge and the two reset sampling flops. All architectural registers
+are in the clk_core domain.
+
+South inputs are timed on clk_cfg and arrive late in its period (pwr_slice
+Integration Notes, section 2). A clk_core flop would capture them one clk_core
+period after the launching clk_cfg edge, with 100 ps left for the port buffer,
+the wire and setup. All south inputs, both resets included, are therefore
+captured first by a clk_cfg flop at the south edge.
+
+Each reset port is sampled by one clk_cfg flop that has no reset. The sampled
+rst_cfg_n resets cfg_axi. The sampled rst_core_n enters reset_pipe, three
+clk_core flops in series, whose last stage drives the active-high synchronous
+reset ``rst`` of all core units. The signal core_in_reset is high while any of
+the three stages asserts reset. When ``rst`` falls, inst_bins writes zeros
+into all 128 entries of both bin banks at once and raises init_done after the
+last write. The weight macros, the staging register and the instance map are
+not reset. What each reset alone does, and the hold-off that follows it, is
+specified in the pwr_slice Interface Specification, section 7.
+
+The two modes are listed in the following table.
+
+=====  =======  =================================  ====================================================================
+Mode   scan_en  Clocks                             Behaviour
+=====  =======  =================================  ====================================================================
+func   0        clk_core 1.0 GHz, clk_cfg 500 MHz  normal operation
+shift  1        both 100 MHz                       chains shift, clock gates pass the clock, SRAM chip enables held low
+=====  =======  =================================  ====================================================================
+
+Leaving shift mode requires both resets.
+
+4 Units and pipeline
+====================
+
+The units are listed in the following table with estimates counted bottom-up
+before buffering and scan.
+
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| Unit               | Function                                     | Place        | Flops  | Cells     |
++====================+==============================================+==============+========+===========+
+| tog_ingress        | Ingress register, credit counter, frame and  | West         | 300    | 900       |
+|                    | window counting, window hold, commit bubble  |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| inst_map           | 256 × 7-bit flop table and its lookup        | West         | 1,800  | 4,500     |
+|                    | pipeline                                     |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| weight_store       | SRAM wrappers, staging register in one slice | Channels     | 2,100  | 2,400     |
+|                    | per macro, address select                    |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| lane_sum (× 8)     | Gating of 16 lanes and 16:2 compression in   | Channels     | 8 × 60 | 8 × 1,200 |
+|                    | 4:2 compressors                              |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| tree_merge         | 16:2 carry-save compression and 23-bit       | South centre | 80     | 1,200     |
+|                    | carry-propagate adder                        |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| frame_total        | 32-bit frame loop, frame number, 16-entry    | East         | 830    | 2,000     |
+|                    | FIFO                                         |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| inst_bins          | Read-modify-write with forwarding,           | East         | 400    | 2,500     |
+|                    | active-frame flags, initialization, drain    |              |        |           |
+|                    | and clear                                    |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+| cfg_axi, cfg_regs  | AXI4-Lite slave on clk_cfg, bridge, register | South        | 350    | 2,000     |
+|                    | file                                         |              |        |           |
++--------------------+----------------------------------------------+--------------+--------+-----------+
+
+The wrappers sram_sp_256x256, sram_1r1w_128x64 and clock_gate hold the macros
+and the integrated clock gate cell (ICGx2_ASAP7_75t_L).
+
+4.1 Pipeline
+------------
+
+E0 is the clk_core edge at which a word is accepted, and En is the n-th edge
+after it. Cycle En is the clock period that starts at edge En. The register
+stages are listed in the following table.
+
++--------+------------------------------------------------------------------------+
+| Edge   | Registered at this edge                                                |
++========+========================================================================+
+| E0     | Word, group and valid bit in the tog_ingress register at the west edge |
++--------+------------------------------------------------------------------------+
+| E1     | Group address in the weight macros, whose read data is valid in cycle  |
+|        | E1. Toggle bits in each lane_sum. Instance lookup under way            |
++--------+------------------------------------------------------------------------+
+| E2     | Two 20-bit carry-save vectors in each lane_sum                         |
++--------+------------------------------------------------------------------------+
+| E3     | Two 23-bit carry-save vectors in tree_merge. Instance of the word.     |
+|        | First, last, window-end and bank tag bits                              |
++--------+------------------------------------------------------------------------+
+| E4     | Group sum after the carry-propagate adder. Entry of the word's         |
+|        | instance read from the bank of its tag                                 |
++--------+------------------------------------------------------------------------+
+| E5     | Frame accumulator, and the total of a last word written into the FIFO. |
+|        | Bin entry written back                                                 |
++--------+------------------------------------------------------------------------+
+| E6     | Frame total and frame number presented at the east edge                |
++--------+------------------------------------------------------------------------+
+
+4.2 Latency
+-----------
+
+The latency of a frame is counted from the acceptance edge of its last word to
+the edge at which ft_valid first shows its total. With the FIFO empty it is E6
+− E0 = 6 cycles, against the specification's bound of 10. The four spare
+cycles are kept for a register after the first 4:2 level of lane_sum, a wire
+stage between the channels and tree_merge, and timing lost in leakage
+recovery. Each of these would add one cycle to the latency and one to the
+credit loop of section 5.1.
+
+4.3 Cell count
+--------------
+
+The cell count is estimated in the following table. The estimates stand until
+the measured column is filled from the synthesis run at RTL freeze and from
+the first routed run.
+
++--------------------------------------+-------------------+------------------------------------------+
+| Item                                 | Estimate          | Measured (run)                           |
++======================================+===================+==========================================+
+| Flops                                | 6,300             | to be entered (synthesis at RTL freeze)  |
++--------------------------------------+-------------------+------------------------------------------+
+| Synthesized cells                    | 25,000            | to be entered (synthesis at RTL freeze)  |
++--------------------------------------+-------------------+------------------------------------------+
+| Hold buffers at weight macro inputs  | 4,100 to 10,200   | to be entered (first routed run)         |
++--------------------------------------+-------------------+------------------------------------------+
+| Buffers on scan shift paths          | 1,700             | to be entered (first routed run)         |
++--------------------------------------+-------------------+------------------------------------------+
+| Placed cells after hold repair       | 34,000 to 40,000  | to be entered (first routed run)         |
++--------------------------------------+-------------------+------------------------------------------+
+
+The hold buffers come from the 2,048 wd_in pins. Each has a hold time of 50 ps
+in the macro's typical-only view, which also binds at FF, while the staging
+flops beside the pins give about 30 ps. That costs 2 to 5 buffers on each pin
+unless the macro clock offset of section 9.2 removes them. The placed count is
+compared with the planned 48,000 cells after hold repair, not a synthesized
+count with a placed one. LANES = 128 is the top of its range and stays unless
+the placed count comes out far above 48,000.
+
+5 Flow control and hazards
+==========================
+
+The datapath pipeline never stalls. Only the ingress holds words off, through
+tog_ready, and no enable fans out across the datapath. tog_ready is low during
+reset and initialization, when no credit is left, for the bubble of a weight
+commit and during a window hold.
+
+5.1 Credits and FIFO depth
+--------------------------
+
+A word is accepted only when the frame total FIFO can take all the totals that
+the words already accepted may produce. A one-word frame is the worst case, so
+credits are counted in last-flagged words. The life of one credit with
+ft_ready high is traced in the following table.
+
+====  ==============================================================
+Edge  Event
+====  ==============================================================
+E0    Last word accepted, credit taken
+E5    Total written into the FIFO
+E6    Total presented, ft_valid high
+E7    Total transferred, credit return registered at the east edge
+E8    Credit counted again by the ingress, tog_ready registered high
+E9    Earliest acceptance that uses the returned credit
+====  ==============================================================
+
+A credit is therefore out for 9 cycles. Six are pipeline stages, one is the
+handshake on the frame total stream and two are the registered return. With
+one-word frames accepted one per cycle, 8 credits are out after each edge and
+the word of the next cycle needs one more. The smallest number of credits, and
+of FIFO entries, that keeps one word per cycle is therefore 9. The FIFO has 16
+entries and the ingress 16 credits, which leaves 7 spare. If all four spare
+latency cycles of section 4.2 were used, the need would rise to 13, still
+within 16. With ft_ready low the ingress accepts 16 last words and then holds
+tog_ready low. The FIFO therefore cannot overflow.
+
+5.2 Weight commit
+-----------------
+
+The weight macros have a single port and no write mask. A COMMIT write makes
+the ingress drop tog_ready for one cycle. The ingress register holds no word
+in the cycle after that, and in that cycle all macros write their slices of
+the staging register at row ``group``. The macro signals are set as follows:
+
+* chip enable ``(e0_valid | commit_write) & ~scan_en``,
+* write enable ``commit_write``,
+* address ``commit_write ? commit_group : e0_group``.
+
+The staging register holds LANES/2 words of 32 bits. Each word has a clock
+gate and is written through STAGING[k]. It is not reset.
+
+5.3 Bank tag
+------------
+
+The ingress tags each word with the bank of its window, which is the parity of
+the window count. The bin read at E4 and the write at E5 use the word's tag
+rather than a global select. At a window boundary the last word of one window
+writes its bank at the same edge at which the first word of the next window
+reads the other bank, and a global select would be wrong for one of them.
+
+5.4 Instance read-modify-write
+------------------------------
+
+Consecutive words usually belong to one instance. For three such words
+accepted at edges t, t+1 and t+2, the bank accesses are listed in the
+following table.
+
+====  ======  ========================  ========================
+Edge  Word n  Word n+1                  Word n+2
+====  ======  ========================  ========================
+t+4   read
+t+5   write   read, old entry returned
+t+6           write                     read, old entry returned
+t+7                                     write
+====  ======  ========================  ========================
+
+A read and a write of one address at one edge return the old entry. The new
+entry of the word ahead is therefore forwarded in place of the read data when
+both words have the same instance and the same tag. A word two places behind
+reads after the write and needs no forwarding. The loop is closed in one cycle
+through the forwarding select and a 48-bit add (section 9.3).
+
+5.5 Active-frame count
+----------------------
+
+A 128-bit flag vector marks the instances already counted in the current
+frame. An instance's count rises when a word has a nonzero group sum and is
+either the first word of its frame or finds the instance's flag clear. The
+flag is then set. The first word of a frame clears all flags at the same edge
+at which it makes its decision. The decision therefore ignores the flags for
+that word, and back-to-back one-word frames on one instance each count.
+
+5.6 Window end and drain
+------------------------
+
+A window ends with the last word of its WINDOW_LEN-th frame or at a window-end
+command, under the rules of the pwr_slice Interface Specification, section
+6.4. A window that ends with no word to carry its end sends a close marker
+down the pipeline behind its last word. A bank is queued for draining when the
+last word of its window, or its close marker, reaches E5. The drain engine
+takes one bank at a time. It reads entries 0 to 127 in order, presents each as
+{count, sum} on the drain stream and writes the entry to zero after reading
+it. It is built to present one entry per cycle while dr_ready is high. When
+the last entry is sent and cleared, bank_cleared pulses to the ingress.
+
+5.7 Window hold
+---------------
+
+The ingress keeps a busy flag for each bank, set when the bank's window closes
+and cleared by bank_cleared. It admits the first word of window w only when
+bank w mod 2 is not busy. The decision is made in the cycle in which the last
+word of window w − 1 is accepted, or in the cycle of an immediate close, so
+tog_ready falls for the next cycle and no accepted word is held. At most two
+windows are closed and not yet drained.
+
+Under the sustained workload a window holds at least two full frames, 512
+cycles, while a drain with dr_ready high takes about 130 cycles after the last
+word of its window reaches E5. The bank of window w is then clear long before
+window w + 2 begins, and the hold does not occur.
+
+6 Memories
+==========
+
+6.1 Weight store
+----------------
+
+Macro m holds lanes 16m to 16m+15 and is addressed by the group index. The
+placement of weight bits is given in the following table.
+
++--------------------------------+----------------------------------------------------+
+| Item                           | Location                                           |
++================================+====================================================+
+| Weight of lane l, group g      | macro m = l div 16, row g                          |
++--------------------------------+----------------------------------------------------+
+| Bit b of the weight of lane l  | row bit 16b + (l mod 16) of macro m, on rd_out and |
+|                                | wd_in alike                                        |
++--------------------------------+----------------------------------------------------+
+| STAGING[k]                     | lane 2k in bits 15:0 and lane 2k+1 in bits 31:16,  |
+|                                | in macro k div 8                                   |
++--------------------------------+----------------------------------------------------+
+| lane_sum m                     | toggle bits e0_word[16m+15:16m] and the rd_out bus |
+|                                | of macro m                                         |
++--------------------------------+----------------------------------------------------+
+
+With this order the 16 inputs of compressor column b, bit b of each of the 16
+lanes, come from adjacent rd_out pins. The pins lie on one long edge of the
+macro at a pitch of 0.144 µm, and the 16 pins span 2.16 µm. Each staging slice
+stands beside the wd_in pins of its macro.
+
+6.2 Bin banks
+-------------
+
+Each bank is one fakeregfile_128x64 addressed by instance, with the entry
+{count[15:0], sum[47:0]}. The write mask is tied to all ones and both clock
+pins take clk_core. The word pipeline reads at E4 and writes at E5. The
+initialization and the drain use the same ports in cycles that the window hold
+keeps free of words for that bank.
+
+6.3 Macro views
+---------------
+
+The simulation model shipped with the regfile has ports that do not match its
+Liberty file. The project therefore writes a model of each macro from its
+Liberty file. Both macros have timing views at the typical corner only. They
+carry a 10% derate in sign-off, and timing figures that rest on them are
+estimates.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 1.3:1. It is fixed at RTL freeze from 52%
+starting utilization and never grows. The core area A, the width W and the
+height H follow from the synthesized cell area and the macro area:
+
+.. math::
+
+   A = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   W = \sqrt{1.3\,A}, \qquad
+   H = \frac{W}{1.3}
+
+At LANES = 128 the macro area is 8 × 33.25 × 84.0 = 22,344.0 µm² for the
+weight macros and 2 × 8.36 × 33.6 = 561.8 µm² for the bin banks, 22,906 µm² in
+all. The estimated and the measured outline are given in the following table.
+The measured column is entered from the synthesis run at RTL freeze, and the
+outline is fixed from it.
+
++--------------------------+-----------------+--------------------------+
+| Quantity                 | Estimate        | Measured at RTL freeze   |
++==========================+=================+==========================+
+| Synthesized cell area    | 3,600 µm²       | to be entered            |
++--------------------------+-----------------+--------------------------+
+| Macro area               | 22,906 µm²      | 22,906 µm²               |
++--------------------------+-----------------+--------------------------+
+| Core area A              | 50,973 µm²      | to be entered            |
++--------------------------+-----------------+--------------------------+
+| Width W                  | 257.4 µm        | to be entered            |
++--------------------------+-----------------+--------------------------+
+| Height H                 | 198.0 µm        | to be entered            |
++--------------------------+-----------------+--------------------------+
+| Run                      |                 | to be entered            |
++--------------------------+-----------------+--------------------------+
+
+7.2 Placement
+-------------
+
+The floorplan follows the data flow, with the ingress on the west, the weights
+and the tree in the middle, the results on the east and control on the south.
+
+* The weight macros stand upright in four columns of two at the north edge.
+  The macro LEF puts all signal pins on one long edge on M4. Columns 1 and 2
+  face each other across a channel of about 30 µm, as do columns 3 and 4. The
+  left macro of each pair is mirrored (MY) so that its pins face the channel.
+  The backs of columns 2 and 3 meet within their halos.
+* Each channel holds the staging slices and lane_sum units of its four macros,
+  placed against their pins. Only the carry-save vectors leave a channel, 320
+  bits in all instead of 2,048.
+* tree_merge sits in the south strip, centred between the two channels.
+  cfg_axi and cfg_regs sit at the south edge beside the clock and reset pins.
+* The west strip holds tog_ingress and inst_map. The east strip holds
+  frame_total, inst_bins and the two bin macros, whose pins face the bins
+  logic.
+* Each macro keeps a halo of at least 2 µm. No cell row narrower than 14 µm is
+  left beside a macro, because such a row gets no well taps.
+
+At the estimated outline a column of two macros with its halos takes 172 µm of
+the 198 µm height, which leaves about 24 µm for the south strip. Four columns
+and two channels take 193 µm of the 257 µm width, which leaves about 64 µm for
+the west and east strips.
+
+7.3 Routing layers and the M7 reservation
+-----------------------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. One third of the M7
+tracks is kept free for the top level's trace buses, which cross the slice. M7
+runs vertically, and the free tracks are placed as four routing blockages, one
+band over each macro column, because the macros need little vertical routing.
+At the estimated width, a third is 85.8 µm, or about 1,340 of the 4,022 tracks
+at the 64 nm pitch of M7. That gives four bands of about 21.5 µm, each centred
+on a column 33.25 µm wide. No power via lands in a band. The band width is
+recomputed from the measured width.
+
+8 Power grid
+============
+
+M1 rails and M2 followpins carry the supply along the cell rows. Straps on M5
+and M6 carry it across the block, with M5 straps over each macro to reach its
+supply pins on M4. M8 and M9 form the top mesh, joined to M6 by via stacks
+outside the M7 bands. The block's supply pins are its M9 straps.
+
+Static IR drop is held to 2% of the supply on each rail. The analysis uses the
+activity of the workload run, with each weight macro at 5 mW and each bin
+macro at 2 mW, 44 mW of macro power in all. The 2% is measured from the
+block's M9 pins and is the block's share of the chip's drop.
+
+9 Timing budgets
+================
+
+9.1 Stage E1 to E2
+------------------
+
+Stage E1 to E2 starts at the weight macros, whose clock-to-output at the slow
+corner is 218 ps, or 240 ps with the 10% derate. A carry-save level is
+budgeted at its sum output, which is two XOR delays, about 70 to 100 ps in LVT
+at the loads of the pin edge. The carry output, at about 45 ps, is not the
+critical one. Three levels of 4:2 compressors reduce the 16 inputs of each
+column to 2 in about nine XOR delays. The compressors (csa42) are written as
+XOR and majority logic without the flow's full-adder map, which keeps this
+structure through synthesis. The budget of the stage is given in the following
+table.
+
+=============================================  ========  ========
+Item                                           LVT (ps)  RVT (ps)
+=============================================  ========  ========
+Clock period                                   1,000     1,000
+Setup uncertainty                              −30       −30
+Setup of the E2 flop                           −25       −25
+Macro clock to output, with derate             −240      −240
+Pin escape and gating                          −60       −60
+Three 4:2 compressor levels                    −360      −470
+5% OCV on the logic after the macro            −21       −27
+5% OCV on about 300 ps of unshared clock path  −15       −15
+Slack                                          249       133
+Macro clock about 50 ps early (section 9.2)    +50       +50
+Slack with the offset                          299       183
+=============================================  ========  ========
+
+The stage therefore closes with lane_sum in RVT. If the placed stage still
+misses, a register after the first 4:2 level takes one of the spare latency
+cycles.
+
+9.2 Macro clock offset
+----------------------
+
+The weight macros are clocked about 50 ps ahead of the mean register arrival.
+Their inputs have a hold time of 50 ps and are launched by staging flops
+beside the pins, which give about 30 ps. Without the offset that is a hold
+miss of about 20 ps on each of 2,048 pins, and with it a margin of about 30
+ps, which shrinks at FF. The offset gives the same 50 ps to stage E1 to E2.
+The address and wd_in paths lose 50 ps and still have most of the cycle to
+spare. The bin macros are clocked alike. A script of the project measures the
+offset in the routed database.
+
+9.3 Loops
+---------
+
+The instance loop runs from the bin macro's read data through the forwarding
+select and the 48-bit add to the write data and the forwarding register. It is
+about 650 ps in LVT and 730 ps in RVT, including 240 ps in the macro, against
+945 ps left after setup and uncertainty. With 5% OCV on the logic, that leaves
+about 270 ps in LVT and 190 ps in RVT. The frame loop is a 32-bit add with a
+clear select and is shorter. These two loops are the paths that reopen when
+cells move off SLVT, and neither can take a pipeline register without a second
+forwarding path.
+
+9.4 Ports
+---------
+
+Inputs are captured by flops at their edges, and outputs come straight from
+flops. The port budgets are given in the pwr_slice Integration Notes, section
+2.
+
+10 Test
+=======
+
+Full scan is inserted after the floorplan in 8 chains of nearly equal length,
+which are stitched by location after the first global placement. All flops are
+scan flops, and all clock gates take scan_en on their test enable. Each chain
+starts on a clk_cfg flop beside its scan_in pin, because the func-mode path
+from scan_in into a clk_core chain head would have under 50 ps. A chain
+changes clock only through a lockup latch. Each scan_out pin is driven by
+scan_en AND the last flop of its chain. The pin then stays low in func mode,
+and the last flop drives no func-mode path to a port. In the RTL scan_in is
+read by nothing and scan_out is tied low, and the layout makes both
+connections. The SRAM chip enables are held low while scan_en is high, so
+shifting leaves the weight rows intact. The project's checks flush each chain
+in simulation and check, in four-state simulation, that no control output is
+unknown after reset.
+
+11 Threshold voltage and leakage recovery
+=========================================
+
+Closure uses LVT as the main flavour and SLVT only on paths that need it, on
+at most 28% of cells. Leakage recovery is an ECO on the closed routed
+database, signed off as pwr_slice_leak with the same limits. It swaps cells to
+RVT in order of slack, with the same footprint and no new routing, until at
+least 35% of cells are RVT with timing still met. The budgets of section 9
+show where RVT fits. Stage E1 to E2 keeps about 130 ps with lane_sum in RVT,
+and the instance loop keeps about 190 ps. The Vt mix and the leakage at TT are
+reported from both databases.
