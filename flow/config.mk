@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Layout settings of pwr_slice for the stock flow
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = pwr_slice
+export PLATFORM        = asap7
+
+PROJECT_DIR            = $(abspath $(DESIGN_DIR)/..)
+LAYOUT_DIR             = $(abspath $(DESIGN_DIR))
+
+# ----------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------
+
+# SYNTH_NETLIST_FILES is given by the caller, which runs synthesis.
+export SDC_FILE        = $(PROJECT_DIR)/constraints/pwr_slice_func.sdc
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+
+# The first flavour gives the flops and the clock tree. SLVT is there for
+# timing repair only.
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+MACRO_LIBS             = $(LIB_DIR)/fakeram7_256x256.lib \
+                         $(LIB_DIR)/fakeregfile_128x64.lib
+
+# The constraints drive the ports from an RVT buffer, so that library is
+# read for its timing alone and its cells are barred below.
+PORT_DRIVER_SLOW       = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+PORT_DRIVER_FAST       = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PORT_DRIVER_SLOW) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PORT_DRIVER_FAST) $(MACRO_LIBS)
+
+# The regfile ships with no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform assigns this list after the design settings are read, so
+# it is held with override. DFFHQx4 has no scan twin, the full adders
+# would undo the compressor trees, and RVT waits for leakage recovery.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_ASAP7* FAx1_ASAP7* *_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# The core holds the synthesized cells and the ten macros at 52 %, and
+# the die is 1.3 times as wide as it is tall. SYNTH_CELL_AREA is the LEF
+# area of the synthesized cells, macros left out, as the floorplan step
+# reports it. It is set once from the netlist at RTL freeze, and the
+# outline never grows after that. The macros take 8 x 33.25 x 84.0 plus
+# 2 x 8.36 x 33.6 um2.
+SYNTH_CELL_AREA       ?= 3600
+MACRO_AREA             = 22905.8
+START_UTILIZATION      = 0.52
+DIE_ASPECT             = 1.3
+CORE_MARGIN_UM         = 2.16
+
+# Die height from (1.3 h - 2 m)(h - 2 m) = core area, then snapped to
+# eight rows (2.16 um) so that rows, M4 tracks and macro pins line up.
+OUTLINE               := $(shell awk -v cells=$(SYNTH_CELL_AREA) -v macros=$(MACRO_AREA) \
+                           -v util=$(START_UTILIZATION) -v ratio=$(DIE_ASPECT) -v m=$(CORE_MARGIN_UM) 'BEGIN { \
+                           area = (cells + macros) / util; \
+                           b = 2 * m * (ratio + 1); c = 4 * m * m - area; \
+                           h = (b + sqrt(b * b - 4 * ratio * c)) / (2 * ratio); \
+                           h = int(h / 2.16 + 0.5) * 2.16; \
+                           w = int(ratio * h / 0.054 + 0.5) * 0.054; \
+                           printf "%.3f %.3f", w, h }')
+DIE_WIDTH              = $(word 1,$(OUTLINE))
+DIE_HEIGHT             = $(word 2,$(OUTLINE))
+
+export DIE_AREA        = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA       = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
+                         $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(CORE_MARGIN_UM), $(DIE_HEIGHT) - $(CORE_MARGIN_UM) }')
+
+# ----------------------------------------------------------------------
+# Floorplan, macros, pins and power grid
+# ----------------------------------------------------------------------
+
+export IO_CONSTRAINTS                = $(LAYOUT_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL           = $(LAYOUT_DIR)/macros.tcl
+export TAPCELL_TCL                   = $(LAYOUT_DIR)/floorplan.tcl
+export PRE_PDN_TCL                   = $(LAYOUT_DIR)/m7_bands.tcl
+export PDN_TCL                       = $(LAYOUT_DIR)/pdn.tcl
+
+export PRE_FINAL_REPORT_TCL          = $(LAYOUT_DIR)/layer_rc.tcl
+
+export MACRO_PLACE_HALO              = 2 2
+export MACRO_ROWS_HALO_X             = 2
+export MACRO_ROWS_HALO_Y             = 2
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+export POST_FLOORPLAN_TCL            = $(LAYOUT_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER             = M1
+export MAX_ROUTING_LAYER             = M7
+
+# ----------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------
+
+export NUM_CORES                     = 8

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------
+# pdn.tcl
+# Power grid from M1 rails to the M9 mesh
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 5.0
+
+# ----------------------------------------------------------------------
+# M7 straps between the bands
+# ----------------------------------------------------------------------
+
+# The trace-bus bands take no power wire or via, so M6 reaches M8 only
+# through M7 straps in the gaps between them. Each gap gets as many
+# VSS and VDD pairs as fit at 10.8 um, centred in it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left  [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+if {[llength $bands] == 0} {
+  utl::error FLW 930 "No M7 bands found; they are made before the grid."
+}
+
+set strap_width 0.544
+set pair_pitch  10.8
+set pair_span   [expr {$pair_pitch / 2 + $strap_width}]
+set clearance   1.0
+
+set gap_left $core_left
+foreach band [concat [lsort -real -index 0 $bands] [list [list $core_right $core_right]]] {
+  lassign $band band_left band_right
+  set width [expr {$band_left - $gap_left - 2 * $clearance}]
+  if {$width >= $pair_span} {
+    set pairs  [expr {int(($width - $pair_span) / $pair_pitch) + 1}]
+    set span   [expr {($pairs - 1) * $pair_pitch + $pair_span}]
+    set offset [expr {$gap_left + $clearance + ($width - $span) / 2 + $strap_width / 2 - $core_left}]
+    add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $pair_pitch \
+      -offset [format %.3f $offset] -number_of_straps $pairs
+  }
+  set gap_left $band_right
+}
+
+# ----------------------------------------------------------------------
+# Core connections
+# ----------------------------------------------------------------------
+
+# Above M6 the cut pitches are set by hand, because pdngen's own break
+# the V6 and V7 spacing rules and the V8 layout.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------
+
+# The macros' supply pins run across them on M4. M5 straps over each
+# macro reach them and carry the current up to the core's M6 straps.
+# The bin banks draw the most current for their size, so their straps
+# stand closer.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 2.0
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+define_pdn_grid -name weights -voltage_domains CORE -macro -cells fakeram7_256x256 -halo 2.0
+add_pdn_stripe -grid weights -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid weights -layers {M4 M5}
+add_pdn_connect -grid weights -layers {M5 M6}

@@ -1,0 +1,229 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl
+# Eight scan chains stitched by location
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set chain_count  8
+set lockup_cell  DLLx1_ASAP7_75t_L
+set output_cell  AND2x2_ASAP7_75t_L
+set band_height  5.4
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# ----------------------------------------------------------------------
+# Clock of each scan flop
+# ----------------------------------------------------------------------
+
+# Traces a clock net back through clock gates, buffers and inverters to
+# its port. The result names the port and, behind an odd number of
+# inverters, the falling edge.
+proc clock_source {net} {
+  if {[dict exists $::scan_clock_cache $net]} {
+    return [dict get $::scan_clock_cache $net]
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  if {$source eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set source [clock_source [[$driver findITerm CLK] getNet]]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set source [clock_source [[$driver findITerm A] getNet]]
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        set upstream [clock_source [[$driver findITerm A] getNet]]
+        set source [expr {[string match */fall $upstream] ? [lindex [split $upstream /] 0] : "$upstream/fall"}]
+      } else {
+        utl::error FLW 940 "Clock net [$net getName] is driven by $master, which the stitch cannot follow."
+      }
+    }
+  }
+  if {$source eq ""} {
+    utl::error FLW 941 "Clock net [$net getName] has no driver."
+  }
+  dict set ::scan_clock_cache $net $source
+  return $source
+}
+
+set ::scan_clock_cache {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend flops [list $inst $x $y [clock_source [[$inst findITerm CLK] getNet]]]
+}
+if {[llength $flops] < $chain_count} {
+  utl::error FLW 942 "Only [llength $flops] scan flops to stitch."
+}
+
+# ----------------------------------------------------------------------
+# Chain heads
+# ----------------------------------------------------------------------
+
+# Each chain starts on the clk_cfg flop nearest its scan input, because
+# scan_in is timed on clk_cfg in functional mode.
+set heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pin [$block findBTerm "scan_in\[$chain\]"]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best ""
+  set best_distance 1e30
+  foreach flop $flops {
+    lassign $flop inst x y clock
+    if {$clock ne "clk_cfg" || [lsearch -exact $heads $inst] >= 0} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 943 "No clk_cfg flop is left to start chain $chain."
+  }
+  lappend heads $best
+
+  # The head's own function pulls it away from the edge in the later
+  # placement, so its scan input net is weighted to keep it at the pin.
+  [$pin getNet] setWeight 10
+  utl::info FLW 944 "Chain $chain starts on [$best getName], [format %.1f $best_distance] um from its scan input."
+}
+
+# ----------------------------------------------------------------------
+# Slices and order
+# ----------------------------------------------------------------------
+
+# The other flops are cut into eight slices of equal count from west to
+# east. A chain runs north through the west half of its slice and back
+# south through the east half, in bands that alternate direction, and
+# keeps its clk_cfg flops ahead of the others.
+proc chain_order {members} {
+  set xs [lsort -real [lmap member $members {lindex $member 1}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y clock
+    set east [expr {$x >= $middle}]
+    set band [expr {int(floor($y / $::scan_band_height))}]
+    set rank [expr {$east ? -$band : $band}]
+    set along [expr {($band % 2 == $east) ? $x : -$x}]
+    set first [expr {$clock eq "clk_cfg" ? 0 : 1}]
+    lappend keyed [list $first $clock $east $rank $along $member]
+  }
+  set sorted [lsort -real -index 4 $keyed]
+  set sorted [lsort -integer -index 3 $sorted]
+  set sorted [lsort -integer -index 2 $sorted]
+  set sorted [lsort -index 1 $sorted]
+  set sorted [lsort -integer -index 0 $sorted]
+  return [lmap entry $sorted {lindex $entry 5}]
+}
+
+set ::scan_band_height $band_height
+set others [lsort -real -index 1 [lmap flop $flops {
+  if {[lsearch -exact $heads [lindex $flop 0]] >= 0} { continue }
+  set flop
+}]]
+set total [llength $others]
+
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $total / $chain_count}]
+  set slice [lrange $others $start [expr {$end - 1}]]
+  set head [lindex $flops [lsearch -exact -index 0 $flops [lindex $heads $chain]]]
+  lappend chains [concat [list $head] [chain_order $slice]]
+  set start $end
+}
+
+# ----------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------
+
+proc output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc place_near {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set previous ""
+  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+
+  foreach member $members {
+    lassign $member inst x y clock
+    if {$previous ne "" && $clock ne [lindex $previous 3]} {
+      # The clock changes here, so a latch that is open while the
+      # launching clock is low holds the data across the skew.
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] "scan_lockup_${chain}_${lockups}"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[[lindex $previous 0] findITerm CLK] getNet]
+      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+      [$latch findITerm Q] connect $previous_net
+      place_near $latch [lindex $previous 1] [lindex $previous 2]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [output_net $inst QN "scan_chain_${chain}_${position}"]
+    set previous $member
+    incr position
+  }
+
+  # The chain end reaches scan_out only while scan_en is high, so the
+  # port is quiet in functional mode.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  $port connect $port_net
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[llength [$old_net getITerms]] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set gate [odb::dbInst_create $block [$db findMaster $output_cell] "scan_out_gate_${chain}"]
+  [$gate findITerm A] connect $scan_enable
+  [$gate findITerm B] connect $previous_net
+  [$gate findITerm Y] connect $port_net
+  place_near $gate [lindex $previous 1] [lindex $previous 2]
+
+  utl::info FLW 945 "Chain $chain: [llength $members] flops."
+}
+
+utl::info FLW 946 "Stitched [llength $flops] flops into $chain_count chains with $lockups lockup latches."
