@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# pwr_slice_leak.toml
+# Sign-off configuration after leakage recovery
+# ----------------------------------------------------------------------
+
+include = "signoff/pwr_slice_leak.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/pwr_slice/synth/pwr_slice.v"
+def   = "build/pwr_slice_leak/pwr_slice.def"
+gds   = "build/pwr_slice_leak/pwr_slice.gds"
+
+# ----------------------------------------------------------------------
+# Recovery keeps the routed database
+# ----------------------------------------------------------------------
+
+# Cells are swapped to RVT twins of the same footprint, so placement,
+# pins and wiring of the signed-off layout stay as they are.
+[frozen]
+start  = "build/pwr_slice/final/pwr_slice.def"
+keep   = ["ports", "logic", "placement", "pins", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "leakage recovery swaps threshold flavours in place on the signed-off layout"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pwr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pwr_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are placed after the floorplan, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from clk_cfg to clk_core flops"
