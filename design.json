@@ -19,12 +19,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_cfg", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": true}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "pwr_slice_tb",
@@ -45,14 +61,27 @@
       "+test=windows",
       "+test=drainstall",
       "+test=winend",
-      "+test=registers"
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pwr_slice_model.sv",
-  "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pwr_slice_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pwr_slice_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
