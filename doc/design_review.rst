@@ -100,9 +100,9 @@ The findings are listed in the following table.
 |       |                                                |          | interrupted frame and resume at a frame  |                              |        |
 |       |                                                |          | boundary.                                |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-14 | Software lowers WINDOW_LEN below the number of | medium   | WINDOW_LEN is sampled at the start of    | test=windows, with           | open   |
-|       | frames that the current window already holds.  |          | each window, and a write applies from    | WINDOW_LEN written during a  |        |
-|       | A compare against the live register no longer  |          | the next window. A value of 0 means      | window, lower, higher and 0  |        |
-|       | matches, and the window runs on until its      |          | 65,535 frames.                           |                              |        |
+| DR-14 | Software lowers WINDOW_LEN below the number of | medium   | WINDOW_LEN is taken when the first word  | test=windows, with           | open   |
+|       | frames that the current window already holds.  |          | of each window is accepted, and a write  | WINDOW_LEN written during a  |        |
+|       | A compare against the live register no longer  |          | applies from the next window to start.   | window, lower, higher and 0  |        |
+|       | matches, and the window runs on until its      |          | A value of 0 means 65,535 frames.        |                              |        |
 |       | counter wraps.                                 |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+

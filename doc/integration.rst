@@ -43,6 +43,12 @@ ingress and samples tog_ready. The trace DMA across the cluster reads the east
 streams and drives their ready inputs. The pin layers and positions are given
 by the LEF abstract.
 
+The AXI inputs and both resets are captured by clk_cfg flops beside their
+pins, except BREADY and RREADY. These two pass through a small gate straight
+into the BVALID and RVALID flops (pwr_slice Interface Specification, section
+5), so their 900 ps input budget ends at those clk_cfg flops rather than at a
+capture flop.
+
 3 Clocks
 ========
 

@@ -134,7 +134,9 @@ drain is 128 transfers, entries 0 to 127 of one bank in order, with dr_last
 high on entry 127 only. Entry i holds the sum of instance i in dr_data[47:0]
 and its active-frame count in dr_data[63:48]. Drains leave in the order in
 which their windows ended, and the entries of a drain may be separated by idle
-cycles.
+cycles. Between two drains dr_valid is low for at least 3 cycles. While
+dr_valid is low after a drain, dr_data and dr_last keep the values of entry
+127, so dr_last stays high until the next drain begins.
 
 4 Register map
 ==============
@@ -155,8 +157,8 @@ s_axi_araddr. They are listed in the following table.
 | 0x008       | STATUS        | RO     | 0x0000_0000  | [6:0] state bits, listed in the next table.  |
 +-------------+---------------+--------+--------------+----------------------------------------------+
 | 0x00C       | WINDOW_LEN    | RW     | 0x0000_0010  | [15:0] frames per window, 0 for 65,535.      |
-|             |               |        |              | Sampled at the start of each window (section |
-|             |               |        |              | 6.3).                                        |
+|             |               |        |              | Taken when the first word of a window is     |
+|             |               |        |              | accepted (section 6.3).                      |
 +-------------+---------------+--------+--------------+----------------------------------------------+
 | 0x010       | FRAME_COUNT   | RO     | 0x0000_0000  | [15:0] frames whose last word has been       |
 |             |               |        |              | accepted since the core reset, wrapping.     |
@@ -220,19 +222,27 @@ rules listed below.
 
 * The slave serves one transaction at a time. After a transaction is accepted,
   the next one is accepted only after its response has been transferred.
-* AWREADY and WREADY are high together for one cycle, and only in a cycle in
-  which AWVALID and WVALID are both high. ARREADY is high for one cycle, and
-  only in a cycle in which ARVALID is high.
-* When a write (AWVALID and WVALID high) and a read (ARVALID high) are both
-  pending while the slave is idle, the write is taken first.
+* A READY signal is high for exactly one cycle, and it rises only after the
+  slave has captured the matching VALID. AWREADY and WREADY rise together, and
+  only after AWVALID and WVALID have both been captured high.
+* When a write and a read are both pending at the same decision, the write is
+  taken first.
 * AWREADY, WREADY and ARREADY stay low during the resets and hold-offs of
   section 7.
 * BVALID and RVALID stay high, with their response and data, until BREADY and
   RREADY.
-* The response is OKAY (2'b00) or SLVERR (2'b10). A write is answered after
-  the core has performed it, and a COMMIT after the weight row has been
-  written. A read returns the state of one core cycle between the acceptance
-  of its address and RVALID.
+* The response is OKAY (2'b00) or SLVERR (2'b10), and RDATA is 0 with every
+  SLVERR. A write is answered after the core has performed it, and a COMMIT
+  after the weight row has been written.
+
+AWVALID, WVALID, ARVALID, the address, data and strobe inputs and both resets
+are captured by clk_cfg flops, and every AXI output comes from a flop. BREADY
+and RREADY have no capture flop. They pass through a small gate into the
+BVALID and RVALID flops, because a ready seen one cycle late would keep the
+valid high for a second, false handshake.
+
+5.1 Responses
+-------------
 
 The responses to unusual accesses are listed in the following table.
 
@@ -246,6 +256,10 @@ The responses to unusual accesses are listed in the following table.
 | A write with WSTRB other than 4'b1111        | SLVERR    | No effect. The core is not       |
 |                                              |           | accessed.                        |
 +----------------------------------------------+-----------+----------------------------------+
+| An access while the core is in reset or      | SLVERR    | No effect. The core is not       |
+| initializing when the request would be       |           | accessed.                        |
+| issued                                       |           |                                  |
++----------------------------------------------+-----------+----------------------------------+
 | A write to ID, STATUS, FRAME_COUNT or        | OKAY      | No effect.                       |
 | WINDOW_COUNT                                 |           |                                  |
 +----------------------------------------------+-----------+----------------------------------+
@@ -255,9 +269,55 @@ The responses to unusual accesses are listed in the following table.
 +----------------------------------------------+-----------+----------------------------------+
 | A window-end command against a busy bank     | OKAY      | No effect (section 6.4, rule 1). |
 +----------------------------------------------+-----------+----------------------------------+
-| A transaction accepted before a core reset   | SLVERR    | Not specified (section 7.1).     |
-| and not yet answered                         |           |                                  |
+| An access whose core reset arrives before    | SLVERR    | A write may have taken effect    |
+| its answer is taken                          |           | (section 7.1).                   |
 +----------------------------------------------+-----------+----------------------------------+
+
+5.2 Access timing
+-----------------
+
+The timing of one access is listed in the following table in clk_cfg edges,
+for a VALID that is first high in the cycle that starts at edge v.
+
+==========  ==================================================================
+Edge        Event
+==========  ==================================================================
+v + 1       VALID captured
+v + 2       READY high for one cycle
+v + 3       Handshake
+v + 4       SLVERR response for a WSTRB error or a core in reset or
+            initializing, without a core access. Otherwise the request is
+            raised to the core, at edge R of section 5.3
+v + 6       BVALID or RVALID high, except for a COMMIT, which waits for its
+            bubble (section 6.10)
+z           Response handshake
+z + 1       READY high again at the earliest
+==========  ==================================================================
+
+With VALID and BREADY or RREADY held high, one access therefore takes 6
+clk_cfg cycles.
+
+5.3 Core side of an access
+--------------------------
+
+The slave passes each access to the core through a four-phase register
+bridge. The core side is listed in the following table in clk_core edges,
+counted from the clk_cfg edge R that raises the request.
+
+==========  ==================================================================
+Edge        Event
+==========  ==================================================================
+R + 1       Request taken by the core, which reports itself busy
+R + 2       Access executed. WINDOW_LEN is written, the window-end command
+            and the STAGING and MAP write pulses are issued, and the
+            acknowledge, the read data (the state of cycle R + 1) and the
+            error flag are loaded. A COMMIT raises its commit request instead
+            of the acknowledge
+R + 3       MAP and STAGING entries written
+R + 4       Acknowledge seen by the slave, which drops the request and raises
+            BVALID or RVALID
+R + 5       Acknowledge and busy fall
+==========  ==================================================================
 
 6 Behaviour and ordering rules
 ==============================
@@ -286,68 +346,82 @@ one word with a nonzero group sum. Each window starts from entries of zero.
 6.3 Windows and WINDOW_LEN
 --------------------------
 
-Window 0 starts at the core reset, and window w + 1 starts when window w ends.
-Window w uses bank w mod 2. A word belongs to the window that is current when
-it is accepted, and a frame always lies within one window. A window ends in
-one of two ways:
+Window 0 is current from the core reset, and window w + 1 becomes current when
+window w ends. Window w uses bank w mod 2. A word belongs to the window that
+is current when it is accepted, and a frame always lies within one window. A
+window ends in one of two ways:
 
-* with the last word of its N-th frame, where N is WINDOW_LEN sampled at the
-  start of the window and a value of 0 stands for 65,535,
+* with the last word of its N-th frame, where N is the value of WINDOW_LEN in
+  the cycle in which the window's first word is accepted and a value of 0
+  stands for 65,535,
 * or by the window-end command of section 6.4.
 
-WINDOW_LEN is sampled at the core reset, when it holds its reset value, and at
-the end of each window. A write therefore changes the length of windows that
-start after it and not that of the current window, even when the new value is
-below the number of frames that the window already holds. A window that starts
-after the B response of a WINDOW_LEN write uses the new value. A window that
-starts between the acceptance of the write and its B response may use either
-value.
-
-Window 0 thus has the reset length unless a command ends it. To give the first
-window another length, software writes WINDOW_LEN and then issues a window-end
-command before the first word. The empty window 0 then ends at once (section
-6.4, rule 3) and drains 128 zero entries.
+A write to WINDOW_LEN during an open window therefore applies from the next
+window to accept a word, even when the new value is below the number of
+frames that the current window already holds. The register changes at edge
+R + 2 of section 5.3. A window whose first word is accepted after the B
+response of the write uses the new value, one whose first word is accepted
+before the write handshake uses the old value, and one in between may use
+either.
 
 WINDOW_COUNT counts the windows that have ended since the core reset, modulo
-:math:`2^{16}`. A window ends at the acceptance of its last word, or in the
-cycle of an immediate close.
+:math:`2^{16}`. It rises at the acceptance edge of a window's last word, or at
+the edge that ends the command cycle of an immediate close.
 
 6.4 Window-end command
 ----------------------
 
-Writing 1 to CONTROL.WIN_END issues the window-end command. The command takes
-effect in one core cycle between the acceptance of the write and its B
-response, and which cycle is not specified. The rules below are applied in
-that cycle, in order.
+Writing 1 to CONTROL.WIN_END issues the window-end command. The command is
+evaluated in the core cycle that starts at edge R + 2 of section 5.3, called
+the command cycle below, which lies between the write handshake and BVALID.
+The rules below are applied in that cycle, in order.
 
-1. If the bank of the current window is busy, the command has no effect and
-   completes with OKAY. The window cannot have accepted a word in this case,
-   because the window hold keeps its first word out.
+1. If the bank of the current window is busy (STATUS.HOLD high), the command
+   has no effect and completes with OKAY. The window cannot have accepted a
+   word in this case, because the window hold keeps its first word out. A
+   command cycle that starts at the edge of the dr_last transfer which
+   releases that bank also falls under this rule, because the busy flag falls
+   only at the end of that cycle.
 2. Otherwise, if a frame is open in that cycle or a word is accepted in that
    cycle, the window ends with the last word of that frame, which may be the
    word accepted in that cycle. A frame is open in a cycle when its first word
    was accepted in an earlier cycle and its last word was not.
    STATUS.WIN_END_PENDING is high from the command until the window ends, and
    a further command in that time has no effect.
-3. Otherwise the window ends at once. Its bank drains after the window's last
-   word has been added. A window with no word drains 128 zero entries.
+3. Otherwise the window ends at once. A close marker takes the pipeline slot
+   of a word accepted at the edge that ends the command cycle, and the bank
+   drains as it would after a last word (section 6.5). A window with no word
+   drains 128 zero entries.
 
-A window that reaches its length at the same word at which a pending command
-ends it ends once, with one drain. For words accepted between the acceptance
-of the write and its B response, the window in which their frame falls depends
-on the cycle of effect. Either outcome is correct as long as the result
-matches the rules for one cycle in that interval.
+A window ends once, with one drain, when the word that ends it by length is
+also the word that a command ends it with, whether the command is pending or
+arrives in the cycle of that word.
 
 6.5 Drain
 ---------
 
 When window w ends, its bank is drained after the last word of the window has
 been added. Entry i of the drain is the count and sum of instance i over
-window w. All windows that end are drained, in order. The k-th drain after a
-core reset therefore belongs to window k, counted from 0. Each entry is
-written to zero after it has been read, and the next window that uses the bank
-starts from zero. The bank is busy from the end of its window until its entry
-127 has been transferred and cleared.
+window w. All windows that end are drained, in the order in which they ended.
+The k-th drain after a core reset therefore belongs to window k, counted from
+0. A bank that ends while another drains waits, and at most one bank waits.
+Each entry is written to zero at the edge after it has been read, and the
+next window that uses the bank starts from zero. The bank is busy from the end
+of its window until the cycle that follows the transfer of its entry 127.
+
+The drain of a bank with dr_ready held high and no other drain running is
+listed in the following table. E0 is the acceptance edge of the window's last
+word, or the edge that ends the command cycle of a close marker.
+
+==========  ==================================================================
+Edge        Event
+==========  ==================================================================
+E5          Bank queued for draining
+E6          Drain started, STATUS.DRAIN_ACTIVE high
+E8          dr_valid high with entry 0, followed by one entry per cycle
+E0 + 136    Entry 127 transferred with dr_last. The bank is released in the
+            cycle that starts at this edge
+==========  ==================================================================
 
 6.6 Throughput and tog_ready
 ----------------------------
@@ -356,37 +430,51 @@ Under the sustained workload the slice takes one word, 128 nets, per cycle.
 That workload keeps ft_ready and dr_ready high, issues no COMMIT and no
 window-end command, and uses frames of 256 words in windows of WINDOW_LEN 2 or
 more. tog_ready then stays high from the end of initialization. Register
-accesses other than COMMIT and CONTROL do not affect tog_ready.
+accesses other than COMMIT and CONTROL do not affect tog_ready, and a MAP
+write never does.
 
-tog_ready is low in a cycle only for one of the reasons listed below, and it
-is high in any cycle in which none of them applies.
+tog_ready comes from a flop. It is set high at an edge when all the
+conditions listed below hold, and it is low otherwise.
 
-* The core is in reset or initializing (section 7).
-* No credit is left (section 6.8).
-* The cycle is the bubble of a COMMIT (section 6.10).
-* The window hold applies (section 6.9).
+* Initialization has finished (section 7.1).
+* The credit count after the edge is not 0 (section 6.8).
+* The bank of the window that is current after the edge is not busy (section
+  6.9).
+* No COMMIT was waiting for its row write in the cycle before the edge while
+  tog_ready was high (section 6.10).
 
 6.7 Latency
 -----------
 
 The latency of a frame is the number of cycles from the acceptance edge of its
-last word (E0) to the first edge at which ft_valid shows its total. It is 6
-when all earlier totals have been transferred at or before edge E6, which is
-the case whenever ft_ready has been high since those totals were presented.
-The specification's bound is 10. While totals wait in the FIFO, ft_valid stays
-high, and the edge of each transfer brings up the next total.
+last word (E0) to the first edge at which ft_valid shows its total. The total
+moves into the output register, or into the queue behind it, at E6. The
+latency is therefore 6 when all earlier totals have been transferred at or
+before edge E6, which is the case whenever ft_ready has been high since those
+totals were presented. The specification's bound is 10. The output register
+and a queue of 15 entries hold 16 totals in all. While totals wait in the
+queue, ft_valid stays high, and the edge of each transfer brings up the next
+total.
 
 6.8 Credits
 -----------
 
-Let A(k) be the number of last words accepted at edges up to k, and P(k) the
-number of totals transferred at edges up to k, both counted from the end of
-the core reset. The credit rules are listed below.
+The ingress holds 16 credits after a core reset and counts them in last
+words, because a one-word frame is the worst case. The count falls at the
+acceptance edge of each last word. The frame total stream returns one credit
+in the cycle that starts at the edge of each transfer, and the count rises at
+the edge that ends that cycle. Every word needs a credit, not only a last
+word. A total transferred at edge P raises tog_ready from edge P + 1 at the
+earliest, and the word that uses its credit is accepted at edge P + 2 at the
+earliest.
+
+At the ports this gives the rules listed below, where A(k) is the number of
+last words accepted at edges up to k and P(k) the number of totals
+transferred at edges up to k, both counted from the end of the core reset.
 
 * tog_ready is low in cycle k when A(k) − P(k − 1) = 16.
-* A(k) − P(k) stays at 16 or below, and the 16-entry FIFO cannot overflow.
-* A total transferred at edge p returns its credit to a word accepted at edge
-  p + 2 or later.
+* A(k) − P(k) stays at 16 or below, and the 16 places for totals cannot
+  overflow.
 
 With ft_ready held low, the slice accepts 16 last words and then keeps
 tog_ready low until a total is transferred.
@@ -395,13 +483,16 @@ tog_ready low until a total is transferred.
 ---------------
 
 The first word of window w is accepted only after bank w mod 2 has been
-drained and cleared from window w − 2, that is, after the transfer with dr_last
-of that drain. The hold is decided in the cycle in which the last word of
-window w − 1 is accepted, or in the cycle of its immediate close, so tog_ready
-is low from the next cycle. An accepted word is never held. STATUS.HOLD is
-high while the hold keeps tog_ready low. The hold ends within the time given
-in section 7.4 after the dr_last transfer. At most two windows are ended and
-not yet drained and cleared.
+drained and cleared from window w − 2. The hold is decided in the cycle in
+which the last word of window w − 1 is accepted, or in the command cycle of an
+immediate close. tog_ready then falls at the acceptance edge of that last
+word, or at the edge that ends the command cycle, and an accepted word is
+never held. STATUS.HOLD is high while the bank of the current window is busy.
+
+The bank is released in the cycle that starts at the edge D of its dr_last
+transfer (section 6.5). tog_ready is high again from edge D + 1, and the first
+word of the new window is accepted at edge D + 2 at the earliest. At most two
+windows are ended and not yet drained and cleared.
 
 6.10 Weight commit against streaming words
 ------------------------------------------
@@ -423,16 +514,28 @@ depends on the time of its acceptance, as listed in the following table.
 | After the B response                     | New row                                  |
 +------------------------------------------+------------------------------------------+
 
-A COMMIT lowers tog_ready for at most one cycle in addition to the other
-reasons of section 6.6. Because the slave serves one transaction at a time,
-STAGING writes cannot overlap a COMMIT, and a COMMIT copies all STAGING writes
-answered before it.
+Inside the core, the COMMIT raises its request in cycle c, which starts at
+edge R + 2 of section 5.3. The row is written in the cycle that follows a
+cycle with tog_ready low, the bubble, because the ingress register then holds
+no word. If tog_ready is high in cycle c, it is low in cycle c + 1, the row is
+written in cycle c + 2 and tog_ready is high again from edge c + 2. Exactly
+one cycle with tog_ready high is lost. If tog_ready is already low in cycle c,
+that cycle is the bubble, the row is written in cycle c + 1 and no cycle is
+lost. Words accepted at the edge that ends the bubble, or later, read the new
+row, and words accepted earlier read the old row.
+
+Because the slave serves one transaction at a time, STAGING writes cannot
+overlap a COMMIT, and a COMMIT copies all STAGING writes answered before it.
 
 6.11 Map write against a lookup
 -------------------------------
 
-A word uses the MAP entry of its group as listed in the following table. A
-read of MAP[g] returns the entry.
+The table is read in the E0 cycle of each word. A MAP write pulses in cycle m,
+which starts at edge R + 2 of section 5.3, and the entry changes at edge m + 1.
+A word whose E0 cycle is m or earlier uses the old entry, and a word whose E0
+cycle is m + 1 or later uses the new one. At the ports, a word uses the MAP
+entry of its group as listed in the following table. A read of MAP[g] returns
+the entry.
 
 +------------------------------------------+------------------------------------------+
 | Word accepted                            | Entry used                               |
@@ -464,16 +567,23 @@ Transactions are served in the order in which they are accepted. A read
 accepted after the B response of a write to WINDOW_LEN, COMMIT or MAP[g]
 returns the written value, and a read offered together with a write to an idle
 slave returns the new value, because the write is taken first. A read of
-STATUS, FRAME_COUNT or WINDOW_COUNT returns the state of one core cycle
-between the acceptance of its address and RVALID. After the B response of a
-window-end command, STATUS shows the result of that command.
+STATUS, FRAME_COUNT or WINDOW_COUNT returns the state of cycle R + 1 of
+section 5.3. After the B response of a window-end command, STATUS shows the
+result of that command.
 
 7 Resets
 ========
 
 Both resets are synchronous and active low, and each is sampled by a clk_cfg
 flop. A value that is low at one clk_cfg rising edge is a reset. No port
-accepts a transfer while the logic behind it is in reset or initializing.
+accepts a transfer while the logic behind it is in reset or initializing, with
+one exception at the register port. Because the samplers are flops, a READY
+can still be high in the clk_cfg cycle that starts at the edge that samples a
+reset. After rst_core_n, that transaction gets SLVERR and never reaches the
+core. After rst_cfg_n, the slave resets at the edge of the handshake and the
+handshake is lost, and a master on the same reset drives VALID low by then.
+BVALID and RVALID can likewise stay high for one cycle after rst_cfg_n has
+been sampled.
 
 7.1 Core reset alone
 --------------------
@@ -482,13 +592,16 @@ A core reset (rst_core_n) clears the following state:
 
 * the control state of the core units and the pipeline valid bits,
 * the frame and window counters and the bank tag,
-* the frame total FIFO, the credits, the drain engine and the active-frame
-  flags,
+* the frame total queue, the credits and the drain engine,
 * WINDOW_LEN, COMMIT, STATUS, FRAME_COUNT and WINDOW_COUNT, which take their
   reset values.
 
 The bin banks are written to zero by the initialization that follows the
-reset. The weight rows, the staging register and MAP keep their contents.
+reset. The weight rows, the staging register and MAP keep their contents. The
+active-frame flags are not reset either. The first word of every frame clears
+them, and the first word after a core reset always starts a frame, so the
+difference cannot be seen at the ports.
+
 Frames in flight and totals not yet transferred are lost. ft_valid and
 dr_valid go low during the reset, even in the middle of a transfer, and a
 drain in progress ends without dr_last. The receiver discards a drain that has
@@ -496,11 +609,16 @@ no dr_last.
 
 tog_ready, ft_valid and dr_valid stay low until initialization has finished.
 AWREADY, WREADY and ARREADY stay low while rst_core_n is sampled low, while
-any stage of the core reset pipeline asserts reset, and until initialization
-has finished. The resulting hold-off times are given in section 7.4. A
-transaction accepted before the reset and not yet answered completes with
-SLVERR. Whether its write took effect is not specified. A COMMIT leaves its
-row either old or new, never a mix.
+any of the three stages of the core reset pipeline asserts reset, and until
+initialization has finished. The initialization writes one entry of both
+banks in each cycle, 128 cycles in all. The resulting times are given in
+section 7.4.
+
+If the core is seen in reset before or at the edge at which the answer to an
+access would be taken, the response is SLVERR, with RDATA 0 for a read. A
+write refused in this way may already have taken effect on MAP, STAGING or a
+weight row, which survive the reset. A COMMIT leaves its row either old or
+new, never a mix.
 
 The first word accepted after the core reset starts frame 0 of window 0 in
 bank 0. The fabric must abandon a frame that the reset interrupted and resume
@@ -517,8 +635,8 @@ streaming, and the registers keep their values. An access that the core had
 already taken completes in the core. A COMMIT still writes its row and a
 window-end command still takes effect. AWREADY, WREADY and ARREADY stay low
 while rst_cfg_n is sampled low, and afterwards until the core has finished any
-access that it took before the reset. The hold-off times are given in section
-7.4.
+access that it took before the reset, such as a COMMIT that waits for its
+bubble. The times are given in section 7.4.
 
 7.3 Both resets and scan
 ------------------------
@@ -532,31 +650,34 @@ chip enables are held low during shift.
 7.4 Hold-off times
 ------------------
 
-The hold-off times after each reset are measured on the RTL and entered in the
-following table, in clk_core cycles. Where the rules above refer to a
-hold-off, its value is the one in this table.
+The events that follow each reset are listed in the following table, as the
+RTL of commit c63f43b gives them. Edge s is the clk_cfg edge that first
+samples rst_core_n low. The reset port is high again from clk_cfg edge n, and
+S = n + 1 is the clk_cfg edge that first samples it high. Edges after s and S
+are counted in clk_core cycles, and those after n in clk_cfg cycles. The AXI
+events assume that VALID is high from the cycle that starts at edge n and that
+the core has no earlier access to finish.
 
-+------------------------+------------------------------+--------------------------+------------+-----------------+
-| Interval               | From                         | To                       | Cycles     | Run             |
-+========================+==============================+==========================+============+=================+
-| Core reset entry       | First clk_cfg edge that      | tog_ready, ft_valid and  | to be      | test=resets     |
-|                        | samples rst_core_n low       | dr_valid low             | measured   |                 |
-+------------------------+------------------------------+--------------------------+------------+-----------------+
-| Core stream hold-off   | First clk_cfg edge that      | First cycle with         | to be      | test=resets     |
-|                        | samples rst_core_n high      | tog_ready high           | measured   |                 |
-+------------------------+------------------------------+--------------------------+------------+-----------------+
-| Core register hold-off | First clk_cfg edge that      | First cycle in which     | to be      | test=resets     |
-|                        | samples rst_core_n high      | AWREADY or ARREADY can   | measured   |                 |
-|                        |                              | be high                  |            |                 |
-+------------------------+------------------------------+--------------------------+------------+-----------------+
-| Register port hold-off | First clk_cfg edge that      | First cycle in which     | to be      | test=resets     |
-|                        | samples rst_cfg_n high, no   | AWREADY or ARREADY can   | measured   |                 |
-|                        | core access in flight        | be high                  |            |                 |
-+------------------------+------------------------------+--------------------------+------------+-----------------+
-| Register port hold-off | First clk_cfg edge that      | First cycle in which     | to be      | test=resets     |
-| behind a COMMIT        | samples rst_cfg_n high, a    | AWREADY or ARREADY can   | measured   |                 |
-|                        | COMMIT in flight in the core | be high                  |            |                 |
-+------------------------+------------------------------+--------------------------+------------+-----------------+
-| Window hold release    | Transfer with dr_last of the | First cycle with         | to be      | test=drainstall |
-|                        | drain that clears the bank   | tog_ready high           | measured   |                 |
-+------------------------+------------------------------+--------------------------+------------+-----------------+
++---------------------+-----------------+--------------------------------------------------+
+| Reset               | Edge            | Event                                            |
++=====================+=================+==================================================+
+| rst_core_n asserted | s + 3           | Reset asserted in the core                       |
+|                     +-----------------+--------------------------------------------------+
+|                     | s + 4           | tog_ready, ft_valid and dr_valid low             |
++---------------------+-----------------+--------------------------------------------------+
+| rst_core_n released | S + 3           | Core reset pipeline released                     |
+|                     +-----------------+--------------------------------------------------+
+|                     | S + 4           | Entry 0 of both banks written                    |
+|                     +-----------------+--------------------------------------------------+
+|                     | S + 131         | Entry 127 written, initialization finished. The  |
+|                     |                 | register port is no longer held off              |
+|                     +-----------------+--------------------------------------------------+
+|                     | S + 132         | tog_ready high                                   |
+|                     +-----------------+--------------------------------------------------+
+|                     | clk_cfg n + 68  | First AXI handshake, for a core reset of any     |
+|                     |                 | length including a pulse of one clk_cfg cycle    |
++---------------------+-----------------+--------------------------------------------------+
+| rst_cfg_n released  | clk_cfg n + 2   | READY high                                       |
+|                     +-----------------+--------------------------------------------------+
+|                     | clk_cfg n + 3   | First AXI handshake                              |
++---------------------+-----------------+--------------------------------------------------+

@@ -41,7 +41,7 @@ Frame total and frame number           32 bits and 16 bits
 Instance entry                         48-bit sum and 16-bit active-frame count
 Throughput                             one word per cycle
 Latency                                6 cycles from the last word to the total
-Frame total FIFO                       16 entries
+Frame total queue                      16 totals, output register included
 =====================================  ===============================================
 
 Ports, registers and ordering rules are given in the pwr_slice Interface
@@ -117,18 +117,21 @@ are in the clk_core domain.
 South inputs are timed on clk_cfg and arrive late in its period (pwr_slice
 Integration Notes, section 2). A clk_core flop would capture them one clk_core
 period after the launching clk_cfg edge, with 100 ps left for the port buffer,
-the wire and setup. All south inputs, both resets included, are therefore
-captured first by a clk_cfg flop at the south edge.
+the wire and setup. The AXI inputs and both resets are therefore captured
+first by a clk_cfg flop at the south edge. BREADY and RREADY are the
+exception, for the reason given in the pwr_slice Interface Specification,
+section 5.
 
 Each reset port is sampled by one clk_cfg flop that has no reset. The sampled
 rst_cfg_n resets cfg_axi. The sampled rst_core_n enters reset_pipe, three
 clk_core flops in series, whose last stage drives the active-high synchronous
 reset ``rst`` of all core units. The signal core_in_reset is high while any of
 the three stages asserts reset. When ``rst`` falls, inst_bins writes zeros
-into all 128 entries of both bin banks at once and raises init_done after the
-last write. The weight macros, the staging register and the instance map are
-not reset. What each reset alone does, and the hold-off that follows it, is
-specified in the pwr_slice Interface Specification, section 7.
+into all 128 entries of both bin banks at once and raises init_done at the
+edge that writes the last entry. The weight macros, the staging register and
+the instance map are not reset. What each reset alone does, and the hold-off
+that follows it, is specified in the pwr_slice Interface Specification,
+section 7.
 
 The two modes are listed in the following table.
 
@@ -153,7 +156,7 @@ before buffering and scan.
 | tog_ingress        | Ingress register, credit counter, frame and  | West         | 300    | 900       |
 |                    | window counting, window hold, commit bubble  |              |        |           |
 +--------------------+----------------------------------------------+--------------+--------+-----------+
-| inst_map           | 256 × 7-bit flop table and its lookup        | West         | 1,800  | 4,500     |
+| inst_map           | 256 × 7-bit flop table and its lookup        | South-west   | 1,800  | 4,500     |
 |                    | pipeline                                     |              |        |           |
 +--------------------+----------------------------------------------+--------------+--------+-----------+
 | weight_store       | SRAM wrappers, staging register in one slice | Channels     | 2,100  | 2,400     |
@@ -166,7 +169,7 @@ before buffering and scan.
 |                    | carry-propagate adder                        |              |        |           |
 +--------------------+----------------------------------------------+--------------+--------+-----------+
 | frame_total        | 32-bit frame loop, frame number, 16-entry    | East         | 830    | 2,000     |
-|                    | FIFO                                         |              |        |           |
+|                    | output queue                                 |              |        |           |
 +--------------------+----------------------------------------------+--------------+--------+-----------+
 | inst_bins          | Read-modify-write with forwarding,           | East         | 400    | 2,500     |
 |                    | active-frame flags, initialization, drain    |              |        |           |
@@ -202,17 +205,17 @@ stages are listed in the following table.
 | E4     | Group sum after the carry-propagate adder. Entry of the word's         |
 |        | instance read from the bank of its tag                                 |
 +--------+------------------------------------------------------------------------+
-| E5     | Frame accumulator, and the total of a last word written into the FIFO. |
-|        | Bin entry written back                                                 |
+| E5     | Frame accumulator. Bin entry written back                              |
 +--------+------------------------------------------------------------------------+
-| E6     | Frame total and frame number presented at the east edge                |
+| E6     | Total of a last word and its frame number in the output register, or   |
+|        | in the 15-entry queue behind it. Frame number counter advanced         |
 +--------+------------------------------------------------------------------------+
 
 4.2 Latency
 -----------
 
 The latency of a frame is counted from the acceptance edge of its last word to
-the edge at which ft_valid first shows its total. With the FIFO empty it is E6
+the edge at which ft_valid first shows its total. With the queue empty it is E6
 − E0 = 6 cycles, against the specification's bound of 10. The four spare
 cycles are kept for a register after the first 4:2 level of lane_sum, a wire
 stage between the channels and tree_merge, and timing lost in leakage
@@ -222,31 +225,33 @@ credit loop of section 5.1.
 4.3 Cell count
 --------------
 
-The cell count is estimated in the following table. The estimates stand until
-the measured column is filled from the synthesis run at RTL freeze and from
-the first routed run.
+The estimated and the measured cell counts are given in the following table.
+The synthesized figures come from the synthesis of commit c63f43b+ at the SS
+corner in LVT. The layout figures are left open until a routed run reports
+them.
 
-+--------------------------------------+-------------------+------------------------------------------+
-| Item                                 | Estimate          | Measured (run)                           |
-+======================================+===================+==========================================+
-| Flops                                | 6,300             | to be entered (synthesis at RTL freeze)  |
-+--------------------------------------+-------------------+------------------------------------------+
-| Synthesized cells                    | 25,000            | to be entered (synthesis at RTL freeze)  |
-+--------------------------------------+-------------------+------------------------------------------+
-| Hold buffers at weight macro inputs  | 4,100 to 10,200   | to be entered (first routed run)         |
-+--------------------------------------+-------------------+------------------------------------------+
-| Buffers on scan shift paths          | 1,700             | to be entered (first routed run)         |
-+--------------------------------------+-------------------+------------------------------------------+
-| Placed cells after hold repair       | 34,000 to 40,000  | to be entered (first routed run)         |
-+--------------------------------------+-------------------+------------------------------------------+
++--------------------------------------+-------------------+-----------------------------------+
+| Item                                 | Estimate          | Measured                          |
++======================================+===================+===================================+
+| Flops                                | 6,300             | 6,027                             |
++--------------------------------------+-------------------+-----------------------------------+
+| Synthesized cells                    | 25,000            | 25,956, the ten macros included   |
++--------------------------------------+-------------------+-----------------------------------+
+| Hold buffers at weight macro inputs  | 4,100 to 10,200   | open (routed run)                 |
++--------------------------------------+-------------------+-----------------------------------+
+| Buffers on scan shift paths          | 1,700             | open (routed run)                 |
++--------------------------------------+-------------------+-----------------------------------+
+| Placed cells after hold repair       | 30,000 to 35,000  | open (routed run)                 |
++--------------------------------------+-------------------+-----------------------------------+
 
 The hold buffers come from the 2,048 wd_in pins. Each has a hold time of 50 ps
 in the macro's typical-only view, which also binds at FF, while the staging
 flops beside the pins give about 30 ps. That costs 2 to 5 buffers on each pin
-unless the macro clock offset of section 9.2 removes them. The placed count is
-compared with the planned 48,000 cells after hold repair, not a synthesized
-count with a placed one. LANES = 128 is the top of its range and stays unless
-the placed count comes out far above 48,000.
+unless the macro clock offset of section 9.2 removes them. The placed count
+after hold repair, with scan, those buffers and the clock tree, is compared
+with the planned 48,000 cells, not a synthesized count with a placed one. It
+is expected to stay below 48,000. LANES = 128 is the top of its range and
+gives the count nearest 48,000 that the range allows, so it stays.
 
 5 Flow control and hazards
 ==========================
@@ -256,34 +261,34 @@ tog_ready, and no enable fans out across the datapath. tog_ready is low during
 reset and initialization, when no credit is left, for the bubble of a weight
 commit and during a window hold.
 
-5.1 Credits and FIFO depth
---------------------------
+5.1 Credits and queue depth
+---------------------------
 
-A word is accepted only when the frame total FIFO can take all the totals that
-the words already accepted may produce. A one-word frame is the worst case, so
-credits are counted in last-flagged words. The life of one credit with
-ft_ready high is traced in the following table.
+A word is accepted only when the frame total queue can take all the totals
+that the words already accepted may produce. A one-word frame is the worst
+case, so credits are counted in last-flagged words. The life of one credit
+with ft_ready high is traced in the following table.
 
 ====  ==============================================================
 Edge  Event
 ====  ==============================================================
-E0    Last word accepted, credit taken
-E5    Total written into the FIFO
-E6    Total presented, ft_valid high
+E0    Last word accepted, credit count decremented
+E6    Total in the output register, ft_valid high
 E7    Total transferred, credit return registered at the east edge
-E8    Credit counted again by the ingress, tog_ready registered high
+E8    Credit count incremented, tog_ready registered high
 E9    Earliest acceptance that uses the returned credit
 ====  ==============================================================
 
-A credit is therefore out for 9 cycles. Six are pipeline stages, one is the
-handshake on the frame total stream and two are the registered return. With
-one-word frames accepted one per cycle, 8 credits are out after each edge and
-the word of the next cycle needs one more. The smallest number of credits, and
-of FIFO entries, that keeps one word per cycle is therefore 9. The FIFO has 16
-entries and the ingress 16 credits, which leaves 7 spare. If all four spare
-latency cycles of section 4.2 were used, the need would rise to 13, still
-within 16. With ft_ready low the ingress accepts 16 last words and then holds
-tog_ready low. The FIFO therefore cannot overflow.
+The count is down from E0 to E8, but tog_ready is registered from the count
+after each edge, so one credit serves one word every 9 cycles. Six of these
+cycles are pipeline stages, one is the handshake on the frame total stream and
+two are the registered return. With one-word frames accepted one per cycle, 8
+credits are out after each edge and the word of the next cycle needs one more.
+The smallest number of credits, and of places for totals, that keeps one word
+per cycle is therefore 9. The queue and the ingress provide 16, which leaves 7
+spare. If all four spare latency cycles of section 4.2 were used, the need
+would rise to 13, still within 16. Each total has its place reserved when its
+last word is accepted, so the queue cannot overflow.
 
 5.2 Weight commit
 -----------------
@@ -327,9 +332,10 @@ t+7                                     write
 
 A read and a write of one address at one edge return the old entry. The new
 entry of the word ahead is therefore forwarded in place of the read data when
-both words have the same instance and the same tag. A word two places behind
-reads after the write and needs no forwarding. The loop is closed in one cycle
-through the forwarding select and a 48-bit add (section 9.3).
+both words have the same instance and the same tag, and the bank is not read
+for that word. A word two places behind reads after the write and needs no
+forwarding. The loop is closed in one cycle through the forwarding select and
+a 48-bit add (section 9.3).
 
 5.5 Active-frame count
 ----------------------
@@ -351,8 +357,10 @@ down the pipeline behind its last word. A bank is queued for draining when the
 last word of its window, or its close marker, reaches E5. The drain engine
 takes one bank at a time. It reads entries 0 to 127 in order, presents each as
 {count, sum} on the drain stream and writes the entry to zero after reading
-it. It is built to present one entry per cycle while dr_ready is high. When
-the last entry is sent and cleared, bank_cleared pulses to the ingress.
+it. It is built to present one entry per cycle while dr_ready is high, and
+each entry is cleared at the edge after its read. bank_cleared pulses to the
+ingress in the cycle after the transfer of entry 127, by which time that entry
+has been cleared too.
 
 5.7 Window hold
 ---------------
@@ -365,9 +373,9 @@ tog_ready falls for the next cycle and no accepted word is held. At most two
 windows are closed and not yet drained.
 
 Under the sustained workload a window holds at least two full frames, 512
-cycles, while a drain with dr_ready high takes about 130 cycles after the last
-word of its window reaches E5. The bank of window w is then clear long before
-window w + 2 begins, and the hold does not occur.
+cycles, which is far longer than a drain with dr_ready high (pwr_slice
+Interface Specification, section 6.5). The bank of window w is then clear long
+before window w + 2 begins, and the hold does not occur.
 
 6 Memories
 ==========
@@ -434,25 +442,32 @@ height H follow from the synthesized cell area and the macro area:
 
 At LANES = 128 the macro area is 8 × 33.25 × 84.0 = 22,344.0 µm² for the
 weight macros and 2 × 8.36 × 33.6 = 561.8 µm² for the bin banks, 22,906 µm² in
-all. The estimated and the measured outline are given in the following table.
-The measured column is entered from the synthesis run at RTL freeze, and the
-outline is fixed from it.
+all. Both areas are taken from the LEF sizes. The estimated outline and the
+outline fixed at RTL freeze are given in the following table.
 
-+--------------------------+-----------------+--------------------------+
-| Quantity                 | Estimate        | Measured at RTL freeze   |
-+==========================+=================+==========================+
-| Synthesized cell area    | 3,600 µm²       | to be entered            |
-+--------------------------+-----------------+--------------------------+
-| Macro area               | 22,906 µm²      | 22,906 µm²               |
-+--------------------------+-----------------+--------------------------+
-| Core area A              | 50,973 µm²      | to be entered            |
-+--------------------------+-----------------+--------------------------+
-| Width W                  | 257.4 µm        | to be entered            |
-+--------------------------+-----------------+--------------------------+
-| Height H                 | 198.0 µm        | to be entered            |
-+--------------------------+-----------------+--------------------------+
-| Run                      |                 | to be entered            |
-+--------------------------+-----------------+--------------------------+
++--------------------------+-----------------+-------------------------------+
+| Quantity                 | Estimate        | At RTL freeze                 |
++==========================+=================+===============================+
+| Synthesized cell area    | 3,600 µm²       | 3,817 µm²                     |
++--------------------------+-----------------+-------------------------------+
+| Macro area               | 22,906 µm²      | 22,906 µm²                    |
++--------------------------+-----------------+-------------------------------+
+| Core area A              | 50,973 µm²      | 51,390 µm²                    |
++--------------------------+-----------------+-------------------------------+
+| Width W                  | 257.4 µm        | 258.5 µm                      |
++--------------------------+-----------------+-------------------------------+
+| Height H                 | 198.0 µm        | 198.8 µm                      |
++--------------------------+-----------------+-------------------------------+
+| Run                      |                 | Synthesis of commit c63f43b+, |
+|                          |                 | SS corner, LVT                |
++--------------------------+-----------------+-------------------------------+
+
+By Liberty area the same synthesis counts 3,814 µm² of standard cells and
+22,565 µm² of macros. The layout scripts keep a core margin of 2.16 µm, make
+the die 1.3 times as wide as it is tall and round it to the placement grid,
+eight rows in height and one site in width. The layout therefore has a die of
+263.952 × 203.040 µm and a core of 259.632 × 198.720 µm, which the cells and
+macros fill to 51.8%.
 
 7.2 Placement
 -------------
@@ -462,24 +477,32 @@ and the tree in the middle, the results on the east and control on the south.
 
 * The weight macros stand upright in four columns of two at the north edge.
   The macro LEF puts all signal pins on one long edge on M4. Columns 1 and 2
-  face each other across a channel of about 30 µm, as do columns 3 and 4. The
-  left macro of each pair is mirrored (MY) so that its pins face the channel.
-  The backs of columns 2 and 3 meet within their halos.
+  face each other across a channel of 30 µm, as do columns 3 and 4. The left
+  macro of each pair is mirrored (MY) so that its pins face the channel.
+  Columns 2 and 3 stand back to back.
+* The two macros of a column stand 0.288 µm apart, six M4 tracks. Butted
+  macros broke the M4 spacing between the access wire of the upper macro's
+  lowest pin and the obstruction of the macro below.
 * Each channel holds the staging slices and lane_sum units of its four macros,
   placed against their pins. Only the carry-save vectors leave a channel, 320
   bits in all instead of 2,048.
 * tree_merge sits in the south strip, centred between the two channels.
-  cfg_axi and cfg_regs sit at the south edge beside the clock and reset pins.
-* The west strip holds tog_ingress and inst_map. The east strip holds
-  frame_total, inst_bins and the two bin macros, whose pins face the bins
-  logic.
+  cfg_axi sits at the south edge beside the clock and reset pins.
+* The west strip holds tog_ingress. The placer puts inst_map and cfg_regs in
+  the south-west part of the south strip. A region that held them in the west
+  strip raised the wire length from 198k µm to 335k µm and the routing
+  estimate of the worst 1% of the block from 0.70 to 2.67 of capacity, so the
+  region was not kept.
+* The east strip holds frame_total and inst_bins. The two bin macros stand one
+  above the other in the south-east corner, with their pins facing west
+  towards the bins logic.
 * Each macro keeps a halo of at least 2 µm. No cell row narrower than 14 µm is
   left beside a macro, because such a row gets no well taps.
 
-At the estimated outline a column of two macros with its halos takes 172 µm of
-the 198 µm height, which leaves about 24 µm for the south strip. Four columns
-and two channels take 193 µm of the 257 µm width, which leaves about 64 µm for
-the west and east strips.
+In the layout's core a column of two macros and the halo below it take 170.3
+µm of the height, which leaves 28.4 µm for the south strip. Four columns and
+two channels take 193.0 µm of the width, which leaves 66.6 µm, half on each
+side, for the west and east strips.
 
 7.3 Routing layers and the M7 reservation
 -----------------------------------------
