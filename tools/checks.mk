@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# The project's own checks and their bad inputs
+# ----------------------------------------------------------------------
+
+# Included by the Makefile after tools/flow.mk, whose DESIGN, BUILD,
+# THREADS, RTL_FILES and LAYOUT it uses. The checks read the layout that
+# stands and never rebuild it: a stage that is missing makes its check
+# fail. Names carry the CHECK_ prefix because every variable given on
+# the command line also reaches the flow, where FLOORPLAN_DEF and the
+# like have a meaning of their own.
+
+CHECK_DIR        := $(BUILD)/checks
+CHECK_RESULTS     = $(BUILD)/flow/results/asap7/$(DESIGN)/base
+CHECK_DEF        ?= $(BUILD)/final/$(DESIGN).def
+CHECK_SPEF       ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_FLOORPLAN  ?= $(CHECK_RESULTS)/2_floorplan.odb.def
+CHECK_SDC        ?= constraints/$(DESIGN)_func.sdc
+
+OWN_CHECKS       := check-scan check-x check-vt check-clocks check-utilization
+
+.PHONY: check-own check-own-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-vt-recovered
+
+# ----------------------------------------------------------------------
+# Simulator
+# ----------------------------------------------------------------------
+
+# The scripts write a bench and a file list and fill in {top} and {files}.
+# The cell models carry timing checks that the shift and reset runs do
+# not need, so they run without them.
+SIMULATOR               ?= poppy
+export SCAN_SIMULATOR    = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top {top} -f {files}
+export XCHECK_SIMULATOR  = $(SIMULATOR) sim -nospecify --threads $(THREADS) --top {top} -f {files}
+
+# ----------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------
+
+# A bad-input target passes only when its check fails as a check (exit
+# status 1). A check that cannot run exits with 2, which fails here too.
+define expect_failure
+	@$(1); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "failed on its bad input, as it must"; \
+	else echo "expected exit status 1 on the bad input, got $$status"; exit 1; fi
+endef
+
+# Edits a copy of the routed DEF with a case of tests/cases into $(2)
+define bad_def
+	mkdir -p $(dir $(2))
+	test -f $(CHECK_DEF) || { echo "missing $(CHECK_DEF)"; exit 1; }
+	sed -f tests/cases/$(1).sed $(CHECK_DEF) > $(2)
+	! cmp -s $(CHECK_DEF) $(2) || { echo "tests/cases/$(1).sed changed nothing"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------
+
+check-scan:
+	python3 scripts/scan_flush.py --def $(CHECK_DEF) --work $(CHECK_DIR)/scan
+
+check-scan-bad:
+	$(call bad_def,open_clock_gate_test_enable,$(CHECK_DIR)/scan-bad/$(DESIGN).def)
+	$(call expect_failure,python3 scripts/scan_flush.py --def $(CHECK_DIR)/scan-bad/$(DESIGN).def \
+	  --work $(CHECK_DIR)/scan-bad)
+
+# ----------------------------------------------------------------------
+# Unknown control outputs after reset
+# ----------------------------------------------------------------------
+
+check-x:
+	python3 scripts/xcheck.py --sources $(RTL_FILES) --work $(CHECK_DIR)/x-rtl
+	python3 scripts/xcheck.py --def $(CHECK_DEF) --work $(CHECK_DIR)/x-netlist
+
+check-x-bad:
+	mkdir -p $(CHECK_DIR)/x-bad
+	sed -f tests/cases/unreset_bvalid.sed rtl/cfg_axi.sv > $(CHECK_DIR)/x-bad/cfg_axi.sv
+	! cmp -s rtl/cfg_axi.sv $(CHECK_DIR)/x-bad/cfg_axi.sv
+	$(call expect_failure,python3 scripts/xcheck.py \
+	  --sources $(patsubst rtl/cfg_axi.sv,$(CHECK_DIR)/x-bad/cfg_axi.sv,$(RTL_FILES)) --work $(CHECK_DIR)/x-bad)
+
+# ----------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------
+
+check-vt:
+	python3 scripts/vt_mix.py $(CHECK_DEF)
+
+check-vt-bad:
+	$(call bad_def,slvt_buffers,$(CHECK_DIR)/vt-bad/$(DESIGN).def)
+	$(call expect_failure,python3 scripts/vt_mix.py $(CHECK_DIR)/vt-bad/$(DESIGN).def)
+
+# The database after leakage recovery, named by the caller
+check-vt-recovered:
+	python3 scripts/vt_mix.py --after-recovery $(CHECK_RECOVERED_DEF)
+
+# ----------------------------------------------------------------------
+# Clock trees and macro clock offset
+# ----------------------------------------------------------------------
+
+# The report lines are shown, and the whole session stays in the log.
+define clock_report
+DEF_FILE=$(abspath $(1)) SPEF_FILE=$(2) SDC_FILE=$(CHECK_SDC) \
+	  openroad -no_init -threads $(THREADS) -exit scripts/clock_report.tcl > $(3) 2>&1; \
+	  status=$$?; grep -E '^(corner|clk_|pass|FAIL|CLOCK)' $(3); (exit $$status)
+endef
+
+check-clocks:
+	@mkdir -p $(CHECK_DIR)/clocks
+	@$(call clock_report,$(CHECK_DEF),$(abspath $(wildcard $(CHECK_SPEF))),$(CHECK_DIR)/clocks/report.log)
+
+# The edited DEF no longer matches the extracted parasitics, so this run
+# estimates them from the placement.
+check-clocks-bad:
+	$(call bad_def,macro_on_clock_root,$(CHECK_DIR)/clocks-bad/$(DESIGN).def)
+	$(call expect_failure,$(call clock_report,$(CHECK_DIR)/clocks-bad/$(DESIGN).def,,$(CHECK_DIR)/clocks-bad/report.log))
+
+# ----------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------
+
+# The floorplan DEF is written from the database that the flow left,
+# which -o keeps the flow from building again.
+check-utilization:
+	test -f $(CHECK_FLOORPLAN) || \
+	  $(LAYOUT) -o $(abspath $(basename $(CHECK_FLOORPLAN))) $(notdir $(CHECK_FLOORPLAN))
+	python3 scripts/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $(CHECK_DEF)
+
+check-utilization-bad:
+	$(call bad_def,shrunk_core,$(CHECK_DIR)/utilization-bad/$(DESIGN).def)
+	$(call expect_failure,python3 scripts/utilization.py --final $(CHECK_DIR)/utilization-bad/$(DESIGN).def)
+
+# ----------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------
+
+# Every check runs, also after a failure, so that one report lists them all.
+check-own check-own-bad:
+	@passed=0; failed=0; missed=""; \
+	for step in $(if $(filter check-own-bad,$@),$(addsuffix -bad,$(OWN_CHECKS)),$(OWN_CHECKS)); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
