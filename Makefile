@@ -35,6 +35,7 @@ BENCH_FILES    := $(call design_field,bench files)
 CORE_PERIOD_NS := $(call design_field,clocks 0 period_ns)
 
 include tools/flow.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------
 # Content stamps
