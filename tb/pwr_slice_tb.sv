@@ -16,7 +16,7 @@ module pwr_slice_tb;
   localparam int     LATENCY         = 6;
   localparam int     LATENCY_LIMIT   = 10;
   localparam int     INIT_CYCLES     = 131;
-    localparam int     WORKLOAD_FRAMES = 6;
+  localparam int     WORKLOAD_FRAMES = 6;
   localparam longint NEVER           = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // ----------------------------------------------------------------------
@@ -137,6 +137,19 @@ module pwr_slice_tb;
     return product[63:32];
   endfunction
 
+  // AXI fields whose valid is low are filled from a second generator, so
+  // they never shift the stimulus stream.
+  bit [63:0] noise_state = 64'hD6E8_FEB8_6659_FD93;
+
+  function automatic bit [31:0] noise32();
+    bit [63:0] product;
+    noise_state ^= noise_state >> 12;
+    noise_state ^= noise_state << 25;
+    noise_state ^= noise_state >> 27;
+    product = noise_state * 64'h2545_F491_4F6C_DD1D;
+    return product[63:32];
+  endfunction
+
   function automatic int random_range(int low, int high);
     bit [31:0] span = 32'(high - low + 1);
     return low + int'(random32() % span);
@@ -227,6 +240,7 @@ module pwr_slice_tb;
   tog_item_t tog_queue [$];
   bit        tog_presenting = 0;
   bit        tog_reset_pause = 0;
+  bit        tog_through_reset = 0;
   int        tog_gap_percent = 0;
   longint    tog_release_cycle = 0;
   longint    group_block_until [256];
@@ -466,6 +480,8 @@ module pwr_slice_tb;
     if (verbose)
       $display("cycle %0d: AXI read 0x%03h answered %b data 0x%08h at edge %0d", cyc, read_active.address,
                s_axi_rresp, s_axi_rdata, edge_number);
+    if (s_axi_rresp === RESP_SLVERR && s_axi_rdata !== 32'h0)
+      report_error($sformatf("read 0x%03h: SLVERR with RDATA 0x%08h", read_active.address, s_axi_rdata));
     if (read_active.use_model) begin
       expected = model.read_register(read_active.address, expected_data, known);
       if (s_axi_rresp !== expected)
@@ -486,6 +502,12 @@ module pwr_slice_tb;
     if (w_fired) begin
       s_axi_wvalid = 1'b0;
       w_fired = 0;
+    end
+    if (!s_axi_awvalid)
+      s_axi_awaddr = 12'(noise32());
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = noise32();
+      s_axi_wstrb = 4'(noise32());
     end
     if (b_fired) begin
       s_axi_bready = 1'b0;
@@ -555,6 +577,8 @@ module pwr_slice_tb;
       s_axi_arvalid = 1'b0;
       ar_fired = 0;
     end
+    if (!s_axi_arvalid)
+      s_axi_araddr = 12'(noise32());
     if (r_fired) begin
       s_axi_rready = 1'b0;
       r_fired = 0;
@@ -694,9 +718,11 @@ module pwr_slice_tb;
         axi_quiet_to = NEVER;
         core_flush_cycle = edge_number + 4;
         note($sformatf("rst_core_n sampled low at edge %0d", edge_number));
-        tog_queue.delete();
-        gen_frames_left = 0;
-        tog_reset_pause = 1;
+        if (!tog_through_reset) begin
+          tog_queue.delete();
+          gen_frames_left = 0;
+          tog_reset_pause = 1;
+        end
       end
       rst_core_n = 1'b0;
       core_reset_cycles_left--;
@@ -731,6 +757,12 @@ module pwr_slice_tb;
 
   // Frames in flight are lost once the core reset has acted.
   function automatic void flush_core();
+    if (tog_through_reset) begin
+      tog_queue.delete();
+      gen_frames_left = 0;
+      tog_presenting = 0;
+      tog_through_reset = 0;
+    end
     model.reset_core();
     last_edges.delete();
     last_clean.delete();
@@ -959,7 +991,7 @@ module pwr_slice_tb;
       push_frame(random_range(gen_min_words, gen_max_words), gen_group_low, gen_group_high, gen_density);
       gen_frames_left--;
     end
-    if (!tog_reset_pause && core_flush_cycle == NEVER && tog_queue.size() > 0
+    if (!tog_reset_pause && (core_flush_cycle == NEVER || tog_through_reset) && tog_queue.size() > 0
         && cyc >= tog_release_cycle) begin
       item = tog_queue[0];
       if (cyc >= group_block_until[item.group])
@@ -1140,6 +1172,16 @@ module pwr_slice_tb;
 
   task automatic set_window_len(int frames);
     reg_write(ADDR_WINDOW_LEN, 32'(frames));
+  endtask
+
+  // Counters against the count a section expects
+  task automatic expect_count(bit [11:0] address, int expected, string what);
+    bit [31:0] data;
+    bit [1:0]  resp;
+    reg_read(address, data, resp);
+    if (resp !== RESP_OKAY || data !== {16'h0, 16'(expected)})
+      report_error($sformatf("register 0x%03h reads 0x%08h (resp %b), expected %0d: %s",
+                             address, data, resp, 16'(expected), what));
   endtask
 
   // ----------------------------------------------------------------------
@@ -1546,6 +1588,30 @@ module pwr_slice_tb;
     wait_drains();
     reg_check(ADDR_FRAME_COUNT);
     reg_check(ADDR_WINDOW_COUNT);
+
+    // rst_core_n is sampled at edge E and the core resets at edges E+4 and
+    // E+5, so words taken from E+1 to E+4 are still in the pipeline then.
+    note("shortest core reset against one-word windows taken up to the edge the core resets");
+    for (int offset = 0; offset < 4; offset++) begin
+      set_window_len(1);
+      quiesce();
+      tog_release_cycle = NEVER;
+      push_word(random_word(50), 4, 1);
+      push_word(random_word(50), 5, 1);
+      tog_through_reset = 1;
+      request_core_reset(1);
+      tog_release_cycle = core_flush_cycle - 4 + offset;
+      wait_core_ready();
+      tog_release_cycle = 0;
+      if (tog_through_reset || tog_queue.size() != 0)
+        report_error("bench expected the words left at the core reset to be dropped");
+      set_window_len(1);
+      push_word(random_word(50), 6, 1);
+      push_word(random_word(50), 7, 1);
+      quiesce();
+      expect_count(ADDR_FRAME_COUNT, 2, "frames after a core reset that cut off words in flight");
+      expect_count(ADDR_WINDOW_COUNT, 2, "windows after a core reset that cut off words in flight");
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -1615,6 +1681,7 @@ module pwr_slice_tb;
   // ----------------------------------------------------------------------
   task automatic test_oneword();
     logic [LANES-1:0] zero_word = '0;
+    int               base;
     start_up();
     load_map_random(0, 255);
     load_staging(0);
@@ -1689,12 +1756,34 @@ module pwr_slice_tb;
     wait_drains();
     reg_check(ADDR_FRAME_COUNT);
     reg_check(ADDR_WINDOW_COUNT);
+
+    // Two instances take 2,048 full-weight words each per window, so their
+    // sums carry up to bit 33. The words come in pairs, so half of them add
+    // to an entry read from the bank and half to the forwarded entry.
+    note("frames of 256 full-weight words on two instances, one window in each bank");
+    load_staging(2);
+    reg_write(ADDR_COMMIT, 32'd8);
+    reg_write(ADDR_COMMIT, 32'd9);
+    map_group(8, 100);
+    map_group(9, 101);
+    set_window_len(16);
+    base = model.window_count;
+    for (int f = 0; f < 32; f++)
+      for (int i = 0; i < 256; i++)
+        push_word('1, 8 + (i / 2) % 2, i == 255);
+    settle();
+    wait_totals();
+    wait_drains();
+    expect_count(ADDR_WINDOW_COUNT, base + 2, "two windows of full-weight frames");
   endtask
 
   // ----------------------------------------------------------------------
   // Run: window boundaries
   // ----------------------------------------------------------------------
   task automatic test_windows();
+    int base;
+    int frames_before;
+
     start_up();
     load_map_random(0, 255);
     load_staging(0);
@@ -1726,18 +1815,37 @@ module pwr_slice_tb;
     wait_totals();
 
     note("a write in the middle of a window applies from the next one");
+    if (model.words_in_window != 0)
+      report_error("bench expected no word in the current window");
+    base = model.window_count;
     set_window_len(3);
     push_frame(1, 0, 3, 50);
     settle();
     push_frame(2, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base, "two frames into a window of 3");
     push_frame(1, 0, 3, 50);
     settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 1, "window of 3 frames");
     push_word(random_word(50), 2, 0);
     settle();
     if (!model.frame_open)
       report_error("bench expected an open frame");
     set_window_len(5);
     push_word(random_word(50), 3, 1);
+    push_frame(1, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 1, "window that took 3 before the write of 5, after 2 frames");
+    push_frame(2, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 2, "window that took 3 before the write of 5, after 3 frames");
+    for (int f = 0; f < 4; f++)
+      push_frame(2, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 2, "first window of 5 frames, after 4");
+    push_frame(1, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 3, "first window of 5 frames, after 5");
     gen_max_words = 2;
     gen_frames_left = 14;
     settle();
@@ -1746,55 +1854,105 @@ module pwr_slice_tb;
     wait_drains();
     reg_check(ADDR_WINDOW_COUNT);
 
-    note("a write while the next window waits for its bank applies one window later");
+    // With dr_ready low both banks stay busy after two one-frame windows,
+    // so the third window cannot take a word until a drain ends.
+    note("a write before the first word of a window applies to it, also while it waits for its bank");
     set_window_len(1);
     window_end();
     wait_drains();
+    base = model.window_count;
     dr_ready_percent = 0;
     push_frame(1, 0, 3, 50);
     push_frame(1, 0, 3, 50);
     settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 2, "two windows of one frame");
+    reg_check(ADDR_STATUS);
     set_window_len(3);
-    push_frame(1, 0, 3, 50);
-    push_frame(1, 0, 3, 50);
-    push_frame(1, 0, 3, 50);
-    push_frame(1, 0, 3, 50);
+    for (int f = 0; f < 4; f++)
+      push_frame(1, 0, 3, 50);
     wait_cycles(20);
+    if (model.words_in_window != 0 || tog_queue.size() != 4)
+      report_error("bench expected the third window to wait for its bank");
     dr_ready_percent = 100;
     settle();
     wait_totals();
     wait_drains();
-    window_end();
+    expect_count(ADDR_WINDOW_COUNT, base + 3, "window written to 3 while it waited for its bank, after 4 frames");
+    push_frame(1, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 3, "next window of 3 frames, after 2");
+    push_frame(1, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 4, "next window of 3 frames, after 3");
+    wait_totals();
     wait_drains();
 
-    note("WINDOW_LEN 0 is 65,535 frames; the counters wrap on the way");
+    // The first word is taken with WINDOW_LEN 0, and the write of 1 that
+    // follows must wait for the next window.
+    // Groups 0 to 3 all map to instance 9, so its count reaches 65,535.
+    note("WINDOW_LEN 0 is 65,535 frames; the frame counter wraps on the way");
     set_window_len(0);
     window_end();
-    set_window_len(1);
     wait_drains();
+    base = model.window_count;
+    frames_before = model.frame_count;
+    push_frame(1, 0, 3, 50);
+    settle();
+    set_window_len(1);
     gen_group_low = 0;
-    gen_group_high = 15;
+    gen_group_high = 3;
     gen_min_words = 1;
     gen_max_words = 1;
     wait_limit = 200000;
-    gen_frames_left = 65535 + 3;
+    gen_frames_left = 65535 - 2;
     settle();
     wait_limit = 20000;
-    wait_totals();
-    wait_drains();
-    reg_check(ADDR_FRAME_COUNT);
-    reg_check(ADDR_WINDOW_COUNT);
-    reg_check(ADDR_STATUS);
-
-    note("the first window after a core reset takes the reset value");
-    request_core_reset(1);
-    wait_core_ready();
-    set_window_len(2);
-    gen_frames_left = 20;
+    expect_count(ADDR_WINDOW_COUNT, base, "window of WINDOW_LEN 0 after 65,534 frames");
+    push_frame(1, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, base + 1, "window of WINDOW_LEN 0 after 65,535 frames");
+    if (model.drains.size() == 0 || model.drains[model.drains.size() - 1].entry[9][63:48] != 16'hFFFF)
+      report_error("bench expected instance 9 to count 65,535 frames in the long window");
+    gen_frames_left = 3;
     settle();
     wait_totals();
     wait_drains();
-    reg_check(ADDR_WINDOW_COUNT);
+    expect_count(ADDR_WINDOW_COUNT, base + 4, "three windows of one frame after the long one");
+    expect_count(ADDR_FRAME_COUNT, frames_before + 65535 + 3, "frame counter past its wrap");
+    if (frames_before + 65535 + 3 < 65536)
+      report_error("bench expected the frame counter to wrap");
+    reg_check(ADDR_STATUS);
+
+    note("the first window after a core reset takes a value written before its first word");
+    request_core_reset(1);
+    wait_core_ready();
+    reg_check(ADDR_WINDOW_LEN);
+    set_window_len(2);
+    push_frame(1, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, 0, "first window after the core reset, after 1 frame");
+    push_frame(2, 0, 3, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, 1, "first window after the core reset, written to 2");
+    gen_max_words = 1;
+    gen_frames_left = 18;
+    settle();
+    wait_totals();
+    wait_drains();
+    expect_count(ADDR_WINDOW_COUNT, 10, "windows of 2 frames after the core reset");
+
+    note("with no write, the first window after a core reset takes the reset value");
+    request_core_reset(1);
+    wait_core_ready();
+    gen_frames_left = 15;
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, 0, "first window after the core reset, after 15 frames");
+    push_frame(1, 0, 15, 50);
+    settle();
+    expect_count(ADDR_WINDOW_COUNT, 1, "first window after the core reset, after 16 frames");
+    wait_totals();
+    wait_drains();
+    reg_check(ADDR_WINDOW_LEN);
   endtask
 
   // ----------------------------------------------------------------------
