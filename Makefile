@@ -16,7 +16,8 @@ CONFIG      := signoff/$(DESIGN).toml
 export TMPDIR ?= /tmp
 
 .PHONY: all synth floorplan place equivalence early check-floorplan sim \
-        check-tools signoff-function signoff ci clean FORCE
+        check-tools signoff-function layout signoff ci clean FORCE \
+        views gds lef lib-ss lib-ff netlist spef sdc picture
 
 all: place
 
@@ -72,13 +73,39 @@ synth: $(SYNTH_NETLIST)
 
 FLOW_WORK    := $(BUILD)/flow
 RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+
+# A new netlist, constraint, setting or floorplan script starts the layout
+# afresh. The scripts of later stages redo their own stage and the rest.
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_bands.tcl \
+                     flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_enable.tcl
+CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl
+FINISH_SCRIPTS    := flow/layer_rc.tcl flow/cell_count.tcl
+
 FLOW_INPUTS  := $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk \
-                $(wildcard flow/*.tcl) tools/flow.mk
+                $(FLOORPLAN_SCRIPTS) tools/flow.mk
 
 $(STAMPS)/flow.sha: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(FLOW_INPUTS))
 
-# A new netlist or flow setting starts the layout afresh.
+$(STAMPS)/layout_place.sha: FORCE
+	$(call write_stamp,$(PLACE_SCRIPTS))
+
+$(STAMPS)/layout_cts.sha: FORCE
+	$(call write_stamp,$(CTS_SCRIPTS))
+
+$(STAMPS)/layout_finish.sha: FORCE
+	$(call write_stamp,$(FINISH_SCRIPTS))
+
+# First database of each stage. Removing it makes the flow redo that stage
+# and, by the dates of the later databases, every stage after it.
+FIRST_place  := 3_1_place_gp_skip_io.odb
+FIRST_cts    := 4_1_cts.odb
+FIRST_finish := 6_1_fill.odb
+
+restart_stages = $(foreach stage,place cts finish, \
+                   $(if $(filter %/layout_$(stage).sha,$?),rm -f $(RESULTS)/$(FIRST_$(stage));))
+
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/flow.sha
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(RESULTS)
@@ -88,7 +115,8 @@ $(RESULTS)/1_2_yosys.v: $(STAMPS)/flow.sha
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v
 	$(LAYOUT) $(abspath $@)
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/1_2_yosys.v
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/layout_place.sha
+	$(restart_stages)
 	$(LAYOUT) $(abspath $@)
 
 PLACE_DIR      := $(BUILD)/place
@@ -173,9 +201,11 @@ ci:
 # Whole flow and sign-off
 # ----------------------------------------------------------------------
 
-FINAL_DIR := $(BUILD)/final
+FINAL_DIR     := $(BUILD)/final
+LAYOUT_STAMPS := $(STAMPS)/layout_place.sha $(STAMPS)/layout_cts.sha $(STAMPS)/layout_finish.sha
 
-$(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(RESULTS)/1_2_yosys.v
+$(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(RESULTS)/1_2_yosys.v $(LAYOUT_STAMPS)
+	$(restart_stages)
 	$(LAYOUT) finish
 
 $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds &: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
@@ -183,8 +213,65 @@ $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds &: $(RESULTS)/6_final.def 
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 
+layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 	signoff run $(CONFIG) -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+# The timing models are written from the final constraints without their
+# driving cells, each corner in a session of its own.
+MODEL_SDC := $(RESULTS)/6_final_model.sdc
+
+$(MODEL_SDC): $(RESULTS)/6_final.def
+	grep -v set_driving_cell $(RESULTS)/6_final.sdc > $@
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(RESULTS)/6_final.def
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+
+$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_KIND=lef \
+	  VIEW_SDC=6_final.sdc VIEW_FILE=$(abspath $@)
+
+$(VIEWS)/$(DESIGN)_ss.lib: $(MODEL_SDC) flow/views.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_KIND=lib CORNERS=slow \
+	  VIEW_SDC=$(notdir $(MODEL_SDC)) VIEW_LIBRARY=$(DESIGN)_ss VIEW_FILE=$(abspath $@)
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(MODEL_SDC) flow/views.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_KIND=lib CORNERS=fast \
+	  VIEW_SDC=$(notdir $(MODEL_SDC)) VIEW_LIBRARY=$(DESIGN)_ff VIEW_FILE=$(abspath $@)
+
+gds:     $(VIEWS)/$(DESIGN).gds
+lef:     $(VIEWS)/$(DESIGN).lef
+lib-ss:  $(VIEWS)/$(DESIGN)_ss.lib
+lib-ff:  $(VIEWS)/$(DESIGN)_ff.lib
+netlist: $(VIEWS)/$(DESIGN).v
+spef:    $(VIEWS)/$(DESIGN).spef
+sdc:     $(VIEWS)/$(DESIGN).sdc
+
+views: gds lef lib-ss lib-ff netlist spef sdc
+
+# The picture of the routed layout in doc/ is drawn by OpenROAD's GUI.
+doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+picture: doc/layout.png
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -59,7 +59,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # reports it. It is set once from the netlist at RTL freeze, and the
 # outline never grows after that. The macros take 8 x 33.25 x 84.0 plus
 # 2 x 8.36 x 33.6 um2.
-SYNTH_CELL_AREA       ?= 3600
+SYNTH_CELL_AREA       ?= 3817
 MACRO_AREA             = 22905.8
 START_UTILIZATION      = 0.52
 DIE_ASPECT             = 1.3
@@ -93,6 +93,7 @@ export PRE_PDN_TCL                   = $(LAYOUT_DIR)/m7_bands.tcl
 export PDN_TCL                       = $(LAYOUT_DIR)/pdn.tcl
 
 export PRE_FINAL_REPORT_TCL          = $(LAYOUT_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL         = $(LAYOUT_DIR)/cell_count.tcl
 
 export MACRO_PLACE_HALO              = 2 2
 export MACRO_ROWS_HALO_X             = 2
@@ -104,6 +105,24 @@ export MACRO_ROWS_HALO_Y             = 2
 
 export POST_FLOORPLAN_TCL            = $(LAYOUT_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL               = $(LAYOUT_DIR)/scan_enable.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which exists
+# only once the tree is built. The flow's own repair after the tree is
+# skipped, and the hook reads the constraints again before it repairs.
+# SDC_FILE is no longer set by then, so the path goes under its own name.
+export PRE_CTS_TCL                   = $(LAYOUT_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL                  = $(LAYOUT_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING        = 1
+export CLOCKED_SDC_FILE              = $(SDC_FILE)
+
+# Detailed routing takes most of the hold margin back on the south port
+# paths, and a larger one only adds buffers at the macro inputs.
+export HOLD_SLACK_MARGIN             = 10
 
 # ----------------------------------------------------------------------
 # Routing

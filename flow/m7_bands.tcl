@@ -36,6 +36,7 @@ if {[dict size $columns] != 4} {
 set band_tracks [expr {int(ceil($track_count / 12.0))}]
 set half_wire   [expr {[$m7 getWidth] / 2}]
 
+set band_edges {}
 foreach centre [lsort -integer [dict values $columns]] {
   set nearest 0
   foreach track $tracks {
@@ -49,6 +50,11 @@ foreach centre [lsort -integer [dict values $columns]] {
   set left  [expr {[lindex $tracks $first] - $half_wire}]
   set right [expr {[lindex $tracks $last] + $half_wire}]
   odb::dbObstruction_create $block $m7 $left [$die yMin] $right [$die yMax]
+  lappend band_edges [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]
   utl::info FLW 921 "M7 band [format {%.3f to %.3f} [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]] um,\
     $band_tracks of $track_count tracks."
 }
+
+# The routing blockages are removed before the final database is written,
+# so the band edges are kept as a property for the abstract.
+odb::dbStringProperty_create $block m7_bands $band_edges

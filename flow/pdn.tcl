@@ -84,12 +84,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins run across them on M4. M5 straps over each
 # macro reach them and carry the current up to the core's M6 straps.
-# The bin banks draw the most current for their size, so their straps
-# stand closer.
+# The bin banks draw the most current for their size and stand in the
+# corner, outside the M7 bands, so they get M6 and M7 straps of their
+# own down from the M8 mesh. Without them their ground dropped 2.4 %
+# in run r4.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 2.0
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid banks -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.5
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.8   -pitch 2.7  -offset 0.5
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
 
 define_pdn_grid -name weights -voltage_domains CORE -macro -cells fakeram7_256x256 -halo 2.0
 add_pdn_stripe -grid weights -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0

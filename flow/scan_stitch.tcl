@@ -10,6 +10,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set chain_count  8
 set lockup_cell  DLLx1_ASAP7_75t_L
 set output_cell  AND2x2_ASAP7_75t_L
+set buffer_cell  BUFx2_ASAP7_75t_L
 set band_height  5.4
 
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -218,10 +219,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set gate [odb::dbInst_create $block [$db findMaster $output_cell] "scan_out_gate_${chain}"]
+  set gated_net [odb::dbNet_create $block "scan_out_${chain}_and"]
   [$gate findITerm A] connect $scan_enable
   [$gate findITerm B] connect $previous_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
   place_near $gate [lindex $previous 1] [lindex $previous 2]
+
+  # The port gets a buffer of its own beside its pin, as every other
+  # output has one. Later repairs would take it out as a buffer that
+  # gains no time, so it is kept from them.
+  set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "scan_out_buffer_${chain}"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setDoNotTouch 1
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  place_near $buffer [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]
 
   utl::info FLW 945 "Chain $chain: [llength $members] flops."
 }

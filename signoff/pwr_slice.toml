@@ -6,6 +6,10 @@
 include = "signoff/pwr_slice.limits.toml"
 design  = "design.json"
 
+# clk_cfg rises with every second clk_core edge from the same source, and
+# paths between the domains are timed at one clk_core period.
+related_clocks = [["clk_cfg", "clk_core"]]
+
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
@@ -53,3 +57,8 @@ reason = "scan flops and chains are placed after the floorplan, and the RTL ties
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from clk_cfg to clk_core flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of both responses is always 0"

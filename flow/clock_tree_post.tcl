@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------
+# clock_tree_post.tcl
+# Tree balance, macro clock offset and repair
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Port budgets from the built tree
+# ----------------------------------------------------------------------
+
+# The constraints count the port delays from the mean register arrival
+# once the tree stands, so they are read again here.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(CLOCKED_SDC_FILE)
+
+# Rising clock arrival at a pin, midway between early and late, or an
+# empty string where the pin sees no rising edge.
+proc rising_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  foreach line [split $text \n] {
+    if {[regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return ""
+}
+
+# Takes out a buffer that insert_buffer put in: its loads go back to the
+# net at its input.
+proc take_out_buffer {name} {
+  set block  [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# ----------------------------------------------------------------------
+# Macro clocks ahead of the registers
+# ----------------------------------------------------------------------
+
+# The macro clock pins get a tree of their own, rooted in a buffer beside
+# the clk_core port, so that the register tree keeps its balance. Its
+# looser slew aim keeps it shallow, and it is not made to wait for the
+# register tree, so it arrives early. Buffers ahead of its root then
+# bring the mean macro arrival to the offset ahead of the mean register
+# arrival at the slow corner.
+set macro_offset 50.0
+set root_cell    BUFx4f_ASAP7_75t_L
+set delay_cell   BUFx4_ASAP7_75t_L
+
+set core_port [$block findBTerm clk_core]
+set core_net  [$core_port getNet]
+set core_box  [[lindex [$core_port getBPins] 0] getBBox]
+set core_x    [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
+set core_y    [expr {[$core_box yMax] / double($dbu) + 3.0}]
+
+set macro_pins {}
+foreach iterm $::macro_clock_pins {
+  $iterm connect $core_net
+  lappend macro_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set macro_root [insert_buffer -buffer_cell $root_cell -load_pins $macro_pins \
+                  -location [list $core_x $core_y] -buffer_name macro_clock_root -net_name macro_clock]
+set macro_net  [get_nets -of_objects [get_pins [get_full_name $macro_root]/Y]]
+clock_tree_synthesis -clk_nets [get_full_name $macro_net] -no_tree_balance -max_slew 40
+
+proc macro_lead {macro_pins} {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach pin $macro_pins {
+    set total [expr {$total + [rising_arrival $pin slow]}]
+  }
+  expr {[mean_clock_arrival clk_core slow] - $total / [llength $macro_pins]}
+}
+
+# Each delay buffer stays only if it brings the lead nearer the offset.
+set macro_delays {}
+set miss [expr {[macro_lead $macro_pins] - $macro_offset}]
+while {$miss > 0 && [llength $macro_delays] < 20} {
+  set buffer [get_full_name [insert_buffer -buffer_cell $delay_cell \
+                -load_pins [get_pins [get_full_name $macro_root]/A] -location [list $core_x $core_y] \
+                -buffer_name macro_clock_delay -net_name macro_clock_delay]]
+  set next [expr {[macro_lead $macro_pins] - $macro_offset}]
+  if {abs($next) >= abs($miss)} {
+    take_out_buffer $buffer
+    break
+  }
+  lappend macro_delays $buffer
+  set miss $next
+}
+set_dont_touch [get_cells [concat [list [get_full_name $macro_root]] $macro_delays]]
+estimate_parasitics -placement
+utl::info FLW 961 "The macro tree takes [llength $macro_delays] delay buffers, [format %.1f $miss] ps from the offset."
+
+# ----------------------------------------------------------------------
+# clk_cfg on the insertion delay of clk_core
+# ----------------------------------------------------------------------
+
+# clk_cfg has a hundred registers and a shallow tree. Buffers at its root
+# bring its mean arrival to that of clk_core, so that the bridge between
+# the domains sees little skew at either corner.
+set cfg_port     [$block findBTerm clk_cfg]
+set cfg_box      [[lindex [$cfg_port getBPins] 0] getBBox]
+set cfg_x        [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2.0 / $dbu}]
+set cfg_y        [expr {[$cfg_box yMax] / double($dbu) + 3.0}]
+set delay_cells  {}
+
+proc cfg_shortfall {} {
+  estimate_parasitics -placement
+  expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}
+}
+
+set shortfall [cfg_shortfall]
+while {$shortfall > 0 && [llength $delay_cells] < 20} {
+  set buffer [get_full_name [insert_buffer -buffer_cell $delay_cell -net [[$cfg_port getNet] getName] \
+                -location [list $cfg_x $cfg_y] -buffer_name clk_cfg_delay -net_name clk_cfg_delay]]
+  set next [cfg_shortfall]
+  if {abs($next) >= abs($shortfall)} {
+    take_out_buffer $buffer
+    break
+  }
+  lappend delay_cells $buffer
+  set shortfall $next
+}
+if {[llength $delay_cells]} {
+  set_dont_touch [get_cells $delay_cells]
+}
+estimate_parasitics -placement
+utl::info FLW 960 "clk_cfg takes [llength $delay_cells] delay buffers, [format %.1f $shortfall] ps short of clk_core."
+
+# ----------------------------------------------------------------------
+# Legalise and report the offsets
+# ----------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+foreach scene {slow fast} {
+  set core_mean [mean_clock_arrival clk_core $scene]
+  utl::info FLW 962 [format "%s: clk_core mean %.1f ps, clk_cfg mean %.1f ps" \
+    $scene $core_mean [mean_clock_arrival clk_cfg $scene]]
+  foreach pin $macro_pins {
+    utl::info FLW 963 [format "%s: %s %.1f ps ahead of the mean" $scene [get_full_name $pin] \
+      [expr {$core_mean - [rising_arrival $pin $scene]}]]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,51 @@
+Layout runs of pwr_slice
+========================
+
+The slice was taken from its placed design to a routed, signed-off layout in
+the runs below. Each run used the synthesized netlist of the same RTL, eight
+threads for the layout and eight for sign-off. Runs r1 to r2c were made in a
+scratch copy of the flow, r0 and r3 to r5 by ``make layout`` in ``build/``.
+
+1 Runs
+------
+
+The following table gives the figures of each run. WNS, TNS and hold are the
+flow's own figures at the last stage reached, in ps, with sign-off's in
+brackets where it ran. Overflow is that of global routing at its end, DRC the
+router's markers after detailed routing. Cells are the placed cells without
+taps and fill, area is the standard-cell area with taps, and hold buffers are
+counted after hold repair, those at macro inputs separately.
+
+====  =========================================  ========  ============  =====  ============  ========  ===  ========  ======  =============
+Run   Change                                     Stage     WNS           TNS    Hold          Overflow  DRC  Area um2  Cells   Hold buffers
+====  =========================================  ========  ============  =====  ============  ========  ===  ========  ======  =============
+r0    settings as committed (stock tree)         GDS       +50 (-197)    0      +6.6 (+6.3)   0         0    5402      36152   7922 (n/c)
+r1    clock tree hooks, macro tree, scan_en      GDS       +89 (+94)     0      +8.8 (+7.1)   0         0    5488      37140   8839 (7062)
+r2a   r1 with HB delay cells free                GR        +94           0      +10.0         0         1    5141      34403   6102 (n/c)
+r2b   r1 with 65 ps macro lead                   GR        +81           0      +10.0         0         --   5191      33873   5704 (n/c)
+r2c   macro tree slew 40 ps, HB cells free       DR        +74           0      +10.0         0         0    5047      33602   5399 (n/c)
+r2    macro tree slew 40 ps                      GDS       +90 (+94)     0      +2.4 (+1.7)   0         0    5264      34655   6492 (4756)
+r3    outline from 3817 um2, hold margin 15 ps   GDS       +87           0      +2.6          0         0    5521      37536   9233 (5969)
+r4    hold margin 10 ps                          GDS       +71 (+69)     0      +6.0 (+7.3)   0         0    5398      36202   7899 (6031)
+r5    bin bank grid with M6 and M7 straps        GDS       +56 (+68)     0      +6.0 (+7.0)   0         0    5395      36124   7832 (5786)
+====  =========================================  ========  ============  =====  ============  ========  ===  ========  ======  =============
+
+Stages: GR global route, DR detailed route, GDS the whole flow. "n/c" marks
+hold counts that were not split by pin, and "--" a run that stopped before
+detailed routing.
+
+2 Records
+---------
+
+The runs that decided something have a record of their own:
+
+- ``r0-stock-flow.rst``: port budgets against an ideal clock, scan enable and
+  scan output ports (r0).
+- ``r1-clock-tree.rst``: register, macro and clk_cfg trees (r1).
+- ``r2-macro-hold.rst``: macro clock lead and hold buffers at the macro
+  inputs, with the count that design review finding R9 asks for (r1 to r2).
+- ``r4-signoff.rst``: the first whole sign-off and its four misses (r3, r4).
+- ``r5-signoff.rst``: the second and third whole sign-off (r5), the last with
+  ``--record``, which wrote ``signoff.csv``.
+- ``stage-e2-rvt.rst``: stage E1 to E2 at SS as built and with the lane_sum
+  cells in RVT, for design review finding R4 (``stage_e2_rvt.tcl``).
