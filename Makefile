@@ -160,7 +160,7 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(DESIGN).function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(DESIGN).function -j $(THREADS)
 
 # Every run of the bench in the simulator, in four states
 sim: $(SIM_CELLS)
@@ -215,8 +215,15 @@ $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds &: $(RESULTS)/6_final.def 
 
 layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 
+# The sign-off command and the own checks both run, so that one report
+# lists every miss.
 signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
-	signoff run $(CONFIG) -j $(THREADS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Hand-off views
