@@ -15,14 +15,14 @@ The findings are listed in the following table.
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | ID    | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                   | Status |
 +=======+================================================+==========+==========================================+==============================+========+
-| DR-1  | The last word of a window reads its bin at E4  | high     | Each word carries its window's bank tag. | test=windows, with           | open   |
+| DR-1  | The last word of a window reads its bin at E4  | high     | Each word carries its window's bank tag. | test=windows, with           | passed |
 |       | and writes at E5, while the first word of the  |          | The read, the write and the forwarding   | back-to-back window ends on  |        |
 |       | next window reads at E5. A single bank select  |          | compare use the tag, and a bank drains   | one instance at WINDOW_LEN 1 |        |
 |       | that swaps after the write sends the new word  |          | after the last word with its tag has     | and 2                        |        |
 |       | to the old bank, and the partial sum of its    |          | been written.                            |                              |        |
 |       | instance moves into the wrong window.          |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-2  | With WINDOW_LEN 1 and one-word frames, an      | high     | The ingress tracks the banks of ended    | test=drainstall, with        | open   |
+| DR-2  | With WINDOW_LEN 1 and one-word frames, an      | high     | The ingress tracks the banks of ended    | test=drainstall, with        | passed |
 |       | ingress that waits only for the drain before   |          | windows until they are drained and       | dr_ready low for 300 cycles  |        |
 |       | last admits the first word of window w+2 while |          | cleared, and admits the first word of a  | and each drained entry       |        |
 |       | the bank of window w is still draining. That   |          | window only when its bank is clear. The  | checked                      |        |
@@ -30,43 +30,43 @@ The findings are listed in the following table.
 |       | with dr_ready low a second drain would start   |          |                                          |                              |        |
 |       | on the same stream.                            |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-3  | Two one-word frames on one instance follow     | high     | Each word carries a first-of-frame bit,  | test=oneword, with two and   | open   |
+| DR-3  | Two one-word frames on one instance follow     | high     | Each word carries a first-of-frame bit,  | test=oneword, with two and   | passed |
 |       | each other, both with nonzero sums. The second |          | and the count decision ignores the flag  | three back-to-back one-word  |        |
 |       | word reads the instance flag before the clear  |          | for the first word of a frame.           | frames and a frame of zero   |        |
 |       | for its frame has landed, and the instance     |          |                                          | sums only                    |        |
 |       | counts one active frame instead of two.        |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-4  | The first compression stage was budgeted at    | high     | Three levels of 4:2 compressors on       | Trial placement, slow-corner | open   |
+| DR-4  | The first compression stage was budgeted at    | high     | Three levels of 4:2 compressors on       | Trial placement, slow-corner | partly |
 |       | the carry delay of a full adder. The sum       |          | interleaved weight columns, written as   | report of stage E1 to E2,    |        |
 |       | output is the critical one, and at the loads   |          | XOR and majority logic. The weight       | repeated with lane_sum held  |        |
 |       | of the pin edge stage E1 to E2 comes to about  |          | macros are clocked about 50 ps early,    | to RVT                       |        |
 |       | 906 ps in LVT and 1,108 ps in RVT, with no     |          | and a spare latency cycle is kept for a  |                              |        |
 |       | room for RVT in lane_sum.                      |          | register after the first level.          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-5  | A one-word frame is accepted as its window     | medium   | The hold is decided while the window's   | Latency assertion on each    | open   |
+| DR-5  | A one-word frame is accepted as its window     | medium   | The hold is decided while the window's   | Latency assertion on each    | passed |
 |       | ends while a drain is stalled. Holding that    |          | last word is accepted, so tog_ready      | frame in test=drainstall and |        |
 |       | word until the drain finishes presents its     |          | falls for the next cycle and no accepted | test=workload                |        |
 |       | total more than 130 cycles after acceptance.   |          | word waits.                              |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-6  | The fabric stops after its last frame, and     | medium   | With no frame open the command ends the  | test=winend                  | open   |
+| DR-6  | The fabric stops after its last frame, and     | medium   | With no frame open the command ends the  | test=winend                  | passed |
 |       | software then issues the window-end command.   |          | window at once, and a close marker       |                              |        |
 |       | No later word carries the end of the window,   |          | follows the window's last word down the  |                              |        |
 |       | and the last window is not drained.            |          | pipeline to start the drain.             |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-7  | rst_core_n is low for one clk_cfg cycle and an | medium   | AWREADY, WREADY and ARREADY stay low     | test=resets, with the        | open   |
+| DR-7  | rst_core_n is low for one clk_cfg cycle and an | medium   | AWREADY, WREADY and ARREADY stay low     | test=resets, with the        | passed |
 |       | AXI write follows in the first cycle after it. |          | while the sampled reset, any stage of    | shortest core reset and an   |        |
 |       | The ready flops see only the sampled reset and |          | the core reset pipeline or an unfinished | access in the first cycle    |        |
 |       | an init_done that has not yet fallen, and take |          | initialization shows the core busy.      | after each reset             |        |
 |       | the write while the core is still in reset.    |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-8  | scan_in is timed on clk_cfg in func mode, and  | medium   | Each chain starts on a clk_cfg flop      | Sign-off setup in func mode  | open   |
+| DR-8  | scan_in is timed on clk_cfg in func mode, and  | medium   | Each chain starts on a clk_cfg flop      | Sign-off setup in func mode  | passed |
 |       | the scan input of a flop is timed whatever     |          | beside its scan_in pin and changes to    | at the slow corner on the    |        |
 |       | scan_en holds. A chain head on clk_core        |          | clk_core through a lockup latch.         | scan_in paths, and the scan  |        |
 |       | captures one core period after the launch and  |          | scan_out is gated by scan_en.            | check of chain heads and     |        |
 |       | leaves about 48 ps for the port buffer and     |          |                                          | lockup latches               |        |
 |       | wire.                                          |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-9  | Each weight macro input has a 50 ps hold time  | medium   | The placed count after hold repair is    | Cell count after hold repair | open   |
+| DR-9  | Each weight macro input has a 50 ps hold time  | medium   | The placed count after hold repair is    | Cell count after hold repair | passed |
 |       | that also binds at FF, against about 30 ps     |          | compared with 48,000. The macro clock    | in the first routed run,     |        |
 |       | from the staging flops beside the pins. The    |          | offset reduces the buffers, and the      | with the hold buffers at     |        |
 |       | resulting 4,100 to 10,200 hold buffers are     |          | channels leave room for the rest.        | macro pins counted apart     |        |
@@ -74,35 +74,49 @@ The findings are listed in the following table.
 |       | comparing that count with 48,000 would size    |          |                                          |                              |        |
 |       | the design on the wrong basis.                 |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-10 | A window-end command takes effect in the cycle | medium   | A word accepted in the cycle of the      | test=winend                  | open   |
+| DR-10 | A window-end command takes effect in the cycle | medium   | A word accepted in the cycle of the      | test=winend                  | passed |
 |       | that accepts the first word of a frame. If the |          | command counts as an open frame, and the |                              |        |
 |       | ingress saw no open frame, the window would    |          | window ends after that frame (rule 2 of  |                              |        |
 |       | close at once, and that word and the rest of   |          | the window-end command).                 |                              |        |
 |       | its frame could fall into different windows.   |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-11 | While a long drain is stalled, software issues | high     | A command has no effect while the        | test=winend, with commands   | open   |
+| DR-11 | While a long drain is stalled, software issues | high     | A command has no effect while the        | test=winend, with commands   | passed |
 |       | window-end commands on an idle stream. Each    |          | current window's bank is not yet drained | issued while dr_ready is low |        |
 |       | would close another empty window. More windows |          | and cleared (rule 1). At most two        |                              |        |
 |       | would then be closed than there are banks and  |          | windows are closed and not drained.      |                              |        |
 |       | a bank would be reused while it drains.        |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-12 | After rst_cfg_n alone the core still completes | medium   | The core side of the bridge reports      | test=resets, with rst_cfg_n  | open   |
+| DR-12 | After rst_cfg_n alone the core still completes | medium   | The core side of the bridge reports      | test=resets, with rst_cfg_n  | passed |
 |       | the access in flight and raises its            |          | bridge_busy. The slave raises a request, | during a COMMIT and during a |        |
 |       | acknowledge. A new access from the reset slave |          | and its READY signals, only when         | read, and an access in the   |        |
 |       | could take that acknowledge for itself and     |          | bridge_busy and bridge_ack are both low. | first cycle after it         |        |
 |       | return the old data, or answer a write before  |          |                                          |                              |        |
 |       | it is done.                                    |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-13 | rst_core_n interrupts a frame and the fabric   | medium   | No logic fix, because the slice cannot   | test=resets, with a core     | open   |
+| DR-13 | rst_core_n interrupts a frame and the fabric   | medium   | No logic fix, because the slice cannot   | test=resets, with a core     | passed |
 |       | then sends the rest of it. The slice takes     |          | tell the rest of a frame from a new one. | reset in mid-frame           |        |
 |       | that rest as frame 0 and reports its total as  |          | The first word after a core reset starts |                              |        |
 |       | a valid frame.                                 |          | a frame, and the fabric must abandon the |                              |        |
 |       |                                                |          | interrupted frame and resume at a frame  |                              |        |
 |       |                                                |          | boundary.                                |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-14 | Software lowers WINDOW_LEN below the number of | medium   | WINDOW_LEN is taken when the first word  | test=windows, with           | open   |
+| DR-14 | Software lowers WINDOW_LEN below the number of | medium   | WINDOW_LEN is taken when the first word  | test=windows, with           | passed |
 |       | frames that the current window already holds.  |          | of each window is accepted, and a write  | WINDOW_LEN written during a  |        |
 |       | A compare against the live register no longer  |          | applies from the next window to start.   | window, lower, higher and 0  |        |
 |       | matches, and the window runs on until its      |          | A value of 0 means 65,535 frames.        |                              |        |
 |       | counter wraps.                                 |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+
+The outcomes come from the whole sign-off of run r5 at commit 90ed930, whose
+bench runs all pass (runs/r5-signoff.rst), and from the run records named
+below.
+
+* DR-4 is met in LVT only. Stage E1 to E2 has 150.7 ps of setup slack at SS
+  as built, and misses by 67.8 ps with every lane_sum cell in RVT
+  (runs/stage-e2-rvt.rst). The leakage recovery can therefore not move
+  lane_sum to RVT whole.
+* DR-8 is covered by func-mode setup at SS in sign-off, which passes, and by
+  the scan check, which finds each chain head on a clk_cfg flop and one
+  lockup latch in each chain.
+* DR-9: run r5 has 36,124 placed cells after hold repair, below 48,000. Of its
+  7,832 hold buffers, 5,786 stand at macro inputs (runs/r2-macro-hold.rst).

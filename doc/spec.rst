@@ -227,8 +227,8 @@ credit loop of section 5.1.
 
 The estimated and the measured cell counts are given in the following table.
 The synthesized figures come from the synthesis of commit c63f43b+ at the SS
-corner in LVT. The layout figures are left open until a routed run reports
-them.
+corner in LVT, and the layout figures from the routed run r5 of commit 90ed930
+(runs/r5-signoff.rst).
 
 +--------------------------------------+-------------------+-----------------------------------+
 | Item                                 | Estimate          | Measured                          |
@@ -237,11 +237,11 @@ them.
 +--------------------------------------+-------------------+-----------------------------------+
 | Synthesized cells                    | 25,000            | 25,956, the ten macros included   |
 +--------------------------------------+-------------------+-----------------------------------+
-| Hold buffers at weight macro inputs  | 4,100 to 10,200   | open (routed run)                 |
+| Hold buffers at weight macro inputs  | 4,100 to 10,200   | 5,786 at macro inputs, of 7,832   |
 +--------------------------------------+-------------------+-----------------------------------+
-| Buffers on scan shift paths          | 1,700             | open (routed run)                 |
+| Buffers on scan shift paths          | 1,700             | 1,569 hold buffers at scan inputs |
 +--------------------------------------+-------------------+-----------------------------------+
-| Placed cells after hold repair       | 30,000 to 35,000  | open (routed run)                 |
+| Placed cells after hold repair       | 30,000 to 35,000  | 36,124, taps and fill left out    |
 +--------------------------------------+-------------------+-----------------------------------+
 
 The hold buffers come from the 2,048 wd_in pins. Each has a hold time of 50 ps
@@ -250,7 +250,7 @@ flops beside the pins give about 30 ps. That costs 2 to 5 buffers on each pin
 unless the macro clock offset of section 9.2 removes them. The placed count
 after hold repair, with scan, those buffers and the clock tree, is compared
 with the planned 48,000 cells, not a synthesized count with a placed one. It
-is expected to stay below 48,000. LANES = 128 is the top of its range and
+is 36,124 in run r5, below 48,000. LANES = 128 is the top of its range and
 gives the count nearest 48,000 that the range allows, so it stays.
 
 5 Flow control and hazards
@@ -430,7 +430,9 @@ estimates.
 7.1 Outline
 -----------
 
-The outline is a rectangle of 1.3:1. It is fixed at RTL freeze from 52%
+The RTL is frozen at commit 90ed930, whose layout (run r5) passes the whole
+sign-off. From then on an RTL change needs a reason from a report, a review or
+a failing test. The outline is a rectangle of 1.3:1. It is fixed at RTL freeze from 52%
 starting utilization and never grows. The core area A, the width W and the
 height H follow from the synthesized cell area and the macro area:
 
@@ -511,10 +513,9 @@ Signals route on M1 to M7, and M8 and M9 carry power. One third of the M7
 tracks is kept free for the top level's trace buses, which cross the slice. M7
 runs vertically, and the free tracks are placed as four routing blockages, one
 band over each macro column, because the macros need little vertical routing.
-At the estimated width, a third is 85.8 µm, or about 1,340 of the 4,022 tracks
-at the 64 nm pitch of M7. That gives four bands of about 21.5 µm, each centred
-on a column 33.25 µm wide. No power via lands in a band. The band width is
-recomputed from the measured width.
+At the frozen core width of 259.632 µm, the bands hold 1,360 of the 4,080 M7
+tracks (33.3%), four bands each centred on a column 33.25 µm wide. No power
+via lands in a band, and run r5 leaves no metal in them.
 
 8 Power grid
 ============

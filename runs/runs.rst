@@ -47,5 +47,7 @@ The runs that decided something have a record of their own:
 - ``r4-signoff.rst``: the first whole sign-off and its four misses (r3, r4).
 - ``r5-signoff.rst``: the second and third whole sign-off (r5), the last with
   ``--record``, which wrote ``signoff.csv``.
+- ``bench.rst``: bench runs, coverage and mutants, with the survivors that no
+  test can catch.
 - ``stage-e2-rvt.rst``: stage E1 to E2 at SS as built and with the lane_sum
   cells in RVT, for design review finding R4 (``stage_e2_rvt.tcl``).
