@@ -47,6 +47,8 @@ The runs that decided something have a record of their own:
 - ``r4-signoff.rst``: the first whole sign-off and its four misses (r3, r4).
 - ``r5-signoff.rst``: the second and third whole sign-off (r5), the last with
   ``--record``, which wrote ``signoff.csv``.
+- ``make-signoff.rst``: ``make signoff`` from a clean checkout of commit
+  dcab0ee, with the sign-off report's lines and the own checks.
 - ``bench.rst``: bench runs, coverage and mutants, with the survivors that no
   test can catch.
 - ``stage-e2-rvt.rst``: stage E1 to E2 at SS as built and with the lane_sum
