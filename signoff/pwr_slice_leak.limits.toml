@@ -94,3 +94,10 @@ min    = 128
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max    = 10
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 263.952 x 203.040 um
+# ----------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 53593
