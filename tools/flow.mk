@@ -48,16 +48,20 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 
 # The netlist and SDC of synthesis are placed into the results folder
 # beforehand, and -o keeps the flow from rebuilding them with its own
-# synthesis on every call.
-LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# synthesis on every call. The variant base is the layout from the
+# netlist, and leak the database after leakage recovery.
+layout_variant = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
-	DESIGN_NICKNAME=$(DESIGN) FLOW_VARIANT=base \
+	DESIGN_NICKNAME=$(DESIGN) FLOW_VARIANT=$(1) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	NUM_CORES=$(THREADS) \
-	-o $(abspath $(RESULTS))/1_2_yosys.v \
-	-o $(abspath $(RESULTS))/1_2_yosys.sdc
+	-o $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(1)/1_2_yosys.v \
+	-o $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(1)/1_2_yosys.sdc
+
+LAYOUT      = $(call layout_variant,base)
+LAYOUT_LEAK = $(call layout_variant,leak)
 
 # ----------------------------------------------------------------------
 # Simulator
