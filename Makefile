@@ -16,7 +16,7 @@ CONFIG      := signoff/$(DESIGN).toml
 export TMPDIR ?= /tmp
 
 .PHONY: all synth floorplan place equivalence early check-floorplan sim \
-        check-tools signoff-function layout signoff ci clean FORCE \
+        check-tools signoff-function layout leak signoff ci clean FORCE \
         views gds lef lib-ss lib-ff netlist spef sdc picture
 
 all: place
@@ -214,6 +214,41 @@ $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds &: $(RESULTS)/6_final.def 
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 
 layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
+
+# ----------------------------------------------------------------------
+# Leakage recovery on the routed database
+# ----------------------------------------------------------------------
+
+# The recovery is an ECO of its own: it reads the final database of the
+# base layout, swaps threshold flavours in place and writes the variant
+# leak, whose final report and GDS the stock flow then makes as usual.
+LEAK_RESULTS  := $(FLOW_WORK)/results/asap7/$(DESIGN)/leak
+LEAK_DIR      := build/$(DESIGN)_leak
+LEAK_CONFIG   := signoff/$(DESIGN)_leak.toml
+LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/config.mk $(FUNC_SDC)
+
+$(STAMPS)/leak.sha: FORCE
+	$(call write_stamp,$(LEAK_SCRIPTS))
+
+$(LEAK_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.def $(STAMPS)/leak.sha
+	rm -rf $(LEAK_RESULTS)
+	mkdir -p $(LEAK_RESULTS)
+	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath flow/leakage_recovery.tcl) RUN_LOG_NAME_STEM=6_0_leakage \
+	  ECO_START=$(abspath $(RESULTS))/6_final.odb ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  ECO_SDC=$(abspath $(FUNC_SDC)) ECO_OUT=$(abspath $@)
+	cp $(RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_final.sdc
+
+$(LEAK_RESULTS)/6_final.def $(LEAK_RESULTS)/6_final.gds &: $(LEAK_RESULTS)/6_1_fill.odb
+	$(LAYOUT_LEAK) do-6_report
+	$(LAYOUT_LEAK) do-gds
+
+$(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds &: $(LEAK_RESULTS)/6_final.def $(LEAK_RESULTS)/6_final.gds
+	mkdir -p $(LEAK_DIR)
+	cp $(LEAK_RESULTS)/6_final.def $(LEAK_DIR)/$(DESIGN).def
+	cp $(LEAK_RESULTS)/6_final.gds $(LEAK_DIR)/$(DESIGN).gds
+
+leak: $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
 
 # The sign-off command and the own checks both run, so that one report
 # lists every miss.

@@ -40,6 +40,14 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PORT_DRIVER_SLOW) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PORT_DRIVER_FAST) $(MACRO_LIBS)
 
+# Leakage recovery swaps cells to their RVT twins, so that variant reads
+# every flavour, and the port drivers come with the RVT libraries.
+ifeq ($(FLOW_VARIANT),leak)
+export ASAP7_USE_VT    = LVT SLVT RVT
+PORT_DRIVER_SLOW       =
+PORT_DRIVER_FAST       =
+endif
+
 # The regfile ships with no layout.
 export GDS_ALLOW_EMPTY = fake.*
 

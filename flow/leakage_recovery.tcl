@@ -1,0 +1,318 @@
+# ----------------------------------------------------------------------
+# leakage_recovery.tcl
+# Threshold swap to RVT by slack on the routed database
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# ----------------------------------------------------------------------
+# Start database and timing
+# ----------------------------------------------------------------------
+
+read_db $::env(ECO_START)
+read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# A swap keeps every wire, so the parasitics of the start database stand.
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(ECO_SPEF)
+}
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------
+
+# This session reads setup 10 to 15 ps worse than sign-off on the worst
+# paths, and swapped paths keep a further margin on top of that. Hold is
+# held where it stands: a swap only slows data, but an RVT flop asks for
+# a longer hold time.
+set setup_margin 25.0
+set hold_margin  10.0
+
+# Headroom steps, in ps of setup slack above the margin. A cell is swapped
+# in the first step whose headroom it exceeds, so the cells on the least
+# critical paths go first.
+set steps {300 200 150 100 70 50 35 25 15}
+
+# ----------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------
+
+proc twin {master flavour} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] "_ASAP7_75t_$flavour" name
+  return [[ord::get_db] findMaster $name]
+}
+
+proc flavour {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> tag]} {
+    return $tag
+  }
+  return ""
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock tree cells and clock gates stay as they are, so that the tree's
+# balance and the macro clock lead are not touched, and so do the cells
+# that the layout marked dont_touch (the scan output buffers). Taps, fill
+# and decap carry no timing and are not counted.
+set original [dict create]
+set skipped  [dict create clock 0 physical 0 no_twin 0 dont_touch 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set tag [flavour $master]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    dict incr skipped physical
+  } elseif {$tag eq "R"} {
+    continue
+  } elseif {[drives_clock $inst]} {
+    dict incr skipped clock
+  } elseif {[$inst isDoNotTouch]} {
+    dict incr skipped dont_touch
+  } elseif {[twin $master R] eq "NULL"} {
+    dict incr skipped no_twin
+  } else {
+    dict set original [$inst getName] [$master getName]
+  }
+}
+utl::info FLW 970 "[dict size $original] LVT and SLVT cells are candidates;\
+  left alone: [dict get $skipped clock] clock tree cells and gates,\
+  [dict get $skipped dont_touch] dont_touch, [dict get $skipped physical] taps, fill and decap,\
+  [dict get $skipped no_twin] without an RVT twin."
+
+# ----------------------------------------------------------------------
+# Timing queries
+# ----------------------------------------------------------------------
+
+# The database escapes the brackets of instance names and the timer does
+# not, so names are kept as the database gives them.
+proc db_name {sta_name} {
+  [[ord::get_db_block] findInst $sta_name] getName
+}
+
+proc worst_ps {side} {
+  expr {[sta::worst_slack_cmd $side] * 1e12}
+}
+
+# Worst setup slack, in ps, of every output pin of the candidates
+proc candidate_slack {names} {
+  set slack [dict create]
+  foreach pin [get_pins -of_objects [get_cells $names] -filter "direction == output"] {
+    set inst [db_name [get_full_name [$pin instance]]]
+    set value [get_property $pin slack_max]
+    if {$value eq "" || $value eq "INF"} {
+      set value 1e6
+    }
+    if {![dict exists $slack $inst] || $value < [dict get $slack $inst]} {
+      dict set slack $inst $value
+    }
+  }
+  return $slack
+}
+
+proc swap_to {name flavour} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst swapMaster [twin [$inst getMaster] $flavour]
+}
+
+# Instances on the paths that end below a slack, in ps
+proc instances_on_paths {side limit} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $side -slack_max $limit \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port]} {
+        dict set found [db_name [get_full_name [$pin instance]]] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Drivers of the nets that break a slew or capacitance limit
+proc electrical_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set found [dict create]
+  foreach line [split $text \n] {
+    set words [regexp -inline -all {\S+} $line]
+    if {[llength $words] < 4 || ![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pins [get_pins -quiet [lindex $words 0]]
+    if {![llength $pins]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+      dict set found [db_name [get_full_name [$driver instance]]] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+proc count_swapped {flavour} {
+  set count 0
+  dict for {name start} $::original {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {[flavour $master] eq $flavour} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------
+# Swap in steps of headroom
+# ----------------------------------------------------------------------
+
+# A step swaps every cell whose worst setup slack lies above the margin
+# by more than its headroom. Paths that then fall below the margin, or
+# nets that break a limit, get their cells of this step back, and those
+# cells stay out of later steps.
+set start_setup [worst_ps max]
+set start_hold  [worst_ps min]
+utl::info FLW 971 [format "Start: setup %.1f ps, hold %.1f ps." $start_setup $start_hold]
+
+set kept [dict create]
+
+proc run_step {flavour headroom from_flavours} {
+  set names {}
+  dict for {name start} $::original {
+    if {[dict exists $::kept $flavour,$name]} {
+      continue
+    }
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {[flavour $master] in $from_flavours} {
+      lappend names $name
+    }
+  }
+  if {![llength $names]} {
+    return
+  }
+
+  set chosen {}
+  dict for {name slack} [candidate_slack $names] {
+    if {$slack > $::setup_margin + $headroom} {
+      lappend chosen $name
+    }
+  }
+  set previous [dict create]
+  foreach name $chosen {
+    dict set previous $name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    swap_to $name $flavour
+  }
+
+  set returned 0
+  for {set round 0} {$round < 20} {incr round} {
+    set back {}
+    if {[worst_ps max] < $::setup_margin} {
+      set back [instances_on_paths max $::setup_margin]
+    }
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+      lappend back {*}[electrical_violators]
+    }
+    set undone 0
+    foreach name $back {
+      if {[dict exists $previous $name]} {
+        set inst [[ord::get_db_block] findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster [dict get $previous $name]]
+        dict unset previous $name
+        dict set ::kept $flavour,$name 1
+        incr undone
+      }
+    }
+    incr returned $undone
+    if {!$undone} {
+      break
+    }
+  }
+  utl::info FLW 972 [format "%s step %3d ps: %5d swapped, %4d returned, setup %.1f ps, hold %.1f ps, %d RVT." \
+    $flavour $headroom [dict size $previous] $returned [worst_ps max] [worst_ps min] [count_swapped R]]
+}
+
+foreach headroom $steps {
+  run_step R $headroom {L SL}
+}
+
+# SLVT cells that could not go to RVT go to LVT where the slack allows.
+foreach headroom [lrange $steps end-2 end] {
+  run_step L $headroom {SL}
+}
+
+# ----------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------
+
+# A swap only slows data, which helps hold, but an RVT flop asks for a
+# longer hold time. An endpoint that ends below the hold margin and below
+# its start slack gets its own flop back.
+proc hold_endpoints {limit} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $limit \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [lindex [[$path_end path] pins] 0]
+    if {![$pin is_top_level_port]} {
+      dict set found [db_name [get_full_name [$pin instance]]] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+set hold_floor [expr {min($hold_margin, $start_hold)}]
+for {set round 0} {$round < 10} {incr round} {
+  set undone 0
+  if {[worst_ps min] < $hold_floor} {
+    foreach name [hold_endpoints $hold_floor] {
+      if {[dict exists $original $name]} {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne [dict get $original $name]} {
+          $inst swapMaster [$db findMaster [dict get $original $name]]
+          incr undone
+        }
+      }
+    }
+  }
+  utl::info FLW 973 "Hold round $round: $undone flops returned."
+  if {!$undone} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+
+set final_setup [worst_ps max]
+set final_hold  [worst_ps min]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 974 [format "End: setup %.1f ps, hold %.1f ps, %d of %d candidates RVT, %d LVT, %d SLVT, %d slew and capacitance violations." \
+  $final_setup $final_hold [count_swapped R] [dict size $original] [count_swapped L] [count_swapped SL] $electrical]
+report_check_types -max_slew -max_capacitance -violators
+
+if {$final_setup < $setup_margin || $final_hold < $hold_floor || $electrical} {
+  utl::error FLW 975 "The recovered database misses its margins."
+}
+
+write_db $::env(ECO_OUT)
