@@ -131,6 +131,28 @@ check-utilization-bad:
 	$(call expect_failure,python3 scripts/utilization.py --final $(CHECK_DIR)/utilization-bad/$(DESIGN).def)
 
 # ----------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ----------------------------------------------------------------------
+
+# eqcheck.py exits with 1 only on eqcheck's verdict of a difference, so a
+# time-out or a refused input does not pass here. Its run folder is
+# emptied first, so the edited netlist lies beside it.
+CHECK_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+CHECK_STAGES  ?= $(BUILD)/synth/stages
+
+.PHONY: equivalence-bad
+
+equivalence-bad:
+	mkdir -p $(CHECK_DIR)/equivalence-bad
+	test -f $(CHECK_NETLIST) || { echo "missing $(CHECK_NETLIST)"; exit 1; }
+	sed -f tests/cases/inverted_frame_sum_gate.sed $(CHECK_NETLIST) > $(CHECK_DIR)/equivalence-bad/$(DESIGN).v
+	! cmp -s $(CHECK_NETLIST) $(CHECK_DIR)/equivalence-bad/$(DESIGN).v || \
+	  { echo "tests/cases/inverted_frame_sum_gate.sed changed nothing"; exit 1; }
+	$(call expect_failure,python3 tools/eqcheck.py --top $(DESIGN) \
+	  --netlist $(CHECK_DIR)/equivalence-bad/$(DESIGN).v --stages $(CHECK_STAGES) \
+	  --out $(CHECK_DIR)/equivalence-bad/run --threads $(THREADS) $(RTL_FILES))
+
+# ----------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------
 

@@ -10,11 +10,18 @@ import re
 import shutil
 import subprocess
 import sys
+import traceback
 
 CLOCKS       = ["clk_core", "clk_cfg"]
 SCAN_ENABLE  = "scan_en"
 SCAN_OUTPUTS = ["scan_out"]
 OPEN_KINDS   = {"x", "undriven", "full_case", "parallel_case"}
+
+# Only eqcheck's own verdict of a difference exits with 1. A check that
+# could not decide (no answer, a refused input, a crash) exits with 2, so
+# that a run on a bad netlist can tell the two apart.
+NOT_EQUIVALENT = 1
+NO_ANSWER      = 2
 
 LIB_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 CELL_GROUPS = ["AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz",
@@ -23,13 +30,18 @@ CELL_GROUPS = ["AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.
 MACROS = ["fakeram7_256x256.lib", "fakeregfile_128x64.lib"]
 
 
+def stop(message):
+    print("eqcheck.py: " + message, file=sys.stderr)
+    sys.exit(NO_ANSWER)
+
+
 def libraries():
     found = [os.path.join(LIB_DIR, "asap7sc7p5t_" + group.format(vt=vt))
              for vt in ("LVT", "RVT", "SLVT") for group in CELL_GROUPS]
     found += [os.path.join(LIB_DIR, name) for name in MACROS]
     missing = [path for path in found if not os.path.isfile(path)]
     if missing:
-        sys.exit("eqcheck.py: missing libraries: " + " ".join(missing))
+        stop("missing libraries: " + " ".join(missing))
     return found
 
 
@@ -40,17 +52,17 @@ def libraries():
 def strip_outputs(text, top, names):
     header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit("eqcheck.py: no module " + top + " in the netlist")
+        stop("no module " + top + " in the netlist")
     ports = [port.strip() for port in header.group(1).split(",")]
     kept = [port for port in ports if port.lstrip("\\").split("[")[0] not in names]
     if len(kept) == len(ports):
-        sys.exit("eqcheck.py: the netlist has no port " + " ".join(names))
+        stop("the netlist has no port " + " ".join(names))
     text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
     for name in names:
         declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?" + re.escape(name) + r"\s*;)", re.M)
         text, count = declaration.subn(r"\1wire\2", text)
         if count != 1:
-            sys.exit("eqcheck.py: no single output declaration of " + name)
+            stop("no single output declaration of " + name)
     return text
 
 
@@ -62,7 +74,7 @@ def quoted(items):
     return "[" + ", ".join("'" + item + "'" for item in items) + "]"
 
 
-def write_job(path, top, libs, threads, budget, golden_x):
+def write_job(path, top, libs, threads, budget):
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -71,7 +83,8 @@ def write_job(path, top, libs, threads, budget, golden_x):
         "verilog_design2_top: '" + top + "'",
         "liberty_files: " + quoted(libs),
         "mode: replace",
-        "golden_x: " + golden_x,
+        # The reference's unknowns sit behind enables and index ranges that never select them.
+        "golden_x: free",
         "coarse_cells: true",
         "clock: " + quoted(CLOCKS),
         "constants: {" + SCAN_ENABLE + ": 0}",
@@ -115,17 +128,15 @@ def main():
         command += ["--remove-port", name]
     with open(os.path.join(out, "ref.log"), "w") as log:
         if subprocess.call(command + args.sources, stdout=log, stderr=subprocess.STDOUT):
-            sys.exit("eqcheck.py: reference failed, see " + os.path.join(out, "ref.log"))
+            stop("reference failed, see " + os.path.join(out, "ref.log"))
 
-    # An open value in the reference (an x, an undriven net, a read past the
-    # end of an array) may take any value in the netlist, which the check
-    # then allows for.
+    # Open values of the reference are listed only. The job waives none of
+    # them, so one that reaches an output or a register fails the check.
     with open(os.path.join(inputs, "ref.findings")) as findings:
         open_values = sorted({line.strip() for line in findings
                               if line.split(" ", 1)[0] in OPEN_KINDS})
-    golden_x = "dont_care" if open_values else "free"
     for line in open_values:
-        print("eqcheck.py: reference has " + line + ", so golden_x is dont_care")
+        print("eqcheck.py: reference has " + line + ", checked with golden_x: free")
 
     # Candidate and hints
     with open(args.netlist) as netlist:
@@ -134,7 +145,7 @@ def main():
         candidate.write(text)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
-    write_job(os.path.join(out, "job.yaml"), args.top, libs, args.threads, args.budget, golden_x)
+    write_job(os.path.join(out, "job.yaml"), args.top, libs, args.threads, args.budget)
     with open(os.path.join(out, "run.log"), "w") as log:
         status = subprocess.call(["eqcheck", "--config", "job.yaml"], cwd=out,
                                  stdout=log, stderr=subprocess.STDOUT)
@@ -142,11 +153,20 @@ def main():
         tail = log.read().splitlines()[-12:]
     print("\n".join(tail))
 
-    # Only 0 is a proof: 2 is no answer, and counts as a failure too.
+    # Verdict
+    if status == 1:
+        print("eqcheck.py: the netlist differs from the RTL, see " + os.path.join(out, "eqcheck.log"),
+              file=sys.stderr)
+        sys.exit(NOT_EQUIVALENT)
     if status != 0:
-        sys.exit("eqcheck.py: eqcheck ended with " + str(status))
+        stop("eqcheck ended with " + str(status) + ", no answer")
     open(os.path.join(out, "pass"), "w").close()
 
 
+# A fault of this script, such as a missing input, is no verdict either.
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception:
+        traceback.print_exc()
+        sys.exit(NO_ANSWER)
