@@ -89,6 +89,8 @@ check-vt:
 check-vt-bad:
 	$(call bad_def,slvt_buffers,$(CHECK_DIR)/vt-bad/$(DESIGN).def)
 	$(call expect_failure,python3 scripts/vt_mix.py $(CHECK_DIR)/vt-bad/$(DESIGN).def)
+	$(call bad_def,rvt_hold_buffers,$(CHECK_DIR)/vt-bad/$(DESIGN)_recovered.def)
+	$(call expect_failure,python3 scripts/vt_mix.py --after-recovery $(CHECK_DIR)/vt-bad/$(DESIGN)_recovered.def)
 
 # The database after leakage recovery, named by the caller
 check-vt-recovered:
