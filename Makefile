@@ -261,6 +261,54 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 	exit $$status
 
 # ----------------------------------------------------------------------
+# Vt mix report
+# ----------------------------------------------------------------------
+
+# The report never rebuilds a database. A missing DEF or SPEF fails it,
+# and the leakage of a database is run again only when its files or the
+# script change.
+VT_WORK        := $(BUILD)/vtreport
+VT_REPORT      := doc/vt_mix_report.rst
+VT_BEFORE_RUN  ?= base
+VT_BEFORE_DEF  ?= $(RESULTS)/6_final.def
+VT_BEFORE_SPEF ?= $(RESULTS)/6_final.spef
+VT_AFTER_RUN   ?= leak
+VT_AFTER_DEF   ?= $(LEAK_RESULTS)/6_final.def
+VT_AFTER_SPEF  ?= $(LEAK_RESULTS)/6_final.spef
+
+.PHONY: vt-report
+
+define vt_stamp
+	@for file in $(1) $(2); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	$(call write_stamp,$(1) $(2) scripts/vt_power.tcl)
+endef
+
+define vt_power
+	DEF_FILE=$(1) SPEF_FILE=$(2) POWER_FILE=$@ \
+	  openroad -no_init -threads $(THREADS) -exit scripts/vt_power.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+endef
+
+$(VT_WORK)/before.sha: FORCE
+	$(call vt_stamp,$(VT_BEFORE_DEF),$(VT_BEFORE_SPEF))
+
+$(VT_WORK)/after.sha: FORCE
+	$(call vt_stamp,$(VT_AFTER_DEF),$(VT_AFTER_SPEF))
+
+$(VT_WORK)/before.power: $(VT_WORK)/before.sha
+	$(call vt_power,$(VT_BEFORE_DEF),$(VT_BEFORE_SPEF))
+
+$(VT_WORK)/after.power: $(VT_WORK)/after.sha
+	$(call vt_power,$(VT_AFTER_DEF),$(VT_AFTER_SPEF))
+
+vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power
+	python3 scripts/vt_report.py --command "make vt-report $(filter VT_%,$(MAKEOVERRIDES))" \
+	  --before-run $(VT_BEFORE_RUN) --before-def $(VT_BEFORE_DEF) --before-spef $(VT_BEFORE_SPEF) \
+	  --before-power $(VT_WORK)/before.power \
+	  --after-run $(VT_AFTER_RUN) --after-def $(VT_AFTER_DEF) --after-spef $(VT_AFTER_SPEF) \
+	  --after-power $(VT_WORK)/after.power --out $(VT_REPORT)
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 

@@ -13,10 +13,26 @@ RVT_MIN_RECOVERED  = 0.35
 
 FLAVOURS  = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 MACROS    = r"(fakeram7_256x256|fakeregfile_128x64)$"
-
-# Taps, fill and decap carry no logic and are left out. Tie cells stay in:
-# they are netlist cells, and the recovery can swap them like any other.
 PHYSICAL  = r"(TAPCELL|FILLER|DECAP)"
+
+# Counting rule. Every standard cell of the netlist counts once, under the
+# flavour of its master's suffix, tie cells included because recovery can
+# swap them too. Taps, fill and decap carry no logic and are left out, and
+# so are the macros. The taps follow the layout's primary flavour (TAPCELL_ASAP7_75t_L
+# here, the RVT tap in the kit's own setting), so counting them would shift
+# the mix either way. By unit, a cell goes to the first component of its
+# instance name. Cells that the flow added have flat names and get rows of
+# their own, flat synthesis names (_4992_) and tie cells go to the row top
+# level, and any other flat name to the row other.
+FLOW_GROUPS = [
+    ("clock tree",      r"(clkbuf|clkload|macro_clock|clk_cfg_delay)\w*"),
+    ("hold buffers",    r"hold\d+"),
+    ("repair buffers",  r"(rebuffer|split|load_slew)\d+"),
+    ("port buffers",    r"(input|output)\d+"),
+    ("scan",            r"scan_\w+"),
+]
+TOP_ROW    = "top level"
+OTHER_ROW  = "other"
 
 
 class CannotRun(Exception):
@@ -24,24 +40,93 @@ class CannotRun(Exception):
 
 
 def components(path):
-    """Masters of the components of a DEF."""
-    masters = []
+    """Design name and (instance, master) pairs of the components of a DEF."""
+    pairs = []
+    design = None
     declared = None
     for line in open(path):
         words = line.split()
         if not words:
             continue
-        if words[0] == "COMPONENTS":
+        if words[0] == "DESIGN" and len(words) >= 2:
+            design = words[1]
+        elif words[0] == "COMPONENTS":
             declared = int(words[1])
         elif declared is not None and words[:2] == ["END", "COMPONENTS"]:
             break
         elif declared is not None and words[0] == "-":
             if len(words) < 3:
                 raise CannotRun(f"unparsed component line: {line.strip()}")
-            masters.append(words[2])
-    if declared is None or len(masters) != declared:
-        raise CannotRun(f"{path}: {len(masters)} components read, {declared} declared")
-    return masters
+            pairs.append((words[1].replace("\\", ""), words[2]))
+    if declared is None or len(pairs) != declared:
+        raise CannotRun(f"{path}: {len(pairs)} components read, {declared} declared")
+    if design is None:
+        raise CannotRun(f"{path}: no DESIGN statement")
+    return design, pairs
+
+
+def kind(master):
+    """physical, macro or the flavour of a standard cell"""
+    if re.match(PHYSICAL, master):
+        return "physical"
+    if re.match(MACROS, master):
+        return "macro"
+    match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+    if not match:
+        raise CannotRun(f"{master} has no threshold voltage flavour")
+    return FLAVOURS[match.group(1)]
+
+
+def group(instance, design):
+    """Row of an instance: its top-level unit or a group of flow cells"""
+    for name, pattern in FLOW_GROUPS:
+        if re.fullmatch(pattern, instance):
+            return name
+    unit = re.match(r"([^./]+)[./]", instance)
+    if unit:
+        return unit.group(1)
+    if re.fullmatch(r"_\d+_", instance) or re.fullmatch(re.escape(design) + r"_\d+", instance):
+        return TOP_ROW
+    return OTHER_ROW
+
+
+def row_order(rows):
+    """Units in name order with lane indices as numbers, then the fixed rows"""
+    fixed = [TOP_ROW] + [name for name, _ in FLOW_GROUPS] + [OTHER_ROW]
+    units = [row for row in rows if row not in fixed]
+    key = lambda row: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", row)]
+    return sorted(units, key=key) + [row for row in fixed if row in rows]
+
+
+def tally(path):
+    """Cells by flavour, overall and by row, and the cells left out"""
+    design, pairs = components(path)
+    overall = {name: 0 for name in FLAVOURS.values()}
+    by_row = {}
+    left_out = {"physical": 0, "macro": 0}
+    for instance, master in pairs:
+        flavour = kind(master)
+        if flavour in left_out:
+            left_out[flavour] += 1
+            continue
+        overall[flavour] += 1
+        row = by_row.setdefault(group(instance, design), {name: 0 for name in FLAVOURS.values()})
+        row[flavour] += 1
+    if sum(overall.values()) == 0:
+        raise CannotRun("no standard cells")
+    return {"design": design, "overall": overall, "rows": by_row, "left_out": left_out}
+
+
+def limits(after_recovery):
+    """Share limits by flavour: (sense, bound)"""
+    bounds = {"SLVT": ("<=", SLVT_MAX)}
+    if after_recovery:
+        bounds["RVT"] = (">=", RVT_MIN_RECOVERED)
+    return bounds
+
+
+def meets(share, sense, bound):
+    return share <= bound if sense == "<=" else share >= bound
 
 
 def main():
@@ -51,37 +136,35 @@ def main():
                         help=f"also require {RVT_MIN_RECOVERED:.0%} RVT")
     args = parser.parse_args()
 
-    counts = {name: 0 for name in FLAVOURS.values()}
-    left_out = {"physical": 0, "macro": 0}
-    for master in components(args.def_path):
-        if re.match(PHYSICAL, master):
-            left_out["physical"] += 1
-        elif re.match(MACROS, master):
-            left_out["macro"] += 1
-        else:
-            match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
-            if not match:
-                raise CannotRun(f"{master} has no threshold voltage flavour")
-            counts[FLAVOURS[match.group(1)]] += 1
+    mix = tally(args.def_path)
+    counts = mix["overall"]
     total = sum(counts.values())
-    if total == 0:
-        raise CannotRun("no standard cells")
 
-    print(f"{total} cells; left out: {left_out['physical']} taps, fill and decap, {left_out['macro']} macros")
+    # Overall
+    print(f"{total} cells; left out: {mix['left_out']['physical']} taps, fill and decap, "
+          f"{mix['left_out']['macro']} macros")
     print(f"{'flavour':<8} {'cells':>7} {'share':>7}  limit")
-    share = {name: count / total for name, count in counts.items()}
-    limits = {"SLVT": ("<=", SLVT_MAX)}
-    if args.after_recovery:
-        limits["RVT"] = (">=", RVT_MIN_RECOVERED)
     failed = False
+    bounds = limits(args.after_recovery)
     for name, count in counts.items():
+        share = count / total
         limit = ""
-        if name in limits:
-            sense, bound = limits[name]
-            met = share[name] <= bound if sense == "<=" else share[name] >= bound
+        if name in bounds:
+            sense, bound = bounds[name]
+            met = meets(share, sense, bound)
             failed |= not met
             limit = f"{sense} {100 * bound:.0f} %  {'pass' if met else 'FAIL'}"
-        print(f"{name:<8} {count:>7} {100 * share[name]:>6.2f} %  {limit}")
+        print(f"{name:<8} {count:>7} {100 * share:>6.2f} %  {limit}")
+
+    # By unit
+    print()
+    print(f"{'unit':<20} {'cells':>7} {'SLVT':>7} {'LVT':>7} {'RVT':>7} {'SLVT %':>7} {'RVT %':>7}")
+    for row in row_order(mix["rows"]):
+        flavours = mix["rows"][row]
+        cells = sum(flavours.values())
+        print(f"{row:<20} {cells:>7} {flavours['SLVT']:>7} {flavours['LVT']:>7} {flavours['RVT']:>7} "
+              f"{100 * flavours['SLVT'] / cells:>7.2f} {100 * flavours['RVT'] / cells:>7.2f}")
+
     print("VT MIX FAIL" if failed else "VT MIX PASS")
     return 1 if failed else 0
 
