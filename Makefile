@@ -356,12 +356,14 @@ sdc:     $(VIEWS)/$(DESIGN).sdc
 
 views: gds lef lib-ss lib-ff netlist spef sdc
 
-# The picture of the routed layout in doc/ is drawn by OpenROAD's GUI.
-doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
-	QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+# Picture of the routed layout in doc/, from the recovered database
+# unless PICTURE_DEF names another. It is drawn on every call, because a
+# picture of another database would otherwise count as up to date.
+PICTURE_DEF ?= $(LEAK_DIR)/$(DESIGN).def
+PYTHON_EXE  ?= python3
 
-picture: doc/layout.png
+picture: $(PICTURE_DEF)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)
