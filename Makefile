@@ -312,49 +312,131 @@ vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power
 # Hand-off views
 # ----------------------------------------------------------------------
 
-VIEWS := $(BUILD)/views
+# The views come from the recovered database unless VIEW_RESULTS names
+# another results folder, such as $(RESULTS) for the base layout. Each
+# database gets a folder of its own, named after its flow variant.
+VIEW_RESULTS ?= $(LEAK_RESULTS)
+VIEW_VARIANT := $(notdir $(patsubst %/,%,$(VIEW_RESULTS)))
+VIEWS        := $(BUILD)/views/$(VIEW_VARIANT)
+VIEW_WORK    := $(VIEWS)/work
+VIEW_DEF     := $(VIEW_RESULTS)/6_final.def
 
-# The timing models are written from the final constraints without their
-# driving cells, each corner in a session of its own.
-MODEL_SDC := $(RESULTS)/6_final_model.sdc
+# Router session on the chosen database, with its log beside the views
+view_session = $(call layout_variant,$(VIEW_VARIANT)) run \
+	  RUN_SCRIPT=$(abspath flow/views.tcl) LOG_DIR=$(abspath $(VIEW_WORK)) RUN_LOG_NAME_STEM=$(1) \
+	  VIEW_DATABASE=$(abspath $(VIEW_RESULTS))/6_final.odb VIEW_FILE=$(abspath $@)
 
-$(MODEL_SDC): $(RESULTS)/6_final.def
-	grep -v set_driving_cell $(RESULTS)/6_final.sdc > $@
-
-$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+# Layout, netlists and parasitics
+$(VIEWS)/$(DESIGN).gds: $(VIEW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(RESULTS)/6_final.def
+$(VIEWS)/$(DESIGN).lef: $(VIEW_DEF) flow/views.tcl
+	mkdir -p $(VIEW_WORK)
+	$(call view_session,lef) VIEW_KIND=lef
+	test -s $@
+
+$(VIEWS)/$(DESIGN).v: $(VIEW_DEF)
+	mkdir -p $(@D)
+	cp $(VIEW_RESULTS)/6_final.v $@
+
+$(VIEWS)/$(DESIGN)_pg.v: $(VIEW_DEF) flow/views.tcl
+	mkdir -p $(VIEW_WORK)
+	$(call view_session,netlist) VIEW_KIND=netlist
+	test -s $@
+
+# The kit has one set of extraction rules, so the SS and FF files hold
+# the same extraction.
+$(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEW_DEF)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN)_ss.spef
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN)_ff.spef
 
-$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/views.tcl
-	mkdir -p $(@D)
-	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_KIND=lef \
-	  VIEW_SDC=6_final.sdc VIEW_FILE=$(abspath $@)
+# The modes as signed off, and the functional constraints as the flow
+# wrote them at the end, with the clock arrivals resolved
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_func_6_final.sdc &: \
+		$(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DEF)
+	mkdir -p $(VIEWS)
+	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN)_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
+	cp $(VIEW_RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN)_func_6_final.sdc
 
-$(VIEWS)/$(DESIGN)_ss.lib: $(MODEL_SDC) flow/views.tcl
-	mkdir -p $(@D)
-	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_KIND=lib CORNERS=slow \
-	  VIEW_SDC=$(notdir $(MODEL_SDC)) VIEW_LIBRARY=$(DESIGN)_ss VIEW_FILE=$(abspath $@)
+# The models are written from the flow's final constraints without their
+# driving cells, each corner in a session of its own.
+MODEL_SDC         := $(VIEW_WORK)/$(DESIGN)_model.sdc
+MODEL_CORNERS     := ss ff
+FLOW_CORNER_ss    := slow
+FLOW_CORNER_ff    := fast
+LIBRARY_CORNER_ss := SS
+LIBRARY_CORNER_ff := FF
 
-$(VIEWS)/$(DESIGN)_ff.lib: $(MODEL_SDC) flow/views.tcl
+$(MODEL_SDC): $(VIEW_DEF)
 	mkdir -p $(@D)
-	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_KIND=lib CORNERS=fast \
-	  VIEW_SDC=$(notdir $(MODEL_SDC)) VIEW_LIBRARY=$(DESIGN)_ff VIEW_FILE=$(abspath $@)
+	grep -v '^set_driving_cell' $(VIEW_RESULTS)/6_final.sdc > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(MODEL_SDC) flow/views.tcl
+	$(call view_session,lib_$*) VIEW_KIND=lib CORNERS=$(FLOW_CORNER_$*) \
+	  VIEW_SDC=$(abspath $(MODEL_SDC)) VIEW_SPEF=$(abspath $(VIEW_RESULTS))/6_final.spef \
+	  VIEW_LIBRARY=$(DESIGN)_$*
+	test -s $@
 
 gds:     $(VIEWS)/$(DESIGN).gds
 lef:     $(VIEWS)/$(DESIGN).lef
 lib-ss:  $(VIEWS)/$(DESIGN)_ss.lib
 lib-ff:  $(VIEWS)/$(DESIGN)_ff.lib
-netlist: $(VIEWS)/$(DESIGN).v
-spef:    $(VIEWS)/$(DESIGN).spef
-sdc:     $(VIEWS)/$(DESIGN).sdc
+netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v
+spef:    $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+sdc:     $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_func_6_final.sdc
 
 views: gds lef lib-ss lib-ff netlist spef sdc
+
+# Checks of the abstract and the models, each also on a bad input
+.PHONY: check-abstract check-abstract-bad check-models check-models-bad
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+abstract_check = python3 scripts/check_abstract.py --lef $(1) --def $(VIEW_DEF) \
+	  --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --macro-lef $(PLATFORM_LEF)/fakeram7_256x256.lef
+
+check-abstract: $(VIEWS)/$(DESIGN).lef
+	$(call abstract_check,$<)
+
+check-abstract-bad: $(VIEWS)/$(DESIGN).lef
+	mkdir -p $(VIEW_WORK)
+	sed -f tests/cases/closed_m7_bands.sed $< > $(VIEW_WORK)/closed_m7_bands.lef
+	! cmp -s $< $(VIEW_WORK)/closed_m7_bands.lef
+	$(call expect_failure,$(call abstract_check,$(VIEW_WORK)/closed_m7_bands.lef))
+
+# Port timing of the block at each corner, flat from the DEF and SPEF,
+# and from each model as the level above will see it
+$(VIEW_WORK)/flat_%.txt: $(MODEL_SDC) scripts/model_timing.tcl
+	MODEL_CORNER=$(LIBRARY_CORNER_$*) MODEL_DEF=$(abspath $(VIEW_DEF)) \
+	MODEL_SPEF=$(abspath $(VIEW_RESULTS))/6_final.spef MODEL_SDC=$(abspath $(MODEL_SDC)) MODEL_OUT=$(abspath $@) \
+	  openroad -no_init -threads $(THREADS) -exit scripts/model_timing.tcl > $(VIEW_WORK)/flat_$*.log 2>&1 \
+	  || { tail -5 $(VIEW_WORK)/flat_$*.log; exit 1; }
+
+model_timing = MODEL_CORNER=$(2) MODEL_LIBERTY=$(abspath $(1)) MODEL_NETLIST=$(abspath $(VIEW_RESULTS))/6_final.v \
+	  MODEL_TOP=$(DESIGN) MODEL_SDC=$(abspath $(MODEL_SDC)) MODEL_OUT=$(abspath $(3)) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/model_timing.tcl > $(3).log 2>&1 \
+	  || { tail -5 $(3).log; exit 1; }
+
+$(VIEW_WORK)/model_%.txt: $(VIEWS)/$(DESIGN)_%.lib $(MODEL_SDC) scripts/model_timing.tcl
+	$(call model_timing,$<,$(LIBRARY_CORNER_$*),$@)
+
+check-models: $(foreach corner,$(MODEL_CORNERS),$(VIEW_WORK)/flat_$(corner).txt $(VIEW_WORK)/model_$(corner).txt)
+	python3 scripts/check_models.py \
+	  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(VIEW_WORK)/flat_$(corner).txt $(VIEW_WORK)/model_$(corner).txt)
+
+# The check must fail on the shifted arc itself, whatever else it finds.
+check-models-bad: $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_WORK)/flat_ss.txt
+	sed -f tests/cases/shifted_clock_to_output.sed $< > $(VIEW_WORK)/shifted_ss.lib
+	! cmp -s $< $(VIEW_WORK)/shifted_ss.lib
+	$(call model_timing,$(VIEW_WORK)/shifted_ss.lib,SS,$(VIEW_WORK)/model_shifted_ss.txt)
+	@python3 scripts/check_models.py --corner ss $(VIEW_WORK)/flat_ss.txt $(VIEW_WORK)/model_shifted_ss.txt \
+	  > $(VIEW_WORK)/check_shifted.log; status=$$?; grep '^FAIL' $(VIEW_WORK)/check_shifted.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL ss dr_valid output_late rise' $(VIEW_WORK)/check_shifted.log; then \
+	  echo "failed on its bad input, as it must"; \
+	else echo "expected the shifted dr_valid arc to fail, got exit status $$status"; exit 1; fi
 
 # Picture of the routed layout in doc/, from the recovered database
 # unless PICTURE_DEF names another. It is drawn on every call, because a

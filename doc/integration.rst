@@ -7,41 +7,86 @@ pwr_slice Integration Notes
 
 The pwr_slice block is a hardened partition, placed once in each emulation
 cluster of the chip. It contains eight fakeram7_256x256 and two
-fakeregfile_128x64 macros. Its outline is a rectangle of 1.3:1 that is fixed
-at RTL freeze (pwr_slice Specification, section 7.1). Signals route on M1 to
-M7 inside the block, and M8 and M9 carry its power. Each signal port is
-registered inside the block at its edge, and no path crosses the block through
-logic alone.
+fakeregfile_128x64 macros. Each signal port is registered inside the block at
+its edge, and no path crosses the block through logic alone. Signals route on
+M1 to M7 inside the block, and M8 and M9 carry its power grid.
 
-2 Edges and pin sides
-=====================
+The outline is fixed at RTL freeze (pwr_slice Specification, section 7.1) and
+is given in the following table, in µm, with the origin at the lower left
+corner of the die.
 
-The ports are grouped by edge as in the following table. Each budget is an
-input or output delay counted from the mean clock arrival at the port
-registers, and it applies to the inputs and outputs of the edge alike.
+==================  =======================================
+Item                Value
+==================  =======================================
+Die                 263.952 × 203.040 (53,593 µm²)
+Core                259.632 × 198.720, 2.16 from each edge
+Signal layers       M1 to M7
+Grid layers         M8 and M9, supply pins on M9
+==================  =======================================
 
-+--------+------------------+------------------------------------+-------+-----------+-----------+
-| Edge   | Interface        | Ports                              | Pins  | Clock     | Budget    |
-|        |                  |                                    |       |           | (func)    |
-+========+==================+====================================+=======+===========+===========+
-| West   | Toggle ingress   | tog_valid, tog_ready, tog_word,    | 139   | clk_core  | 400 ps    |
-|        |                  | tog_group, tog_last                |       |           |           |
-+--------+------------------+------------------------------------+-------+-----------+-----------+
-| East   | Frame total and  | ft_valid, ft_ready, ft_total,      | 117   | clk_core  | 500 ps    |
-|        | drain streams    | ft_frame, dr_valid, dr_ready,      |       |           |           |
-|        |                  | dr_data, dr_last                   |       |           |           |
-+--------+------------------+------------------------------------+-------+-----------+-----------+
-| South  | Register port,   | s_axi ports, clk_core, clk_cfg,    | 127   | clk_cfg   | 900 ps    |
-|        | clocks, resets,  | rst_core_n, rst_cfg_n, scan_en,    |       |           |           |
-|        | scan             | scan_in, scan_out                  |       |           |           |
-+--------+------------------+------------------------------------+-------+-----------+-----------+
+The leakage recovery changes cell masters only and keeps every placement and
+wire. The figures of geometry and connectivity in these notes (outline, pins,
+bands, supply pins and scan chains) were read from the base database and hold
+for the recovered one as well. Timing and drop figures differ between the two
+and carry the mark TO REFRESH until they are taken from the recovered
+database.
 
-Pin counts are those at LANES = 128. In shift mode all ports have a budget of
-4.0 ns. The budgets assume a BUFx4_ASAP7_75t_R driving each input and a load
-of 4 fF on each output. The emulation fabric next to the west edge drives the
-ingress and samples tog_ready. The trace DMA across the cluster reads the east
-streams and drives their ready inputs. The pin layers and positions are given
-by the LEF abstract.
+2 Edges, pins and port budgets
+==============================
+
+The signal pins stand on three edges, as given in the following table. Every
+pin is a rectangle of 0.024 × 0.084 µm that touches the die edge. Spans are
+those of the pin centres, in µm.
+
+=====  =====  ====  ======  =======  ==========================  ===================
+Edge   Layer  Pins  Inputs  Outputs  Ports                       Span
+=====  =====  ====  ======  =======  ==========================  ===================
+West   M4     139   138     1        tog_valid, tog_ready,       y 20.172 to 118.188
+                                     tog_word, tog_group,
+                                     tog_last
+East   M4     117   2       115      ft_valid, ft_ready,         y 71.436 to 97.164
+                                     ft_total, ft_frame,
+                                     dr_valid, dr_ready,
+                                     dr_data, dr_last
+South  M5     127   78      49       s_axi ports, clocks,        x 3.180 to 260.748
+                                     resets, scan
+=====  =====  ====  ======  =======  ==========================  ===================
+
+The east pins stay above the two bin macros in the south-east corner. The
+south edge is cut into eight segments, one for each scan chain, and the clock,
+reset and scan enable pins stand at its middle. Their positions are given in
+the following table (pin centres, y = 0.042 µm).
+
+==========  ========  ==========  ========
+Pin         x (µm)    Pin         x (µm)
+==========  ========  ==========  ========
+clk_cfg     127.884   rst_core_n  134.028
+rst_cfg_n   129.948   scan_en     136.044
+clk_core    131.964
+==========  ========  ==========  ========
+
+The port budgets of each mode are given in the following table. Each budget is
+an input or output delay counted from the mean clock arrival at the port
+registers (section 3), and it applies to the inputs and outputs of the edge
+alike. Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with
+4 fF.
+
++--------+------------------------+-----------+------------------+------------------+
+| Edge   | Interface              | Clock     | func, in and out | shift, in and out|
++========+========================+===========+==================+==================+
+| West   | Toggle ingress         | clk_core  | 400 ps           | 4.0 ns           |
++--------+------------------------+-----------+------------------+------------------+
+| East   | Frame total and drain  | clk_core  | 500 ps           | 4.0 ns           |
+|        | streams                |           |                  |                  |
++--------+------------------------+-----------+------------------+------------------+
+| South  | Register port, resets, | clk_cfg   | 900 ps           | 4.0 ns           |
+|        | scan                   |           |                  |                  |
++--------+------------------------+-----------+------------------+------------------+
+
+In shift mode both clocks run at 100 MHz and scan_en is held high. The
+emulation fabric next to the west edge drives the ingress and samples
+tog_ready. The trace DMA across the cluster reads the east streams and drives
+their ready inputs.
 
 The AXI inputs and both resets are captured by clk_cfg flops beside their
 pins, except BREADY and RREADY. These two pass through a small gate straight
@@ -49,101 +94,364 @@ into the BVALID and RVALID flops (pwr_slice Interface Specification, section
 5), so their 900 ps input budget ends at those clk_cfg flops rather than at a
 capture flop.
 
+The worst arcs at the pins of each interface, counted from the clock edge at
+the block's clock pin, are given in the following table in ps. Setup and hold
+are the times that the data must stand before and after that edge. They come
+from the flat timing of ``make check-models`` on the base database, without
+clock uncertainty. TO REFRESH
+
+===============  ========  ======  ======  =====  ==============================
+Interface        Clock     Corner  Setup   Hold   Clock to output, early to late
+===============  ========  ======  ======  =====  ==============================
+West, tog        clk_core  SS      184.9   189.7  371.1 to 435.3
+West, tog        clk_core  FF      94.9    113.5  211.0 to 245.7
+East, ft and dr  clk_core  SS      145.3   132.4  285.0 to 403.7
+East, ft and dr  clk_core  FF      77.4    90.4   171.5 to 230.9
+South, s_axi     clk_cfg   SS      −73.1   198.8  319.3 to 479.6
+South, s_axi     clk_cfg   FF      −54.7   123.8  183.6 to 266.3
+South, resets    clk_cfg   SS      −110.7  184.2  none
+South, resets    clk_cfg   FF      −74.6   117.7  none
+South, scan_in   clk_cfg   SS      −100.8  184.6  none
+South, scan_in   clk_cfg   FF      −70.5   115.9  none
+===============  ========  ======  ======  =====  ==============================
+
+The hold times are long because the port registers see their clock about
+215 ps after the pin at SS (section 3). Data launched at the level above by
+registers clocked at the block's mean arrival meets them, and that is what the
+budgets assume.
+
 3 Clocks
 ========
 
-clk_core runs at 1.0 GHz and clk_cfg at 500 MHz. Both are derived from one
-source, and each rising edge of clk_cfg coincides with a rising edge of
-clk_core. The block balances its two clock trees to one insertion delay, so
-the top must deliver both clocks to their pins with the same arrival. The
-south ports are timed on clk_cfg, and the top must time its side of them on
-clk_cfg or on a clock of the same phase. The uncertainty is 30 ps for setup
-and 8 ps for hold, and hold is also met at FF. The block has no asynchronous
-clock or input. In shift mode both clocks run at 100 MHz.
+clk_core runs at 1.0 GHz and clk_cfg at 500 MHz. Both come from one source,
+and the block assumes that clk_cfg rises with every second rising edge of
+clk_core and that both edges reach their pins at the same time. The
+constraints create both clocks at their pins with their first rising edge at
+0, and paths between the domains are timed at one clk_core period. The
+uncertainty is 30 ps for setup and 8 ps for hold. The block has no
+asynchronous clock or input.
 
-4 Resets and start-up
-=====================
+The insertion delays from the clock pins to the registers are given in the
+following table in ps. They are timed flat from an ideal edge at the pin, with
+the 5% derates and without uncertainty, on the base database
+(``make check-models``). The model columns give the clock tree arcs of the
+Liberty views, which carry no derate. TO REFRESH
 
-Both resets are synchronous and active low. They are timed like the other
-south inputs and sampled by clk_cfg flops at the south edge. At power-up the
-block is started as follows:
+========  ======  =========  ========  ========  ========  ===============
+Clock     Corner  Registers  Earliest  Mean      Latest    Model, min/max
+========  ======  =========  ========  ========  ========  ===============
+clk_core  SS      5,944      157.5     214.6     245.1     165.8 / 233.4
+clk_cfg   SS      93         220.4     238.3     256.2     227.3 / 244.1
+clk_core  FF      5,944      101.3     133.4     153.1     106.7 / 145.9
+clk_cfg   FF      93         131.6     142.5     154.6     135.2 / 147.2
+========  ======  =========  ========  ========  ========  ===============
+
+With the BUFx4_ASAP7_75t_R driver of the budgets at the pin, the mean arrival
+of clk_core reads 227.2 ps at SS (clock report of the clean rebuild of commit
+dcab0ee). The weight and bin macros are clocked 41.7 to 46.6 ps ahead of the
+mean register arrival (same report). TO REFRESH
+
+A difference between the arrivals at the two clock pins adds to the paths
+between the domains. Their worst slack without uncertainty is given in the
+following table in ps, from the same runs. TO REFRESH
+
+=====================  =========  ========  =========  ========
+Crossing               Setup, SS  Hold, SS  Setup, FF  Hold, FF
+=====================  =========  ========  =========  ========
+clk_core to clk_cfg    481.8      49.0      709.0      23.0
+clk_cfg to clk_core    429.8      109.5     696.2      50.7
+=====================  =========  ========  =========  ========
+
+Keeping the block's own 8 ps of hold uncertainty, clk_cfg may therefore reach
+its pin at most 15.0 ps after clk_core and at most 42.7 ps before it, both set
+by hold at FF. TO REFRESH
+
+4 Resets
+========
+
+Both resets are synchronous and active low. Each is sampled by one clk_cfg
+flop at the south edge, and a value that is low at one clk_cfg rising edge is
+a reset (pwr_slice Specification, section 3). What each reset does alone is
+summarized in the following table from the pwr_slice Interface
+Specification, sections 7.1 and 7.2. Edge s is the clk_cfg edge that first
+samples the reset low, n the clk_cfg edge from which the port is high again,
+and S = n + 1. Times after s and S are in clk_core cycles, those after n in
+clk_cfg cycles (section 7.4 of the same document).
+
++----------------+--------------------------------+---------------------------+---------------------------+
+| Reset alone    | State                          | Ports                     | After release             |
++================+================================+===========================+===========================+
+| rst_core_n     | Clears the core control, the   | tog_ready, ft_valid and   | Bin banks written to zero |
+|                | pipeline valid bits, the frame | dr_valid low from s + 4.  | from S + 4 to S + 131.    |
+|                | and window counters, the bank  | AWREADY, WREADY and       | tog_ready high at S + 132.|
+|                | tag, the queues, the credits,  | ARREADY low until the     | First AXI handshake at    |
+|                | the drain engine and the       | initialization ends. A    | clk_cfg n + 68.           |
+|                | registers WINDOW_LEN, COMMIT,  | drain in progress ends    |                           |
+|                | STATUS, FRAME_COUNT and        | without dr_last.          |                           |
+|                | WINDOW_COUNT. Weight rows,     |                           |                           |
+|                | staging register and MAP keep  |                           |                           |
+|                | their contents.                |                           |                           |
++----------------+--------------------------------+---------------------------+---------------------------+
+| rst_cfg_n      | Resets the AXI slave and the   | BVALID and RVALID low, a  | READY high at clk_cfg     |
+|                | cfg side of the register       | response not yet taken is | n + 2, first handshake at |
+|                | bridge. The core keeps         | lost. AWREADY, WREADY and | n + 3.                    |
+|                | streaming and the registers    | ARREADY low while the     |                           |
+|                | keep their values.             | reset is sampled low.     |                           |
++----------------+--------------------------------+---------------------------+---------------------------+
+
+After a core reset the fabric must abandon a frame that the reset interrupted
+and resume at a frame boundary. The trace DMA must discard a drain that ends
+without dr_last, and totals not yet transferred are lost. After a register
+port reset the AXI master must drop its outstanding transaction.
+
+At power-up the block is started as follows:
 
 1. Start both clocks with scan_en low.
 2. Hold rst_core_n and rst_cfg_n low together for at least four clk_cfg
    cycles.
 3. Release both resets. The register port holds off until the core has
-   initialized its bin banks. The hold-off times are given in the pwr_slice
-   Interface Specification, section 7.4.
+   initialized its bin banks.
 4. Write MAP for each group in use, load and commit the weight row of each
    group in use, set WINDOW_LEN, and then start the stream.
 
-Later either reset may be asserted alone, and a value that is low at one
-clk_cfg rising edge is enough. After a core reset the fabric must abandon a
-frame that the reset interrupted and resume at a frame boundary. The trace DMA
-must discard a drain that ends without dr_last, and totals not yet transferred
-are lost. After a register port reset the AXI master must drop its outstanding
-transaction. Leaving shift mode requires both resets, and MAP and the staging
-register must then be written again.
+Leaving shift mode requires both resets, and MAP and the staging register must
+then be written again.
 
 5 Routing reservation on M7
 ===========================
 
 One third of the M7 tracks over the block is kept free for the top level's
-trace buses. The free tracks form four vertical bands, one over each column of
-weight macros, whose widths are derived in the pwr_slice Specification,
-section 7.3. The block places no wire and no power via in the bands, and the
-LEF abstract leaves them free of M7 obstruction. The top may route its trace
-buses through the bands across the slice. Outside the bands the block uses M7
-for its signals, and M8 and M9 are taken by its power mesh.
+trace buses. M7 runs vertically with a pitch of 0.064 µm, and the free tracks
+form four bands of the die's full height, one over each column of weight
+macros. The bands are given in the following table in µm, from the LEF
+abstract and DEF of the base database (``make check-abstract``).
+
+====  =======  =======  ======  ======  ===================================
+Band  From x   To x     Width   Tracks  Over column (x of its macros)
+====  =======  =======  ======  ======  ===================================
+1     41.088   63.072   21.984  344     35.424 to 68.674 (macros 0 and 1)
+2     104.320  126.304  21.984  344     98.674 to 131.924 (macros 2 and 3)
+3     137.536  159.520  21.984  344     131.924 to 165.174 (macros 4 and 5)
+4     200.832  222.816  21.984  344     195.174 to 228.424 (macros 6 and 7)
+====  =======  =======  ======  ======  ===================================
+
+The bands hold 1,376 of the die's 4,124 M7 tracks (33.4%). Each band ends half
+a wire width beyond its outer tracks, so a wire of the top level on the outer
+track of a band keeps its spacing to a wire of the block on the next track.
+The block has no metal and no via on M7 in the bands, and the LEF abstract
+leaves them free of obstruction. Outside the bands M1 to M8 are obstructed
+over the whole die.
 
 6 Power
 =======
 
-The supply pins VDD and VSS are the block's vertical M9 straps, and the top
-connects its grid to them. The block holds its static IR drop within its share
-of the chip's limit (pwr_slice Specification, section 8), measured from those
-M9 pins with ideal supplies at the pins. The drop of the chip's grid down to
-the pins adds to it, and the chip budget must keep the block's share apart
-from that of the top level.
+The supply pins are the block's vertical M9 straps, 1.6 µm wide and running
+from y = 2.151 to 200.889 µm. The straps of each net stand 10 µm apart, and
+the two nets alternate every 5 µm, as given in the following table.
 
-7 Hand-off views
-================
+=====  ======  ===========================================
+Pin    Straps  Centres (µm)
+=====  ======  ===========================================
+VDD    25      x = 12.16 + 10 k, k = 0 to 24
+VSS    26      x = 7.16 + 10 k, k = 0 to 25
+=====  ======  ===========================================
 
-The views that the block hands to chip integration are listed in the following
-table. The Makefile builds each of them from the checkout.
+The abstract has no obstruction on M9, so the top level joins its M9 grid to
+the straps by continuing them at the same positions or by laying its own
+straps over them. The block's M8 mesh lies below, under the M8 obstruction.
+Inside the block the straps reach the cells through M8, M7 (outside the
+bands), M6, M5 and the M2 and M1 rails.
 
-+----------------+----------------------------------------------------------------+
-| View           | Content                                                        |
-+================+================================================================+
-| GDS            | Layout of the block, with the macro and cell layouts merged.   |
-+----------------+----------------------------------------------------------------+
-| LEF abstract   | Outline, pins, obstructions, and the free M7 bands.            |
-+----------------+----------------------------------------------------------------+
-| Liberty, SS    | Timing model at the slow corner in func mode, for setup.       |
-+----------------+----------------------------------------------------------------+
-| Liberty, FF    | Timing model at the fast corner in func mode, for hold.        |
-+----------------+----------------------------------------------------------------+
-| Netlist        | Verilog netlist of the routed block, with the scan chains      |
-|                | stitched.                                                      |
-+----------------+----------------------------------------------------------------+
-| SPEF           | Parasitics of the routed block at the slow and fast corners.   |
-+----------------+----------------------------------------------------------------+
-| SDC            | Constraints of the block for func and shift modes, with the    |
-|                | port budgets of section 2.                                     |
-+----------------+----------------------------------------------------------------+
+The drops of the block and of the levels above add, and the limit is 2% of
+the supply on each rail in total. The block's share was measured from its M9
+pins with ideal supplies there, with each weight macro at 5 mW and each bin
+macro at 2 mW. The shares are given in the following table (sign-off check
+ir of run r5, the base database). TO REFRESH
 
-The Liberty views are written one corner at a time from constraints without
-driving cells at the ports, so that the drivers of the top apply. The macros
-have typical-corner timing views only, and arcs that pass through a macro are
-estimates.
+====  ======  =========================  =====
+Rail  Block   Left for the levels above  Total
+====  ======  =========================  =====
+VDD   0.75 %  1.25 %                     2 %
+VSS   0.74 %  1.26 %                     2 %
+====  ======  =========================  =====
 
-8 Scan
+7 Scan
 ======
 
-The block has full scan in 8 chains of nearly equal length. Chain i runs from
-scan_in[i] to scan_out[i], and the chain lengths are reported by the layout
-run. In shift mode scan_en is high, the clock gates pass their clocks and the
-SRAM chip enables are held low. Each chain starts on a clk_cfg flop beside its
-scan_in pin and changes to clk_core through a lockup latch. Each scan_out pin
-is driven by scan_en AND the end of its chain and stays low in func mode. The
-top must hold scan_en low in func mode.
+The block has full scan in 8 chains, 6,027 scan flops in all. Chain i runs
+from scan_in[i] to scan_out[i]. Each chain starts on a clk_cfg flop beside its
+scan_in pin, holds the other clk_cfg flops of its slice next, and changes to
+clk_core through one lockup latch (DLLx1). Each scan_out pin is driven by
+scan_en AND the end of its chain, through a buffer, and stays low in func
+mode. The chains are given in the following table. Heads and lengths are
+those that the stitch step of the base layout reported. Latches and tails were
+traced through the scan inputs in the base DEF, and a latch is placed after
+the given number of flops.
+
+=====  =========  ==========  =====  =====================================  =====  ======================================
+Chain  scan_in x  scan_out x  Flops  Head                                   Latch  Tail
+=====  =========  ==========  =====  =====================================  =====  ======================================
+0      17.484     19.548      753    u_cfg_axi.arvalid_q                    1      u_inst_map.gen_entry[86].instance_id[3]
+1      48.156     50.220      753    u_cfg_axi.bridge_addr[7]               12     u_inst_map.gen_entry[44].instance_id[5]
+2      78.828     80.844      754    u_cfg_axi.s_axi_rdata[0]               2      u_inst_map.gen_entry[36].instance_id[6]
+3      109.500    111.516     753    u_cfg_axi.response_error               6      u_cfg_regs.bridge_rdata[6]
+4      152.412    154.476     753    u_cfg_axi.s_axi_rdata[29]              37     u_cfg_regs.bridge_rdata[11]
+5      183.084    185.148     754    u_cfg_axi.bridge_wdata[4]              8      u_cfg_regs.access_wdata[0]
+6      213.756    215.772     753    u_cfg_axi.bridge_wdata[17]             26     u_inst_map.inst_e3[4]
+7      244.428    246.444     754    u_cfg_axi.wstrb_q[1]                   1      u_inst_bins.clear_address[2]
+=====  =========  ==========  =====  =====================================  =====  ======================================
+
+The names are those of the registers in the routed netlist, where each
+carries a suffix of synthesis such as ``$_DFF_P_``, and the latch of chain i
+is scan_lockup_i_i. Every scan flop passes its QN to the next, so the chains
+invert. In shift mode scan_en is high, the clock gates pass their clocks and
+the SRAM chip enables are held low. The top must hold scan_en low in func mode.
+
+8 Hand-off views
+================
+
+``make views`` writes the views from the database that VIEW_RESULTS names,
+by default the recovered one, into ``build/pwr_slice/views/VARIANT/``, where
+VARIANT is ``base`` or ``leak``. ``make views VIEW_RESULTS='$(RESULTS)'``
+writes those of the base database. No view is committed. The files and what
+made each are given in the following table. The router's files carry its
+version in their first line.
+
++------------------------------+-------------------------------------------------------------------+
+| File                         | Made by                                                           |
++==============================+===================================================================+
+| pwr_slice.gds                | The flow's final GDS (6_final.gds), the layout with the cell and  |
+|                              | macro layouts merged by KLayout, copied. The regfile has no       |
+|                              | layout of its own and stands as an empty cell.                    |
++------------------------------+-------------------------------------------------------------------+
+| pwr_slice.lef                | write_abstract_lef -bloat_occupied_layers in a router session on  |
+|                              | 6_final.odb (``flow/views.tcl``). The M7 bands are opened again   |
+|                              | from the block property m7_bands, and the M9 obstruction is left  |
+|                              | out. Checked by ``make check-abstract``.                          |
++------------------------------+-------------------------------------------------------------------+
+| pwr_slice_ss.lib,            | write_timing_model in one router session for each corner, with    |
+| pwr_slice_ff.lib             | only that corner's libraries loaded, the flow's SPEF, and the     |
+|                              | flow's final constraints without set_driving_cell. Func mode      |
+|                              | only. Checked by ``make check-models`` (section 9).               |
++------------------------------+-------------------------------------------------------------------+
+| pwr_slice.v                  | The flow's final netlist (6_final.v), copied. No supply pins;     |
+|                              | taps, decaps and fill are left out.                               |
++------------------------------+-------------------------------------------------------------------+
+| pwr_slice_pg.v               | write_verilog -include_pwr_gnd in a router session on             |
+|                              | 6_final.odb, with VDD and VSS ports and every instance, taps,     |
+|                              | decaps and fill included. Its first line names the database.      |
++------------------------------+-------------------------------------------------------------------+
+| pwr_slice_ss.spef,           | The flow's extraction of the routed layout (6_final.spef), copied |
+| pwr_slice_ff.spef            | under both names. The kit has one set of extraction rules, so the |
+|                              | two files are the same extraction. Sign-off extracts again with   |
+|                              | the same single set.                                              |
++------------------------------+-------------------------------------------------------------------+
+| pwr_slice_func.sdc,          | The committed constraints of each mode, as signed off. They       |
+| pwr_slice_shift.sdc          | source the sign-off command's sdc.tcl for at_mean_arrival.        |
++------------------------------+-------------------------------------------------------------------+
+| pwr_slice_func_6_final.sdc   | The func constraints as the flow wrote them at the end            |
+|                              | (6_final.sdc), with each port budget resolved to a register clock |
+|                              | pin near the mean arrival. It needs no other file.                |
++------------------------------+-------------------------------------------------------------------+
+
+9 Timing models
+===============
+
+The Liberty views model the block in func mode (scan_en held at 0), one corner
+each. They hold no clock uncertainty, so the level above applies its own. Their
+setup and hold arcs already contain the block's 5% derates and the 10% derate
+of the macros. Their clock-to-output and clock tree arcs contain none, and the
+level above derates them as cell delays, as it derates its own cells. A
+derate of timing checks must not be applied to the block. There is no model of
+shift mode, and shift timing across the boundary needs the netlist and SPEF.
+
+``make check-models`` times the block flat with OpenSTA from the DEF and
+SPEF, and then each model as one instance in a wrapper with the block's ports.
+Both sides take the models' constraints with the 5% derates, without
+uncertainty and without driving cells, so that inputs and clocks switch with
+an ideal edge and outputs carry the 4 fF of the constraints. Both are measured
+alike at every port (``scripts/model_timing.tcl``). The comparison
+(``scripts/check_models.py``) takes 430 setup, 430 hold, 620 clock-to-output
+and 218 capacitance figures at each corner. A time may differ by at most 5 ps
+and a capacitance by at most 5%. The 5 ps lie
+below the block's own hold slack at FF (7.0 ps in run r5), so a model that
+passes cannot hide a hold miss of the flat block from the level above. A 5%
+error of a pin capacitance changes the delay of a driver at the level above by
+well under a picosecond.
+
+The comparison for a few pins of each interface is given in the following
+table, in ps at the binding edge, with gap = model − flat. It was made by
+``make check-models VIEW_RESULTS='$(RESULTS)'`` on the base database. TO REFRESH
+
+===============  ======================  ========  =======  =====  ========  =======  =====
+Pin              Check                   SS model  SS flat  Gap    FF model  FF flat  Gap
+===============  ======================  ========  =======  =====  ========  =======  =====
+tog_valid        setup                   186.78    184.93   +1.85  96.95     94.90    +2.05
+tog_valid        hold                    151.11    145.90   +5.21  92.26     89.63    +2.63
+tog_word[127]    setup                   −7.49     −7.54    +0.04  −25.46    −25.40   −0.06
+tog_word[127]    hold                    102.24    102.17   +0.07  80.74     80.62    +0.12
+tog_ready        clock to output, late   435.54    435.29   +0.25  245.74    245.66   +0.08
+tog_ready        clock to output, early  370.86    371.15   −0.28  210.85    210.96   −0.10
+ft_ready         setup                   145.41    145.31   +0.10  66.25     66.06    +0.19
+ft_ready         hold                    132.35    132.41   −0.06  90.40     90.38    +0.02
+ft_valid         clock to output, late   385.95    385.70   +0.25  225.01    224.72   +0.28
+ft_valid         clock to output, early  319.75    319.83   −0.08  190.02    189.96   +0.05
+ft_total[31]     clock to output, late   337.91    337.67   +0.24  201.45    201.24   +0.21
+ft_total[31]     clock to output, early  286.07    286.15   −0.07  172.92    172.95   −0.03
+dr_ready         setup                   140.66    140.72   −0.06  77.29     77.35    −0.06
+dr_ready         hold                    123.82    123.89   −0.07  84.82     84.80    +0.02
+dr_valid         clock to output, late   401.66    401.33   +0.33  227.05    226.93   +0.12
+dr_valid         clock to output, early  341.76    341.91   −0.15  195.59    195.62   −0.03
+dr_data[63]      clock to output, late   343.03    342.78   +0.25  203.24    202.98   +0.26
+dr_data[63]      clock to output, early  289.77    289.85   −0.08  174.44    174.47   −0.03
+s_axi_awvalid    setup                   −122.00   −122.04  +0.04  −78.46    −78.45   −0.01
+s_axi_awvalid    hold                    185.34    185.34   +0.00  117.89    117.87   +0.02
+s_axi_wdata[31]  setup                   −131.51   −131.52  +0.01  −82.61    −82.63   +0.02
+s_axi_wdata[31]  hold                    198.95    198.85   +0.10  123.79    123.77   +0.02
+s_axi_rdata[0]   clock to output, late   374.25    374.11   +0.14  212.72    212.38   +0.34
+s_axi_rdata[0]   clock to output, early  323.58    323.81   −0.24  185.70    185.75   −0.05
+s_axi_bvalid     clock to output, late   422.07    421.93   +0.14  235.73    235.37   +0.36
+s_axi_bvalid     clock to output, early  359.19    359.43   −0.24  205.08    205.16   −0.08
+clk_core         capacitance (fF)        3.59      3.59     +0.00  4.20      4.20     +0.00
+clk_cfg          capacitance (fF)        0.88      0.88     +0.00  0.96      0.96     +0.00
+===============  ======================  ========  =======  =====  ========  =======  =====
+
+Over all ports the clock-to-output gaps lie within 0.53 ps and the
+capacitances agree to 0.01 fF. The check fails on the base database, on the
+arcs given in the following table, and this stays a listed miss. Every one of
+them is pessimistic. The router's timer, which writes the models, lowers the
+delay of a gate whose inputs switch together, and OpenSTA does not. On the
+fall path of tog_word[56] the AO32x1 gate u_tog_ingress._0812_ takes 17.7 ps
+in the router against 28.2 ps in OpenSTA, which makes the data arrive
+10.8 ps earlier at the ingress flop. TO REFRESH
+
+=============  ===============  =======  =======
+Pin            Arc              SS gap   FF gap
+=============  ===============  =======  =======
+tog_word[56]   hold, fall       +10.76   +6.06
+tog_word[57]   hold, fall       +10.74   +6.01
+tog_word[58]   hold, fall       +10.66   +5.95
+tog_word[59]   hold, fall       +10.47   +5.88
+tog_last       setup, fall      +10.54   +5.98
+tog_valid      setup, rise      +5.78    below 5
+tog_valid      hold, fall       +5.21    below 5
+=============  ===============  =======  =======
+
+At the level above these arcs ask the fabric for up to 10.8 ps more than the
+flat block needs. No arc of either model is optimistic by more than 0.2 ps. ``make check-models-bad`` edits
+the SS model with ``tests/cases/shifted_clock_to_output.sed``, which makes the
+rise of dr_valid 100 ps late, and passes only when the check fails on that
+arc.
+
+10 Estimates
+============
+
+The macros have timing views at the typical corner only. The figures that rest
+on them are estimates, derated by 10% in the constraints, and are the
+following:
+
+* the setup of dr_ready at SS and FF, whose worst path ends at the read enable
+  of a bin macro (``make check-models``), in the models as in the flat block,
+* the clock lead of the weight and bin macros (section 3), and
+* the drop shares of section 6, for which each weight macro counts as 5 mW and
+  each bin macro as 2 mW.
