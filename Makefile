@@ -180,7 +180,7 @@ check-tools:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-tools signoff-function place equivalence early check-floorplan
+CI_STEPS := check-tools signoff-function place equivalence equivalence-bad early check-floorplan
 
 # Every step runs, also after a failure, so that one report lists them all.
 ci:
@@ -250,14 +250,30 @@ $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds &: $(LEAK_RESULTS)/6_final.d
 
 leak: $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
 
-# The sign-off command and the own checks both run, so that one report
-# lists every miss.
-signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
+# Both levels are built first. The sign-off command then runs on each,
+# the two side by side with half the threads each, and the views, the
+# report and the own checks of both databases follow. Every step runs,
+# also after a failure, so that one report lists every miss.
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
+HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+LEAK_CHECKS  := CHECK_DEF=$(LEAK_DIR)/$(DESIGN).def CHECK_SPEF=$(LEAK_RESULTS)/6_final.spef
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
+         $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
+	signoff run $(CONFIG) -j $(HALF_THREADS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run $(LEAK_CONFIG) -j $(HALF_THREADS) > $(SIGNOFF_LOGS)/$(DESIGN)_leak.log 2>&1 & leak=$$!; \
+	wait $$base || status=1; \
+	wait $$leak || status=1; \
+	cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_leak.log; \
+	for step in views check-abstract check-models vt-report check-floorplan check-own; do \
+	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	echo "==== check-own, recovered database"; \
+	$(MAKE) --no-print-directory check-own $(LEAK_CHECKS) || status=1; \
+	echo "==== check-vt-recovered"; \
+	$(MAKE) --no-print-directory check-vt-recovered CHECK_RECOVERED_DEF=$(LEAK_DIR)/$(DESIGN).def || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

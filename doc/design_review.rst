@@ -114,7 +114,10 @@ below.
 * DR-4 is met in LVT only. Stage E1 to E2 has 150.7 ps of setup slack at SS
   as built, and misses by 67.8 ps with every lane_sum cell in RVT
   (runs/stage-e2-rvt.rst). The leakage recovery can therefore not move
-  lane_sum to RVT whole.
+  lane_sum to RVT whole. The recovery of run r6 swaps by slack and leaves
+  8,221 of lane_sum's 9,360 cells in RVT (88%), with stage E1 to E2 at +25.6
+  ps in the recovery session and the block at +29.2 ps of setup in sign-off
+  (runs/r6-leakage-recovery.rst).
 * DR-8 is covered by func-mode setup at SS in sign-off, which passes, and by
   the scan check, which finds each chain head on a clk_cfg flop and one
   lockup latch in each chain.

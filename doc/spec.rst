@@ -619,9 +619,95 @@ unknown after reset.
 
 Closure uses LVT as the main flavour and SLVT only on paths that need it, on
 at most 28% of cells. Leakage recovery is an ECO on the closed routed
-database, signed off as pwr_slice_leak with the same limits. It swaps cells to
-RVT in order of slack, with the same footprint and no new routing, until at
-least 35% of cells are RVT with timing still met. The budgets of section 9
-show where RVT fits. Stage E1 to E2 keeps about 130 ps with lane_sum in RVT,
-and the instance loop keeps about 190 ps. The Vt mix and the leakage at TT are
-reported from both databases.
+database, signed off as pwr_slice_leak with the same limits. The budgets of
+section 9 show where RVT fits. Stage E1 to E2 keeps about 130 ps with lane_sum
+in RVT, and the instance loop keeps about 190 ps.
+
+11.1 Recovery rule
+------------------
+
+The recovery swaps cells to their RVT twins in place. The twin has the same
+footprint and pins, so placement and wiring are kept, and the parasitics of
+the routed database stay valid for every swap. Clock tree buffers, inverters
+and clock gates are never swapped, so that tree balance and the macro clock
+lead of section 9.2 are kept. The scan output buffers are marked dont_touch
+by the layout and are kept too. Taps, fill and decap carry no timing.
+
+A cell's slack is the worst setup slack at the slow corner over its outputs,
+in a session that reads the routed database, its extracted parasitics and
+the functional constraints. Cells are swapped in steps of headroom above a
+margin of 25 ps: first every cell with more than 300 ps, then 200, 150, 100,
+70, 50, 35, 25 and 15 ps. After each step, every path that ends below the
+margin, and every net that breaks a slew or capacitance limit, gets the cells
+of that step back, and those cells stay out of later steps. SLVT cells that
+stay out of RVT are then swapped to LVT in the last three steps. A swap only
+slows data, which helps hold, but an RVT flop has a longer hold time. An
+endpoint that ends below 10 ps of hold and below its slack before recovery
+gets its capturing flop back.
+
+The recovery session reads the worst setup path of the base database 12 ps
+worse than sign-off (+55.6 against +67.9 ps). The margin of 25 ps therefore
+holds about 35 ps at sign-off on the paths that the recovery slows, which
+covers the spread between the two sessions.
+
+11.2 Counting rule
+------------------
+
+The Vt mix counts every standard cell of the netlist once, under the flavour
+of its master's suffix (_SL, _L, _R), with flops, logic, buffers, clock tree
+cells and tie cells alike. Taps, fill and decap carry no logic and are left
+out, as are the ten macros. The taps follow the layout's main flavour, LVT
+here, while the kit's own tap cell carries the RVT suffix, so counting their
+6,928 instances would move the mix by about 16 points either way. The share
+of a flavour is its count over that total. By unit, a cell counts under the
+first part of its instance name, and the cells that the flow adds (clock
+tree, hold, repair and port buffers, scan gates) form rows of their own.
+scripts/vt_mix.py applies the rule, and the Vt Mix Report gives the tables.
+
+11.3 Result
+-----------
+
+The following table gives the Vt mix before and after recovery, by the rule
+of section 11.2, from run r6.
+
+========  ================  ================
+Flavour   Before (r5)       After (r6)
+========  ================  ================
+SLVT      241 (0.67%)       54 (0.15%)
+LVT       35,883 (99.33%)   2,354 (6.52%)
+RVT       0                 33,716 (93.33%)
+Total     36,124            36,124
+========  ================  ================
+
+Sign-off of run r6 gives setup +29.2 ps at SS and hold +13.0 ps at FF in the
+functional mode. The leakage of the standard cells at TT falls from 51.4 to
+10.3 uW, while the macros' typical-only estimate of 1,289 uW is unchanged.
+The Vt Mix Report gives the figures by unit and by corner.
+
+Of the 2,408 LVT and SLVT cells that remain, 618 are clock tree buffers,
+inverters and clock gates, kept by the rule of section 11.1. The 320 clock
+gates sit in inst_map (256) and weight_store (64), which is why those units
+keep LVT cells. The eight scan output buffers are kept as dont_touch. The
+other 1,782 cells lie on the paths that end nearest the margin, 785 of them
+with less than 60 ps of setup slack at SS in the recovery session. They are
+given in the following table, with the paths within 60 ps that hold them and
+the worst slack of those paths in the recovery session.
+
+==============  =====  ===================================================  ========
+Unit            Cells  Paths within 60 ps after recovery                    Worst ps
+==============  =====  ===================================================  ========
+lane_sum        1,139  stage E1 to E2, from the toggle registers and from    +25.6
+                       the weight macros (+26.7 ps)
+frame_total       183  east input ft_ready into the frame total and queue    +25.5
+repair buffers    136  the same paths                                        --
+inst_bins         106  the instance loop, and east input dr_ready            +31.6
+tree_merge         63  stage E2 to E3 from lane_sum                          +25.8
+tog_ingress        64  west input tog_last                                   +38.2
+cfg_regs           57  paths inside cfg_regs                                 +27.1
+other              34  hold and port buffers and top-level gates             --
+==============  =====  ===================================================  ========
+
+A cell that a step returned stays out of later steps, so some of these cells
+have more slack than the last steps needed. The worst setup paths at sign-off
+are ft_ready into the frame total (+29.2 ps) and stage E2 of lane_sum into
+the tree merge (+31.5 ps).

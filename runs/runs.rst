@@ -2,7 +2,7 @@ Layout runs of pwr_slice
 ========================
 
 The slice was taken from its placed design to a routed, signed-off layout in
-the runs below. Each run used the synthesized netlist of the same RTL, eight
+the runs below, and that layout was then recovered to the product Vt mix. Each run used the synthesized netlist of the same RTL, eight
 threads for the layout and eight for sign-off. Runs r1 to r2c were made in a
 scratch copy of the flow, r0 and r3 to r5 by ``make layout`` in ``build/``.
 
@@ -28,9 +28,13 @@ r2    macro tree slew 40 ps                      GDS       +90 (+94)     0      
 r3    outline from 3817 um2, hold margin 15 ps   GDS       +87           0      +2.6          0         0    5521      37536   9233 (5969)
 r4    hold margin 10 ps                          GDS       +71 (+69)     0      +6.0 (+7.3)   0         0    5398      36202   7899 (6031)
 r5    bin bank grid with M6 and M7 straps        GDS       +56 (+68)     0      +6.0 (+7.0)   0         0    5395      36124   7832 (5786)
+r6a   recovery, paths not returned               ECO       +14           0      +9.5          --        --   5395      36124   7832 (5786)
+r6    recovery to RVT by slack, 25 ps margin     ECO       +25 (+29)     0      +13.4 (+13.0) --        0    5395      36124   7832 (5786)
 ====  =========================================  ========  ============  =====  ============  ========  ===  ========  ======  =============
 
-Stages: GR global route, DR detailed route, GDS the whole flow. "n/c" marks
+Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
+leakage recovery on the routed r5 database, which keeps every wire (its
+figures are those of the recovery session, with sign-off's in brackets). "n/c" marks
 hold counts that were not split by pin, and "--" a run that stopped before
 detailed routing.
 
@@ -47,6 +51,9 @@ The runs that decided something have a record of their own:
 - ``r4-signoff.rst``: the first whole sign-off and its four misses (r3, r4).
 - ``r5-signoff.rst``: the second and third whole sign-off (r5), the last with
   ``--record``, which wrote ``signoff.csv``.
+- ``r6-leakage-recovery.rst``: leakage recovery of r5 to 93% RVT, its first
+  attempt (r6a) and the sign-off of pwr_slice_leak, with the figures before
+  and after (r6).
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout of commit
   dcab0ee, with the sign-off report's lines and the own checks.
 - ``bench.rst``: bench runs, coverage and mutants, with the survivors that no
