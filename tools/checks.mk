@@ -104,7 +104,7 @@ check-vt-recovered:
 define clock_report
 DEF_FILE=$(abspath $(1)) SPEF_FILE=$(2) SDC_FILE=$(CHECK_SDC) \
 	  openroad -no_init -threads $(THREADS) -exit scripts/clock_report.tcl > $(3) 2>&1; \
-	  status=$$?; grep -E '^(corner|clk_|pass|FAIL|CLOCK)' $(3); (exit $$status)
+	  status=$$?; grep -a -E '^(corner|clk_|pass|FAIL|CLOCK)' $(3); (exit $$status)
 endef
 
 check-clocks:
