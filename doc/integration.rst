@@ -24,12 +24,10 @@ Signal layers       M1 to M7
 Grid layers         M8 and M9, supply pins on M9
 ==================  =======================================
 
-The leakage recovery changes cell masters only and keeps every placement and
-wire. The figures of geometry and connectivity in these notes (outline, pins,
-bands, supply pins and scan chains) were read from the base database and hold
-for the recovered one as well. Timing and drop figures differ between the two
-and carry the mark TO REFRESH until they are taken from the recovered
-database.
+The figures in these notes are those of the recovered database, run r6. The
+leakage recovery changes cell masters only and keeps every placement and wire,
+so the geometry and connectivity (outline, pins, bands, supply pins and scan
+chains) are the same in the base database, run r5, and in the recovered one.
 
 2 Edges, pins and port budgets
 ==============================
@@ -97,26 +95,26 @@ capture flop.
 The worst arcs at the pins of each interface, counted from the clock edge at
 the block's clock pin, are given in the following table in ps. Setup and hold
 are the times that the data must stand before and after that edge. They come
-from the flat timing of ``make check-models`` on the base database, without
-clock uncertainty. TO REFRESH
+from the flat timing of ``make check-models`` on run r6, without clock
+uncertainty.
 
 ===============  ========  ======  ======  =====  ==============================
 Interface        Clock     Corner  Setup   Hold   Clock to output, early to late
 ===============  ========  ======  ======  =====  ==============================
-West, tog        clk_core  SS      184.9   189.7  371.1 to 435.3
-West, tog        clk_core  FF      94.9    113.5  211.0 to 245.7
-East, ft and dr  clk_core  SS      145.3   132.4  285.0 to 403.7
-East, ft and dr  clk_core  FF      77.4    90.4   171.5 to 230.9
-South, s_axi     clk_cfg   SS      −73.1   198.8  319.3 to 479.6
-South, s_axi     clk_cfg   FF      −54.7   123.8  183.6 to 266.3
-South, resets    clk_cfg   SS      −110.7  184.2  none
-South, resets    clk_cfg   FF      −74.6   117.7  none
-South, scan_in   clk_cfg   SS      −100.8  184.6  none
-South, scan_in   clk_cfg   FF      −70.5   115.9  none
+West, tog        clk_core  SS      266.8   177.9  428.5 to 503.2
+West, tog        clk_core  FF      116.4   108.6  229.4 to 267.4
+East, ft and dr  clk_core  SS      201.5   117.1  316.9 to 471.8
+East, ft and dr  clk_core  FF      89.4    83.8   182.6 to 250.8
+South, s_axi     clk_cfg   SS      −21.9   179.3  351.2 to 563.4
+South, s_axi     clk_cfg   FF      −38.0   115.4  194.7 to 290.0
+South, resets    clk_cfg   SS      −73.6   158.7  none
+South, resets    clk_cfg   FF      −62.2   108.1  none
+South, scan_in   clk_cfg   SS      −61.0   157.6  none
+South, scan_in   clk_cfg   FF      −59.9   109.8  none
 ===============  ========  ======  ======  =====  ==============================
 
 The hold times are long because the port registers see their clock about
-215 ps after the pin at SS (section 3). Data launched at the level above by
+214 ps after the pin at SS (section 3). Data launched at the level above by
 registers clocked at the block's mean arrival meets them, and that is what the
 budgets assume.
 
@@ -133,38 +131,39 @@ asynchronous clock or input.
 
 The insertion delays from the clock pins to the registers are given in the
 following table in ps. They are timed flat from an ideal edge at the pin, with
-the 5% derates and without uncertainty, on the base database
-(``make check-models``). The model columns give the clock tree arcs of the
-Liberty views, which carry no derate. TO REFRESH
+the 5% derates and without uncertainty, on run r6 (``make check-models``).
+The model columns give the clock tree arcs of the Liberty views of run r6,
+which carry no derate.
 
 ========  ======  =========  ========  ========  ========  ===============
 Clock     Corner  Registers  Earliest  Mean      Latest    Model, min/max
 ========  ======  =========  ========  ========  ========  ===============
-clk_core  SS      5,944      157.5     214.6     245.1     165.8 / 233.4
-clk_cfg   SS      93         220.4     238.3     256.2     227.3 / 244.1
-clk_core  FF      5,944      101.3     133.4     153.1     106.7 / 145.9
-clk_cfg   FF      93         131.6     142.5     154.6     135.2 / 147.2
+clk_core  SS      5,944      157.5     214.2     244.9     165.8 / 233.2
+clk_cfg   SS      93         220.3     238.1     256.2     227.2 / 244.0
+clk_core  FF      5,944      101.3     133.2     153.0     106.7 / 145.8
+clk_cfg   FF      93         131.5     142.3     154.5     135.1 / 147.2
 ========  ======  =========  ========  ========  ========  ===============
 
 With the BUFx4_ASAP7_75t_R driver of the budgets at the pin, the mean arrival
-of clk_core reads 227.2 ps at SS (clock report of the clean rebuild of commit
-dcab0ee). The weight and bin macros are clocked 41.7 to 46.6 ps ahead of the
-mean register arrival (same report). TO REFRESH
+of clk_core reads 226.9 ps at SS (``make check-clocks`` on run r6). The
+weight and bin macros are clocked 41.4 to 46.3 ps ahead of the mean register
+arrival at SS (same report).
 
 A difference between the arrivals at the two clock pins adds to the paths
 between the domains. Their worst slack without uncertainty is given in the
-following table in ps, from the same runs. TO REFRESH
+following table in ps, from the flat timing of ``make check-models`` on
+run r6.
 
 =====================  =========  ========  =========  ========
 Crossing               Setup, SS  Hold, SS  Setup, FF  Hold, FF
 =====================  =========  ========  =========  ========
-clk_core to clk_cfg    481.8      49.0      709.0      23.0
-clk_cfg to clk_core    429.8      109.5     696.2      50.7
+clk_core to clk_cfg    287.5      83.8      643.8      37.7
+clk_cfg to clk_core    253.3      150.5     639.7      60.9
 =====================  =========  ========  =========  ========
 
 Keeping the block's own 8 ps of hold uncertainty, clk_cfg may therefore reach
-its pin at most 15.0 ps after clk_core and at most 42.7 ps before it, both set
-by hold at FF. TO REFRESH
+its pin at most 29.7 ps after clk_core and at most 52.9 ps before it, both set
+by hold at FF.
 
 4 Resets
 ========
@@ -266,7 +265,7 @@ The drops of the block and of the levels above add, and the limit is 2% of
 the supply on each rail in total. The block's share was measured from its M9
 pins with ideal supplies there, with each weight macro at 5 mW and each bin
 macro at 2 mW. The shares are given in the following table (sign-off check
-ir of run r5, the base database). TO REFRESH
+ir of run r6).
 
 ====  ======  =========================  =====
 Rail  Block   Left for the levels above  Total
@@ -373,75 +372,88 @@ an ideal edge and outputs carry the 4 fF of the constraints. Both are measured
 alike at every port (``scripts/model_timing.tcl``). The comparison
 (``scripts/check_models.py``) takes 430 setup, 430 hold, 620 clock-to-output
 and 218 capacitance figures at each corner. A time may differ by at most 5 ps
-and a capacitance by at most 5%. The 5 ps lie
-below the block's own hold slack at FF (7.0 ps in run r5), so a model that
-passes cannot hide a hold miss of the flat block from the level above. A 5%
-error of a pin capacitance changes the delay of a driver at the level above by
-well under a picosecond.
+and a capacitance by at most 5%. The 5 ps lie below the block's own hold slack
+at FF (7.0 ps in run r5 and 13.0 ps in run r6, sign-off check slack), so a
+model that passes cannot hide a hold miss of the flat block from the level
+above. A 5% error of a pin capacitance changes the delay of a driver at the
+level above by well under a picosecond.
 
 The comparison for a few pins of each interface is given in the following
 table, in ps at the binding edge, with gap = model − flat. It was made by
-``make check-models VIEW_RESULTS='$(RESULTS)'`` on the base database. TO REFRESH
+``make check-models`` on run r6.
 
 ===============  ======================  ========  =======  =====  ========  =======  =====
 Pin              Check                   SS model  SS flat  Gap    FF model  FF flat  Gap
 ===============  ======================  ========  =======  =====  ========  =======  =====
-tog_valid        setup                   186.78    184.93   +1.85  96.95     94.90    +2.05
-tog_valid        hold                    151.11    145.90   +5.21  92.26     89.63    +2.63
-tog_word[127]    setup                   −7.49     −7.54    +0.04  −25.46    −25.40   −0.06
-tog_word[127]    hold                    102.24    102.17   +0.07  80.74     80.62    +0.12
-tog_ready        clock to output, late   435.54    435.29   +0.25  245.74    245.66   +0.08
-tog_ready        clock to output, early  370.86    371.15   −0.28  210.85    210.96   −0.10
-ft_ready         setup                   145.41    145.31   +0.10  66.25     66.06    +0.19
-ft_ready         hold                    132.35    132.41   −0.06  90.40     90.38    +0.02
-ft_valid         clock to output, late   385.95    385.70   +0.25  225.01    224.72   +0.28
-ft_valid         clock to output, early  319.75    319.83   −0.08  190.02    189.96   +0.05
-ft_total[31]     clock to output, late   337.91    337.67   +0.24  201.45    201.24   +0.21
-ft_total[31]     clock to output, early  286.07    286.15   −0.07  172.92    172.95   −0.03
-dr_ready         setup                   140.66    140.72   −0.06  77.29     77.35    −0.06
-dr_ready         hold                    123.82    123.89   −0.07  84.82     84.80    +0.02
-dr_valid         clock to output, late   401.66    401.33   +0.33  227.05    226.93   +0.12
-dr_valid         clock to output, early  341.76    341.91   −0.15  195.59    195.62   −0.03
-dr_data[63]      clock to output, late   343.03    342.78   +0.25  203.24    202.98   +0.26
-dr_data[63]      clock to output, early  289.77    289.85   −0.08  174.44    174.47   −0.03
-s_axi_awvalid    setup                   −122.00   −122.04  +0.04  −78.46    −78.45   −0.01
-s_axi_awvalid    hold                    185.34    185.34   +0.00  117.89    117.87   +0.02
-s_axi_wdata[31]  setup                   −131.51   −131.52  +0.01  −82.61    −82.63   +0.02
-s_axi_wdata[31]  hold                    198.95    198.85   +0.10  123.79    123.77   +0.02
-s_axi_rdata[0]   clock to output, late   374.25    374.11   +0.14  212.72    212.38   +0.34
-s_axi_rdata[0]   clock to output, early  323.58    323.81   −0.24  185.70    185.75   −0.05
-s_axi_bvalid     clock to output, late   422.07    421.93   +0.14  235.73    235.37   +0.36
-s_axi_bvalid     clock to output, early  359.19    359.43   −0.24  205.08    205.16   −0.08
+tog_valid        setup                   271.63    266.07   +5.56  118.91    116.37   +2.54
+tog_valid        hold                    142.59    136.33   +6.26  88.81     86.02    +2.79
+tog_word[127]    setup                   56.40     56.36    +0.04  −6.44     −6.39    −0.05
+tog_word[127]    hold                    54.02     53.69    +0.33  66.68     66.44    +0.24
+tog_ready        clock to output, late   503.48    503.24   +0.24  267.44    267.42   +0.03
+tog_ready        clock to output, early  428.18    428.46   −0.28  229.40    229.45   −0.05
+ft_ready         setup                   202.08    201.47   +0.61  83.13     82.89    +0.24
+ft_ready         hold                    121.36    117.13   +4.23  85.64     83.81    +1.83
+ft_valid         clock to output, late   444.69    444.47   +0.22  243.85    243.71   +0.15
+ft_valid         clock to output, early  363.90    363.97   −0.07  204.37    204.31   +0.07
+ft_total[31]     clock to output, late   380.03    379.80   +0.23  214.47    214.34   +0.13
+ft_total[31]     clock to output, early  319.05    319.13   −0.07  184.24    184.21   +0.02
+dr_ready         setup                   184.86    183.85   +1.01  89.41     89.42    −0.01
+dr_ready         hold                    112.87    112.93   −0.06  79.99     79.94    +0.05
+dr_valid         clock to output, late   464.90    464.53   +0.37  247.70    247.64   +0.06
+dr_valid         clock to output, early  393.66    393.83   −0.17  212.36    212.41   −0.05
+dr_data[63]      clock to output, late   386.26    386.03   +0.24  216.63    216.46   +0.17
+dr_data[63]      clock to output, early  323.12    323.20   −0.08  186.00    185.95   +0.05
+s_axi_awvalid    setup                   −89.08    −89.13   +0.05  −67.34    −67.33   −0.01
+s_axi_awvalid    hold                    160.39    160.39   +0.00  108.41    108.38   +0.03
+s_axi_wdata[31]  setup                   −102.01   −102.03  +0.02  −71.40    −71.41   +0.01
+s_axi_wdata[31]  hold                    179.75    179.31   +0.44  115.49    115.39   +0.10
+s_axi_rdata[0]   clock to output, late   417.31    417.11   +0.20  226.05    225.80   +0.25
+s_axi_rdata[0]   clock to output, early  357.20    357.43   −0.23  197.31    197.30   +0.00
+s_axi_bvalid     clock to output, late   483.31    483.18   +0.13  253.56    253.31   +0.25
+s_axi_bvalid     clock to output, early  404.10    404.31   −0.21  220.66    220.66   −0.01
 clk_core         capacitance (fF)        3.59      3.59     +0.00  4.20      4.20     +0.00
 clk_cfg          capacitance (fF)        0.88      0.88     +0.00  0.96      0.96     +0.00
 ===============  ======================  ========  =======  =====  ========  =======  =====
 
-Over all ports the clock-to-output gaps lie within 0.53 ps and the
-capacitances agree to 0.01 fF. The check fails on the base database, on the
-arcs given in the following table, and this stays a listed miss. Every one of
-them is pessimistic. The router's timer, which writes the models, lowers the
-delay of a gate whose inputs switch together, and OpenSTA does not. On the
-fall path of tog_word[56] the AO32x1 gate u_tog_ingress._0812_ takes 17.7 ps
-in the router against 28.2 ps in OpenSTA, which makes the data arrive
-10.8 ps earlier at the ingress flop. TO REFRESH
+Over all ports the clock-to-output gaps lie within 0.66 ps and the
+capacitances agree to 0.01 fF. The check fails on run r6, on the arcs given in
+the following table, and this stays a listed miss. Every one of them is
+pessimistic. The router's timer, which writes the models, gives some AND-OR
+gates a lower delay than OpenSTA does, most of all a gate whose inputs switch
+together. On the fall path of tog_word[56] the AO32x1 gate
+u_tog_ingress._0812_, whose A2 and A3 inputs share one net, takes 24.3 ps in
+the router against 38.6 ps in OpenSTA, which makes the data arrive 15.0 ps
+earlier at the ingress flop. On the fall path of ft_ready the gates
+u_frame_total._5320_ (AO221x1) and u_frame_total._5323_ (AO33x2) take 12.3 ps
+less in the router than in OpenSTA. These delays were read from path reports
+of both timers on run r6 at SS.
 
 =============  ===============  =======  =======
 Pin            Arc              SS gap   FF gap
 =============  ===============  =======  =======
-tog_word[56]   hold, fall       +10.76   +6.06
-tog_word[57]   hold, fall       +10.74   +6.01
-tog_word[58]   hold, fall       +10.66   +5.95
-tog_word[59]   hold, fall       +10.47   +5.88
-tog_last       setup, fall      +10.54   +5.98
-tog_valid      setup, rise      +5.78    below 5
-tog_valid      hold, fall       +5.21    below 5
+tog_word[56]   hold, fall       +14.91   +7.58
+tog_word[57]   hold, fall       +14.79   +7.52
+tog_word[58]   hold, fall       +14.73   +7.48
+tog_word[59]   hold, fall       +14.51   +7.40
+ft_ready       hold, fall       +8.92    below 5
+tog_valid      hold, fall       +6.26    below 5
+tog_valid      hold, rise       +5.85    below 5
+tog_valid      setup, fall      +5.56    below 5
+tog_last       setup, fall      +5.51    below 5
+tog_word[56]   setup, rise      +5.28    below 5
 =============  ===============  =======  =======
 
-At the level above these arcs ask the fabric for up to 10.8 ps more than the
-flat block needs. No arc of either model is optimistic by more than 0.2 ps. ``make check-models-bad`` edits
-the SS model with ``tests/cases/shifted_clock_to_output.sed``, which makes the
-rise of dr_valid 100 ps late, and passes only when the check fails on that
-arc.
+At the level above these arcs ask the emulation fabric, and on ft_ready the
+trace DMA, for up to 14.9 ps at SS and 7.6 ps at FF more than the flat block
+needs. No arc of either model is optimistic by more than 0.3 ps.
+
+OpenROAD's own write_timing_model was also tried on run r6 at SS. Against the
+same flat timing its model was optimistic on every setup, hold and
+clock-to-output arc, by up to 30.9 ps, so the views keep the router's models.
+
+``make check-models-bad`` edits the SS model with
+``tests/cases/shifted_clock_to_output.sed``, which makes the rise of dr_valid
+100 ps late, and passes only when the check fails on that arc.
 
 10 Estimates
 ============
@@ -450,8 +462,9 @@ The macros have timing views at the typical corner only. The figures that rest
 on them are estimates, derated by 10% in the constraints, and are the
 following:
 
-* the setup of dr_ready at SS and FF, whose worst path ends at the read enable
-  of a bin macro (``make check-models``), in the models as in the flat block,
+* the setup of dr_ready at FF, whose worst path ends at the read enable of a
+  bin macro (``make check-models`` on run r6), in the models as in the flat
+  block,
 * the clock lead of the weight and bin macros (section 3), and
 * the drop shares of section 6, for which each weight macro counts as 5 mW and
   each bin macro as 2 mW.

@@ -8,7 +8,8 @@ import argparse
 import sys
 
 # A model time may differ from the flat figure by at most 5 ps either
-# way. That is below the block's own hold slack at FF (7.0 ps, run r5),
+# way. That is below the block's own hold slack at FF (7.0 ps in run r5,
+# 13.0 ps after recovery in run r6),
 # so a model that passes cannot hide a hold miss of the flat block from
 # the level above, and it is a sixth of the setup uncertainty. Pin
 # capacitance may differ by 5 %, which moves the delay of a driver at
