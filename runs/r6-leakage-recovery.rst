@@ -69,7 +69,20 @@ configuration:
                not applicable: antenna, rebuilt, levels, faults
 
 The frozen table then also kept the clock tree, and ``--only frozen`` passed
-19 of 19 items. A second whole run with ``--record`` wrote the row.
+19 of 19 items. A second whole run with ``--record`` wrote the row and gave
+
+  SIGNOFF PASS pwr_slice_leak: 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record
+
+At the same time a whole run of pwr_slice under the new lock, which adds the
+outline goal, gave the same figures as r5:
+
+  PASS  goals        3 of 3 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS pwr_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+The two runs went side by side with seven threads each and took 34.5 minutes.
 
 4 Before and after
 ------------------
