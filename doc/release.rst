@@ -1,0 +1,72 @@
+=========================
+pwr_slice Release 1.0
+=========================
+
+1 Release
+=========
+
+Release 1.0 hands the pwr_slice block over to chip integration as the
+recovered database pwr_slice_leak: the routed layout of run r5 with its cells
+moved to RVT by slack in run r6, 93.33% of cells RVT and 0.15% SLVT.
+``make signoff`` rebuilds both levels to GDS from a clean checkout, the
+recovery included, and runs the sign-off command, the hand-off views and
+the project's own checks.
+
+2 Views
+=======
+
+``make views`` writes the views of the recovered database to
+build/pwr_slice/views/leak. None of them is committed. The views and the checks
+that cover them are given in the following table.
+
+=========================  ==========================================  ==========================================
+View                       File                                        Checked by
+=========================  ==========================================  ==========================================
+GDS, merged                pwr_slice.gds                               sign-off drc, lvs and routing
+Netlist                    pwr_slice.v                                 sign-off equiv, rtl and gatesim
+Netlist with supplies      pwr_slice_pg.v                              same database as the netlist
+LEF abstract               pwr_slice.lef                               ``make check-abstract``
+Liberty, SS and FF         pwr_slice_ss.lib, pwr_slice_ff.lib          ``make check-models`` (listed miss)
+SPEF, SS and FF            pwr_slice_ss.spef, pwr_slice_ff.spef        one extraction, as in sign-off
+SDC of each mode           pwr_slice_func.sdc, pwr_slice_shift.sdc     sign-off sdc, constrained and slack
+SDC of the flow            pwr_slice_func_6_final.sdc                  source of the timing models
+=========================  ==========================================  ==========================================
+
+The pwr_slice Integration Notes, section 8, say what made each view.
+
+3 Sign-off
+==========
+
+The verdicts of the whole sign-off of both levels in run r6 are given in the
+following table (runs/r6-leakage-recovery.rst).
+
+==============  ============  ================================================
+Level           Verdict       Checks
+==============  ============  ================================================
+pwr_slice       SIGNOFF PASS  29 passed; frozen, antenna, rebuilt, levels and
+                              faults not applicable
+pwr_slice_leak  SIGNOFF PASS  29 passed; antenna, rebuilt, levels, faults and
+                              record not applicable (record written)
+==============  ============  ================================================
+
+4 Open items
+============
+
+The following items are open at release 1.0.
+
+- The Liberty models are up to 14.9 ps at SS and 7.6 ps at FF pessimistic
+  against timing of the flat block on west input hold, over the 5 ps
+  tolerance of the model check. The row check-models in signoff/pending gives
+  the figures and the cause. No arc is optimistic by more than 0.3 ps.
+- The weight and bin macros are clocked 41.4 to 46.3 ps ahead of the mean
+  register arrival at SS, and about 16 to 25 ps at FF, against the 50 ps of
+  the plan. The clock report checks the SS figure.
+- The macros have typical-only views, so the paths through them, the drop,
+  the power and the macro leakage are estimates.
+- The DRC deck runs on 114 of the die's 567 windows, as sign-off draws them,
+  and 74,193 markers of 17 rules that stock blocks also break are counted,
+  not judged. ASAP7 has no LVS deck, so the LVS check traces metal and vias
+  to the cells' pins and extracts no device.
+- The scan outputs are not compared by the equivalence checks, which run with
+  scan_en at 0. The scan flush of the project covers every chain.
+- Nine mutants survive because no output can show them (runs/bench.rst).
