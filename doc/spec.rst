@@ -525,10 +525,13 @@ and M6 carry it across the block, with M5 straps over each macro to reach its
 supply pins on M4. M8 and M9 form the top mesh, joined to M6 by via stacks
 outside the M7 bands. The block's supply pins are its M9 straps.
 
-Static IR drop is held to 2% of the supply on each rail. The analysis uses the
-activity of the workload run, with each weight macro at 5 mW and each bin
-macro at 2 mW, 44 mW of macro power in all. The 2% is measured from the
-block's M9 pins and is the block's share of the chip's drop.
+Static IR drop is limited to 2% of the supply on each rail. The analysis uses
+the activity of the workload run, with each weight macro at 5 mW and each bin
+macro at 2 mW, 44 mW of macro power in all, and is measured from the block's
+M9 pins with ideal supplies there. The drops of the block and of the levels
+above it add, so the 2% is shared out between them. The block takes 0.75% on
+VDD and 0.74% on VSS (run r6), which leaves 1.25% and 1.26% to the chip's grid
+above the block.
 
 9 Timing budgets
 ================
