@@ -7,10 +7,11 @@ pwr_slice Release 1.0
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
 recovered database pwr_slice_leak: the routed layout of run r5 with its cells
-moved to RVT by slack in run r6, 93.33% of cells RVT and 0.15% SLVT.
-``make signoff`` rebuilds both levels to GDS from a clean checkout, the
-recovery included, and runs the sign-off command, the hand-off views and
-the project's own checks.
+moved to RVT by slack in run r6, 93.33% of cells RVT and 0.15% SLVT. The
+release is commit 7204eca. From a clean checkout of that commit,
+``make signoff`` rebuilt both levels to GDS, the recovery included, and ran
+the sign-off command, the hand-off views and the project's own checks, and
+the release run followed (runs/release-1.0.rst).
 
 2 Views
 =======
@@ -37,17 +38,25 @@ The pwr_slice Integration Notes, section 8, say what made each view.
 3 Sign-off
 ==========
 
-The verdicts of the whole sign-off of both levels in run r6 are given in the
-following table (runs/r6-leakage-recovery.rst).
+The verdicts of the clean ``make signoff`` of commit 7204eca and of the
+release run are given in the following table.
 
-==============  ============  ================================================
-Level           Verdict       Checks
-==============  ============  ================================================
-pwr_slice       SIGNOFF PASS  29 passed; frozen, antenna, rebuilt, levels and
-                              faults not applicable
-pwr_slice_leak  SIGNOFF PASS  29 passed; antenna, rebuilt, levels, faults and
-                              record not applicable (record written)
-==============  ============  ================================================
+===================  ==============  ============  ===========================================
+Run                  Level           Verdict       Checks
+===================  ==============  ============  ===========================================
+make signoff         pwr_slice       SIGNOFF PASS  29 passed; frozen, antenna, rebuilt,
+                                                   levels and faults not applicable
+make signoff         pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, levels
+                                                   and faults not applicable
+signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, levels
+                                                   and faults not applicable
+===================  ==============  ============  ===========================================
+
+The own checks of both databases passed in the same ``make signoff``, except
+the model check, which fails on the arcs of section 4 and made the call end
+with exit status 2. The abstract check, the floorplan and scan check, the
+scan flush, the four-state reset check, the Vt mix, the clock report and the
+utilization check passed.
 
 4 Open items
 ============

@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 5b909ac+dirty by
+.. Generated file, do not edit. Made at commit 7204eca by
 
      make vt-report
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run
-base) and after it (run leak), at commit 5b909ac+dirty.
+base) and after it (run leak), at commit 7204eca.
 
 1 Databases
 -----------

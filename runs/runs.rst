@@ -54,6 +54,9 @@ The runs that decided something have a record of their own:
 - ``r6-leakage-recovery.rst``: leakage recovery of r5 to 93% RVT, its first
   attempt (r6a) and the sign-off of pwr_slice_leak, with the figures before
   and after (r6).
+- ``release-1.0.rst``: ``make signoff`` from a clean checkout of release 1.0
+  (commit 7204eca), the bad inputs of the own checks, and the release run of
+  pwr_slice_leak.
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout of commit
   dcab0ee, with the sign-off report's lines and the own checks.
 - ``bench.rst``: bench runs, coverage and mutants, with the survivors that no

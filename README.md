@@ -22,8 +22,9 @@ in [doc/interface.rst](doc/interface.rst), chip integration is described in
 
 The requirements' targets are compared with the measured results of the
 recovered database in the following table. Layout figures are those of run
-r6 (runs/r6-leakage-recovery.rst), whose whole sign-off of pwr_slice_leak is
-recorded in runs/signoff.csv; bench figures are from the sign-off bench run
+r6 (runs/r6-leakage-recovery.rst), recorded in runs/signoff.csv, and the
+clean rebuild and release run of release 1.0 (commit 7204eca) gave the same
+figures (runs/release-1.0.rst); bench figures are from the sign-off bench run
 of the same sign-off.
 
 | Item | Target | Measured (pwr_slice_leak, r6) | Source |
@@ -48,10 +49,17 @@ drop, the power and the macro leakage are estimates.
 
 ## Status
 
-This commit is release 1.0. The RTL is frozen at commit 90ed930,
-and the outline is fixed from it. Both levels give SIGNOFF PASS: pwr_slice,
-the routed layout of run r5, and pwr_slice_leak, the same layout after
-leakage recovery (run r6), in every check with both modes at SS, TT and FF.
+Release 1.0 is commit 7204eca. The RTL is frozen at commit 90ed930, and the
+outline is fixed from it. Both levels give SIGNOFF PASS: pwr_slice, the
+routed layout of run r5, and pwr_slice_leak, the same layout after leakage
+recovery (run r6), in every check with both modes at SS, TT and FF. From a
+clean checkout of commit 7204eca, `make signoff` rebuilt both levels to GDS,
+gave SIGNOFF PASS on each, built the views, and passed every own check but
+the model check, which is listed below; `signoff run
+signoff/pwr_slice_leak.toml --release` then gave SIGNOFF PASS with 30 checks
+passed (runs/release-1.0.rst). The commits after it change only records,
+documents and one bad input of the utilization check, which the release run
+showed not to shrink the core.
 
 Closed:
 
