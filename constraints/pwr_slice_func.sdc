@@ -90,3 +90,16 @@ set_input_delay  {*}$cfg_clock -max 900 $south_inputs
 set_input_delay  {*}$cfg_clock -min 0   $south_inputs
 set_output_delay {*}$cfg_clock -max 900 $south_outputs
 set_output_delay {*}$cfg_clock -min 0   $south_outputs
+
+# ----------------------------------------------------------------------
+# Weight macro write data
+# ----------------------------------------------------------------------
+
+# The weight macros check hold on wd_in at every clock edge, also where
+# they do not write. A staging word never loads at an edge where the
+# macros write, which the assertion staging_apart_from_commit in the
+# weight store checks in every bench run. New write data therefore meets
+# the macros only at read edges, where it is not used, and its hold is
+# not timed. Setup stays timed.
+set weight_macros [get_cells -filter "ref_name == fakeram7_256x256" *]
+set_false_path -hold -to [get_pins -of_objects $weight_macros -filter "name =~ wd_in*"]

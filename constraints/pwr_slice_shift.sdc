@@ -81,3 +81,14 @@ set_input_delay  {*}$cfg_clock -max 4000 $south_inputs
 set_input_delay  {*}$cfg_clock -min 0    $south_inputs
 set_output_delay {*}$cfg_clock -max 4000 $south_outputs
 set_output_delay {*}$cfg_clock -min 0    $south_outputs
+
+# ----------------------------------------------------------------------
+# Weight macro write data
+# ----------------------------------------------------------------------
+
+# The weight macros check hold on wd_in at every clock edge. scan_en holds
+# their chip enables low in shift, so they never write, and the chain data
+# that passes through the staging words is not stored. The hold of the
+# write data is not timed. Setup stays timed.
+set weight_macros [get_cells -filter "ref_name == fakeram7_256x256" *]
+set_false_path -hold -to [get_pins -of_objects $weight_macros -filter "name =~ wd_in*"]

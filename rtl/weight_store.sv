@@ -36,6 +36,12 @@ module weight_store #(
   assign chip_enable = (e0_valid | commit_write) & ~scan_en;
   assign address     = commit_write ? commit_group : e0_group;
 
+  // The hold check of the macros' write data is not timed, because the
+  // staging words never load at an edge where the macros write. The bridge
+  // runs one access at a time and answers a commit only after its write.
+  staging_apart_from_commit : assert property (@(posedge clk) !(staging_write && commit_write))
+    else $error("staging word loaded at the edge of a weight commit");
+
   // ----------------------------------------------------------------------
   // Staging slices and macros
   // ----------------------------------------------------------------------
