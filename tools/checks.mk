@@ -155,6 +155,31 @@ equivalence-bad:
 	  --out $(CHECK_DIR)/equivalence-bad/run --threads $(THREADS) $(RTL_FILES))
 
 # ----------------------------------------------------------------------
+# Staging loads apart from weight commits
+# ----------------------------------------------------------------------
+
+# The hold exception on the weight macros' write data rests on the
+# assertion staging_apart_from_commit, which every bench run checks. On
+# the bad input a staging load meets a commit, and one bench run in the
+# simulator must stop on that assertion.
+STAGING_BAD_RUN     := +test=registers
+STAGING_BAD_MESSAGE := staging word loaded at the edge of a weight commit
+
+.PHONY: check-staging-bad
+
+check-staging-bad: $(SIM_CELLS)
+	mkdir -p $(CHECK_DIR)/staging-bad
+	sed -f tests/cases/sticky_staging_write.sed rtl/cfg_regs.sv > $(CHECK_DIR)/staging-bad/cfg_regs.sv
+	! cmp -s rtl/cfg_regs.sv $(CHECK_DIR)/staging-bad/cfg_regs.sv || \
+	  { echo "tests/cases/sticky_staging_write.sed changed nothing"; exit 1; }
+	@$(SIMULATOR) sim $(patsubst rtl/cfg_regs.sv,$(CHECK_DIR)/staging-bad/cfg_regs.sv,$(RTL_FILES)) \
+	  $(BENCH_FILES) -v $(SIM_CELLS) --top $(BENCH_TOP) --threads $(THREADS) $(STAGING_BAD_RUN) \
+	  +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(CHECK_DIR)/staging-bad/sim.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(STAGING_BAD_MESSAGE)' $(CHECK_DIR)/staging-bad/sim.log; then \
+	  echo "failed on its bad input, as it must"; \
+	else echo "expected the assertion to stop the run, exit status $$status"; exit 1; fi
+
+# ----------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------
 

@@ -57,6 +57,7 @@ layout_variant = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	NUM_CORES=$(THREADS) \
+	MACRO_CLOCK_TREE_TCL=$(abspath tools/macro_clock_tree.tcl) \
 	-o $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(1)/1_2_yosys.v \
 	-o $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/$(1)/1_2_yosys.sdc
 
