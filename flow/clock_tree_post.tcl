@@ -73,7 +73,8 @@ foreach iterm $::macro_clock_pins {
 set macro_root [insert_buffer -buffer_cell $root_cell -load_pins $macro_pins \
                   -location [list $core_x $core_y] -buffer_name macro_clock_root -net_name macro_clock]
 set macro_net  [get_nets -of_objects [get_pins [get_full_name $macro_root]/Y]]
-clock_tree_synthesis -clk_nets [get_full_name $macro_net] -no_tree_balance -max_slew 40
+set macro_clock_net [get_full_name $macro_net]
+source $::env(MACRO_CLOCK_TREE_TCL)
 
 proc macro_lead {macro_pins} {
   estimate_parasitics -placement
@@ -84,7 +85,7 @@ proc macro_lead {macro_pins} {
   expr {[mean_clock_arrival clk_core slow] - $total / [llength $macro_pins]}
 }
 
-# Each delay buffer stays only if it brings the lead nearer the offset.
+# Each delay buffer stays only if the lead stays at the offset or above.
 set macro_delays {}
 set miss [expr {[macro_lead $macro_pins] - $macro_offset}]
 while {$miss > 0 && [llength $macro_delays] < 20} {
@@ -92,7 +93,7 @@ while {$miss > 0 && [llength $macro_delays] < 20} {
                 -load_pins [get_pins [get_full_name $macro_root]/A] -location [list $core_x $core_y] \
                 -buffer_name macro_clock_delay -net_name macro_clock_delay]]
   set next [expr {[macro_lead $macro_pins] - $macro_offset}]
-  if {abs($next) >= abs($miss)} {
+  if {$next < 0} {
     take_out_buffer $buffer
     break
   }
