@@ -305,6 +305,46 @@ the staging register at row ``group``. The macro signals are set as follows:
 The staging register holds LANES/2 words of 32 bits. Each word has a clock
 gate and is written through STAGING[k]. It is not reset.
 
+5.2.1 Write data timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight macros' Liberty views check a hold time of 50 ps on every wd_in pin
+at every rising clock edge. The check carries no condition, so it applies also
+at edges where write_enable or chip_enable is low and the macro ignores wd_in.
+The staging flops stand beside the pins, and at FF they are clocked only about
+7 ps ahead of their macro. Repairing that hold took 5,786 buffers in release
+1.0 (runs/r2-macro-hold.rst, section 4).
+
+A staging word never loads at an edge where the macros write. STAGING[k] is
+loaded in the cycle after its access executes, and that access is answered at
+the same edge. The bridge takes no new access until the answer has been seen
+and the request has fallen, and a COMMIT is answered only after its bubble has
+written the macros. commit_write and staging_write are therefore never high in
+the same cycle. A reset of either domain keeps this. rst_core_n clears
+staging_write, commit_req and commit_write at one edge, and after rst_cfg_n
+the slave holds off until the core side of the bridge is idle (section 3).
+The weight store asserts this rule as ``staging_apart_from_commit``, which
+every bench run checks at every clk_core edge.
+
+The hold of the write data is therefore taken off the timing of the wd_in pins
+of the weight macros, and of no other pin, in both modes. In func mode the
+reason is the rule above. In shift mode scan_en holds every chip enable low,
+so the macros never write. Setup stays timed in both. The bin macros are
+written at every word and keep their hold check and its repair.
+
+A capture cycle of a scan test is timed in func mode. From a shifted-in state,
+staging_write and commit_write can both be high, and the row written at that
+edge can then hold either word. The logic test does not rely on the contents
+of a weight row, which no scan pattern sets.
+
+A structural fix was weighed and not taken. Write data launched on the falling
+edge, half a cycle from the macro's capture, meets the hold with no exception,
+but it costs 2,048 falling-edge flops or latches, or moves the staging words
+themselves to the falling edge. That halves the time of the 32-bit staging
+data, which fans out to all 64 words across both channels, and puts a second
+clock edge into the scan chains, with its own lockup rules. The exception
+costs no cell and rests on a rule that the bridge keeps by construction.
+
 5.3 Bank tag
 ------------
 
