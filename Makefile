@@ -225,7 +225,7 @@ layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 LEAK_RESULTS  := $(FLOW_WORK)/results/asap7/$(DESIGN)/leak
 LEAK_DIR      := build/$(DESIGN)_leak
 LEAK_CONFIG   := signoff/$(DESIGN)_leak.toml
-LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/config.mk $(FUNC_SDC)
+LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/shift_timing.tcl flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/leak.sha: FORCE
 	$(call write_stamp,$(LEAK_SCRIPTS))
@@ -235,7 +235,11 @@ $(LEAK_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.def $(STAMPS)/leak.sha
 	mkdir -p $(LEAK_RESULTS)
 	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath flow/leakage_recovery.tcl) RUN_LOG_NAME_STEM=6_0_leakage \
 	  ECO_START=$(abspath $(RESULTS))/6_final.odb ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
-	  ECO_SDC=$(abspath $(FUNC_SDC)) ECO_OUT=$(abspath $@)
+	  ECO_SDC=$(abspath $(FUNC_SDC)) ECO_OUT=$(abspath $@).new
+	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath flow/shift_timing.tcl) RUN_LOG_NAME_STEM=6_0_shift \
+	  ECO_START=$(abspath $@).new ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  ECO_SDC=$(abspath $(SHIFT_SDC))
+	mv $@.new $@
 	cp $(RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_final.sdc
 
