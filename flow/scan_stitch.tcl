@@ -67,7 +67,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  lappend flops [list $inst $x $y [clock_source [[$inst findITerm CLK] getNet]]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend flops [list $inst $x $y [clock_source $clock_net] [$clock_net getName]]
 }
 if {[llength $flops] < $chain_count} {
   utl::error FLW 942 "Only [llength $flops] scan flops to stitch."
@@ -117,25 +118,46 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # east. A chain runs north through the west half of its slice and back
 # south through the east half, in bands that alternate direction, and
 # keeps its clk_cfg flops ahead of the others.
+#
+# Flops on one clock net (one clock gate, or the free tree of one clock)
+# follow each other, and the nets come in the order in which this path
+# first reaches them. A scan link between the leaves of two clock gates
+# sees 5 to 20 ps of skew at the fast corner and needs hold buffers,
+# where a link within one leaf needs none.
 proc chain_order {members} {
   set xs [lsort -real [lmap member $members {lindex $member 1}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set keyed {}
   foreach member $members {
-    lassign $member inst x y clock
+    lassign $member inst x y clock group
     set east [expr {$x >= $middle}]
     set band [expr {int(floor($y / $::scan_band_height))}]
     set rank [expr {$east ? -$band : $band}]
     set along [expr {($band % 2 == $east) ? $x : -$x}]
-    set first [expr {$clock eq "clk_cfg" ? 0 : 1}]
-    lappend keyed [list $first $clock $east $rank $along $member]
+    lappend keyed [list $east $rank $along $member]
   }
-  set sorted [lsort -real -index 4 $keyed]
-  set sorted [lsort -integer -index 3 $sorted]
+  set path [lsort -real -index 2 $keyed]
+  set path [lsort -integer -index 1 $path]
+  set path [lsort -integer -index 0 $path]
+
+  set group_rank [dict create]
+  set keyed {}
+  set position 0
+  foreach entry $path {
+    set member [lindex $entry 3]
+    lassign $member inst x y clock group
+    if {![dict exists $group_rank $group]} {
+      dict set group_rank $group $position
+    }
+    set first [expr {$clock eq "clk_cfg" ? 0 : 1}]
+    lappend keyed [list $first $clock [dict get $group_rank $group] $position $member]
+    incr position
+  }
+  set sorted [lsort -integer -index 3 $keyed]
   set sorted [lsort -integer -index 2 $sorted]
   set sorted [lsort -index 1 $sorted]
   set sorted [lsort -integer -index 0 $sorted]
-  return [lmap entry $sorted {lindex $entry 5}]
+  return [lmap entry $sorted {lindex $entry 4}]
 }
 
 set ::scan_band_height $band_height
@@ -181,9 +203,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set position 0
+  set group_changes 0
+  set chain_wire 0.0
 
   foreach member $members {
-    lassign $member inst x y clock
+    lassign $member inst x y clock group
     if {$previous ne "" && $clock ne [lindex $previous 3]} {
       # The clock changes here, so a latch that is open while the
       # launching clock is low holds the data across the skew.
@@ -194,6 +218,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm Q] connect $previous_net
       place_near $latch [lindex $previous 1] [lindex $previous 2]
       incr lockups
+    }
+    if {$previous ne ""} {
+      lassign $previous previous_inst previous_x previous_y previous_clock previous_group
+      set chain_wire [expr {$chain_wire + abs($x - $previous_x) + abs($y - $previous_y)}]
+      if {$group ne $previous_group} {
+        incr group_changes
+      }
     }
     [$inst findITerm SI] connect $previous_net
     set previous_net [output_net $inst QN "scan_chain_${chain}_${position}"]
@@ -235,7 +266,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   place_near $buffer [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]
 
-  utl::info FLW 945 "Chain $chain: [llength $members] flops."
+  utl::info FLW 945 "Chain $chain: [llength $members] flops, $group_changes clock net changes,\
+    [format %.0f $chain_wire] um from flop to flop."
 }
 
 utl::info FLW 946 "Stitched [llength $flops] flops into $chain_count chains with $lockups lockup latches."
