@@ -344,7 +344,8 @@ VIEW_DEF     := $(VIEW_RESULTS)/6_final.def
 # Router session on the chosen database, with its log beside the views
 view_session = $(call layout_variant,$(VIEW_VARIANT)) run \
 	  RUN_SCRIPT=$(abspath flow/views.tcl) LOG_DIR=$(abspath $(VIEW_WORK)) RUN_LOG_NAME_STEM=$(1) \
-	  VIEW_DATABASE=$(abspath $(VIEW_RESULTS))/6_final.odb VIEW_FILE=$(abspath $@)
+	  VIEW_DATABASE=$(abspath $(VIEW_RESULTS))/6_final.odb VIEW_FILE=$(abspath $@) \
+	  MODEL_TIMER_TCL=$(abspath $(MODEL_TIMER_TCL))
 
 # Layout, netlists and parasitics
 $(VIEWS)/$(DESIGN).gds: $(VIEW_RESULTS)/6_final.gds
@@ -384,6 +385,7 @@ $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_func
 # The models are written from the flow's final constraints without their
 # driving cells, each corner in a session of its own.
 MODEL_SDC         := $(VIEW_WORK)/$(DESIGN)_model.sdc
+MODEL_TIMER_TCL   := tools/model_timer.tcl
 MODEL_CORNERS     := ss ff
 FLOW_CORNER_ss    := slow
 FLOW_CORNER_ff    := fast
@@ -394,7 +396,7 @@ $(MODEL_SDC): $(VIEW_DEF)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(VIEW_RESULTS)/6_final.sdc > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(MODEL_SDC) flow/views.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(MODEL_SDC) flow/views.tcl $(MODEL_TIMER_TCL)
 	$(call view_session,lib_$*) VIEW_KIND=lib CORNERS=$(FLOW_CORNER_$*) \
 	  VIEW_SDC=$(abspath $(MODEL_SDC)) VIEW_SPEF=$(abspath $(VIEW_RESULTS))/6_final.spef \
 	  VIEW_LIBRARY=$(DESIGN)_$*

@@ -24,6 +24,10 @@ if {$::env(VIEW_KIND) eq "lib"} {
   read_spef $::env(VIEW_SPEF)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
+
+  # The router's timer is set to time each gate as the sign-off timer
+  # does.
+  source $::env(MODEL_TIMER_TCL)
   write_timing_model -scene $::env(CORNERS) -library_name $::env(VIEW_LIBRARY) $::env(VIEW_FILE)
 }
 
