@@ -180,7 +180,8 @@ check-tools:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS := check-tools signoff-function check-staging-bad place equivalence equivalence-bad early check-floorplan
+CI_STEPS := check-tools signoff-function check-staging-bad check-reset-pulse check-reset-pulse-bad \
+            place equivalence equivalence-bad early check-floorplan
 
 # Every step runs, also after a failure, so that one report lists them all.
 ci:

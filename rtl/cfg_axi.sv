@@ -166,9 +166,11 @@ module cfg_axi (
   // Port outputs
   // ----------------------------------------------------------------------
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
-  assign s_axi_arready = read_ready;
+  // A ready flop can still hold the decision of the cycle before a reset
+  // was sampled, so no ready is high while the sampled reset is low.
+  assign s_axi_awready = write_ready & rst_cfg_sampled_n;
+  assign s_axi_wready  = write_ready & rst_cfg_sampled_n;
+  assign s_axi_arready = read_ready & rst_cfg_sampled_n;
   assign s_axi_bresp   = {response_error, 1'b0};
   assign s_axi_rresp   = {response_error, 1'b0};
 

@@ -39,7 +39,9 @@ module weight_store #(
   // The hold check of the macros' write data is not timed, because the
   // staging words never load at an edge where the macros write. The bridge
   // runs one access at a time and answers a commit only after its write.
-  staging_apart_from_commit : assert property (@(posedge clk) !(staging_write && commit_write))
+  // Both controls are unknown until the core reset reaches them, so only
+  // known highs count.
+  staging_apart_from_commit : assert property (@(posedge clk) !(staging_write === 1'b1 && commit_write === 1'b1))
     else $error("staging word loaded at the edge of a weight commit");
 
   // ----------------------------------------------------------------------
