@@ -159,9 +159,9 @@ equivalence-bad:
 # ----------------------------------------------------------------------
 
 # The hold exception on the weight macros' write data rests on the
-# assertion staging_apart_from_commit, which every bench run checks. On
-# the bad input a staging load meets a commit, and one bench run in the
-# simulator must stop on that assertion.
+# assertion staging_apart_from_commit, which every bench run checks. The
+# run passes on the RTL as it stands. On the bad input a staging load
+# meets a commit, and the same run must stop on that assertion.
 STAGING_BAD_RUN     := +test=registers
 STAGING_BAD_MESSAGE := staging word loaded at the edge of a weight commit
 
@@ -169,6 +169,9 @@ STAGING_BAD_MESSAGE := staging word loaded at the edge of a weight commit
 
 check-staging-bad: $(SIM_CELLS)
 	mkdir -p $(CHECK_DIR)/staging-bad
+	@$(call run_simulation,$(STAGING_BAD_RUN),$(CHECK_DIR)/staging-bad/good.log) && \
+	! grep -q '$(STAGING_BAD_MESSAGE)' $(CHECK_DIR)/staging-bad/good.log || \
+	  { echo "the run fails on the RTL as it stands, see $(CHECK_DIR)/staging-bad/good.log"; exit 1; }
 	sed -f tests/cases/sticky_staging_write.sed rtl/cfg_regs.sv > $(CHECK_DIR)/staging-bad/cfg_regs.sv
 	! cmp -s rtl/cfg_regs.sv $(CHECK_DIR)/staging-bad/cfg_regs.sv || \
 	  { echo "tests/cases/sticky_staging_write.sed changed nothing"; exit 1; }
@@ -178,6 +181,36 @@ check-staging-bad: $(SIM_CELLS)
 	if [ $$status -ne 0 ] && grep -q '$(STAGING_BAD_MESSAGE)' $(CHECK_DIR)/staging-bad/sim.log; then \
 	  echo "failed on its bad input, as it must"; \
 	else echo "expected the assertion to stop the run, exit status $$status"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Register port access after a one-cycle port reset
+# ----------------------------------------------------------------------
+
+# A directed case of its own, beside the bench: a write dropped in a
+# register port reset of one clk_cfg cycle, and a new write from the first
+# cycle after it. It passes when its last line is CASE PASS.
+RESET_CASE := tests/cases/reset_pulse_access.sv
+
+define reset_case
+( $(SIMULATOR) sim $(1) $(filter macros/%,$(BENCH_FILES)) $(RESET_CASE) -v $(SIM_CELLS) \
+	    --top reset_pulse_access --threads $(THREADS) < /dev/null > $(2) 2>&1; status=$$?; \
+	  grep -a -E '^(ERROR|CASE)' $(2); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "CASE PASS" ]; then exit 0; \
+	  elif grep -q '^CASE FAIL' $(2); then exit 1; else exit 2; fi )
+endef
+
+.PHONY: check-reset-pulse check-reset-pulse-bad
+
+check-reset-pulse: $(SIM_CELLS)
+	@mkdir -p $(CHECK_DIR)/reset-pulse
+	@$(call reset_case,$(RTL_FILES),$(CHECK_DIR)/reset-pulse/sim.log)
+
+check-reset-pulse-bad: $(SIM_CELLS)
+	mkdir -p $(CHECK_DIR)/reset-pulse-bad
+	sed -f tests/cases/ungated_axi_ready.sed rtl/cfg_axi.sv > $(CHECK_DIR)/reset-pulse-bad/cfg_axi.sv
+	! cmp -s rtl/cfg_axi.sv $(CHECK_DIR)/reset-pulse-bad/cfg_axi.sv || \
+	  { echo "tests/cases/ungated_axi_ready.sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call reset_case,$(patsubst rtl/cfg_axi.sv,$(CHECK_DIR)/reset-pulse-bad/cfg_axi.sv,$(RTL_FILES)),$(CHECK_DIR)/reset-pulse-bad/sim.log))
 
 # ----------------------------------------------------------------------
 # All

@@ -79,10 +79,11 @@ $(SIM_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
 # Runs one entry of the bench's plusargs in four states into the log $(2).
-# It passes when the last line is BENCH PASS.
+# It passes when the simulator ends with status 0, which a failed assertion
+# or an $$error prevents, and the last line is BENCH PASS.
 define run_simulation
 	$(SIMULATOR) sim $(RTL_FILES) $(BENCH_FILES) -v $(SIM_CELLS) --top $(BENCH_TOP) \
-	  --threads $(THREADS) $(1) +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(2) 2>&1; \
+	  --threads $(THREADS) $(1) +period_ns=$(CORE_PERIOD_NS) < /dev/null > $(2) 2>&1 && \
 	tail -n 1 $(2) | grep -qx 'BENCH PASS'
 endef
 
