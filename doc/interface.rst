@@ -644,8 +644,12 @@ bubble. The times are given in section 7.4.
 With both resets together, the rules of sections 7.1 and 7.2 both apply.
 Leaving shift mode requires both resets. The scan chains pass through MAP and
 the staging register. Their contents are undefined after shift mode, and
-software must write them again. The weight rows are kept, because the SRAM
-chip enables are held low during shift.
+software must write them again. Shifting alone keeps the weight rows, because
+the SRAM chip enables are held low while scan_en is high. A capture cycle runs
+with scan_en low, and when the state shifted in has commit_write high, it
+writes the staging register into the row at commit_group. After a scan test
+with capture cycles the weight rows are therefore undefined as well, and
+software must load them again.
 
 7.4 Hold-off times
 ------------------

@@ -334,8 +334,10 @@ written at every word and keep their hold check and its repair.
 
 A capture cycle of a scan test is timed in func mode. From a shifted-in state,
 staging_write and commit_write can both be high, and the row written at that
-edge can then hold either word. The logic test does not rely on the contents
-of a weight row, which no scan pattern sets.
+edge can then hold either word. That row is overwritten by the capture in
+any case, and the weight rows are undefined after a scan test with capture
+cycles (pwr_slice Interface Specification, section 7.3). The logic test does
+not rely on the contents of a weight row, which no scan pattern sets.
 
 A structural fix was weighed and not taken. Write data launched on the falling
 edge, half a cycle from the macro's capture, meets the hold with no exception,
@@ -653,7 +655,8 @@ scan_en AND the last flop of its chain. The pin then stays low in func mode,
 and the last flop drives no func-mode path to a port. In the RTL scan_in is
 read by nothing and scan_out is tied low, and the layout makes both
 connections. The SRAM chip enables are held low while scan_en is high, so
-shifting leaves the weight rows intact. The project's checks flush each chain
+shifting leaves the weight rows intact. A capture cycle can write one row
+(section 5.2.1). The project's checks flush each chain
 in simulation and check, in four-state simulation, that no control output is
 unknown after reset.
 
