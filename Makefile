@@ -231,7 +231,7 @@ LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/shift_timing.tcl flow/config.mk 
 $(STAMPS)/leak.sha: FORCE
 	$(call write_stamp,$(LEAK_SCRIPTS))
 
-$(LEAK_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.def $(STAMPS)/leak.sha
+$(LEAK_RESULTS)/6_1_fill.odb: $(FINAL_DIR)/$(DESIGN).def $(STAMPS)/leak.sha
 	rm -rf $(LEAK_RESULTS)
 	mkdir -p $(LEAK_RESULTS)
 	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath flow/leakage_recovery.tcl) RUN_LOG_NAME_STEM=6_0_leakage \
