@@ -6,7 +6,9 @@ The architecture of pwr_slice was reviewed before any RTL was written, by
 working concrete cases through it, and it was changed for each fault that came
 with a failing case. DR-1 to DR-9 are the findings of that review. DR-10 to
 DR-14 are the cases of a second review of the architecture, whose rulings are
-part of the pwr_slice Interface Specification, sections 6 and 7. Each row
+part of the pwr_slice Interface Specification, sections 6 and 7. DR-15 to
+DR-17 come from a review of the write path change of release 1.1 (section
+5.2.1 of the specification). Each row
 names the bench run or layout run that covers the case, and the status column
 holds the outcome of that run.
 
@@ -67,11 +69,11 @@ The findings are listed in the following table.
 |       | wire.                                          |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-9  | Each weight macro input has a 50 ps hold time  | medium   | The placed count after hold repair is    | Cell count after hold repair | passed |
-|       | that also binds at FF, against about 30 ps     |          | compared with 48,000. The macro clock    | in the first routed run,     |        |
-|       | from the staging flops beside the pins. The    |          | offset reduces the buffers, and the      | with the hold buffers at     |        |
-|       | resulting 4,100 to 10,200 hold buffers are     |          | channels leave room for the rest.        | macro pins counted apart     |        |
-|       | missing from a synthesized count, and          |          |                                          |                              |        |
-|       | comparing that count with 48,000 would size    |          |                                          |                              |        |
+|       | that also binds at FF, against about 30 ps     |          | compared with 48,000. Since release 1.1  | of run r9, 0 hold buffers at |        |
+|       | from the staging flops beside the pins. The    |          | the hold of the wd_in pins is not timed, | macro inputs; the assertion  |        |
+|       | resulting 4,100 to 10,200 hold buffers are     |          | because no staging word loads at an edge | staging_apart_from_commit in |        |
+|       | missing from a synthesized count, and          |          | where the macros write (specification,   | every bench run              |        |
+|       | comparing that count with 48,000 would size    |          | section 5.2.1).                          |                              |        |
 |       | the design on the wrong basis.                 |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-10 | A window-end command takes effect in the cycle | medium   | A word accepted in the cycle of the      | test=winend                  | passed |
@@ -106,6 +108,25 @@ The findings are listed in the following table.
 |       | matches, and the window runs on until its      |          | A value of 0 means 65,535 frames.        |                              |        |
 |       | counter wraps.                                 |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-15 | The staging assertion behind the hold          | medium   | The assertion counts only known highs. A | make sim, make check-        | passed |
+|       | exception failed five times in every four-     |          | simulator run fails on its exit status.  | staging-bad (in CI)          |        |
+|       | state run, before the core reset reached its   |          | The bad-input target first requires the  |                              |        |
+|       | inputs, and the simulator runs checked only    |          | run to pass on the RTL as it stands.     |                              |        |
+|       | the last line. A real violation would have     |          |                                          |                              |        |
+|       | passed, and so did the assertion's bad input.  |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-16 | After a register port reset of one clk_cfg     | medium   | AWREADY, WREADY and ARREADY are low      | make check-reset-pulse and   | passed |
+|       | cycle, a write presented in the first cycle    |          | while the sampled port reset is low, as  | its bad input (in CI); the   |        |
+|       | after it is taken at edge n + 1 by a ready     |          | the interface specification, section     | bench                        |        |
+|       | flop set before the reset was sampled, lost in |          | 7.2, states. The first handshake comes   |                              |        |
+|       | the reset, and replayed later from pins with   |          | at n + 3.                                |                              |        |
+|       | VALID low, as an unrequested COMMIT.           |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-17 | A scan capture cycle from a state with         | low      | The interface specification, section     | Document change only         | fixed  |
+|       | commit_write high writes a weight row, while   |          | 7.3, now says that the rows are          |                              |        |
+|       | the interface specification said that the rows |          | undefined after a scan test with capture |                              |        |
+|       | survive a scan test.                           |          | cycles.                                  |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 
 The outcomes come from the whole sign-off of run r5 at commit 90ed930, whose
 bench runs all pass (runs/r5-signoff.rst), and from the run records named
@@ -123,3 +144,30 @@ below.
   lockup latch in each chain.
 * DR-9: run r5 has 36,124 placed cells after hold repair, below 48,000. Of its
   7,832 hold buffers, 5,786 stand at macro inputs (runs/r2-macro-hold.rst).
+  Release 1.1 takes the hold of the weight macros' wd_in pins off the timing
+  and orders the scan chains by clock net. Run r9 has 28,669 placed cells and
+  735 hold buffers, none of them at macro inputs and 274 at scan inputs
+  (runs/r7-write-data-hold.rst).
+
+The review of the write path change got the requirements and the change (RTL,
+constraints and specification section 5.2.1), and worked these cases through
+the RTL cycle by cycle, with a stress bench of its own for the first two:
+
+* a STAGING write meeting a COMMIT in either order, with the AXI address and
+  data channels in either order, while the commit waits for its bubble under
+  a stream with tog_valid high in every cycle. 8,843 macro writes and 8,932
+  staging loads over four seeds never met at one edge.
+* rst_core_n alone and rst_cfg_n alone, asserted before, at and after
+  commit_write and during a staging load, each followed by an access in the
+  first cycle after the reset. The staging rule held in every case. The
+  one-cycle port reset showed DR-16.
+* scan shift, where the chip enables are low and no macro writes, and a
+  capture cycle, where the shifted-in state can write one row (DR-17). The
+  exception hides no hold failure that matters, because a row written in
+  capture is undefined in any case.
+
+It also found that the exception covers exactly the 2,048 wd_in pins of the
+eight weight macros in the routed constraints, and that a staging word loads
+at an edge exactly when staging_write is high there (the clock gate latches
+its enable while the clock is low), so the assertion samples the right
+signals. Gate-level simulation of capture was not run.

@@ -226,32 +226,35 @@ credit loop of section 5.1.
 --------------
 
 The estimated and the measured cell counts are given in the following table.
-The synthesized figures come from the synthesis of commit c63f43b+ at the SS
-corner in LVT, and the layout figures from the routed run r5 of commit 90ed930
-(runs/r5-signoff.rst).
+Release 1.0 is the routed run r5 of commit 90ed930 with its synthesis of
+commit c63f43b+ (runs/r5-signoff.rst). Release 1.1 is the base layout of run
+r9 and its synthesis (runs/r7-write-data-hold.rst). Synthesized counts are at
+the SS corner in LVT.
 
-+--------------------------------------+-------------------+-----------------------------------+
-| Item                                 | Estimate          | Measured                          |
-+======================================+===================+===================================+
-| Flops                                | 6,300             | 6,027                             |
-+--------------------------------------+-------------------+-----------------------------------+
-| Synthesized cells                    | 25,000            | 25,956, the ten macros included   |
-+--------------------------------------+-------------------+-----------------------------------+
-| Hold buffers at weight macro inputs  | 4,100 to 10,200   | 5,786 at macro inputs, of 7,832   |
-+--------------------------------------+-------------------+-----------------------------------+
-| Buffers on scan shift paths          | 1,700             | 1,569 hold buffers at scan inputs |
-+--------------------------------------+-------------------+-----------------------------------+
-| Placed cells after hold repair       | 30,000 to 35,000  | 36,124, taps and fill left out    |
-+--------------------------------------+-------------------+-----------------------------------+
++-------------------------------------+------------------+-------------------+-------------------+
+| Item                                | Estimate         | Release 1.0 (r5)  | Release 1.1 (r9)  |
++=====================================+==================+===================+===================+
+| Flops                               | 6,300            | 6,027             | 6,027             |
++-------------------------------------+------------------+-------------------+-------------------+
+| Synthesized cells, macros included  | 25,000           | 25,956            | 25,800            |
++-------------------------------------+------------------+-------------------+-------------------+
+| Hold buffers at macro inputs        | 4,100 to 10,200  | 5,786             | 0                 |
++-------------------------------------+------------------+-------------------+-------------------+
+| Hold buffers at scan inputs         | 1,700            | 1,569             | 274               |
++-------------------------------------+------------------+-------------------+-------------------+
+| Hold buffers, all                   |                  | 7,832             | 735               |
++-------------------------------------+------------------+-------------------+-------------------+
+| Placed cells, no taps or fill       | 30,000 to 35,000 | 36,124            | 28,669            |
++-------------------------------------+------------------+-------------------+-------------------+
 
-The hold buffers come from the 2,048 wd_in pins. Each has a hold time of 50 ps
-in the macro's typical-only view, which also binds at FF, while the staging
-flops beside the pins give about 30 ps. That costs 2 to 5 buffers on each pin
-unless the macro clock offset of section 9.2 removes them. The placed count
-after hold repair, with scan, those buffers and the clock tree, is compared
-with the planned 48,000 cells, not a synthesized count with a placed one. It
-is 36,124 in run r5, below 48,000. LANES = 128 is the top of its range and
-gives the count nearest 48,000 that the range allows, so it stays.
+In release 1.0 the hold buffers came from the 2,048 wd_in pins, whose 50 ps
+hold time was repaired although the macros never write at an edge where the
+staging words change. Release 1.1 takes that hold off the timing (section
+5.2.1) and orders the scan chains by clock net (section 10), which removes
+nearly all of them. The placed count after hold repair, with scan and the
+clock tree, is compared with the planned 48,000 cells, not a synthesized count
+with a placed one. It is 28,669 in run r9. LANES = 128 is the top of its range
+and gives the count nearest 48,000 that the range allows, so it stays.
 
 5 Flow control and hazards
 ==========================
@@ -603,8 +606,8 @@ Three 4:2 compressor levels                    −360      −470
 5% OCV on the logic after the macro            −21       −27
 5% OCV on about 300 ps of unshared clock path  −15       −15
 Slack                                          249       133
-Macro clock about 50 ps early (section 9.2)    +50       +50
-Slack with the offset                          299       183
+Macro clock about 45 ps early (section 9.2)    +45       +45
+Slack with the offset                          294       178
 =============================================  ========  ========
 
 The stage therefore closes with lane_sum in RVT. If the placed stage still
@@ -614,14 +617,35 @@ cycles.
 9.2 Macro clock offset
 ----------------------
 
-The weight macros are clocked about 50 ps ahead of the mean register arrival.
-Their inputs have a hold time of 50 ps and are launched by staging flops
-beside the pins, which give about 30 ps. Without the offset that is a hold
-miss of about 20 ps on each of 2,048 pins, and with it a margin of about 30
-ps, which shrinks at FF. The offset gives the same 50 ps to stage E1 to E2.
-The address and wd_in paths lose 50 ps and still have most of the cycle to
-spare. The bin macros are clocked alike. A script of the project measures the
-offset in the routed database.
+The macros are clocked ahead of the mean register arrival, which gives stage
+E1 to E2 and the instance loop the time of the offset. The plan set it at
+about 50 ps, mainly to cover the 50 ps hold time of the wd_in pins, which are
+launched by staging flops beside the pins. With that hold taken off the timing
+(section 5.2.1), the offset is chosen from the macro read paths alone.
+
+The macro clock pins have a tree of their own, rooted at the clk_core pin and
+not made to wait for the register tree. Its skew is limited to 20 ps, because
+without a limit the tree builder spread the macros from 16 ps behind to 86 ps
+ahead of the registers once the write data had no hold check. Delay buffers
+ahead of its root would bring a faster tree back to 50 ps, but the balanced
+tree from the south clock pin to the north macro row needs about 200 ps
+against about 245 ps of the register tree, so none is added. The offsets
+measured in run r9 are given in the following table (``make check-clocks``,
+extracted parasitics, mean register arrival).
+
+==============  ===============  ===============
+Macros          SS (ps)          FF (ps)
+==============  ===============  ===============
+Weight macros   45.5 to 48.7     22.3 to 30.5
+Bin macros      45.1 to 46.9     22.2 to 25.2
+==============  ===============  ===============
+
+This corrects the plan's 50 ps to about 45 ps at SS. The read paths do not
+need more. Stage E1 to E2 and the instance loop leave the slack given in
+runs/r7-write-data-hold.rst before recovery, and the recovery then spends it
+down to its margin (section 11). The address, chip enable and write enable
+pins keep their hold check and need no buffer. The bin macros' write data
+keeps its check and its repair, since those macros write at every word.
 
 9.3 Loops
 ---------
@@ -647,7 +671,11 @@ flops. The port budgets are given in the pwr_slice Integration Notes, section
 
 Full scan is inserted after the floorplan in 8 chains of nearly equal length,
 which are stitched by location after the first global placement. All flops are
-scan flops, and all clock gates take scan_en on their test enable. Each chain
+scan flops, and all clock gates take scan_en on their test enable. Within the
+slice of each chain, the flops of one clock net (one clock gate, or the free
+tree of one clock) follow each other. A scan hop between the leaves of two
+clock gates sees 5 to 20 ps of skew at FF and needs hold buffers, where a hop
+within one leaf needs none (runs/r7-write-data-hold.rst). Each chain
 starts on a clk_cfg flop beside its scan_in pin, because the func-mode path
 from scan_in into a clk_core chain head would have under 50 ps. A chain
 changes clock only through a lockup latch. Each scan_out pin is driven by
