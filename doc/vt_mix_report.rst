@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 7204eca by
+.. Generated file, do not edit. Made at commit c2e0947 by
 
      make vt-report
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run
-base) and after it (run leak), at commit 7204eca.
+base) and after it (run leak), at commit c2e0947.
 
 1 Databases
 -----------
@@ -34,7 +34,7 @@ After recovery   leak  build/pwr_slice/flow/results/asap7/pwr_slice/leak/6_final
 ------------------
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
-netlist counts, tie cells included, while taps, fill and decap (95,254 before
+netlist counts, tie cells included, while taps, fill and decap (99,300 before
 recovery) and the 10 macros are left out. The following table gives the count
 of each flavour and its share of the cells.
 
@@ -43,10 +43,10 @@ of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ============================
-SLVT        241    0.67 %      54    0.15 %  at most 28 %
-LVT      35,883   99.33 %   2,354    6.52 %
-RVT           0    0.00 %  33,716   93.33 %  at least 35 % after recovery
-All      36,124  100.00 %  36,124  100.00 %
+SLVT        215    0.75 %      36    0.13 %  at most 28 %
+LVT      28,454   99.25 %   2,450    8.55 %
+RVT           0    0.00 %  26,183   91.33 %  at least 35 % after recovery
+All      28,669  100.00 %  28,669  100.00 %
 =======  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery and met after it. The RVT target is met
@@ -64,30 +64,31 @@ that synthesis left without a unit in their name.
 ---------------  -----------------  ------------------------------
 Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
 ===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,176    0     0    196     980    83.33 %
-gen_lane_sum[1]     0   1,173    0     0    111   1,062    90.54 %
-gen_lane_sum[2]     0   1,172    0     0     95   1,077    91.89 %
-gen_lane_sum[3]     0   1,172    0     0    145   1,027    87.63 %
-gen_lane_sum[4]     5   1,164    0     0    190     979    83.75 %
-gen_lane_sum[5]     0   1,167    0     0     60   1,107    94.86 %
-gen_lane_sum[6]    12   1,151    0     0    136   1,027    88.31 %
-gen_lane_sum[7]     1   1,167    0     0    206     962    82.36 %
-u_cfg_axi           0     226    0     0      0     226   100.00 %
-u_cfg_regs          0   1,629    0     0     57   1,572    96.50 %
-u_frame_total      51   3,059    0    13    170   2,927    94.12 %
-u_inst_bins        45   1,532    0    22     84   1,471    93.28 %
-u_inst_map          1   3,615    0     0    256   3,360    92.92 %
+gen_lane_sum[0]     0   1,145    0     0    124   1,021    89.17 %
+gen_lane_sum[1]     0   1,157    0     0    193     964    83.32 %
+gen_lane_sum[2]     0   1,174    0     0    221     953    81.18 %
+gen_lane_sum[3]     0   1,151    0     0    112   1,039    90.27 %
+gen_lane_sum[4]     0   1,157    0     0    156   1,001    86.52 %
+gen_lane_sum[5]     0   1,145    0     0    178     967    84.45 %
+gen_lane_sum[6]     0   1,131    0     0    109   1,022    90.36 %
+gen_lane_sum[7]     0   1,148    0     0    274     874    76.13 %
+u_cfg_axi           0     225    0     0      0     225   100.00 %
+u_cfg_regs          0   1,600    0     0     29   1,571    98.19 %
+u_frame_total     134   2,956    0     4    185   2,901    93.88 %
+u_inst_bins        20   1,550    0    16     73   1,481    94.33 %
+u_inst_map          0   3,611    0     0    268   3,343    92.58 %
 u_reset_pipe        1       2    0     0      0       3   100.00 %
-u_tog_ingress       1     662    0     0     64     599    90.35 %
-u_tree_merge        2   1,118    0     1     62   1,057    94.38 %
-u_weight_store      1   4,237    0     0     64   4,174    98.49 %
-top level           4     481    0     0     10     475    97.94 %
-clock tree         12     286    0    12    286       0     0.00 %
-hold buffers        0   7,832    0     0     18   7,814    99.77 %
-repair buffers    104   1,469    0     5    134   1,434    91.16 %
-port buffers        1     369    0     1      2     367    99.19 %
+u_tog_ingress       0     661    0     0     17     644    97.43 %
+u_tree_merge       16   1,099    0     0     52   1,063    95.34 %
+u_weight_store      0   4,238    0     0     64   4,174    98.49 %
+top level           3     477    0     0     12     468    97.50 %
+clock tree         12     262    0    12    262       0     0.00 %
+hold buffers        0     735    0     0      3     732    99.59 %
+repair buffers     24   1,396    0     1    104   1,315    92.61 %
+port buffers        1     367    0     1      1     366    99.46 %
 scan                0      24    0     0      8      16    66.67 %
-All               241  35,883    0    54  2,354  33,716    93.33 %
+other               4      43    0     2      5      40    85.11 %
+All               215  28,454    0    36  2,450  26,183    91.33 %
 ===============  ====  ======  ===  ====  =====  ======  =========
 
 4 Leakage
@@ -102,10 +103,10 @@ SRAMs and are estimates at both corners.
 -------------------  -------------------------  -------------------------
 Part                  Before    After   Change   Before    After   Change
 ===================  =======  =======  =======  =======  =======  =======
-Standard cells         51.42    10.31  -79.9 %   488.72   115.47  -76.4 %
+Standard cells         45.33     9.67  -78.7 %   428.75   107.38  -75.0 %
 Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1340.42  1299.31   -3.1 %  1777.72  1404.47  -21.0 %
-Standard-cell share   3.84 %   0.79 %           27.49 %   8.22 %
+Total                1334.33  1298.67   -2.7 %  1717.75  1396.38  -18.7 %
+Standard-cell share   3.40 %   0.74 %           24.96 %   7.69 %
 ===================  =======  =======  =======  =======  =======  =======
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -116,9 +117,9 @@ uW.
 -------  -------------  -------------
 Flavour  Before  After  Before  After
 =======  ======  =====  ======  =====
-SLVT       2.75   1.12   16.98   6.75
-LVT       48.67   4.61  471.73  46.27
-RVT        0.00   4.58    0.00  62.46
+SLVT       3.30   0.90   19.80   5.48
+LVT       42.03   4.88  408.95  48.88
+RVT        0.00   3.89    0.00  53.02
 =======  ======  =====  ======  =====
 
 5 Method
