@@ -136,7 +136,9 @@ export HOLD_SLACK_MARGIN             = 10
 # Routing
 # ----------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER             = M1
+# Signal wires start on M2, as the platform sets it. Router wires on M1
+# crossed cell pins above their V0 cuts and broke V0.M1.AUX.3 in run r9.
+export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M7
 
 # ----------------------------------------------------------------------
