@@ -52,7 +52,8 @@ proc take_out_buffer {name} {
 # The macro clock pins get a tree of their own, rooted in a buffer beside
 # the clk_core port, so that the register tree keeps its balance. Its
 # looser slew aim keeps it shallow, and it is not made to wait for the
-# register tree, so it arrives early. Buffers ahead of its root then
+# register tree, so it arrives early. Buffers ahead of its root, or ahead
+# of the register tree's root where the macro tree is the slower one, then
 # bring the mean macro arrival to the offset ahead of the mean register
 # arrival at the slow corner.
 set macro_offset 50.0
@@ -100,9 +101,35 @@ while {$miss > 0 && [llength $macro_delays] < 20} {
   lappend macro_delays $buffer
   set miss $next
 }
-set_dont_touch [get_cells [concat [list [get_full_name $macro_root]] $macro_delays]]
+
+# Where the macro tree is slower than the offset asks, buffers ahead of the
+# register tree's root delay the registers instead, as long as each brings
+# the lead nearer the offset.
+set register_delays {}
+if {$miss < 0} {
+  set register_pins {}
+  foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [get_full_name $macro_root]} {
+      lappend register_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  while {$miss < 0 && [llength $register_delays] < 10} {
+    set buffer [get_full_name [insert_buffer -buffer_cell $delay_cell -load_pins $register_pins \
+                  -location [list $core_x $core_y] -buffer_name register_clock_delay -net_name register_clock_delay]]
+    set next [expr {[macro_lead $macro_pins] - $macro_offset}]
+    if {abs($next) >= abs($miss)} {
+      take_out_buffer $buffer
+      break
+    }
+    lappend register_delays $buffer
+    set register_pins [get_pins $buffer/A]
+    set miss $next
+  }
+}
+set_dont_touch [get_cells [concat [list [get_full_name $macro_root]] $macro_delays $register_delays]]
 estimate_parasitics -placement
-utl::info FLW 961 "The macro tree takes [llength $macro_delays] delay buffers, [format %.1f $miss] ps from the offset."
+utl::info FLW 961 "The macro tree takes [llength $macro_delays] delay buffers and the register tree\
+  [llength $register_delays], [format %.1f $miss] ps from the offset."
 
 # ----------------------------------------------------------------------
 # clk_cfg on the insertion delay of clk_core
