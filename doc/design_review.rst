@@ -69,7 +69,7 @@ The findings are listed in the following table.
 |       | wire.                                          |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-9  | Each weight macro input has a 50 ps hold time  | medium   | The placed count after hold repair is    | Cell count after hold repair | passed |
-|       | that also binds at FF, against about 30 ps     |          | compared with 48,000. Since release 1.1  | of run r9, 0 hold buffers at |        |
+|       | that also binds at FF, against about 30 ps     |          | compared with 48,000. Since release 1.1  | of run r11, 2 hold buffers at |        |
 |       | from the staging flops beside the pins. The    |          | the hold of the wd_in pins is not timed, | macro inputs; the assertion  |        |
 |       | resulting 4,100 to 10,200 hold buffers are     |          | because no staging word loads at an edge | staging_apart_from_commit in |        |
 |       | missing from a synthesized count, and          |          | where the macros write (specification,   | every bench run              |        |
@@ -145,8 +145,8 @@ below.
 * DR-9: run r5 has 36,124 placed cells after hold repair, below 48,000. Of its
   7,832 hold buffers, 5,786 stand at macro inputs (runs/r2-macro-hold.rst).
   Release 1.1 takes the hold of the weight macros' wd_in pins off the timing
-  and orders the scan chains by clock net. Run r9 has 28,669 placed cells and
-  735 hold buffers, none of them at macro inputs and 274 at scan inputs
+  and orders the scan chains by clock net. Run r11 has 28,718 placed cells and
+  749 hold buffers, 2 of them at macro inputs and 309 at scan inputs
   (runs/r7-write-data-hold.rst).
 
 The review of the write path change got the requirements and the change (RTL,

@@ -228,23 +228,23 @@ credit loop of section 5.1.
 The estimated and the measured cell counts are given in the following table.
 Release 1.0 is the routed run r5 of commit 90ed930 with its synthesis of
 commit c63f43b+ (runs/r5-signoff.rst). Release 1.1 is the base layout of run
-r9 and its synthesis (runs/r7-write-data-hold.rst). Synthesized counts are at
+r11 and its synthesis (runs/r7-write-data-hold.rst). Synthesized counts are at
 the SS corner in LVT.
 
 +-------------------------------------+------------------+-------------------+-------------------+
-| Item                                | Estimate         | Release 1.0 (r5)  | Release 1.1 (r9)  |
+| Item                                | Estimate         | Release 1.0 (r5)  | Release 1.1 (r11) |
 +=====================================+==================+===================+===================+
 | Flops                               | 6,300            | 6,027             | 6,027             |
 +-------------------------------------+------------------+-------------------+-------------------+
 | Synthesized cells, macros included  | 25,000           | 25,956            | 25,800            |
 +-------------------------------------+------------------+-------------------+-------------------+
-| Hold buffers at macro inputs        | 4,100 to 10,200  | 5,786             | 0                 |
+| Hold buffers at macro inputs        | 4,100 to 10,200  | 5,786             | 2                 |
 +-------------------------------------+------------------+-------------------+-------------------+
-| Hold buffers at scan inputs         | 1,700            | 1,569             | 274               |
+| Hold buffers at scan inputs         | 1,700            | 1,569             | 309               |
 +-------------------------------------+------------------+-------------------+-------------------+
-| Hold buffers, all                   |                  | 7,832             | 735               |
+| Hold buffers, all                   |                  | 7,832             | 749               |
 +-------------------------------------+------------------+-------------------+-------------------+
-| Placed cells, no taps or fill       | 30,000 to 35,000 | 36,124            | 28,669            |
+| Placed cells, no taps or fill       | 30,000 to 35,000 | 36,124            | 28,718            |
 +-------------------------------------+------------------+-------------------+-------------------+
 
 In release 1.0 the hold buffers came from the 2,048 wd_in pins, whose 50 ps
@@ -253,7 +253,7 @@ staging words change. Release 1.1 takes that hold off the timing (section
 5.2.1) and orders the scan chains by clock net (section 10), which removes
 nearly all of them. The placed count after hold repair, with scan and the
 clock tree, is compared with the planned 48,000 cells, not a synthesized count
-with a placed one. It is 28,669 in run r9. LANES = 128 is the top of its range
+with a placed one. It is 28,718 in run r11. LANES = 128 is the top of its range
 and gives the count nearest 48,000 that the range allows, so it stays.
 
 5 Flow control and hazards
@@ -606,8 +606,8 @@ Three 4:2 compressor levels                    −360      −470
 5% OCV on the logic after the macro            −21       −27
 5% OCV on about 300 ps of unshared clock path  −15       −15
 Slack                                          249       133
-Macro clock about 45 ps early (section 9.2)    +45       +45
-Slack with the offset                          294       178
+Macro clock about 50 ps early (section 9.2)    +50       +50
+Slack with the offset                          299       183
 =============================================  ========  ========
 
 The stage therefore closes with lane_sum in RVT. If the placed stage still
@@ -617,35 +617,35 @@ cycles.
 9.2 Macro clock offset
 ----------------------
 
-The macros are clocked ahead of the mean register arrival, which gives stage
-E1 to E2 and the instance loop the time of the offset. The plan set it at
-about 50 ps, mainly to cover the 50 ps hold time of the wd_in pins, which are
-launched by staging flops beside the pins. With that hold taken off the timing
-(section 5.2.1), the offset is chosen from the macro read paths alone.
+The macros are clocked about 50 ps ahead of the mean register arrival at SS,
+which gives stage E1 to E2 and the instance loop the time of the offset. The
+plan chose the figure mainly to cover the 50 ps hold time of the wd_in pins.
+With that hold taken off the timing (section 5.2.1), the offset serves the
+macro read paths alone, and the address, chip enable and write enable pins
+keep their hold check with no buffer to speak of. The bin macros' write data
+keeps its check and its repair, since those macros write at every word.
 
 The macro clock pins have a tree of their own, rooted at the clk_core pin and
 not made to wait for the register tree. Its skew is limited to 20 ps, because
 without a limit the tree builder spread the macros from 16 ps behind to 86 ps
-ahead of the registers once the write data had no hold check. Delay buffers
-ahead of its root would bring a faster tree back to 50 ps, but the balanced
-tree from the south clock pin to the north macro row needs about 200 ps
-against about 245 ps of the register tree, so none is added. The offsets
-measured in run r9 are given in the following table (``make check-clocks``,
-extracted parasitics, mean register arrival).
+ahead of the registers once the write data had no hold check. The balanced
+tree from the south clock pin to the north macro row takes about 180 ps, and
+the register tree 230 to 250 ps, depending on placement. Delay buffers ahead
+of the macro tree's root, or ahead of the register tree's root where the
+macro tree is the slower one, bring the mean lead to 50 ps at SS in the
+estimate of the clock tree stage. The offsets measured in run r11 are given
+in the following table (``make check-clocks``, extracted parasitics, mean
+register arrival).
 
 ==============  ===============  ===============
 Macros          SS (ps)          FF (ps)
 ==============  ===============  ===============
-Weight macros   45.5 to 48.7     22.3 to 30.5
-Bin macros      45.1 to 46.9     22.2 to 25.2
+Weight macros   55.4 to 58.8     23.4 to 32.7
+Bin macros      54.1 to 55.6     21.6 to 24.6
 ==============  ===============  ===============
 
-This corrects the plan's 50 ps to about 45 ps at SS. The read paths do not
-need more. Stage E1 to E2 and the instance loop leave the slack given in
-runs/r7-write-data-hold.rst before recovery, and the recovery then spends it
-down to its margin (section 11). The address, chip enable and write enable
-pins keep their hold check and need no buffer. The bin macros' write data
-keeps its check and its repair, since those macros write at every word.
+The offset shrinks with the insertion delays at FF, where setup has hundreds
+of ps to spare.
 
 9.3 Loops
 ---------
