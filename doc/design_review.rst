@@ -69,11 +69,11 @@ The findings are listed in the following table.
 |       | wire.                                          |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-9  | Each weight macro input has a 50 ps hold time  | medium   | The placed count after hold repair is    | Cell count after hold repair | passed |
-|       | that also binds at FF, against about 30 ps     |          | compared with 48,000. Since release 1.1  | of run r11, 2 hold buffers at |        |
-|       | from the staging flops beside the pins. The    |          | the hold of the wd_in pins is not timed, | macro inputs; the assertion  |        |
-|       | resulting 4,100 to 10,200 hold buffers are     |          | because no staging word loads at an edge | staging_apart_from_commit in |        |
-|       | missing from a synthesized count, and          |          | where the macros write (specification,   | every bench run              |        |
-|       | comparing that count with 48,000 would size    |          | section 5.2.1).                          |                              |        |
+|       | that also binds at FF, against about 30 ps     |          | compared with 48,000. Since release 1.1  | of run r11, with 2 hold      |        |
+|       | from the staging flops beside the pins. The    |          | the hold of the wd_in pins is not timed, | buffers at macro inputs; the |        |
+|       | resulting 4,100 to 10,200 hold buffers are     |          | because no staging word loads at an edge | assertion                    |        |
+|       | missing from a synthesized count, and          |          | where the macros write (specification,   | staging_apart_from_commit in |        |
+|       | comparing that count with 48,000 would size    |          | section 5.2.1).                          | every bench run              |        |
 |       | the design on the wrong basis.                 |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-10 | A window-end command takes effect in the cycle | medium   | A word accepted in the cycle of the      | test=winend                  | passed |
