@@ -9,7 +9,9 @@ The pwr_slice block is a hardened partition, placed once in each emulation
 cluster of the chip. It contains eight fakeram7_256x256 and two
 fakeregfile_128x64 macros. Each signal port is registered inside the block at
 its edge, and no path crosses the block through logic alone. Signals route on
-M1 to M7 inside the block, and M8 and M9 carry its power grid.
+M2 to M7 inside the block. M1 holds no signal wire and is used only inside the
+cells, for pin access and for the supply rails. M8 and M9 carry the power
+grid.
 
 The outline is fixed at RTL freeze (pwr_slice Specification, section 7.1) and
 is given in the following table, in µm, with the origin at the lower left
@@ -20,14 +22,15 @@ Item                Value
 ==================  =======================================
 Die                 263.952 × 203.040 (53,593 µm²)
 Core                259.632 × 198.720, 2.16 from each edge
-Signal layers       M1 to M7
+Signal layers       M2 to M7, M1 for pin access only
 Grid layers         M8 and M9, supply pins on M9
 ==================  =======================================
 
-The figures in these notes are those of the recovered database, run r6. The
-leakage recovery changes cell masters only and keeps every placement and wire,
-so the geometry and connectivity (outline, pins, bands, supply pins and scan
-chains) are the same in the base database, run r5, and in the recovered one.
+The figures in these notes are those of the recovered database of release
+1.1, run r11. The leakage recovery changes cell masters only and keeps every
+placement and wire, so the geometry and connectivity (outline, pins, bands,
+supply pins, clock tree and scan chains) are the same in the base layout of
+run r11 and in the recovered one.
 
 2 Edges, pins and port budgets
 ==============================
@@ -39,10 +42,10 @@ those of the pin centres, in µm.
 =====  =====  ====  ======  =======  ==========================  ===================
 Edge   Layer  Pins  Inputs  Outputs  Ports                       Span
 =====  =====  ====  ======  =======  ==========================  ===================
-West   M4     139   138     1        tog_valid, tog_ready,       y 20.172 to 118.188
+West   M4     139   138     1        tog_valid, tog_ready,       y 19.308 to 118.092
                                      tog_word, tog_group,
                                      tog_last
-East   M4     117   2       115      ft_valid, ft_ready,         y 71.436 to 97.164
+East   M4     117   2       115      ft_valid, ft_ready,         y 71.436 to 93.996
                                      ft_total, ft_frame,
                                      dr_valid, dr_ready,
                                      dr_data, dr_last
@@ -95,26 +98,26 @@ capture flop.
 The worst arcs at the pins of each interface, counted from the clock edge at
 the block's clock pin, are given in the following table in ps. Setup and hold
 are the times that the data must stand before and after that edge. They come
-from the flat timing of ``make check-models`` on run r6, without clock
+from the flat timing of ``make check-models`` on run r11, without clock
 uncertainty.
 
 ===============  ========  ======  ======  =====  ==============================
 Interface        Clock     Corner  Setup   Hold   Clock to output, early to late
 ===============  ========  ======  ======  =====  ==============================
-West, tog        clk_core  SS      266.8   177.9  428.5 to 503.2
-West, tog        clk_core  FF      116.4   108.6  229.4 to 267.4
-East, ft and dr  clk_core  SS      201.5   117.1  316.9 to 471.8
-East, ft and dr  clk_core  FF      89.4    83.8   182.6 to 250.8
-South, s_axi     clk_cfg   SS      −21.9   179.3  351.2 to 563.4
-South, s_axi     clk_cfg   FF      −38.0   115.4  194.7 to 290.0
-South, resets    clk_cfg   SS      −73.6   158.7  none
-South, resets    clk_cfg   FF      −62.2   108.1  none
-South, scan_in   clk_cfg   SS      −61.0   157.6  none
-South, scan_in   clk_cfg   FF      −59.9   109.8  none
+West, tog        clk_core  SS      227.5   180.9  429.8 to 506.0
+West, tog        clk_core  FF      98.0    112.0  234.0 to 271.1
+East, ft and dr  clk_core  SS      186.2   128.2  333.9 to 520.1
+East, ft and dr  clk_core  FF      79.3    87.9   188.3 to 270.2
+South, s_axi     clk_cfg   SS      −19.1   184.1  347.9 to 530.0
+South, s_axi     clk_cfg   FF      −37.0   113.9  192.6 to 281.8
+South, resets    clk_cfg   SS      −74.3   149.6  none
+South, resets    clk_cfg   FF      −60.5   103.5  none
+South, scan_in   clk_cfg   SS      −54.9   153.6  none
+South, scan_in   clk_cfg   FF      −55.2   107.3  none
 ===============  ========  ======  ======  =====  ==============================
 
 The hold times are long because the port registers see their clock about
-214 ps after the pin at SS (section 3). Data launched at the level above by
+227 ps after the pin at SS (section 3). Data launched at the level above by
 registers clocked at the block's mean arrival meets them, and that is what the
 budgets assume.
 
@@ -129,40 +132,52 @@ constraints create both clocks at their pins with their first rising edge at
 uncertainty is 30 ps for setup and 8 ps for hold. The block has no
 asynchronous clock or input.
 
+The constraints of both modes carry one timing exception. Hold is not timed
+at the 2,048 write data pins (wd_in) of the eight weight macros, while setup
+stays timed there. A staging word never loads at an edge where the macros
+write, which the RTL asserts, and in shift mode the chip enables are held low
+(pwr_slice Specification, section 5.2.1). The level above must keep this
+exception when it times the block flat. These paths lie wholly inside the
+block, so the Liberty views hold no arc to those pins and need no exception.
+
 The insertion delays from the clock pins to the registers are given in the
 following table in ps. They are timed flat from an ideal edge at the pin, with
-the 5% derates and without uncertainty, on run r6 (``make check-models``).
-The model columns give the clock tree arcs of the Liberty views of run r6,
-which carry no derate.
+the 5% derates and without uncertainty, on run r11 (``make check-models``).
+The model columns give the rising clock tree arcs of the Liberty views of
+run r11 at an ideal edge, which carry no derate.
 
 ========  ======  =========  ========  ========  ========  ===============
 Clock     Corner  Registers  Earliest  Mean      Latest    Model, min/max
 ========  ======  =========  ========  ========  ========  ===============
-clk_core  SS      5,944      157.5     214.2     244.9     165.8 / 233.2
-clk_cfg   SS      93         220.3     238.1     256.2     227.2 / 244.0
-clk_core  FF      5,944      101.3     133.2     153.0     106.7 / 145.8
-clk_cfg   FF      93         131.5     142.3     154.5     135.1 / 147.2
+clk_core  SS      5,944      157.0     227.3     255.7     165.2 / 243.5
+clk_cfg   SS      93         218.1     234.8     251.8     225.4 / 239.9
+clk_core  FF      5,944      98.2      137.5     152.8     103.3 / 145.4
+clk_cfg   FF      93         130.2     140.0     150.2     134.3 / 143.1
 ========  ======  =========  ========  ========  ========  ===============
 
 With the BUFx4_ASAP7_75t_R driver of the budgets at the pin, the mean arrival
-of clk_core reads 226.9 ps at SS (``make check-clocks`` on run r6). The
-weight and bin macros are clocked 41.4 to 46.3 ps ahead of the mean register
-arrival at SS (same report).
+of clk_core reads 235.9 ps at SS and 141.6 ps at FF (``make check-clocks`` and
+the same clock report at FF, on the base layout of run r11, whose clock tree
+the recovery keeps). A delay buffer ahead of the root of the register tree
+holds the registers back where the macro tree is the slower one, so the macro
+lead is close to the 50 ps of the pwr_slice Specification, section 9.2. The
+weight and bin macros are clocked 54.1 to 58.8 ps ahead of the mean register
+arrival at SS and 21.6 to 32.7 ps ahead at FF (same reports).
 
 A difference between the arrivals at the two clock pins adds to the paths
 between the domains. Their worst slack without uncertainty is given in the
 following table in ps, from the flat timing of ``make check-models`` on
-run r6.
+run r11.
 
 =====================  =========  ========  =========  ========
 Crossing               Setup, SS  Hold, SS  Setup, FF  Hold, FF
 =====================  =========  ========  =========  ========
-clk_core to clk_cfg    287.5      83.8      643.8      37.7
-clk_cfg to clk_core    253.3      150.5     639.7      60.9
+clk_core to clk_cfg    289.8      90.9      653.7      41.1
+clk_cfg to clk_core    298.8      124.5     649.9      48.6
 =====================  =========  ========  =========  ========
 
 Keeping the block's own 8 ps of hold uncertainty, clk_cfg may therefore reach
-its pin at most 29.7 ps after clk_core and at most 52.9 ps before it, both set
+its pin at most 33.1 ps after clk_core and at most 40.6 ps before it, both set
 by hold at FF.
 
 4 Resets
@@ -223,7 +238,7 @@ One third of the M7 tracks over the block is kept free for the top level's
 trace buses. M7 runs vertically with a pitch of 0.064 µm, and the free tracks
 form four bands of the die's full height, one over each column of weight
 macros. The bands are given in the following table in µm, from the LEF
-abstract and DEF of the base database (``make check-abstract``).
+abstract and DEF of run r11 (``make check-abstract``).
 
 ====  =======  =======  ======  ======  ===================================
 Band  From x   To x     Width   Tracks  Over column (x of its macros)
@@ -263,9 +278,10 @@ bands), M6, M5 and the M2 and M1 rails.
 
 The drops of the block and of the levels above add, and the limit is 2% of
 the supply on each rail in total. The block's share was measured from its M9
-pins with ideal supplies there, with each weight macro at 5 mW and each bin
-macro at 2 mW. The shares are given in the following table (sign-off check
-ir of run r6).
+pins with ideal supplies there, with 5 mW added to each weight macro and 2 mW
+to each bin macro on top of the power of their typical views at the workload's
+activity (77.6 mW of macro power in all). The shares are given in the
+following table (sign-off check ir of run r11).
 
 ====  ======  =========================  =====
 Rail  Block   Left for the levels above  Total
@@ -274,31 +290,36 @@ VDD   0.75 %  1.25 %                     2 %
 VSS   0.74 %  1.26 %                     2 %
 ====  ======  =========================  =====
 
+The block draws 83.7 mW at TT in the workload of the testbench (sign-off
+check power of run r11).
+
 7 Scan
 ======
 
 The block has full scan in 8 chains, 6,027 scan flops in all. Chain i runs
-from scan_in[i] to scan_out[i]. Each chain starts on a clk_cfg flop beside its
-scan_in pin, holds the other clk_cfg flops of its slice next, and changes to
-clk_core through one lockup latch (DLLx1). Each scan_out pin is driven by
-scan_en AND the end of its chain, through a buffer, and stays low in func
-mode. The chains are given in the following table. Heads and lengths are
-those that the stitch step of the base layout reported. Latches and tails were
-traced through the scan inputs in the base DEF, and a latch is placed after
-the given number of flops.
+from scan_in[i] to scan_out[i]. Each chain starts on the clk_cfg flop nearest
+its scan_in pin, holds the other clk_cfg flops of its slice next, and changes
+to clk_core through one lockup latch (DLLx1). Within the slice, the flops of
+one clock net (one clock gate, or the free tree of one clock) follow each
+other. Each scan_out pin is driven by scan_en AND the end of its chain,
+through a buffer, and stays low in func mode. The chains are given in the
+following table. Heads and lengths are those that the stitch step of the base
+layout of run r11 reported. Latches and tails were traced through the scan
+inputs in the base DEF of the same run, and a latch is placed after the given
+number of flops.
 
-=====  =========  ==========  =====  =====================================  =====  ======================================
-Chain  scan_in x  scan_out x  Flops  Head                                   Latch  Tail
-=====  =========  ==========  =====  =====================================  =====  ======================================
-0      17.484     19.548      753    u_cfg_axi.arvalid_q                    1      u_inst_map.gen_entry[86].instance_id[3]
-1      48.156     50.220      753    u_cfg_axi.bridge_addr[7]               12     u_inst_map.gen_entry[44].instance_id[5]
-2      78.828     80.844      754    u_cfg_axi.s_axi_rdata[0]               2      u_inst_map.gen_entry[36].instance_id[6]
-3      109.500    111.516     753    u_cfg_axi.response_error               6      u_cfg_regs.bridge_rdata[6]
-4      152.412    154.476     753    u_cfg_axi.s_axi_rdata[29]              37     u_cfg_regs.bridge_rdata[11]
-5      183.084    185.148     754    u_cfg_axi.bridge_wdata[4]              8      u_cfg_regs.access_wdata[0]
-6      213.756    215.772     753    u_cfg_axi.bridge_wdata[17]             26     u_inst_map.inst_e3[4]
-7      244.428    246.444     754    u_cfg_axi.wstrb_q[1]                   1      u_inst_bins.clear_address[2]
-=====  =========  ==========  =====  =====================================  =====  ======================================
+=====  =========  ==========  =====  ==========================  =====  ========================================================
+Chain  scan_in x  scan_out x  Flops  Head                        Latch  Tail
+=====  =========  ==========  =====  ==========================  =====  ========================================================
+0      17.484     19.548      753    u_cfg_axi.bridge_addr[1]    3      u_inst_map.gen_entry[156].instance_id[5]
+1      48.156     50.220      753    u_cfg_axi.bridge_addr[5]    10     u_inst_map.gen_entry[195].instance_id[1]
+2      78.828     80.844      754    u_cfg_axi.s_axi_rdata[0]    1      u_inst_map.gen_entry[231].instance_id[3]
+3      109.500    111.516     753    u_cfg_axi.s_axi_rdata[14]   13     u_inst_map.gen_entry[245].instance_id[3]
+4      152.412    154.476     753    u_cfg_axi.s_axi_rdata[31]   30     u_weight_store.gen_macro[5].gen_word[3].staging_word[16]
+5      183.084    185.148     754    u_cfg_axi.wstrb_q[0]        10     u_weight_store.gen_macro[7].gen_word[1].staging_word[1]
+6      213.756    215.772     753    u_cfg_axi.wstrb_q[1]        25     u_weight_store.gen_macro[6].gen_word[6].staging_word[15]
+7      244.428    246.444     754    u_cfg_axi.wstrb_q[2]        1      u_inst_bins.clear_address[5]
+=====  =========  ==========  =====  ==========================  =====  ========================================================
 
 The names are those of the registers in the routed netlist, where each
 carries a suffix of synthesis such as ``$_DFF_P_``, and the latch of chain i
@@ -330,8 +351,9 @@ version in their first line.
 +------------------------------+-------------------------------------------------------------------+
 | pwr_slice_ss.lib,            | write_timing_model in one router session for each corner, with    |
 | pwr_slice_ff.lib             | only that corner's libraries loaded, the flow's SPEF, and the     |
-|                              | flow's final constraints without set_driving_cell. Func mode      |
-|                              | only. Checked by ``make check-models`` (section 9).               |
+|                              | flow's final constraints without set_driving_cell. The router's   |
+|                              | timer takes each gate arc alone, as OpenSTA does. Func mode only. |
+|                              | Checked by ``make check-models`` (section 9).                     |
 +------------------------------+-------------------------------------------------------------------+
 | pwr_slice.v                  | The flow's final netlist (6_final.v), copied. No supply pins;     |
 |                              | taps, decaps and fill are left out.                               |
@@ -372,84 +394,77 @@ an ideal edge and outputs carry the 4 fF of the constraints. Both are measured
 alike at every port (``scripts/model_timing.tcl``). The comparison
 (``scripts/check_models.py``) takes 430 setup, 430 hold, 620 clock-to-output
 and 218 capacitance figures at each corner. A time may differ by at most 5 ps
-and a capacitance by at most 5%. The 5 ps lie below the block's own hold slack
-at FF (7.0 ps in run r5 and 13.0 ps in run r6, sign-off check slack), so a
-model that passes cannot hide a hold miss of the flat block from the level
-above. A 5% error of a pin capacitance changes the delay of a driver at the
-level above by well under a picosecond.
+and a capacitance by at most 5%. The 5 ps lie below the hold slack of the
+recovered block at FF (10.2 ps in run r11, sign-off check slack), so a model
+of it that passes cannot hide a hold miss of the flat block from the level
+above. The base layout of run r11 has 6.9 ps of hold slack at FF, so its own
+views, if made, would carry the same assurance. A 5% error of a pin
+capacitance changes the delay of a driver at the level above by well under a
+picosecond.
 
 The comparison for a few pins of each interface is given in the following
 table, in ps at the binding edge, with gap = model − flat. It was made by
-``make check-models`` on run r6.
+``make check-models`` on run r11.
 
 ===============  ======================  ========  =======  =====  ========  =======  =====
 Pin              Check                   SS model  SS flat  Gap    FF model  FF flat  Gap
 ===============  ======================  ========  =======  =====  ========  =======  =====
-tog_valid        setup                   271.63    266.07   +5.56  118.91    116.37   +2.54
-tog_valid        hold                    142.59    136.33   +6.26  88.81     86.02    +2.79
-tog_word[127]    setup                   56.40     56.36    +0.04  −6.44     −6.39    −0.05
-tog_word[127]    hold                    54.02     53.69    +0.33  66.68     66.44    +0.24
-tog_ready        clock to output, late   503.48    503.24   +0.24  267.44    267.42   +0.03
-tog_ready        clock to output, early  428.18    428.46   −0.28  229.40    229.45   −0.05
-ft_ready         setup                   202.08    201.47   +0.61  83.13     82.89    +0.24
-ft_ready         hold                    121.36    117.13   +4.23  85.64     83.81    +1.83
-ft_valid         clock to output, late   444.69    444.47   +0.22  243.85    243.71   +0.15
-ft_valid         clock to output, early  363.90    363.97   −0.07  204.37    204.31   +0.07
-ft_total[31]     clock to output, late   380.03    379.80   +0.23  214.47    214.34   +0.13
-ft_total[31]     clock to output, early  319.05    319.13   −0.07  184.24    184.21   +0.02
-dr_ready         setup                   184.86    183.85   +1.01  89.41     89.42    −0.01
-dr_ready         hold                    112.87    112.93   −0.06  79.99     79.94    +0.05
-dr_valid         clock to output, late   464.90    464.53   +0.37  247.70    247.64   +0.06
-dr_valid         clock to output, early  393.66    393.83   −0.17  212.36    212.41   −0.05
-dr_data[63]      clock to output, late   386.26    386.03   +0.24  216.63    216.46   +0.17
-dr_data[63]      clock to output, early  323.12    323.20   −0.08  186.00    185.95   +0.05
-s_axi_awvalid    setup                   −89.08    −89.13   +0.05  −67.34    −67.33   −0.01
-s_axi_awvalid    hold                    160.39    160.39   +0.00  108.41    108.38   +0.03
-s_axi_wdata[31]  setup                   −102.01   −102.03  +0.02  −71.40    −71.41   +0.01
-s_axi_wdata[31]  hold                    179.75    179.31   +0.44  115.49    115.39   +0.10
-s_axi_rdata[0]   clock to output, late   417.31    417.11   +0.20  226.05    225.80   +0.25
-s_axi_rdata[0]   clock to output, early  357.20    357.43   −0.23  197.31    197.30   +0.00
-s_axi_bvalid     clock to output, late   483.31    483.18   +0.13  253.56    253.31   +0.25
-s_axi_bvalid     clock to output, early  404.10    404.31   −0.21  220.66    220.66   −0.01
-clk_core         capacitance (fF)        3.59      3.59     +0.00  4.20      4.20     +0.00
-clk_cfg          capacitance (fF)        0.88      0.88     +0.00  0.96      0.96     +0.00
+tog_valid        setup                   227.73    227.53   +0.20  98.10     98.05    +0.05
+tog_valid        hold                    96.89     96.94    −0.05  64.95     65.00    −0.05
+tog_word[127]    setup                   −6.55     −6.46    −0.09  −31.11    −31.11   +0.00
+tog_word[127]    hold                    108.77    108.73   +0.04  85.76     85.83    −0.07
+tog_ready        clock to output, late   506.20    506.03   +0.17  271.28    271.15   +0.13
+tog_ready        clock to output, early  429.47    429.84   −0.38  233.75    233.99   −0.24
+ft_ready         setup                   186.09    186.22   −0.13  79.35     79.28    +0.07
+ft_ready         hold                    128.26    128.20   +0.06  87.92     87.94    −0.02
+ft_valid         clock to output, late   461.44    461.22   +0.22  246.03    245.83   +0.20
+ft_valid         clock to output, early  376.78    376.83   −0.05  208.95    208.93   +0.02
+ft_total[31]     clock to output, late   416.62    416.45   +0.18  227.14    226.96   +0.17
+ft_total[31]     clock to output, early  351.50    351.57   −0.07  195.35    195.35   +0.00
+dr_ready         setup                   155.99    156.03   −0.04  70.64     70.60    +0.04
+dr_ready         hold                    124.26    124.30   −0.04  86.36     86.39    −0.03
+dr_valid         clock to output, late   520.66    520.15   +0.52  270.56    270.24   +0.33
+dr_valid         clock to output, early  426.90    427.02   −0.12  231.74    231.74   −0.00
+dr_data[63]      clock to output, late   413.08    412.85   +0.24  224.24    224.06   +0.18
+dr_data[63]      clock to output, early  347.34    347.40   −0.06  193.03    193.00   +0.03
+s_axi_awvalid    setup                   −85.70    −85.64   −0.06  −66.38    −66.36   −0.02
+s_axi_awvalid    hold                    156.10    156.03   +0.07  105.77    105.79   −0.02
+s_axi_wdata[31]  setup                   −77.18    −77.13   −0.05  −59.85    −59.83   −0.02
+s_axi_wdata[31]  hold                    160.91    160.85   +0.06  106.29    106.31   −0.02
+s_axi_rdata[0]   clock to output, late   412.05    411.84   +0.21  225.02    224.80   +0.22
+s_axi_rdata[0]   clock to output, early  352.46    352.63   −0.16  196.04    196.04   −0.00
+s_axi_bvalid     clock to output, late   459.19    458.98   +0.21  242.22    242.00   +0.22
+s_axi_bvalid     clock to output, early  385.00    385.13   −0.13  210.42    210.40   +0.02
+clk_core         capacitance (fF)        1.92      1.92     +0.00  2.15      2.15     +0.00
+clk_cfg          capacitance (fF)        0.87      0.87     +0.00  0.94      0.94     +0.00
 ===============  ======================  ========  =======  =====  ========  =======  =====
 
-Over all ports the clock-to-output gaps lie within 0.66 ps and the
-capacitances agree to 0.01 fF. The check fails on run r6, on the arcs given in
-the following table, and this stays a listed miss. Every one of them is
-pessimistic. The router's timer, which writes the models, gives some AND-OR
-gates a lower delay than OpenSTA does, most of all a gate whose inputs switch
-together. On the fall path of tog_word[56] the AO32x1 gate
-u_tog_ingress._0812_, whose A2 and A3 inputs share one net, takes 24.3 ps in
-the router against 38.6 ps in OpenSTA, which makes the data arrive 15.0 ps
-earlier at the ingress flop. On the fall path of ft_ready the gates
-u_frame_total._5320_ (AO221x1) and u_frame_total._5323_ (AO33x2) take 12.3 ps
-less in the router than in OpenSTA. These delays were read from path reports
-of both timers on run r6 at SS.
+The check passes on run r11 at both corners. The range of the gaps over all
+ports is given in the following table for each kind of figure, in ps.
 
-=============  ===============  =======  =======
-Pin            Arc              SS gap   FF gap
-=============  ===============  =======  =======
-tog_word[56]   hold, fall       +14.91   +7.58
-tog_word[57]   hold, fall       +14.79   +7.52
-tog_word[58]   hold, fall       +14.73   +7.48
-tog_word[59]   hold, fall       +14.51   +7.40
-ft_ready       hold, fall       +8.92    below 5
-tog_valid      hold, fall       +6.26    below 5
-tog_valid      hold, rise       +5.85    below 5
-tog_valid      setup, fall      +5.56    below 5
-tog_last       setup, fall      +5.51    below 5
-tog_word[56]   setup, rise      +5.28    below 5
-=============  ===============  =======  =======
+======================  =====  ===============  ===============
+Check                   Arcs   SS gaps          FF gaps
+======================  =====  ===============  ===============
+setup                   430    −0.25 to +0.20   −0.08 to +0.12
+hold                    430    −0.13 to +0.18   −0.16 to +0.02
+clock to output, late   310    −0.19 to +0.56   +0.07 to +0.39
+clock to output, early  310    −0.63 to −0.04   −0.26 to +0.05
+capacitance (fF)        218    −0.00 to +0.00   +0.00 to +0.00
+======================  =====  ===============  ===============
 
-At the level above these arcs ask the emulation fabric, and on ft_ready the
-trace DMA, for up to 14.9 ps at SS and 7.6 ps at FF more than the flat block
-needs. No arc of either model is optimistic by more than 0.3 ps.
+No arc of either model is optimistic by more than 0.25 ps, and none is
+pessimistic by more than 0.63 ps. The router's timer writes the models with
+each gate arc timed alone, as OpenSTA times the flat block. With its default,
+which times the inputs of a gate that carry one net as switching together, the
+models of release 1.0 were up to 14.9 ps at SS and 7.6 ps at FF pessimistic on
+west input hold (the AO32x1 gates of tog_word[56] to tog_word[59], whose A2
+and A3 inputs share the port net), and the check failed.
 
-OpenROAD's own write_timing_model was also tried on run r6 at SS. Against the
-same flat timing its model was optimistic on every setup, hold and
-clock-to-output arc, by up to 30.9 ps, so the views keep the router's models.
+OpenROAD's own write_timing_model stands in for neither corner. It leaves the
+derates of the constraints out of the setup and hold arcs, and it writes one
+clock-to-output arc from the late path, which then serves as the early one
+too. On the recovered database its models were optimistic by up to 31.2 ps at
+SS and 16.8 ps at FF, so the views keep the router's models.
 
 ``make check-models-bad`` edits the SS model with
 ``tests/cases/shifted_clock_to_output.sed``, which makes the rise of dr_valid
@@ -462,9 +477,10 @@ The macros have timing views at the typical corner only. The figures that rest
 on them are estimates, derated by 10% in the constraints, and are the
 following:
 
-* the setup of dr_ready at FF, whose worst path ends at the read enable of a
-  bin macro (``make check-models`` on run r6), in the models as in the flat
-  block,
+* the setup of dr_ready at FF, and that of its falling edge at SS, whose
+  worst paths end at the read enable of a bin macro (``make check-models`` on
+  run r11), in the models as in the flat block,
 * the clock lead of the weight and bin macros (section 3), and
-* the drop shares of section 6, for which each weight macro counts as 5 mW and
-  each bin macro as 2 mW.
+* the drop shares of section 6 and the power of the workload in the same
+  section, which take the macros' power from their typical-only views, with
+  5 mW added to each weight macro and 2 mW to each bin macro.

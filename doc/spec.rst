@@ -554,13 +554,16 @@ side, for the west and east strips.
 7.3 Routing layers and the M7 reservation
 -----------------------------------------
 
-Signals route on M1 to M7, and M8 and M9 carry power. One third of the M7
+Signals route on M2 to M7, and M8 and M9 carry power. M1 holds the cells' own
+shapes and the supply rails, and the router draws no M1. Router wires on M1
+crossed cell pins above their V0 cuts and broke the kit's rule V0.M1.AUX.3 in
+run r9 (runs/r7-write-data-hold.rst). One third of the M7
 tracks is kept free for the top level's trace buses, which cross the slice. M7
 runs vertically, and the free tracks are placed as four routing blockages, one
 band over each macro column, because the macros need little vertical routing.
 At the frozen core width of 259.632 µm, the bands hold 1,360 of the 4,080 M7
 tracks (33.3%), four bands each centred on a column 33.25 µm wide. No power
-via lands in a band, and run r5 leaves no metal in them.
+via lands in a band, and run r11 leaves no metal in them.
 
 8 Power grid
 ============
@@ -571,12 +574,13 @@ supply pins on M4. M8 and M9 form the top mesh, joined to M6 by via stacks
 outside the M7 bands. The block's supply pins are its M9 straps.
 
 Static IR drop is limited to 2% of the supply on each rail. The analysis uses
-the activity of the workload run, with each weight macro at 5 mW and each bin
-macro at 2 mW, 44 mW of macro power in all, and is measured from the block's
-M9 pins with ideal supplies there. The drops of the block and of the levels
-above it add, so the 2% is shared out between them. The block takes 0.75% on
-VDD and 0.74% on VSS (run r6), which leaves 1.25% and 1.26% to the chip's grid
-above the block.
+the activity of the workload run. Each weight macro carries 5 mW and each bin
+macro 2 mW on top of the power that its typical view gives at that activity,
+77.6 mW of macro power in all in run r11, against the 44 mW of the fixed
+figures alone. The drop is measured from the block's M9 pins with ideal
+supplies there. The drops of the block and of the levels above it add, so the
+2% is shared out between them. The block takes 0.75% on VDD and 0.74% on VSS
+(run r11), which leaves 1.25% and 1.26% to the chip's grid above the block.
 
 9 Timing budgets
 ================
