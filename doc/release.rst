@@ -1,9 +1,79 @@
-=========================
-pwr_slice Release 1.0
-=========================
+=====================
+pwr_slice Releases
+=====================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 hands the pwr_slice block over as the recovered database
+pwr_slice_leak of run r11: 28,718 placed cells, of which 91.54% are RVT and
+0.10% SLVT. It keeps the function, the outline, the ports and every target of
+release 1.0, and removes 7,083 of its 7,832 hold buffers
+(runs/r7-write-data-hold.rst).
+
+Both levels of run r11 give SIGNOFF PASS, each run once with ``--record``
+(runs/r7-write-data-hold.rst, section 7). The clean ``make signoff`` of the
+release commit and the release run follow it.
+
+1.2 Changes
+-----------
+
+The changes from release 1.0 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+No hold check on the weight macros' wd_in   constraints of both modes, the RTL assertion
+                                            staging_apart_from_commit, specification section 5.2.1
+AXI readies low in a sampled port reset     rtl/cfg_axi.sv, design review DR-16
+Scan chains ordered by clock net            flow/scan_stitch.tcl, specification section 10
+Skew limit on the macro clock tree          tools/macro_clock_tree.tcl, specification section 9.2
+Register tree delayed to the macro lead     flow/clock_tree_post.tcl, specification section 9.2
+Signals from M2                             flow/config.mk, specification section 7.3
+Shift mode timed after the recovery         flow/shift_timing.tcl
+Liberty models timed arc by arc             tools/model_timer.tcl, ``make check-models`` passes
+==========================================  ==========================================================
+
+The interface is unchanged, apart from the rules that the register port now
+follows as section 7.2 of the interface specification states, and the weight
+rows, which are undefined after a scan test with capture cycles (interface
+specification, section 7.3). The level above must keep the write data
+exception when it times the block flat (pwr_slice Integration Notes, section
+3).
+
+1.3 Views
+---------
+
+``make views`` writes the same files as for release 1.0 (section 2.2) from the
+recovered database of run r11. ``make check-models`` passes at SS and FF, with
+no arc more than 0.63 ps from the flat block, and ``make check-abstract``
+passes.
+
+1.4 Open items
+--------------
+
+The following items are open at release 1.1.
+
+- The macros lead the registers by 54.1 to 58.8 ps at SS, and by 21.6 to
+  32.7 ps at FF. The clock report checks the SS figure.
+- The macros have typical-only views, so the paths through them, the drop,
+  the power and the macro leakage are estimates.
+- The DRC deck runs on 114 of the die's 567 windows, as sign-off draws them,
+  and markers of 17 rules that stock blocks also break are counted, not
+  judged. ASAP7 has no LVS deck, so the LVS check traces metal and vias to
+  the cells' pins and extracts no device.
+- The scan outputs are not compared by the equivalence checks, which run with
+  scan_en at 0. The scan flush of the project covers every chain.
+- Nine mutants survive because no output can show them (runs/bench.rst).
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
 recovered database pwr_slice_leak: the routed layout of run r5 with its cells
@@ -13,8 +83,8 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-2 Views
-=======
+2.2 Views
+---------
 
 ``make views`` writes the views of the recovered database to
 build/pwr_slice/views/leak. None of them is committed. The views and the checks
@@ -35,8 +105,8 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-3 Sign-off
-==========
+2.3 Sign-off
+------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
 release run are given in the following table.
@@ -53,13 +123,13 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
 ===================  ==============  ============  ===========================================
 
 The own checks of both databases passed in the same ``make signoff``, except
-the model check, which fails on the arcs of section 4 and made the call end
+the model check, which fails on the arcs of section 2.4 and made the call end
 with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-4 Open items
-============
+2.4 Open items
+--------------
 
 The following items are open at release 1.0.
 

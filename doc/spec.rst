@@ -723,10 +723,12 @@ slows data, which helps hold, but an RVT flop has a longer hold time. An
 endpoint that ends below 10 ps of hold and below its slack before recovery
 gets its capturing flop back.
 
-The recovery session reads the worst setup path of the base database 12 ps
-worse than sign-off (+55.6 against +67.9 ps). The margin of 25 ps therefore
-holds about 35 ps at sign-off on the paths that the recovery slows, which
-covers the spread between the two sessions.
+The recovery session read the worst setup path of the base database 12 ps
+worse than sign-off in run r6 (+55.6 against +67.9 ps), and 1.8 ps worse in
+run r11 (+113.4 against +115.2 ps). The margin of 25 ps covers that spread,
+and sign-off read +29.2 and +30.2 ps after the two recoveries. A second
+session then times the recovered database in shift mode at both corners and
+stops the build on a negative slack.
 
 11.2 Counting rule
 ------------------
@@ -746,33 +748,35 @@ scripts/vt_mix.py applies the rule, and the Vt Mix Report gives the tables.
 -----------
 
 The following table gives the Vt mix before and after recovery, by the rule
-of section 11.2, from run r6.
+of section 11.2, for release 1.0 (runs r5 and r6) and release 1.1 (run r11).
 
-========  ================  ================
-Flavour   Before (r5)       After (r6)
-========  ================  ================
-SLVT      241 (0.67%)       54 (0.15%)
-LVT       35,883 (99.33%)   2,354 (6.52%)
-RVT       0                 33,716 (93.33%)
-Total     36,124            36,124
-========  ================  ================
+========  ================  ================  ================  ================
+Flavour   Before (r5)       After (r6)        Before (r11)      After (r11)
+========  ================  ================  ================  ================
+SLVT      241 (0.67%)       54 (0.15%)        277 (0.96%)       29 (0.10%)
+LVT       35,883 (99.33%)   2,354 (6.52%)     28,441 (99.04%)   2,401 (8.36%)
+RVT       0                 33,716 (93.33%)   0                 26,288 (91.54%)
+Total     36,124            36,124            28,718            28,718
+========  ================  ================  ================  ================
 
-Sign-off of run r6 gives setup +29.2 ps at SS and hold +13.0 ps at FF in the
-functional mode. The leakage of the standard cells at TT falls from 51.4 to
-10.3 uW, while the macros' typical-only estimate of 1,289 uW is unchanged.
-The Vt Mix Report gives the figures by unit and by corner.
+Sign-off of run r11 gives setup +30.2 ps at SS and hold +10.2 ps at FF in the
+functional mode after recovery. The leakage of the standard cells at TT falls
+from 45.95 to 9.49 uW (51.4 to 10.3 uW in release 1.0), while the macros'
+typical-only estimate of 1,289 uW is unchanged. The Vt Mix Report gives the
+figures by unit and by corner.
 
-Of the 2,408 LVT and SLVT cells that remain, 618 are clock tree buffers,
-inverters and clock gates, kept by the rule of section 11.1. The 320 clock
-gates sit in inst_map (256) and weight_store (64), which is why those units
-keep LVT cells. The eight scan output buffers are kept as dont_touch. The
-other 1,782 cells lie on the paths that end nearest the margin, 785 of them
-with less than 60 ps of setup slack at SS in the recovery session. They are
-given in the following table, with the paths within 60 ps that hold them and
-the worst slack of those paths in the recovery session.
+The RVT share is lower than in release 1.0 because the 7,083 hold buffers
+that release 1.1 removed were nearly all RVT after recovery. Of the 2,430 LVT
+and SLVT cells that remain in run r11, 312 are clock tree buffers and
+inverters and 320 are clock gates, kept by the rule of section 11.1, and the
+eight scan output buffers are kept as dont_touch. The clock gates sit in
+inst_map (256) and weight_store (64). Most of the rest lie in lane_sum
+(1,276, stage E1 to E2), inst_bins (170), repair buffers (114) and cfg_regs
+(87), on the paths that end nearest the margin, as in release 1.0. Which
+paths hold each of them was read for run r6 only:
 
 ==============  =====  ===================================================  ========
-Unit            Cells  Paths within 60 ps after recovery                    Worst ps
+Unit            Cells  Paths within 60 ps after recovery, run r6            Worst ps
 ==============  =====  ===================================================  ========
 lane_sum        1,139  stage E1 to E2, from the toggle registers and from    +25.6
                        the weight macros (+26.7 ps)
@@ -786,6 +790,4 @@ other              34  hold and port buffers and top-level gates             --
 ==============  =====  ===================================================  ========
 
 A cell that a step returned stays out of later steps, so some of these cells
-have more slack than the last steps needed. The worst setup paths at sign-off
-are ft_ready into the frame total (+29.2 ps) and stage E2 of lane_sum into
-the tree merge (+31.5 ps).
+have more slack than the last steps needed.

@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit c2e0947 by
+.. Generated file, do not edit. Made at commit cf71bb2+dirty by
 
      make vt-report
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run
-base) and after it (run leak), at commit c2e0947.
+base) and after it (run leak), at commit cf71bb2+dirty.
 
 1 Databases
 -----------
@@ -34,7 +34,7 @@ After recovery   leak  build/pwr_slice/flow/results/asap7/pwr_slice/leak/6_final
 ------------------
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
-netlist counts, tie cells included, while taps, fill and decap (99,300 before
+netlist counts, tie cells included, while taps, fill and decap (98,677 before
 recovery) and the 10 macros are left out. The following table gives the count
 of each flavour and its share of the cells.
 
@@ -43,10 +43,10 @@ of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ============================
-SLVT        215    0.75 %      36    0.13 %  at most 28 %
-LVT      28,454   99.25 %   2,450    8.55 %
-RVT           0    0.00 %  26,183   91.33 %  at least 35 % after recovery
-All      28,669  100.00 %  28,669  100.00 %
+SLVT        277    0.96 %      29    0.10 %  at most 28 %
+LVT      28,441   99.04 %   2,401    8.36 %
+RVT           0    0.00 %  26,288   91.54 %  at least 35 % after recovery
+All      28,718  100.00 %  28,718  100.00 %
 =======  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery and met after it. The RVT target is met
@@ -64,31 +64,31 @@ that synthesis left without a unit in their name.
 ---------------  -----------------  ------------------------------
 Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
 ===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,145    0     0    124   1,021    89.17 %
-gen_lane_sum[1]     0   1,157    0     0    193     964    83.32 %
-gen_lane_sum[2]     0   1,174    0     0    221     953    81.18 %
-gen_lane_sum[3]     0   1,151    0     0    112   1,039    90.27 %
-gen_lane_sum[4]     0   1,157    0     0    156   1,001    86.52 %
-gen_lane_sum[5]     0   1,145    0     0    178     967    84.45 %
-gen_lane_sum[6]     0   1,131    0     0    109   1,022    90.36 %
-gen_lane_sum[7]     0   1,148    0     0    274     874    76.13 %
-u_cfg_axi           0     225    0     0      0     225   100.00 %
-u_cfg_regs          0   1,600    0     0     29   1,571    98.19 %
-u_frame_total     134   2,956    0     4    185   2,901    93.88 %
-u_inst_bins        20   1,550    0    16     73   1,481    94.33 %
-u_inst_map          0   3,611    0     0    268   3,343    92.58 %
+gen_lane_sum[0]     0   1,146    0     0    167     979    85.43 %
+gen_lane_sum[1]     0   1,157    0     0    183     974    84.18 %
+gen_lane_sum[2]     0   1,177    0     0    148   1,029    87.43 %
+gen_lane_sum[3]     0   1,151    0     0    168     983    85.40 %
+gen_lane_sum[4]     2   1,147    0     0    188     961    83.64 %
+gen_lane_sum[5]     0   1,146    0     0    180     966    84.29 %
+gen_lane_sum[6]     0   1,129    0     0     76   1,053    93.27 %
+gen_lane_sum[7]     0   1,148    0     0    166     982    85.54 %
+u_cfg_axi           4     222    0     0      0     226   100.00 %
+u_cfg_regs          4   1,611    0     0     87   1,528    94.61 %
+u_frame_total     169   2,925    0     1     27   3,066    99.10 %
+u_inst_bins        26   1,544    0    14    156   1,400    89.17 %
+u_inst_map          0   3,611    0     0    256   3,355    92.91 %
 u_reset_pipe        1       2    0     0      0       3   100.00 %
-u_tog_ingress       0     661    0     0     17     644    97.43 %
-u_tree_merge       16   1,099    0     0     52   1,063    95.34 %
+u_tog_ingress       4     657    0     0     23     638    96.52 %
+u_tree_merge       20   1,100    0     0     70   1,050    93.75 %
 u_weight_store      0   4,238    0     0     64   4,174    98.49 %
-top level           3     477    0     0     12     468    97.50 %
-clock tree         12     262    0    12    262       0     0.00 %
-hold buffers        0     735    0     0      3     732    99.59 %
-repair buffers     24   1,396    0     1    104   1,315    92.61 %
-port buffers        1     367    0     1      1     366    99.46 %
+top level           5     479    0     0     11     473    97.73 %
+clock tree         12     300    0    12    300       0     0.00 %
+hold buffers        0     749    0     0      3     746    99.60 %
+repair buffers     23   1,372    0     1    113   1,281    91.83 %
+port buffers        2     366    0     1      0     367    99.73 %
 scan                0      24    0     0      8      16    66.67 %
-other               4      43    0     2      5      40    85.11 %
-All               215  28,454    0    36  2,450  26,183    91.33 %
+other               5      40    0     0      7      38    84.44 %
+All               277  28,441    0    29  2,401  26,288    91.54 %
 ===============  ====  ======  ===  ====  =====  ======  =========
 
 4 Leakage
@@ -103,10 +103,10 @@ SRAMs and are estimates at both corners.
 -------------------  -------------------------  -------------------------
 Part                  Before    After   Change   Before    After   Change
 ===================  =======  =======  =======  =======  =======  =======
-Standard cells         45.33     9.67  -78.7 %   428.75   107.38  -75.0 %
+Standard cells         45.95     9.49  -79.3 %   432.30   106.17  -75.4 %
 Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1334.33  1298.67   -2.7 %  1717.75  1396.38  -18.7 %
-Standard-cell share   3.40 %   0.74 %           24.96 %   7.69 %
+Total                1334.95  1298.49   -2.7 %  1721.30  1395.17  -18.9 %
+Standard-cell share   3.44 %   0.73 %           25.11 %   7.61 %
 ===================  =======  =======  =======  =======  =======  =======
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -117,9 +117,9 @@ uW.
 -------  -------------  -------------
 Flavour  Before  After  Before  After
 =======  ======  =====  ======  =====
-SLVT       3.30   0.90   19.80   5.48
-LVT       42.03   4.88  408.95  48.88
-RVT        0.00   3.89    0.00  53.02
+SLVT       3.92   0.80   23.52   4.91
+LVT       42.03   4.79  408.78  48.05
+RVT        0.00   3.91    0.00  53.21
 =======  ======  =====  ======  =====
 
 5 Method

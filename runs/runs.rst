@@ -16,27 +16,42 @@ router's markers after detailed routing. Cells are the placed cells without
 taps and fill, area is the standard-cell area with taps, and hold buffers are
 counted after hold repair, those at macro inputs separately.
 
-====  =========================================  ========  ============  =====  ============  ========  ===  ========  ======  =============
-Run   Change                                     Stage     WNS           TNS    Hold          Overflow  DRC  Area um2  Cells   Hold buffers
-====  =========================================  ========  ============  =====  ============  ========  ===  ========  ======  =============
-r0    settings as committed (stock tree)         GDS       +50 (-197)    0      +6.6 (+6.3)   0         0    5402      36152   7922 (n/c)
-r1    clock tree hooks, macro tree, scan_en      GDS       +89 (+94)     0      +8.8 (+7.1)   0         0    5488      37140   8839 (7062)
-r2a   r1 with HB delay cells free                GR        +94           0      +10.0         0         1    5141      34403   6102 (n/c)
-r2b   r1 with 65 ps macro lead                   GR        +81           0      +10.0         0         --   5191      33873   5704 (n/c)
-r2c   macro tree slew 40 ps, HB cells free       DR        +74           0      +10.0         0         0    5047      33602   5399 (n/c)
-r2    macro tree slew 40 ps                      GDS       +90 (+94)     0      +2.4 (+1.7)   0         0    5264      34655   6492 (4756)
-r3    outline from 3817 um2, hold margin 15 ps   GDS       +87           0      +2.6          0         0    5521      37536   9233 (5969)
-r4    hold margin 10 ps                          GDS       +71 (+69)     0      +6.0 (+7.3)   0         0    5398      36202   7899 (6031)
-r5    bin bank grid with M6 and M7 straps        GDS       +56 (+68)     0      +6.0 (+7.0)   0         0    5395      36124   7832 (5786)
-r6a   recovery, paths not returned               ECO       +14           0      +9.5          --        --   5395      36124   7832 (5786)
-r6    recovery to RVT by slack, 25 ps margin     ECO       +25 (+29)     0      +13.4 (+13.0) --        0    5395      36124   7832 (5786)
-====  =========================================  ========  ============  =====  ============  ========  ===  ========  ======  =============
+====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
+Run   Change                                     Stage     WNS           TNS    Hold           Overflow  DRC  Area um2  Cells   Hold buffers
+====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
+r0    settings as committed (stock tree)         GDS       +50 (-197)    0      +6.6 (+6.3)    0         0    5402      36152   7922 (n/c)
+r1    clock tree hooks, macro tree, scan_en      GDS       +89 (+94)     0      +8.8 (+7.1)    0         0    5488      37140   8839 (7062)
+r2a   r1 with HB delay cells free                GR        +94           0      +10.0          0         1    5141      34403   6102 (n/c)
+r2b   r1 with 65 ps macro lead                   GR        +81           0      +10.0          0         --   5191      33873   5704 (n/c)
+r2c   macro tree slew 40 ps, HB cells free       DR        +74           0      +10.0          0         0    5047      33602   5399 (n/c)
+r2    macro tree slew 40 ps                      GDS       +90 (+94)     0      +2.4 (+1.7)    0         0    5264      34655   6492 (4756)
+r3    outline from 3817 um2, hold margin 15 ps   GDS       +87           0      +2.6           0         0    5521      37536   9233 (5969)
+r4    hold margin 10 ps                          GDS       +71 (+69)     0      +6.0 (+7.3)    0         0    5398      36202   7899 (6031)
+r5    bin bank grid with M6 and M7 straps        GDS       +56 (+68)     0      +6.0 (+7.0)    0         0    5395      36124   7832 (5786)
+r6a   recovery, paths not returned               ECO       +14           0      +9.5           --        --   5395      36124   7832 (5786)
+r6    recovery to RVT by slack, 25 ps margin     ECO       +25 (+29)     0      +13.4 (+13.0)  --        0    5395      36124   7832 (5786)
+r7a   no hold check on weight wd_in              GDS       --            --     --             --        --   --        30103   1919 (8)
+r7b   r7a, macro tree skew limit 5 ps            GDS       --            --     --             --        --   --        30426   2131 (82)
+r7    r7a, macro tree skew limit 20 ps           GDS       +81           0      +4.0           --        0    --        30302   2010 (13)
+r7d   r7, macro tree slew 55 ps                  GDS       --            --     --             --        --   --        30280   1987 (7)
+r8    scan chains ordered by clock net           GDS       +99           0      +4.6           4         0    4796      29127   752 (0)
+r9    AXI readies held in port reset             GDS       +102 (+103)   0      +2.2 (+1.2)    1         0    4870      28669   735 (0)
+r10   signals from M2                            GDS       +111          0      +4.5           5         0    4792      29000   923 (69)
+r11   register tree delayed to the macro lead    GDS       +119 (+115)   0      +6.8 (+6.9)    1         0    4768      28718   749 (2)
+r11   recovery of r11                            ECO       +25 (+30)     0      +10.4 (+10.2)  --        0    4768      28718   749 (2)
+====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
-leakage recovery on the routed r5 database, which keeps every wire (its
-figures are those of the recovery session, with sign-off's in brackets). "n/c" marks
-hold counts that were not split by pin, and "--" a run that stopped before
-detailed routing.
+leakage recovery on the routed database of the run before it, which keeps
+every wire (its figures are those of the recovery session, with sign-off's in
+brackets). "n/c" marks hold counts that were not split by pin, and "--" a run
+that stopped before detailed routing or a figure that was not kept. From r8
+on, overflow is the last global routing report's count of tracks over
+capacity, and area is the standard-cell area with taps from the final DEF.
+Runs r7a to r11 were judged at the clock tree stage and by their hold buffers
+(runs/r7-write-data-hold.rst), and their databases were replaced by the next
+run, so the figures that no one read before that are missing. The hold of r9
+in sign-off is at FF, and r9 failed the DRC deck on two V0.M1.AUX.3 markers.
 
 2 Records
 ---------
@@ -54,6 +69,10 @@ The runs that decided something have a record of their own:
 - ``r6-leakage-recovery.rst``: leakage recovery of r5 to 93% RVT, its first
   attempt (r6a) and the sign-off of pwr_slice_leak, with the figures before
   and after (r6).
+- ``r7-write-data-hold.rst``: the hold exception on the weight macros' write
+  data, the macro clock tree and its lead, the scan order by clock net, the
+  review of the change, signals from M2 and the sign-off of release 1.1 (r7a
+  to r11).
 - ``release-1.0.rst``: ``make signoff`` from a clean checkout of release 1.0
   (commit 7204eca), the bad inputs of the own checks, and the release run of
   pwr_slice_leak.
