@@ -14,9 +14,22 @@ pwr_slice_leak of run r11: 28,718 placed cells, of which 91.54% are RVT and
 release 1.0, and removes 7,083 of its 7,832 hold buffers
 (runs/r7-write-data-hold.rst).
 
-Both levels of run r11 give SIGNOFF PASS, each run once with ``--record``
-(runs/r7-write-data-hold.rst, section 7). The clean ``make signoff`` of the
-release commit and the release run follow it.
+The release is commit 7a120f2. From a clean checkout of that commit,
+``make signoff`` rebuilt both levels to GDS, the recovery included, and ran
+the sign-off command, the hand-off views and the project's own checks, all of
+which passed, and the release run followed (runs/release-1.1.rst). The
+verdicts are given in the following table.
+
+===================  ==============  ============  ===========================================
+Run                  Level           Verdict       Checks
+===================  ==============  ============  ===========================================
+make signoff         pwr_slice       SIGNOFF PASS  29 passed; frozen, antenna, rebuilt,
+                                                   levels and faults not applicable
+make signoff         pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, levels
+                                                   and faults not applicable
+signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, levels
+                                                   and faults not applicable
+===================  ==============  ============  ===========================================
 
 1.2 Changes
 -----------
@@ -62,9 +75,9 @@ The following items are open at release 1.1.
 - The macros have typical-only views, so the paths through them, the drop,
   the power and the macro leakage are estimates.
 - The DRC deck runs on 114 of the die's 567 windows, as sign-off draws them,
-  and markers of 17 rules that stock blocks also break are counted, not
-  judged. ASAP7 has no LVS deck, so the LVS check traces metal and vias to
-  the cells' pins and extracts no device.
+  and 74,597 markers of 14 rules that stock blocks also break are counted,
+  not judged. ASAP7 has no LVS deck, so the LVS check traces metal and vias
+  to the cells' pins and extracts no device.
 - The scan outputs are not compared by the equivalence checks, which run with
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
@@ -135,7 +148,7 @@ The following items are open at release 1.0.
 
 - The Liberty models are up to 14.9 ps at SS and 7.6 ps at FF pessimistic
   against timing of the flat block on west input hold, over the 5 ps
-  tolerance of the model check. The row check-models in signoff/pending gives
+  tolerance of the model check. The row check-models in signoff/pending gave
   the figures and the cause. No arc is optimistic by more than 0.3 ps.
 - The weight and bin macros are clocked 41.4 to 46.3 ps ahead of the mean
   register arrival at SS, and about 16 to 25 ps at FF, against the 50 ps of

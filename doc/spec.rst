@@ -475,9 +475,13 @@ estimates.
 7.1 Outline
 -----------
 
-The RTL is frozen at commit 90ed930, whose layout (run r5) passes the whole
+The RTL was frozen at commit 90ed930, whose layout (run r5) passes the whole
 sign-off. From then on an RTL change needs a reason from a report, a review or
-a failing test. The outline is a rectangle of 1.3:1. It is fixed at RTL freeze from 52%
+a failing test. Release 1.1 changed it twice, for the write data timing of
+section 5.2.1, with runs/r2-macro-hold.rst as its reason, and for two faults
+that the review of that change found (design review, DR-15 and DR-16). It now
+stands at commit e05fd37, and the outline stays as the freeze fixed it. The
+outline is a rectangle of 1.3:1. It is fixed at RTL freeze from 52%
 starting utilization and never grows. The core area A, the width W and the
 height H follow from the synthesized cell area and the macro area:
 

@@ -73,6 +73,9 @@ The runs that decided something have a record of their own:
   data, the macro clock tree and its lead, the scan order by clock net, the
   review of the change, signals from M2 and the sign-off of release 1.1 (r7a
   to r11).
+- ``release-1.1.rst``: ``make signoff`` from a clean checkout of release 1.1
+  (commit 7a120f2), the bad inputs of the own checks, and the release run of
+  pwr_slice_leak.
 - ``release-1.0.rst``: ``make signoff`` from a clean checkout of release 1.0
   (commit 7204eca), the bad inputs of the own checks, and the release run of
   pwr_slice_leak.

@@ -48,11 +48,15 @@ drop, the power and the macro leakage are estimates.
 
 ## Status
 
-Release 1.1 is run r11. Both of its levels give SIGNOFF PASS, each run once
-with `--record`: pwr_slice, the routed layout, and pwr_slice_leak, the same
-layout after leakage recovery, in every check with both modes at SS, TT and
-FF (runs/r7-write-data-hold.rst, section 7). The clean `make signoff` and the
-release run of the release commit follow it.
+Release 1.1 is commit 7a120f2, the layout of run r11. From a clean checkout
+of that commit, `make signoff` rebuilt both levels to GDS, the recovery
+included, and gave SIGNOFF PASS on each: pwr_slice, the routed layout, and
+pwr_slice_leak, the same layout after leakage recovery, in every check with
+both modes at SS, TT and FF. It built the views, and every own check passed,
+the model check included. `signoff run signoff/pwr_slice_leak.toml --release`
+then gave SIGNOFF PASS with 30 checks passed (runs/release-1.1.rst). The
+commits after it change only records, documents and one bad input of the Vt
+mix check, which the release clone showed to be under the limit.
 
 The RTL was frozen at commit 90ed930 for release 1.0 and has changed twice
 since, so it now stands at commit e05fd37. runs/r2-macro-hold.rst gives the
