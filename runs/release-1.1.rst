@@ -71,7 +71,11 @@ cells in release 1.0. With most hold buffers gone it came to 27.8%, under the
 limit. The case now moves the AND and OR gates too, which gives 38.6%, and
 the check fails on it again. That change came after the release commit and
 touches no file that the build reads. ``equivalence-bad`` needs the placed
-netlist, which ``make signoff`` does not write, and ran in CI instead.
+netlist, which ``make signoff`` does not write, and ran in CI instead. There,
+on commit 40c5076, its case changed nothing, because the case named the gate
+by the number that synthesis had given it in release 1.0, and the RTL change
+renumbered the gates. The case now takes the first XOR of the frame total
+unit, and the equivalence check fails on it again (40 s).
 
 3 Release run
 -------------
