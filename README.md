@@ -55,8 +55,9 @@ pwr_slice_leak, the same layout after leakage recovery, in every check with
 both modes at SS, TT and FF. It built the views, and every own check passed,
 the model check included. `signoff run signoff/pwr_slice_leak.toml --release`
 then gave SIGNOFF PASS with 30 checks passed (runs/release-1.1.rst). The
-commits after it change only records, documents and one bad input of the Vt
-mix check, which the release clone showed to be under the limit.
+commits after it change only records, documents and two bad inputs: that of
+the Vt mix check, which the release clone showed to be under the limit, and
+that of the equivalence check, which CI showed to miss its renumbered gate.
 
 The RTL was frozen at commit 90ed930 for release 1.0 and has changed twice
 since, so it now stands at commit e05fd37. runs/r2-macro-hold.rst gives the
