@@ -5,18 +5,49 @@
 
 DESIGN      := pwr_slice
 THREADS     ?= 4
-BUILD       := build/$(DESIGN)
-STAMPS      := $(BUILD)/stamps
 SIGNOFF_OUT := build/signoff
+
+# ----------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------
+
+# One RTL, two speed grades in the same outline. GRADE=base is the
+# 1.0 GHz grade (levels pwr_slice and pwr_slice_leak), GRADE=fast the
+# 1.25 GHz grade (pwr_slice_fast and pwr_slice_fast_leak). Each grade
+# builds in a folder of its own, so that the grades never share a
+# database. A target name ending in -fast runs that target for the fast
+# grade (make place-fast, make leak-fast).
+GRADE ?= base
+
+ifeq ($(GRADE),base)
+LEVEL          := $(DESIGN)
+GRADE_TAG      :=
+CORE_PERIOD_PS := 1000
+else ifeq ($(GRADE),fast)
+LEVEL          := $(DESIGN)_fast
+GRADE_TAG      := _fast
+CORE_PERIOD_PS := 800
+else
+$(error GRADE is '$(GRADE)': base or fast)
+endif
+
+# The functional constraints read the period from the environment.
+export CORE_PERIOD_PS
+export GRADE
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
+
+BUILD       := build/$(LEVEL)
+STAMPS      := $(BUILD)/stamps
 
 FUNC_SDC    := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
-CONFIG      := signoff/$(DESIGN).toml
+CONFIG      := signoff/$(LEVEL).toml
 
 export TMPDIR ?= /tmp
 
 .PHONY: all synth floorplan place equivalence early check-floorplan sim \
-        check-tools signoff-function layout leak signoff ci clean FORCE \
+        check-tools signoff-function layout leak levels signoff signoff-grade signoff-checks \
+        ci clean FORCE \
         views gds lef lib-ss lib-ff netlist spef sdc picture
 
 all: place
@@ -33,7 +64,6 @@ design_field = $(shell python3 -c 'import json, sys, functools; \
 RTL_FILES      := $(call design_field,files)
 BENCH_TOP      := $(call design_field,bench top)
 BENCH_FILES    := $(call design_field,bench files)
-CORE_PERIOD_NS := $(call design_field,clocks 0 period_ns)
 
 include tools/flow.mk
 include tools/checks.mk
@@ -60,7 +90,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 
 $(STAMPS)/synth.sha: FORCE
-	$(call write_stamp,$(SYNTH_INPUTS),$(RTL_FILES))
+	$(call write_stamp,$(SYNTH_INPUTS),$(RTL_FILES) $(CORE_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(run_synthesis)
@@ -86,7 +116,7 @@ FLOW_INPUTS  := $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk \
                 $(FLOORPLAN_SCRIPTS) tools/flow.mk
 
 $(STAMPS)/flow.sha: $(SYNTH_NETLIST) FORCE
-	$(call write_stamp,$(FLOW_INPUTS))
+	$(call write_stamp,$(FLOW_INPUTS),$(CORE_PERIOD_PS))
 
 $(STAMPS)/layout_place.sha: FORCE
 	$(call write_stamp,$(PLACE_SCRIPTS))
@@ -160,7 +190,7 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(DESIGN).function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(LEVEL).function -j $(THREADS)
 
 # Every run of the bench in the simulator, in four states
 sim: $(SIM_CELLS)
@@ -180,8 +210,12 @@ check-tools:
 # Continuous integration
 # ----------------------------------------------------------------------
 
+# The fast grade is placed, checked for equivalence and signed off early
+# as well. Its function checks differ from the base grade's only in the
+# bench's clock period, and run in its full sign-off (make signoff).
 CI_STEPS := check-tools signoff-function check-staging-bad check-reset-pulse check-reset-pulse-bad \
-            place equivalence equivalence-bad early check-floorplan
+            place equivalence equivalence-bad early check-floorplan \
+            place-fast equivalence-fast early-fast check-floorplan-fast
 
 # Every step runs, also after a failure, so that one report lists them all.
 ci:
@@ -224,8 +258,8 @@ layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 # base layout, swaps threshold flavours in place and writes the variant
 # leak, whose final report and GDS the stock flow then makes as usual.
 LEAK_RESULTS  := $(FLOW_WORK)/results/asap7/$(DESIGN)/leak
-LEAK_DIR      := build/$(DESIGN)_leak
-LEAK_CONFIG   := signoff/$(DESIGN)_leak.toml
+LEAK_DIR      := build/$(LEVEL)_leak
+LEAK_CONFIG   := signoff/$(LEVEL)_leak.toml
 LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/shift_timing.tcl flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/leak.sha: FORCE
@@ -255,23 +289,60 @@ $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds &: $(LEAK_RESULTS)/6_final.d
 
 leak: $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
 
-# Both levels are built first. The sign-off command then runs on each,
-# the two side by side with half the threads each, and the views, the
-# report and the own checks of both databases follow. Every step runs,
-# also after a failure, so that one report lists every miss.
-SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
-HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-LEAK_CHECKS  := CHECK_DEF=$(LEAK_DIR)/$(DESIGN).def CHECK_SPEF=$(LEAK_RESULTS)/6_final.spef
+levels: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
+        $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
-         $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
+# ----------------------------------------------------------------------
+# Sign-off of both grades
+# ----------------------------------------------------------------------
+
+# The two grades are built side by side, each with half the threads.
+# The sign-off command then runs on all four levels at once, each with a
+# quarter of the threads, and the views, the Vt mix report and the own
+# checks of both databases of each grade follow. Every step runs, also
+# after a failure, so that one report lists every miss.
+SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
+GRADES          := base fast
+HALF_THREADS    := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+QUARTER_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
+LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_fast $(DESIGN)_fast_leak
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; pids=""; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade THREADS=$(HALF_THREADS) levels \
+	    > $(SIGNOFF_LOGS)/build_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "==== build, grade $$grade"; tail -n 5 $(SIGNOFF_LOGS)/build_$$grade.log; done; \
+	[ $$status -eq 0 ] || { echo "a grade did not build, see $(SIGNOFF_LOGS)"; exit 1; }; \
+	pids=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(QUARTER_THREADS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	for grade in $(GRADES); do \
+	  echo "==== own checks, grade $$grade"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-checks || status=1; \
+	done; \
+	exit $$status
+
+# The sign-off command on the two levels of one grade, side by side
+signoff-grade: levels
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run $(CONFIG) -j $(HALF_THREADS) > $(SIGNOFF_LOGS)/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(LEAK_CONFIG) -j $(HALF_THREADS) > $(SIGNOFF_LOGS)/$(DESIGN)_leak.log 2>&1 & leak=$$!; \
+	signoff run $(CONFIG) -j $(HALF_THREADS) > $(SIGNOFF_LOGS)/$(LEVEL).log 2>&1 & base=$$!; \
+	signoff run $(LEAK_CONFIG) -j $(HALF_THREADS) > $(SIGNOFF_LOGS)/$(LEVEL)_leak.log 2>&1 & leak=$$!; \
 	wait $$base || status=1; \
 	wait $$leak || status=1; \
-	cat $(SIGNOFF_LOGS)/$(DESIGN).log $(SIGNOFF_LOGS)/$(DESIGN)_leak.log; \
+	cat $(SIGNOFF_LOGS)/$(LEVEL).log $(SIGNOFF_LOGS)/$(LEVEL)_leak.log; \
+	exit $$status
+
+# Views, report and own checks of one grade's two databases
+signoff-checks:
+	@status=0; \
 	for step in views check-abstract check-models vt-report check-floorplan check-own; do \
 	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
@@ -281,6 +352,12 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds 
 	$(MAKE) --no-print-directory check-vt-recovered CHECK_RECOVERED_DEF=$(LEAK_DIR)/$(DESIGN).def || status=1; \
 	exit $$status
 
+LEAK_CHECKS := CHECK_DEF=$(LEAK_DIR)/$(DESIGN).def CHECK_SPEF=$(LEAK_RESULTS)/6_final.spef
+
+# A target whose name ends in -fast is that target of the fast grade.
+%-fast: FORCE
+	@$(MAKE) --no-print-directory GRADE=fast $*
+
 # ----------------------------------------------------------------------
 # Vt mix report
 # ----------------------------------------------------------------------
@@ -289,7 +366,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds 
 # and the leakage of a database is run again only when its files or the
 # script change.
 VT_WORK        := $(BUILD)/vtreport
-VT_REPORT      := doc/vt_mix_report.rst
+VT_REPORT      := doc/vt_mix_report$(GRADE_TAG).rst
 VT_BEFORE_RUN  ?= base
 VT_BEFORE_DEF  ?= $(RESULTS)/6_final.def
 VT_BEFORE_SPEF ?= $(RESULTS)/6_final.spef
@@ -468,7 +545,7 @@ PICTURE_DEF ?= $(LEAK_DIR)/$(DESIGN).def
 PYTHON_EXE  ?= python3
 
 picture: $(PICTURE_DEF)
-	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) doc/layout$(GRADE_TAG).png
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -7,8 +7,22 @@
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name clk_core -period 1000                 [get_ports clk_core]
-create_clock -name clk_cfg  -period 2000 -waveform {0 1000} [get_ports clk_cfg]
+# The speed grade gives the clk_core period in ps in CORE_PERIOD_PS: 1000
+# for the 1.0 GHz grade and 800 for the 1.25 GHz grade. The sign-off
+# configuration of each grade sets it for this mode, and the Makefile for
+# synthesis, layout and the own checks. clk_cfg is divided by two from
+# the same source, so its period and waveform follow from clk_core's.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: the speed grade gives the clk_core period"
+}
+set core_period $::env(CORE_PERIOD_PS)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD_PS is '$core_period', not a period in ps"
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg  -period [expr {2 * $core_period}] \
+    -waveform [list 0 $core_period] [get_ports clk_cfg]
 
 # Both clocks come from one source and are timed together, so a path
 # between the domains gets one clk_core period.

@@ -55,8 +55,9 @@ proc take_out_buffer {name} {
 # register tree, so it arrives early. Buffers ahead of its root, or ahead
 # of the register tree's root where the macro tree is the slower one, then
 # bring the mean macro arrival to the offset ahead of the mean register
-# arrival at the slow corner.
-set macro_offset 50.0
+# arrival at the slow corner. The speed grade sets the offset in
+# flow/config.mk.
+set macro_offset $::env(MACRO_CLOCK_LEAD_PS)
 set root_cell    BUFx4f_ASAP7_75t_L
 set delay_cell   BUFx4_ASAP7_75t_L
 

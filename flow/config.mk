@@ -128,6 +128,10 @@ export POST_CTS_TCL                  = $(LAYOUT_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING        = 1
 export CLOCKED_SDC_FILE              = $(SDC_FILE)
 
+# The macro clock pins lead the mean clk_core register arrival at SS by
+# this offset, in ps, after the tree (clock_tree_post.tcl).
+export MACRO_CLOCK_LEAD_PS           = 50
+
 # Detailed routing takes most of the hold margin back on the south port
 # paths, and a larger one only adds buffers at the macro inputs.
 export HOLD_SLACK_MARGIN             = 10
@@ -140,6 +144,17 @@ export HOLD_SLACK_MARGIN             = 10
 # crossed cell pins above their V0 cuts and broke V0.M1.AUX.3 in run r9.
 export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M7
+
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The Makefile gives GRADE, base (1.0 GHz) or fast (1.25 GHz), and the
+# clk_core period in CORE_PERIOD_PS. Floorplan, pins, power grid, M7
+# bands and scan scripts are the same for both grades. The settings of
+# the fast grade that differ stand here, by stage.
+ifeq ($(GRADE),fast)
+endif
 
 # ----------------------------------------------------------------------
 # Run

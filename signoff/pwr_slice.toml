@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pwr_slice.toml
-# Sign-off configuration of the power summation slice
+# Sign-off configuration of the power summation slice, 1.0 GHz grade
 # ----------------------------------------------------------------------
 
 include = "signoff/pwr_slice.limits.toml"
@@ -26,6 +26,7 @@ gds   = "build/pwr_slice/final/pwr_slice.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/pwr_slice_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"

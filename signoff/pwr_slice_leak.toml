@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pwr_slice_leak.toml
-# Sign-off configuration after leakage recovery
+# Sign-off configuration after leakage recovery, 1.0 GHz grade
 # ----------------------------------------------------------------------
 
 include = "signoff/pwr_slice_leak.limits.toml"
@@ -39,6 +39,7 @@ reason = "leakage recovery swaps threshold flavours in place on the signed-off l
 [[mode]]
 name = "func"
 sdc  = ["constraints/pwr_slice_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
