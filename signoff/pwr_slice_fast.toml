@@ -33,6 +33,15 @@ name = "shift"
 sdc  = ["constraints/pwr_slice_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload runs at the grade's clk_core period, and the bench derives
+# clk_cfg from it.
+[power]
+workload = "test=workload +period_ns=0.8"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
