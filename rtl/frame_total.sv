@@ -33,14 +33,31 @@ module frame_total (
 
   logic [47:0] queue [DEPTH];
   logic [47:0] queue_head;
+  logic [47:0] output_next;
   logic [3:0]  read_slot;
+  logic [3:0]  read_slot_next;
   logic [3:0]  write_slot;
+  logic [3:0]  write_slot_next;
   logic [3:0]  queue_count;
   logic        queue_empty;
-  logic        output_free;
-  logic        load_from_queue;
-  logic        load_direct;
-  logic        enqueue;
+
+  // Next values with ft_ready high (on_ready) and low (on_stall). ft_ready
+  // arrives late from the east edge, so it only selects among these just
+  // ahead of the flops. The nets are kept, because synthesis would otherwise
+  // turn ft_ready back into load enables and count steps.
+  logic        load_on_ready;
+  logic        load_on_stall;
+  logic        pop_on_ready;
+  logic        push_on_ready;
+  logic        push_on_stall;
+  (* keep *) logic        valid_on_stall;
+  (* keep *) logic [3:0]  read_slot_on_ready;
+  (* keep *) logic [3:0]  write_slot_on_ready;
+  (* keep *) logic [3:0]  write_slot_on_stall;
+  (* keep *) logic [3:0]  count_on_ready;
+  (* keep *) logic [3:0]  count_on_stall;
+  (* keep *) logic [47:0] output_on_ready;
+  (* keep *) logic [47:0] output_on_stall;
 
   // ----------------------------------------------------------------------
   // E4 sideband
@@ -87,18 +104,38 @@ module frame_total (
   // Output queue at E6
   // ----------------------------------------------------------------------
 
-  assign queue_empty     = queue_count == 4'd0;
-  assign output_free     = ~ft_valid | ft_ready;
-  assign load_from_queue = output_free & ~queue_empty;
-  assign load_direct     = output_free & queue_empty & total_ready;
-  assign enqueue         = total_ready & ~load_direct;
+  assign queue_empty = queue_count == 4'd0;
+
+  // With ft_ready low the output register is free only while ft_valid is
+  // low. A total waits in the queue only behind a full output register, so
+  // the queue is then empty and nothing is popped.
+  assign load_on_ready = ~queue_empty | total_ready;
+  assign load_on_stall = ~ft_valid & total_ready;
+  assign pop_on_ready  = ~queue_empty;
+  assign push_on_ready = total_ready & ~queue_empty;
+  assign push_on_stall = total_ready & ft_valid;
+
+  assign valid_on_stall = ft_valid | total_ready;
+
+  assign count_on_ready = queue_count + {3'd0, push_on_ready} - {3'd0, pop_on_ready};
+  assign count_on_stall = queue_count + {3'd0, push_on_stall};
+
+  assign read_slot_next  = (read_slot == LAST_SLOT) ? 4'd0 : read_slot + 4'd1;
+  assign write_slot_next = (write_slot == LAST_SLOT) ? 4'd0 : write_slot + 4'd1;
+
+  assign read_slot_on_ready  = pop_on_ready ? read_slot_next : read_slot;
+  assign write_slot_on_ready = push_on_ready ? write_slot_next : write_slot;
+  assign write_slot_on_stall = push_on_stall ? write_slot_next : write_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ft_valid <= 1'b0;
     end
-    else if (output_free) begin
-      ft_valid <= ~queue_empty | total_ready;
+    else if (ft_ready) begin
+      ft_valid <= load_on_ready;
+    end
+    else begin
+      ft_valid <= valid_on_stall;
     end
   end
 
@@ -113,17 +150,26 @@ module frame_total (
     end
   end
 
+  // A total goes straight to the output register only when the queue is empty
+  assign output_next     = queue_empty ? {frame_number, frame_sum} : queue_head;
+  assign output_on_ready = load_on_ready ? output_next : {ft_frame, ft_total};
+  assign output_on_stall = load_on_stall ? output_next : {ft_frame, ft_total};
+
   always_ff @(posedge clk) begin
-    if (load_from_queue) begin
-      {ft_frame, ft_total} <= queue_head;
+    if (ft_ready) begin
+      {ft_frame, ft_total} <= output_on_ready;
     end
-    else if (load_direct) begin
-      {ft_frame, ft_total} <= {frame_number, frame_sum};
+    else begin
+      {ft_frame, ft_total} <= output_on_stall;
     end
   end
 
+  // Every total is written into the write slot, whatever ft_ready holds. A
+  // total that goes straight to the output register finds the queue empty.
+  // Its slot then lies outside the queue and the write slot does not
+  // advance, so the next total overwrites it.
   always_ff @(posedge clk) begin
-    if (enqueue) begin
+    if (total_ready) begin
       queue[write_slot] <= {frame_number, frame_sum};
     end
   end
@@ -134,14 +180,14 @@ module frame_total (
       write_slot  <= '0;
       queue_count <= '0;
     end
+    else if (ft_ready) begin
+      read_slot   <= read_slot_on_ready;
+      write_slot  <= write_slot_on_ready;
+      queue_count <= count_on_ready;
+    end
     else begin
-      if (load_from_queue) begin
-        read_slot <= (read_slot == LAST_SLOT) ? 4'd0 : read_slot + 4'd1;
-      end
-      if (enqueue) begin
-        write_slot <= (write_slot == LAST_SLOT) ? 4'd0 : write_slot + 4'd1;
-      end
-      queue_count <= queue_count + {3'd0, enqueue} - {3'd0, load_from_queue};
+      write_slot  <= write_slot_on_stall;
+      queue_count <= count_on_stall;
     end
   end
 

@@ -47,20 +47,38 @@ module tog_ingress #(
 
   logic        accept;
   logic        accept_last;
-  logic [4:0]  credits;
-  logic [4:0]  credits_next;
-  logic [15:0] frames_left;
   logic [15:0] window_len_sample;
   logic [15:0] frames_remaining;
   logic        window_started;
   logic        command_valid;
-  logic        close_on_word;
-  logic        close_marker;
-  logic        window_close;
-  logic [1:0]  bank_busy_next;
-  logic        bank_next;
   logic        commit_wait;
-  logic        ready_next;
+
+  logic [15:0] frames_left;
+  logic [4:0]  credits;
+  logic        window_close;
+  logic [1:0]  bank_busy_kept;
+  logic        bank_idle;
+  logic        bank_last;
+  logic        ready_base;
+  logic [15:0] window_count_next;
+
+  // Next values for no word (idle), a word not last (word) and a last word.
+  // tog_valid and tog_last arrive late from the west edge, so they only
+  // select among these just ahead of the flops. The nets are kept, because
+  // synthesis would otherwise fold the selects back into the adders.
+  (* keep *) logic        close_idle;
+  (* keep *) logic        close_last;
+  (* keep *) logic [15:0] frames_left_last;
+  (* keep *) logic [15:0] frame_count_next;
+  (* keep *) logic [15:0] window_count_idle;
+  (* keep *) logic [15:0] window_count_last;
+  (* keep *) logic [1:0]  bank_busy_idle;
+  (* keep *) logic [1:0]  bank_busy_last;
+  (* keep *) logic [4:0]  credits_idle;
+  (* keep *) logic [4:0]  credits_last;
+  (* keep *) logic        ready_idle;
+  (* keep *) logic        ready_word;
+  (* keep *) logic        ready_last;
 
   // Sideband stages E0..E3
   logic [3:0]  valid_stage;
@@ -84,19 +102,29 @@ module tog_ingress #(
   // second time.
   assign command_valid = window_end_cmd & ~hold;
 
-  assign close_on_word = accept_last & ((frames_remaining == 16'd1) | win_end_pending | command_valid);
-  assign close_marker  = command_valid & ~frame_open & ~accept;
-  assign window_close  = close_on_word | close_marker;
-
   assign window_len_sample = (window_len == 16'd0) ? 16'hffff : window_len;
   assign frames_remaining  = window_started ? frames_left : window_len_sample;
 
+  // Close without a word and with a last word
+  assign close_idle = command_valid & ~frame_open;
+  assign close_last = (frames_remaining == 16'd1) | win_end_pending | command_valid;
+
+  assign window_close = accept ? (tog_last & close_last) : close_idle;
+
+  // A last word either closes the window or finds no command, so it always
+  // clears the flag.
   always_ff @(posedge clk) begin
     if (rst) begin
       win_end_pending <= 1'b0;
     end
+    else if (accept_last) begin
+      win_end_pending <= 1'b0;
+    end
+    else if (accept) begin
+      win_end_pending <= win_end_pending | command_valid;
+    end
     else begin
-      win_end_pending <= ~window_close & (win_end_pending | (command_valid & (frame_open | accept)));
+      win_end_pending <= ~close_idle & (win_end_pending | (command_valid & frame_open));
     end
   end
 
@@ -106,20 +134,25 @@ module tog_ingress #(
     if (rst) begin
       window_started <= 1'b0;
     end
-    else if (window_close) begin
-      window_started <= 1'b0;
+    else if (accept_last) begin
+      window_started <= ~close_last;
     end
     else if (accept) begin
       window_started <= 1'b1;
     end
+    else begin
+      window_started <= window_started & ~close_idle;
+    end
   end
+
+  assign frames_left_last = frames_remaining - 16'd1;
 
   always_ff @(posedge clk) begin
     if (accept_last) begin
-      frames_left <= frames_remaining - 16'd1;
+      frames_left <= frames_left_last;
     end
-    else if (accept & ~window_started) begin
-      frames_left <= window_len_sample;
+    else if (accept) begin
+      frames_left <= frames_remaining;
     end
   end
 
@@ -127,22 +160,27 @@ module tog_ingress #(
   // Frame and window counters
   // ----------------------------------------------------------------------
 
+  assign frame_count_next  = frame_count + 16'd1;
+  assign window_count_next = window_count + 16'd1;
+  assign window_count_idle = close_idle ? window_count_next : window_count;
+  assign window_count_last = close_last ? window_count_next : window_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open   <= 1'b0;
       frame_count  <= '0;
       window_count <= '0;
     end
+    else if (accept_last) begin
+      frame_open   <= 1'b0;
+      frame_count  <= frame_count_next;
+      window_count <= window_count_last;
+    end
+    else if (accept) begin
+      frame_open   <= 1'b1;
+    end
     else begin
-      if (accept) begin
-        frame_open <= ~tog_last;
-      end
-      if (accept_last) begin
-        frame_count <= frame_count + 16'd1;
-      end
-      if (window_close) begin
-        window_count <= window_count + 16'd1;
-      end
+      window_count <= window_count_idle;
     end
   end
 
@@ -151,17 +189,26 @@ module tog_ingress #(
   // ----------------------------------------------------------------------
 
   for (genvar b = 0; b < 2; b++) begin : gen_bank
-    assign bank_busy_next[b] = (bank_busy[b] & ~bank_cleared[b]) | (window_close & (cur_bank == 1'(b)));
+    assign bank_busy_kept[b] = bank_busy[b] & ~bank_cleared[b];
+    assign bank_busy_idle[b] = bank_busy_kept[b] | (close_idle & (cur_bank == 1'(b)));
+    assign bank_busy_last[b] = bank_busy_kept[b] | (close_last & (cur_bank == 1'(b)));
   end
 
-  assign bank_next = cur_bank ^ window_close;
+  assign bank_idle = cur_bank ^ close_idle;
+  assign bank_last = cur_bank ^ close_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_busy <= '0;
     end
+    else if (accept_last) begin
+      bank_busy <= bank_busy_last;
+    end
+    else if (accept) begin
+      bank_busy <= bank_busy_kept;
+    end
     else begin
-      bank_busy <= bank_busy_next;
+      bank_busy <= bank_busy_idle;
     end
   end
 
@@ -169,14 +216,18 @@ module tog_ingress #(
   // Credits
   // ----------------------------------------------------------------------
 
-  assign credits_next = credits + {4'd0, credit_return} - {4'd0, accept_last};
+  assign credits_idle = credits + {4'd0, credit_return};
+  assign credits_last = credits_idle - 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDITS;
     end
+    else if (accept_last) begin
+      credits <= credits_last;
+    end
     else begin
-      credits <= credits_next;
+      credits <= credits_idle;
     end
   end
 
@@ -205,17 +256,23 @@ module tog_ingress #(
 
   // Every term is taken at its next-cycle value, so a word is never accepted
   // into a window whose bank is busy or without a credit for its total.
-  assign ready_next = init_done
-                    & (credits_next != 5'd0)
-                    & ~bank_busy_next[bank_next]
-                    & ~(commit_wait & tog_ready);
+  assign ready_base = init_done & ~(commit_wait & tog_ready);
+  assign ready_idle = ready_base & (credits_idle != 5'd0) & ~bank_busy_idle[bank_idle];
+  assign ready_word = ready_base & (credits_idle != 5'd0) & ~bank_busy_kept[cur_bank];
+  assign ready_last = ready_base & (credits_last != 5'd0) & ~bank_busy_last[bank_last];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tog_ready <= 1'b0;
     end
+    else if (accept_last) begin
+      tog_ready <= ready_last;
+    end
+    else if (accept) begin
+      tog_ready <= ready_word;
+    end
     else begin
-      tog_ready <= ready_next;
+      tog_ready <= ready_idle;
     end
   end
 
