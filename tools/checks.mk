@@ -213,6 +213,58 @@ check-reset-pulse-bad: $(SIM_CELLS)
 	$(call expect_failure,$(call reset_case,$(patsubst rtl/cfg_axi.sv,$(CHECK_DIR)/reset-pulse-bad/cfg_axi.sv,$(RTL_FILES)),$(CHECK_DIR)/reset-pulse-bad/sim.log))
 
 # ----------------------------------------------------------------------
+# Port cases: stream edges, register port and resets in mid-traffic
+# ----------------------------------------------------------------------
+
+# Directed cases beside the bench. Each includes the harness of
+# tests/cases, which predicts tog_ready, the frame totals and the drains
+# cycle by cycle with the reference model, and each runs at both clock
+# periods. A case passes when its last line is CASE PASS.
+PORT_CASES        := west_edge east_edge south_edge core_reset_traffic cfg_reset_traffic
+PORT_CASE_PERIODS ?= 1.0 0.8
+PORT_CASE_DIR     := $(CHECK_DIR)/port-cases
+
+# $(1) RTL files, $(2) case, $(3) period in ns, $(4) log
+define port_case
+( $(SIMULATOR) sim $(1) $(filter-out tb/%,$(BENCH_FILES)) +incdir+tests/cases tests/cases/$(2).sv \
+	    -v $(SIM_CELLS) --top $(2) --threads $(THREADS) +period_ns=$(3) < /dev/null > $(4) 2>&1; status=$$?; \
+	  grep -a -E '^(ERROR|CASE|period)' $(4) | head -n 8; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(4))" = "CASE PASS" ]; then exit 0; \
+	  elif grep -q '^CASE FAIL' $(4); then exit 1; else exit 2; fi )
+endef
+
+# Every case at every period, also after a failure
+.PHONY: check-port-edges check-port-edges-bad
+
+check-port-edges: $(SIM_CELLS)
+	@mkdir -p $(PORT_CASE_DIR)
+	@failed=""; \
+	for period in $(PORT_CASE_PERIODS); do \
+	  for name in $(PORT_CASES); do \
+	    echo "==== $$name at $$period ns"; \
+	    $(call port_case,$(RTL_FILES),$$name,$$period,$(PORT_CASE_DIR)/$$name-$$period.log) || \
+	      failed="$$failed $$name-$$period"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# One bad input for each case family: $(1) sed script of tests/cases,
+# $(2) the RTL file it edits, $(3) the case that must fail on it
+define port_case_bad
+	mkdir -p $(PORT_CASE_DIR)-bad/$(1)
+	sed -f tests/cases/$(1).sed rtl/$(2) > $(PORT_CASE_DIR)-bad/$(1)/$(2)
+	! cmp -s rtl/$(2) $(PORT_CASE_DIR)-bad/$(1)/$(2) || { echo "tests/cases/$(1).sed changed nothing"; exit 1; }
+	$(call expect_failure,$(call port_case,$(patsubst rtl/$(2),$(PORT_CASE_DIR)-bad/$(1)/$(2),$(RTL_FILES)),$(3),$(CORE_PERIOD_NS),$(PORT_CASE_DIR)-bad/$(1)/sim.log))
+endef
+
+check-port-edges-bad: $(SIM_CELLS)
+	$(call port_case_bad,ready_on_spent_credit,tog_ingress.sv,west_edge)
+	$(call port_case_bad,lost_total_on_pop,frame_total.sv,east_edge)
+	$(call port_case_bad,dropped_pending_command,tog_ingress.sv,south_edge)
+	$(call port_case_bad,partial_sideband_flush,tog_ingress.sv,core_reset_traffic)
+	$(call port_case_bad,shared_reset_sampler,cfg_axi.sv,cfg_reset_traffic)
+
+# ----------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------
 
