@@ -214,6 +214,7 @@ check-tools:
 # as well. Its function checks differ from the base grade's only in the
 # bench's clock period, and run in its full sign-off (make signoff).
 CI_STEPS := check-tools signoff-function check-staging-bad check-reset-pulse check-reset-pulse-bad \
+            check-port-edges check-port-edges-bad \
             place equivalence equivalence-bad early check-floorplan \
             place-fast equivalence-fast early-fast check-floorplan-fast
 
