@@ -351,6 +351,10 @@ signoff-checks:
 	$(MAKE) --no-print-directory check-own $(LEAK_CHECKS) || status=1; \
 	echo "==== check-vt-recovered"; \
 	$(MAKE) --no-print-directory check-vt-recovered CHECK_RECOVERED_DEF=$(LEAK_DIR)/$(DESIGN).def || status=1; \
+	for level in $(LEVEL) $(LEVEL)_leak; do \
+	  echo "==== check-drop-share, $$level"; \
+	  $(MAKE) --no-print-directory check-drop-share DROP_REPORT=$(SIGNOFF_OUT)/$$level/report.json || status=1; \
+	done; \
 	exit $$status
 
 LEAK_CHECKS := CHECK_DEF=$(LEAK_DIR)/$(DESIGN).def CHECK_SPEF=$(LEAK_RESULTS)/6_final.spef
@@ -358,6 +362,27 @@ LEAK_CHECKS := CHECK_DEF=$(LEAK_DIR)/$(DESIGN).def CHECK_SPEF=$(LEAK_RESULTS)/6_
 # A target whose name ends in -fast is that target of the fast grade.
 %-fast: FORCE
 	@$(MAKE) --no-print-directory GRADE=fast $*
+
+# ----------------------------------------------------------------------
+# Drop share
+# ----------------------------------------------------------------------
+
+# The static drop of each rail in a sign-off report against the block's
+# share of the 2% split (doc/spec.rst, section 9.5.10). The report is
+# read as the sign-off command wrote it, and never rebuilt here.
+DROP_REPORT ?= $(SIGNOFF_OUT)/$(LEVEL)_leak/report.json
+
+.PHONY: check-drop-share check-drop-share-bad
+
+check-drop-share:
+	python3 scripts/drop_share.py $(DROP_REPORT) --grade $(GRADE)
+
+check-drop-share-bad:
+	@mkdir -p $(BUILD)/checks/drop-share-bad
+	test -f $(DROP_REPORT) || { echo "missing $(DROP_REPORT)"; exit 1; }
+	sed -f tests/cases/raised_vdd_drop.sed $(DROP_REPORT) > $(BUILD)/checks/drop-share-bad/report.json
+	! cmp -s $(DROP_REPORT) $(BUILD)/checks/drop-share-bad/report.json
+	$(call expect_failure,python3 scripts/drop_share.py $(BUILD)/checks/drop-share-bad/report.json --grade $(GRADE))
 
 # ----------------------------------------------------------------------
 # Vt mix report
