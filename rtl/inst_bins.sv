@@ -48,12 +48,35 @@ module inst_bins (
   logic          drain_bank;
   logic [1:0]    drain_queued;
   logic          drain_start;
-  logic          drain_read;
-  logic          drain_move;
-  logic          drain_done;
+  logic          done_on_ready;
+  logic          read_blocked;
+  logic          move_on_stall;
+  logic [7:0]    entry_step;
+  logic [6:0]    address_step;
+  logic [63:0]   bank_data;
   logic          read_pending;
   logic          clear_pending;
   logic [6:0]    clear_address;
+
+  // Next values with dr_ready high (on_ready) and low (on_stall). dr_ready
+  // arrives late from the east edge, so it only selects between these just
+  // ahead of the flops and the bank read enables. The nets are kept, because
+  // synthesis would otherwise turn dr_ready back into load enables.
+  (* keep *) logic          active_on_ready;
+  (* keep *) logic          active_on_stall;
+  (* keep *) logic [1:0]    cleared_on_ready;
+  (* keep *) logic          read_on_ready;
+  (* keep *) logic          read_on_stall;
+  (* keep *) logic          pending_on_stall;
+  (* keep *) logic [7:0]    entry_on_ready;
+  (* keep *) logic [7:0]    entry_on_stall;
+  (* keep *) logic          valid_on_stall;
+  (* keep *) logic          last_on_ready;
+  (* keep *) logic          last_on_stall;
+  (* keep *) logic [63:0]   data_on_ready;
+  (* keep *) logic [63:0]   data_on_stall;
+  (* keep *) logic [6:0]    address_on_ready;
+  (* keep *) logic [6:0]    address_on_stall;
 
   // ----------------------------------------------------------------------
   // E4 stage
@@ -121,7 +144,6 @@ module inst_bins (
 
   // Window hold in the ingress keeps the queue to one waiting bank.
   assign drain_start = ~drain_active & (|drain_queued);
-  assign drain_done  = dr_valid & dr_ready & dr_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,20 +161,25 @@ module inst_bins (
     end
   end
 
+  // A drain ends only with the transfer of dr_last.
+  assign done_on_ready       = dr_valid & dr_last;
+  assign active_on_ready     = drain_start | (drain_active & ~done_on_ready);
+  assign active_on_stall     = drain_start | drain_active;
+  assign cleared_on_ready[0] = done_on_ready & ~drain_bank;
+  assign cleared_on_ready[1] = done_on_ready & drain_bank;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_active <= 1'b0;
       bank_cleared <= '0;
     end
+    else if (dr_ready) begin
+      drain_active <= active_on_ready;
+      bank_cleared <= cleared_on_ready;
+    end
     else begin
-      if (drain_start) begin
-        drain_active <= 1'b1;
-      end
-      else if (drain_done) begin
-        drain_active <= 1'b0;
-      end
-      bank_cleared[0] <= drain_done & ~drain_bank;
-      bank_cleared[1] <= drain_done & drain_bank;
+      drain_active <= active_on_stall;
+      bank_cleared <= '0;
     end
   end
 
@@ -167,47 +194,74 @@ module inst_bins (
   // ----------------------------------------------------------------------
 
   // The bank output holds an entry until the next read, so an entry is read
-  // only when the one before it can move into the output register.
-  assign drain_move = read_pending & (~dr_valid | dr_ready);
-  assign drain_read = drain_active & ~entry[7] & (~read_pending | drain_move);
+  // only when the one before it can move into the output register. With
+  // dr_ready high the pending entry always moves. With dr_ready low it moves
+  // only into an empty output register, and a full one blocks the next read.
+  assign read_blocked  = read_pending & dr_valid;
+  assign move_on_stall = read_pending & ~dr_valid;
+  assign read_on_ready = drain_active & ~entry[7];
+  assign read_on_stall = read_on_ready & ~read_blocked;
+
+  assign entry_step     = entry + 8'd1;
+  assign entry_on_ready = drain_start ? 8'd0 : read_on_ready ? entry_step : entry;
+  assign entry_on_stall = drain_start ? 8'd0 : read_on_stall ? entry_step : entry;
 
   always_ff @(posedge clk) begin
-    if (drain_start) begin
-      entry <= 8'd0;
+    if (dr_ready) begin
+      entry <= entry_on_ready;
     end
-    else if (drain_read) begin
-      entry <= entry + 8'd1;
+    else begin
+      entry <= entry_on_stall;
     end
   end
+
+  assign pending_on_stall = read_on_stall | read_blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending  <= 1'b0;
       clear_pending <= 1'b0;
     end
+    else if (dr_ready) begin
+      read_pending  <= read_on_ready;
+      clear_pending <= read_on_ready;
+    end
     else begin
-      read_pending  <= drain_read | (read_pending & ~drain_move);
-      clear_pending <= drain_read;
+      read_pending  <= pending_on_stall;
+      clear_pending <= read_on_stall;
     end
   end
+
+  // Output register
+  assign valid_on_stall = dr_valid | read_pending;
+  assign last_on_ready  = read_pending ? entry[7] : dr_last;
+  assign last_on_stall  = move_on_stall ? entry[7] : dr_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dr_valid <= 1'b0;
       dr_last  <= 1'b0;
     end
-    else if (drain_move) begin
-      dr_valid <= 1'b1;
-      dr_last  <= entry[7];
-    end
     else if (dr_ready) begin
-      dr_valid <= 1'b0;
+      dr_valid <= read_pending;
+      dr_last  <= last_on_ready;
+    end
+    else begin
+      dr_valid <= valid_on_stall;
+      dr_last  <= last_on_stall;
     end
   end
 
+  assign bank_data     = read_data[drain_bank];
+  assign data_on_ready = read_pending ? bank_data : dr_data;
+  assign data_on_stall = move_on_stall ? bank_data : dr_data;
+
   always_ff @(posedge clk) begin
-    if (drain_move) begin
-      dr_data <= read_data[drain_bank];
+    if (dr_ready) begin
+      dr_data <= data_on_ready;
+    end
+    else begin
+      dr_data <= data_on_stall;
     end
   end
 
@@ -217,17 +271,28 @@ module inst_bins (
 
   // After reset the clear address walks all 128 entries of both banks, then
   // follows the drain one entry behind its reads.
+  assign address_step     = clear_address + 7'd1;
+  assign address_on_ready = ~init_done ? address_step : read_on_ready ? entry[6:0] : clear_address;
+  assign address_on_stall = ~init_done ? address_step : read_on_stall ? entry[6:0] : clear_address;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      init_done     <= 1'b0;
-      clear_address <= '0;
+      init_done <= 1'b0;
     end
     else if (~init_done) begin
-      init_done     <= clear_address == 7'd127;
-      clear_address <= clear_address + 7'd1;
+      init_done <= clear_address == 7'd127;
     end
-    else if (drain_read) begin
-      clear_address <= entry[6:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_address <= '0;
+    end
+    else if (dr_ready) begin
+      clear_address <= address_on_ready;
+    end
+    else begin
+      clear_address <= address_on_stall;
     end
   end
 
@@ -246,17 +311,25 @@ module inst_bins (
     logic [6:0]  write_address;
     logic [63:0] write_data;
 
+    // Read enable with dr_ready low, and the drain read that dr_ready adds
+    (* keep *) logic enable_on_stall;
+    (* keep *) logic enable_on_transfer;
+
     assign drain_here = drain_active & (drain_bank == 1'(b));
     assign word_read  = e3_valid & (e3_tag == 1'(b)) & ~same_entry;
     assign zero_write = ~init_done | (clear_pending & (drain_bank == 1'(b)));
     assign word_write = e4_valid & (e4_tag == 1'(b));
 
-    // Chip enables are held low in scan shift.
-    assign read_enable   = (word_read | (drain_here & drain_read)) & ~scan_en;
-    assign read_address  = drain_here ? entry[6:0] : inst_e3;
-    assign write_enable  = (zero_write | word_write) & ~scan_en;
-    assign write_address = zero_write ? clear_address : e4_inst;
-    assign write_data    = zero_write ? 64'd0 : new_entry;
+    // Every read with dr_ready low is also one with dr_ready high, which
+    // adds only the drain read that waits for the transfer of a full output
+    // register. Chip enables are held low in scan shift.
+    assign enable_on_stall    = (word_read | (drain_here & read_on_stall)) & ~scan_en;
+    assign enable_on_transfer = drain_here & read_on_ready & read_blocked & ~scan_en;
+    assign read_enable        = enable_on_stall | (dr_ready & enable_on_transfer);
+    assign read_address       = drain_here ? entry[6:0] : inst_e3;
+    assign write_enable       = (zero_write | word_write) & ~scan_en;
+    assign write_address      = zero_write ? clear_address : e4_inst;
+    assign write_data         = zero_write ? 64'd0 : new_entry;
 
     sram_1r1w_128x64 u_bank (
       .clk           (clk),
