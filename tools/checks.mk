@@ -263,6 +263,7 @@ check-port-edges-bad: $(SIM_CELLS)
 	$(call port_case_bad,dropped_pending_command,tog_ingress.sv,south_edge)
 	$(call port_case_bad,partial_sideband_flush,tog_ingress.sv,core_reset_traffic)
 	$(call port_case_bad,shared_reset_sampler,cfg_axi.sv,cfg_reset_traffic)
+	$(call port_case_bad,stale_drain_output,inst_bins.sv,east_edge)
 
 # ----------------------------------------------------------------------
 # All
