@@ -264,6 +264,7 @@ check-port-edges-bad: $(SIM_CELLS)
 	$(call port_case_bad,partial_sideband_flush,tog_ingress.sv,core_reset_traffic)
 	$(call port_case_bad,shared_reset_sampler,cfg_axi.sv,cfg_reset_traffic)
 	$(call port_case_bad,stale_drain_output,inst_bins.sv,east_edge)
+	$(call port_case_bad,ready_low_at_two_credits,tog_ingress.sv,west_edge)
 
 # ----------------------------------------------------------------------
 # All
