@@ -478,11 +478,14 @@ $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEW_DEF)
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN)_ff.spef
 
 # The modes as signed off, and the functional constraints as the flow
-# wrote them at the end, with the clock arrivals resolved
+# wrote them at the end, with the clock arrivals resolved. The functional
+# view sets the grade's clk_core period ahead of the constraints.
 $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_func_6_final.sdc &: \
 		$(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DEF)
 	mkdir -p $(VIEWS)
-	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN)_func.sdc
+	{ echo "# $(LEVEL): $(FUNC_SDC) with the clk_core period of its grade, written by make sdc"; \
+	  echo "set ::env(CORE_PERIOD_PS) $(CORE_PERIOD_PS)"; \
+	  cat $(FUNC_SDC); } > $(VIEWS)/$(DESIGN)_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
 	cp $(VIEW_RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN)_func_6_final.sdc
 
