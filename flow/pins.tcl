@@ -60,10 +60,36 @@ foreach name $south {
 # West and east edges
 # ----------------------------------------------------------------------
 
+# Both speed grades take the same pins, so the west and east pins get
+# fixed places in a fixed order rather than places chosen from each
+# grade's placement. Each edge keeps the span that the placer chose in
+# the layouts of release 1.1. On the west edge the control pins stand in
+# the middle, between the two halves of the word, so that tog_valid, which
+# loads every ingress flop, has the shortest reach. On the east edge the
+# drain stream stands nearest the bin banks and the frame total stream
+# above it, each with its valid, ready and last in its middle.
+proc place_column {names x bottom top} {
+  set step [expr {($top - $bottom) / [llength $names]}]
+  set y    [expr {$bottom + $step / 2}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+}
+
+set words [port_names {tog_word*}]
+set west  [concat [lrange $words 0 63] [port_names {tog_group*}] \
+             {tog_valid tog_ready tog_last} [lrange $words 64 127]]
+place_column $west 0 19.3 118.1
+
 # The bin banks stand flush with the east edge at its south end, and no
 # pin faces their obstruction.
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_top    [expr {$core_bottom + 2 * [$bank_master getHeight] / double($dbu) + 2.0}]
 
-set_io_pin_constraint -pin_names [port_names {tog_*}]    -region left:*
-set_io_pin_constraint -pin_names [port_names {ft_* dr_*}] -region [format "right:%.3f-%.3f" $bank_top $die_height]
+set drain [port_names {dr_data*}]
+set total [concat [port_names {ft_total*}] [port_names {ft_frame*}]]
+set east  [concat [lrange $drain 0 31] {dr_valid dr_ready dr_last} [lrange $drain 32 63] \
+             [lrange $total 0 23] {ft_valid ft_ready} [lrange $total 24 47]]
+set die_right [expr {[$die xMax] / double($dbu)}]
+place_column $east $die_right $bank_top [expr {$bank_top + 22.6}]
