@@ -23,10 +23,12 @@ ifeq ($(GRADE),base)
 LEVEL          := $(DESIGN)
 GRADE_TAG      :=
 CORE_PERIOD_PS := 1000
+HOLD_ECO       :=
 else ifeq ($(GRADE),fast)
 LEVEL          := $(DESIGN)_fast
 GRADE_TAG      := _fast
 CORE_PERIOD_PS := 800
+HOLD_ECO       := 1
 else
 $(error GRADE is '$(GRADE)': base or fast)
 endif
@@ -64,6 +66,9 @@ design_field = $(shell python3 -c 'import json, sys, functools; \
 RTL_FILES      := $(call design_field,files)
 BENCH_TOP      := $(call design_field,bench top)
 BENCH_FILES    := $(call design_field,bench files)
+
+# The own checks read the extraction of the grade's routed layout.
+CHECK_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 
 include tools/flow.mk
 include tools/checks.mk
@@ -244,10 +249,44 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(RESULTS)/1_2_yosys.v $(LAYOUT
 	$(restart_stages)
 	$(LAYOUT) finish
 
-$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds &: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+# ----------------------------------------------------------------------
+# Hold repair on the routed database
+# ----------------------------------------------------------------------
+
+# A grade with HOLD_ECO repairs hold on its routed database from the
+# extraction, places and routes the new buffers and nothing else, and
+# writes the variant eco, whose final report and GDS the stock flow then
+# makes as usual. That database is then the grade's routed layout.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
+ECO_SCRIPTS := flow/hold_eco.tcl flow/config.mk $(FUNC_SDC)
+
+ifeq ($(HOLD_ECO),1)
+FINAL_RESULTS := $(ECO_RESULTS)
+else
+FINAL_RESULTS := $(RESULTS)
+endif
+
+$(STAMPS)/eco.sha: FORCE
+	$(call write_stamp,$(ECO_SCRIPTS))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.def $(STAMPS)/eco.sha
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(call layout_variant,eco) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=6_0_hold_eco \
+	  ECO_START=$(abspath $(RESULTS))/6_final.odb ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  ECO_SDC=$(abspath $(FUNC_SDC)) ECO_OUT=$(abspath $@).new
+	mv $@.new $@
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
+	$(call layout_variant,eco) do-6_report
+	$(call layout_variant,eco) do-gds
+
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds &: $(FINAL_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(FINAL_DIR)
-	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
-	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 
 layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 
@@ -270,14 +309,14 @@ $(LEAK_RESULTS)/6_1_fill.odb: $(FINAL_DIR)/$(DESIGN).def $(STAMPS)/leak.sha
 	rm -rf $(LEAK_RESULTS)
 	mkdir -p $(LEAK_RESULTS)
 	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath flow/leakage_recovery.tcl) RUN_LOG_NAME_STEM=6_0_leakage \
-	  ECO_START=$(abspath $(RESULTS))/6_final.odb ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  ECO_START=$(abspath $(FINAL_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef \
 	  ECO_SDC=$(abspath $(FUNC_SDC)) ECO_OUT=$(abspath $@).new
 	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath flow/shift_timing.tcl) RUN_LOG_NAME_STEM=6_0_shift \
-	  ECO_START=$(abspath $@).new ECO_SPEF=$(abspath $(RESULTS))/6_final.spef \
+	  ECO_START=$(abspath $@).new ECO_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef \
 	  ECO_SDC=$(abspath $(SHIFT_SDC))
 	mv $@.new $@
-	cp $(RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_final.sdc
+	cp $(FINAL_RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_1_fill.sdc
+	cp $(FINAL_RESULTS)/6_final.sdc $(LEAK_RESULTS)/6_final.sdc
 
 $(LEAK_RESULTS)/6_final.def $(LEAK_RESULTS)/6_final.gds &: $(LEAK_RESULTS)/6_1_fill.odb
 	$(LAYOUT_LEAK) do-6_report
@@ -394,8 +433,8 @@ check-drop-share-bad:
 VT_WORK        := $(BUILD)/vtreport
 VT_REPORT      := doc/vt_mix_report$(GRADE_TAG).rst
 VT_BEFORE_RUN  ?= base
-VT_BEFORE_DEF  ?= $(RESULTS)/6_final.def
-VT_BEFORE_SPEF ?= $(RESULTS)/6_final.spef
+VT_BEFORE_DEF  ?= $(FINAL_RESULTS)/6_final.def
+VT_BEFORE_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 VT_AFTER_RUN   ?= leak
 VT_AFTER_DEF   ?= $(LEAK_RESULTS)/6_final.def
 VT_AFTER_SPEF  ?= $(LEAK_RESULTS)/6_final.spef

@@ -146,6 +146,15 @@ export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M7
 
 # ----------------------------------------------------------------------
+# Hold repair on the routed database
+# ----------------------------------------------------------------------
+
+# Used where the Makefile runs the stage (the 1.25 GHz grade). Hold
+# buffers go in only where setup keeps its margin (hold_eco.tcl).
+export ECO_HOLD_MARGIN               = 5
+export ECO_SETUP_MARGIN              = 3
+
+# ----------------------------------------------------------------------
 # Speed grade
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------
+# hold_eco.tcl
+# Hold repair on the routed database from its extraction
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# ----------------------------------------------------------------------
+# Start database and timing
+# ----------------------------------------------------------------------
+
+read_db $::env(ECO_START)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(ECO_SPEF)
+}
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+proc worst_ps {side} {
+  expr {[sta::worst_slack_cmd $side] * 1e12}
+}
+
+set start_setup [worst_ps max]
+set start_hold  [worst_ps min]
+utl::info FLW 990 [format "Start: setup %.1f ps, hold %.1f ps." $start_setup $start_hold]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Hold buffers go in only where setup keeps its margin, and no cell of
+# the routed layout moves.
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+global_route -start_incremental
+
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+utl::info FLW 991 "[llength $added] hold buffers added."
+
+# Only the new buffers move into place. Every other cell keeps its place.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $added {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets on the new buffers lose their wires and are routed again.
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 992 "[dict size $touched] nets routed again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------
+# Fill and supply
+# ----------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  utl::error FLW 993 "Detailed routing of the hold repair left $violations violations."
+}
+
+write_db $::env(ECO_OUT)
