@@ -160,10 +160,13 @@ export ECO_SETUP_MARGIN              = 3
 
 # The Makefile gives GRADE, base (1.0 GHz) or fast (1.25 GHz), and the
 # clk_core period in CORE_PERIOD_PS. Floorplan, pins, power grid, M7
-# bands and scan scripts are the same for both grades. The settings of
-# the fast grade that differ stand here, by stage.
-ifeq ($(GRADE),fast)
-endif
+# bands and scan scripts are the same for both grades. So are the macro
+# clock lead, the repair margins and the flavours that repair may use:
+# the placed and routed paths of runs r12 to r20 were limited by the port
+# inputs, which the RTL now computes ahead, and not by these. A larger
+# hold margin for the fast grade put buffers on 4,558 scan inputs (r16).
+# The fast grade adds the hold repair on its routed database (Makefile,
+# HOLD_ECO).
 
 # ----------------------------------------------------------------------
 # Run
