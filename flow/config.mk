@@ -114,6 +114,7 @@ export MACRO_ROWS_HALO_Y             = 2
 export POST_FLOORPLAN_TCL            = $(LAYOUT_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL               = $(LAYOUT_DIR)/scan_enable.tcl
+export KEEP_PORT_NETS               ?= 0
 
 # ----------------------------------------------------------------------
 # Clock tree and repair
@@ -166,7 +167,11 @@ export ECO_SETUP_MARGIN              = 3
 # inputs, which the RTL now computes ahead, and not by these. A larger
 # hold margin for the fast grade put buffers on 4,558 scan inputs (r16).
 # The fast grade adds the hold repair on its routed database (Makefile,
-# HOLD_ECO).
+# HOLD_ECO), and keeps its input port nets from repair: its repair after
+# the tree took five west port buffers into logic in run r15.
+ifeq ($(GRADE),fast)
+export KEEP_PORT_NETS                = 1
+endif
 
 # ----------------------------------------------------------------------
 # Run
