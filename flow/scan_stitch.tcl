@@ -16,6 +16,19 @@ set band_height  5.4
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ----------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------
+
+# The chains follow the cells' places. The stock step skips its placement
+# without ports when every pin is placed already, as the pin script does,
+# and the cells then all stand at the origin. That placement is run here.
+if {[all_pins_placed]} {
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+# ----------------------------------------------------------------------
 # Clock of each scan flop
 # ----------------------------------------------------------------------
 
