@@ -432,7 +432,7 @@ check-drop-share-bad:
 # script change.
 VT_WORK        := $(BUILD)/vtreport
 VT_REPORT      := doc/vt_mix_report$(GRADE_TAG).rst
-VT_BEFORE_RUN  ?= base
+VT_BEFORE_RUN  ?= $(notdir $(FINAL_RESULTS))
 VT_BEFORE_DEF  ?= $(FINAL_RESULTS)/6_final.def
 VT_BEFORE_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 VT_AFTER_RUN   ?= leak
