@@ -64,3 +64,44 @@ undecided, so each stays counted as a survivor.
 Bit 31 of the frame total is never set, because 256 full-weight words sum to
 0x7FFF8000. Only a frame longer than the 256 words of the specification could
 set it, so no test does.
+
+4 RTL of release 1.2
+--------------------
+
+The ingress, the frame-total queue and the drain engine now compute their
+next state ahead of the port inputs (commits 1316eb3 and 65ce24c). The bench,
+coverage and mutants were judged again by ``signoff run
+signoff/pwr_slice_fast.toml --only lock,design,bench,coverage,mutants`` and
+the same on ``signoff/pwr_slice.toml``, on the RTL of commit 65ce24c. The
+results are given in the following table.
+
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+Bench                      10 runs pass at 1.0 ns and at 0.8 ns
+Coverage                   100% of 374 lines, 100% of 189 branches
+Mutants, all modules       30 of 30 caught, in both configurations
+Mutants, control logic     19 of 20 caught; the survivor is the ingress
+                           register loading in every cycle, now draw 107
+=========================  ===================================================
+
+Extra draws (``--seed`` 2 to 6) on the fast configuration all pass their bars.
+Two survivors of seed 5 lie in the new logic, and the locked bench cannot see
+either of them. Each is caught by a directed port case of tests/cases, and
+each is a bad input of ``make check-port-edges-bad``:
+
+- The idle-cycle ready term of the ingress reads a count of two credits as
+  none (seed 5 draw 5), so tog_ready falls for one cycle with 14 totals
+  outstanding. The west and east edge cases fail on it
+  (``ready_low_at_two_credits.sed``).
+- The drain output register loads on a stall without a pending read (seed 5
+  draw 18), so dr_data and dr_last leave entry 127 while dr_valid is low after
+  a drain. The bench stops looking at the stream once dr_valid is low. The
+  east edge case fails on it (``stale_drain_output.sed``).
+
+Seed 5 draw 0, bit 2 of the clear address taken from the entry count on a
+stall, was counted as proved equivalent and replaced in the draw. The proof
+leaves the bin macros out. No case shows the mutant either: a read on a
+stall with dr_valid low comes only at the start of a drain, where bit 2 of
+the entry count is 0, but that the state is unreachable was reasoned, not
+proved.

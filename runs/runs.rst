@@ -39,13 +39,39 @@ r9    AXI readies held in port reset             GDS       +102 (+103)   0      
 r10   signals from M2                            GDS       +111          0      +4.5           5         0    4792      29000   923 (69)
 r11   register tree delayed to the macro lead    GDS       +119 (+115)   0      +6.8 (+6.9)    1         0    4768      28718   749 (2)
 r11   recovery of r11                            ECO       +25 (+30)     0      +10.4 (+10.2)  --        0    4768      28718   749 (2)
+r12   fast: first layout at 800 ps               GDS       +7 (+7)       0      +1.9 (+2.8)    --        0    4679      28838   970 (15)
+r12   fast: recovery of r12                      ECO       +5 (+5)       0      +2.9 (+2.3)    --        0    4679      28838   970 (15)
+r13   ingress and queue state ahead              ECO       +123          0      +3.8           --        0    --        --      --
+r13   fast: the same                             GDS       +6 (+6)       0      +3.1 (+2.4)    --        0    --        28460   721 (5)
+r14   drain state ahead                          GDS       +158 (+165)   0      +1.7 (+2.2)    --        0    4601      28017   638 (0)
+r14   fast: the same                             GDS       +20 (+25)     0      +1.4 (+0.3)    --        0    4677      29538   742 (4)
+r15   west and east pins fixed                   ECO       +120          0      +4.1           --        0    --        28190   609 (18)
+r15   fast: the same                             GDS       +15 (+19)     0      -0.0 (+0.1)    --        0    --        29523   690 (2)
+r16   fast: hold margin 20 ps                    ECO       +22           0      -5.9           --        --   --        33834   4995 (13)
+r17   fast: a buffer ahead of each read enable   GDS       (+24)         0      (-4.8)         --        --   --        --      727 (2)
+r18   fast: two kept buffers there               GDS       +30 (+35)     0      -11.1 (-10.8)  --        --   --        --      --
+r19   fast: hold ECO, margins 8 and 10 ps        ECO       +15           0      +0.3           --        0    --        29752   919 (2)
+r20   fast: hold ECO, margins 5 and 3 ps         ECO       +15 (+19)     0      +0.3 (+0.6)    --        0    --        29580   747 (2)
+r21   fast: input port nets kept from repair     ECO       +19 (+19)     0      +2.1 (+1.5)    --        0    --        29611   768 (2)
+r22   scan stitch placement restored             GDS       +143          0      +5.2           --        0    --        28196   679 (7)
+r22   fast: the same, with the hold ECO          ECO       +5 (+4)       0      +7.7 (+8.5)    --        0    --        29922   803 (6)
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
 leakage recovery on the routed database of the run before it, which keeps
 every wire (its figures are those of the recovery session, with sign-off's in
 brackets). "n/c" marks hold counts that were not split by pin, and "--" a run
-that stopped before detailed routing or a figure that was not kept. From r8
+that stopped before detailed routing or a figure that was not kept. Rows
+marked fast are the 1.25 GHz grade, the others the 1.0 GHz grade. Where such
+a row is of stage ECO without a recovery in its name (r13, r15, r16, r19),
+its figures are the start figures of the recovery session or of the hold
+repair on the routed database. Runs r16 to r19 were judged by the slack check
+of sign-off and replaced by the next run (runs/r12-fast-grade.rst). Run r20
+of the fast grade adds 57 hold buffers to the routed database of its r15
+layout, and r21 builds the fast grade again with its input port nets kept
+from repair, with 52. The 1.0 GHz grade of r20 equals its r15. Run r22
+restores the placement ahead of the scan stitch in both grades and is the
+layout of release 1.2 (runs/r12-fast-grade.rst, section 6). From r8
 on, overflow is the last global routing report's count of tracks over
 capacity, and area is the standard-cell area with taps from the final DEF.
 Runs r7a to r11 were judged at the clock tree stage and by their hold buffers
@@ -73,6 +99,13 @@ The runs that decided something have a record of their own:
   data, the macro clock tree and its lead, the scan order by clock net, the
   review of the change, signals from M2 and the sign-off of release 1.1 (r7a
   to r11).
+- ``r12-fast-grade.rst``: the 1.25 GHz grade, its first layout from the RTL
+  of release 1.1, the ingress, queue and drain state computed ahead of the
+  port inputs, the pins of both grades, and the hold repair on the routed
+  database (r12 to r20).
+- ``release-1.2.rst``: ``make signoff`` of both grades from a clean checkout
+  of release 1.2, and the release runs of pwr_slice_leak and
+  pwr_slice_fast_leak.
 - ``release-1.1.rst``: ``make signoff`` from a clean checkout of release 1.1
   (commit 7a120f2), the bad inputs of the own checks, and the release run of
   pwr_slice_leak.
