@@ -8,7 +8,10 @@ with a failing case. DR-1 to DR-9 are the findings of that review. DR-10 to
 DR-14 are the cases of a second review of the architecture, whose rulings are
 part of the pwr_slice Interface Specification, sections 6 and 7. DR-15 to
 DR-17 come from a review of the write path change of release 1.1 (section
-5.2.1 of the specification). Each row
+5.2.1 of the specification). DR-18 to DR-21 are the findings of a review of
+the plan of the 1.25 GHz grade (budgets at their limits and across
+boundaries), and DR-22 to DR-28 the cases of a review of the RTL change that
+the grade brought, worked by a reviewer who had no part in it. Each row
 names the bench run or layout run that covers the case, and the status column
 holds the outcome of that run.
 
@@ -126,6 +129,73 @@ The findings are listed in the following table.
 |       | commit_write high writes a weight row, while   |          | 7.3, now says that the rows are          |                              |        |
 |       | the interface specification said that the rows |          | undefined after a scan test with capture |                              |        |
 |       | survive a scan test.                           |          | cycles.                                  |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-18 | West tog_last into tog_ready and the credit    | high     | The ingress computes the next tog_ready, | Runs r12 and r20 of the fast | passed |
+|       | count. At 1.0 GHz the path through the credit  |          | credit count and window state from       | grade (runs/r12-fast-grade.  |        |
+|       | add and zero test, the window close, the bank  |          | registers for a cycle with no word, a    | rst); make sim, make sim-    |        |
+|       | select and ready_next took about 530 ps after  |          | word and a last word, and tog_valid and  | fast, make check-port-edges  |        |
+|       | recovery, where the west inputs have 370 ps at |          | tog_last only select among them (commit  |                              |        |
+|       | 800 ps. Registering the inputs drops tog_ready |          | 1316eb3). No cycle is added.             |                              |        |
+|       | a cycle late, and a skid stage adds a cycle.   |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-19 | Stage E1 to E2 does not close by the macro     | medium   | The stage is budgeted at its worst start | Runs r12 and r20 of the fast | passed |
+|       | lead alone: its worst paths start at the       |          | point against its own capture clock      | grade, sign-off of           |        |
+|       | toggle registers, on the register tree, and    |          | (specification, section 9.5.5). The      | pwr_slice_fast_leak          |        |
+|       | the E2 registers of a lane may be clocked      |          | placed and routed paths closed without   |                              |        |
+|       | ahead of them.                                 |          | copies of the toggle registers, SLVT on  |                              |        |
+|       |                                                |          | the first 4:2 level or a moved level,    |                              |        |
+|       |                                                |          | so none of these was built (see below).  |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-20 | The chip's grid above the slice carries 1.25   | medium   | The 2% per rail is split once at the     | Sign-off ir of both recovered| passed |
+|       | times the current at the fast grade, so the    |          | fast grade's current: 1.06% for the      | levels of r20; make check-   |        |
+|       | 1.25% left to it in release 1.1 becomes about  |          | chip's grid (0.85% at the 1.0 GHz        | drop-share on each database  |        |
+|       | 1.56%, and with the block's 0.94% the sum      |          | grade's current) and 0.94% for the block |                              |        |
+|       | passes 2%.                                     |          | (1.15% at 1.0 GHz), in the integration   |                              |        |
+|       |                                                |          | notes of both grades.                    |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-21 | ft_ready and dr_ready have 270 ps at 800 ps    | medium   | In place of a skid stage, the frame-     | Runs r12, r13 and r14 of the | passed |
+|       | and reach the frame total queue and the read   |          | total queue and the drain engine compute | fast grade                   |        |
+|       | enable of a bin macro clocked ahead of the     |          | their next state from registers for a    |                              |        |
+|       | registers. They were the worst paths of run    |          | transfer and a stall, and the ready      |                              |        |
+|       | r12, at +6.8 ps (dr_ready) and +10.9 ps        |          | input only selects (commits 1316eb3 and  |                              |        |
+|       | (ft_ready) of setup at SS.                     |          | 65ce24c). No cycle and no flop is added. |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-22 | West edge after the change: tog_ready at the   | none     | No fault. Every cycle gives the same     | make check-port-edges        | passed |
+|       | acceptance edge of the word that spends the    |          | tog_ready, credits and window state as   | (west_edge at 1.0 and 0.8    |        |
+|       | 16th credit, high at P + 1 after a transfer at |          | before the change.                       | ns) and its bad inputs       |        |
+|       | P; windows ended by length, by a command with  |          |                                          |                              |        |
+|       | a frame open or a word in its cycle, or by a   |          |                                          |                              |        |
+|       | close marker, while the other bank drains; a   |          |                                          |                              |        |
+|       | COMMIT against a word in every cycle.          |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-23 | East edge after the change: a total at the     | none     | No fault.                                | east_edge and its bad inputs | passed |
+|       | edge of a pop with the queue empty, partly     |          |                                          |                              |        |
+|       | full or 14 deep; drains stalled at entry 0, in |          |                                          |                              |        |
+|       | the middle, at dr_last and at every entry.     |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-24 | South edge: STATUS, FRAME_COUNT and            | none     | No fault.                                | south_edge and its bad input | passed |
+|       | WINDOW_COUNT read during streaming, stalled    |          |                                          |                              |        |
+|       | drains, WINDOW_LEN writes and window-end       |          |                                          |                              |        |
+|       | commands; a MAP write between two words.       |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-25 | Core reset in mid-traffic: three clk_cfg       | none     | No fault.                                | core_reset_traffic and its   | passed |
+|       | cycles with words streaming, totals waiting    |          |                                          | bad input                    |        |
+|       | and a drain stalled; one cycle with both east  |          |                                          |                              |        |
+|       | streams transferring.                          |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-26 | Port reset in mid-traffic: after the handshake | none     | No fault.                                | cfg_reset_traffic and its    | passed |
+|       | of a COMMIT, a window-end command and a MAP    |          |                                          | bad input                    |        |
+|       | write, during a waiting read and for 12        |          |                                          |                              |        |
+|       | clk_cfg cycles, while frames stream.           |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-27 | Without the bridge guard of DR-12 the access   | low      | None in the RTL. No run tells the guard  | cfg_reset_traffic (prints    | open   |
+|       | after a COMMIT comes at n + 3 instead of n + 4 |          | from its absence, and section 7.4 of the | the handshake), test=resets  |        |
+|       | and nothing else changes.                      |          | interface allows both.                   |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-28 | Scan shift through the changed logic: the      | none     | No fault in shift. Capture through the   | make check-scan-fast on the  | passed |
+|       | ingress control registers, the frame-total     |          | new selects was not simulated.           | routed and recovered fast    |        |
+|       | counts, slots and output register and the      |          |                                          | databases                    |        |
+|       | drain registers are scan flops on the chains.  |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 
 The outcomes come from the whole sign-off of run r5 at commit 90ed930, whose

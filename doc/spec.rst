@@ -327,7 +327,10 @@ the same cycle. A reset of either domain keeps this. rst_core_n clears
 staging_write, commit_req and commit_write at one edge, and after rst_cfg_n
 the slave holds off until the core side of the bridge is idle (section 3).
 The weight store asserts this rule as ``staging_apart_from_commit``, which
-every bench run checks at every clk_core edge.
+every bench run checks at every clk_core edge. The rule is one of clock
+edges and handshakes, not of time, so it holds at any period. The bench runs
+of both grades check it (``make sim`` at 1.0 ns and ``make sim-fast`` at
+0.8 ns), and the exception stands unchanged in the 1.25 GHz grade.
 
 The hold of the write data is therefore taken off the timing of the wd_in pins
 of the weight macros, and of no other pin, in both modes. In func mode the
@@ -580,11 +583,19 @@ outside the M7 bands. The block's supply pins are its M9 straps.
 Static IR drop is limited to 2% of the supply on each rail. The analysis uses
 the activity of the workload run. Each weight macro carries 5 mW and each bin
 macro 2 mW on top of the power that its typical view gives at that activity,
-77.6 mW of macro power in all in run r11, against the 44 mW of the fixed
-figures alone. The drop is measured from the block's M9 pins with ideal
-supplies there. The drops of the block and of the levels above it add, so the
-2% is shared out between them. The block takes 0.75% on VDD and 0.74% on VSS
-(run r11), which leaves 1.25% and 1.26% to the chip's grid above the block.
+77.6 mW of macro power in all in the 1.0 GHz grade of run r22 (sign-off check
+power of pwr_slice_leak), against the 44 mW of the fixed figures alone. The
+1.25 GHz grade counts 6.25 mW and 2.5 mW (section 9.5.10), 96.7 mW in all in
+run r22 (pwr_slice_fast_leak) against 55 mW of fixed figures. The drop is
+measured from the block's M9 pins with ideal supplies there. The drops of the
+block and of the chip's grid above it add, so the 2% is split between them.
+The split is made once, at the current of the 1.25 GHz grade (section 9.5.10),
+into 1.06% for the chip's grid and 0.94% for the block. At the current of the
+1.0 GHz grade the chip's grid drops 0.85%, which leaves the block 1.15%. In
+run r22 the recovered block drops 0.752% on VDD and 0.738% on VSS in the
+1.0 GHz grade and 0.937% on VDD and 0.920% on VSS in the 1.25 GHz grade
+(sign-off check ir of pwr_slice_leak and pwr_slice_fast_leak), each within the
+share of its grade.
 
 9 Timing budgets
 ================
@@ -673,6 +684,506 @@ forwarding path.
 Inputs are captured by flops at their edges, and outputs come straight from
 flops. The port budgets are given in the pwr_slice Integration Notes, section
 2.
+
+9.5 The 1.25 GHz grade
+----------------------
+
+The slice has a second speed grade at 1.25 GHz beside the 1.0 GHz grade,
+which stays the product. Both grades are built from one commit and one RTL, in
+the outline of 263.952 × 203.040 µm and with the same pins, so that either fits
+the same place on the chip. They differ only in the clock periods, the layout
+and the Vt mix. The 1.25 GHz grade is signed off as pwr_slice_fast, and its
+leakage recovery, an ECO on that database, as pwr_slice_fast_leak. The two
+grades are compared in the following table.
+
+=========================================  ==========================  ===================================
+Item                                       1.0 GHz grade               1.25 GHz grade
+=========================================  ==========================  ===================================
+clk_core period at SS, 0.63 V, 100 C       1,000 ps                    800 ps
+clk_cfg period, clk_core divided by two    2,000 ps                    1,600 ps
+Uncertainty, setup and hold                30 ps and 8 ps              30 ps and 8 ps
+Clocks in scan shift                       100 MHz                     100 MHz
+Port budgets, west, east and south         400, 500 and 900 ps         400, 500 and 900 ps
+Frame-total latency                        6 cycles, 6.0 ns            6 cycles, 4.8 ns
+Emulated clocks per second, full frames    3.9 M                       4.9 M
+Macro power for the drop, weight and bin   5 and 2 mW                  6.25 and 2.5 mW
+Sign-off levels                            pwr_slice, pwr_slice_leak   pwr_slice_fast, pwr_slice_fast_leak
+=========================================  ==========================  ===================================
+
+The targets are those of the 1.0 GHz grade. Setup and hold are met at SS and
+FF with 5% OCV in both modes, at most 28% of cells are SLVT, at least 35% are
+RVT after recovery with timing still met, the latency stays within 10 cycles at
+128 nets per cycle, and the static drop stays within 2% on each rail. The port
+budgets stay the same in ps, because the emulation fabric, the trace DMA and
+the logic behind the register port do not get faster. They are counted from the
+mean register clock arrival, as for the 1.0 GHz grade (pwr_slice Integration
+Notes, section 2).
+
+The budgets below are derived at SS from the kit's Liberty tables. A measured
+figure names the run that made it. Run r12 is the first layout of the grade,
+made from the unchanged RTL, and its figures after global placement are timed
+with ideal clocks. The figures of later runs are given in their run records.
+Any RTL change that the grade needs goes into the common RTL, and the 1.0 GHz
+grade is built and signed off again on it.
+
+9.5.1 Library figures
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros have timing views at the typical corner only (section 6.3), and
+each of their tables holds one value at every index. The figures read from them
+are given in the following table. Sign-off derates the macros by 10%, which
+takes the read data to 240 ps after the clock at SS. Setup is a timing check
+and takes no derate.
+
+==================  =============================================  ===============  ======
+Macro               Arc                                            Timing group     Value
+==================  =============================================  ===============  ======
+fakeram7_256x256    clk to rd_out                                  cell_rise,       218 ps
+                                                                   cell_fall
+fakeram7_256x256    setup and hold of addr_in, ce_in, we_in and    setup_rising,    50 ps
+                    wd_in to clk                                   hold_rising
+fakeregfile_128x64  rclk to rdata_out                              cell_rise,       218 ps
+                                                                   cell_fall
+fakeregfile_128x64  setup and hold of raddr_in and ren_in to rclk  setup_rising,    50 ps
+                                                                   hold_rising
+fakeregfile_128x64  setup and hold of waddr_in, wen_in, wdata_in   setup_rising,    50 ps
+                    and wmask_in to wclk                           hold_rising
+==================  =============================================  ===============  ======
+
+The standard cell figures come from the SS tables of each flavour and are given
+in the following table in ps. A delay is the larger of cell_rise and cell_fall
+over the arcs from every input, at 40 ps of input transition and at a load that
+lies on an index of the table. A load of 2.88 fF stands for two gate inputs and
+a short wire, which is what a compressor node drives (an XOR2x1 input has 1.47
+fF). XOR2x1 is the smallest XOR that the flow may use, because the flow bars
+the xp sizes. Flop figures are read at 40 ps of clock transition, and the setup
+of D also at 40 ps of data transition.
+
+=========================  =======================  ========  =====  =====  =====
+Cell and arc               Table                    Load, fF  LVT    SLVT   RVT
+=========================  =======================  ========  =====  =====  =====
+SDFHx1, CLK to QN          delay_template_7x7       2.88      77.5   62.1   105.6
+SDFHx1, CLK to QN          delay_template_7x7       5.76      94.3   76.1   124.6
+SDFHx1, CLK to QN          delay_template_7x7       11.52     124.5  101.5  162.6
+SDFHx1, setup of D to CLK  constraint_template_7x7            25.0   19.8   33.2
+AND2x2                     delay_template_7x7_x1    2.88      37.0   30.8   47.0
+XOR2x1                     delay_template_7x7_x1    2.88      40.1   33.4   52.1
+AO21x1                     delay_template_7x7_x1    2.88      40.9   34.3   52.5
+AO22x1                     delay_template_7x7_x1    2.88      47.8   39.9   61.4
+AO222x2                    delay_template_7x7_x1    2.88      58.9   48.6   80.5
+BUFx4                      delay_template_7x7_x1    11.52     52.3   43.3   66.8
+=========================  =======================  ========  =====  =====  =====
+
+These figures leave out the wire, the slew of long nets and the loads of the
+placed design, so each budget below ends with the time left for them.
+
+9.5.2 Register to register
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two clk_core registers has one period less the setup
+uncertainty. The capturing flop's setup, the launching flop's clock to output
+and the OCV of the clock paths that the two flops do not share come off it, and
+what remains is divided by 1.05 for the OCV of the logic and wire. Two flops of
+one unit share the register tree down to its last branches, taken here as about
+80 ps on each side. The result is given in the following table in ps, with the
+1.0 GHz grade in its first column.
+
+=============================================  ============  =====  =====  =====
+Item                                           1.0 GHz, LVT  LVT    SLVT   RVT
+=============================================  ============  =====  =====  =====
+Clock period                                   1,000         800    800    800
+Setup uncertainty                              −30           −30    −30    −30
+Setup of D, SDFHx1                             −25           −25    −20    −33
+Clock to QN, SDFHx1 at 5.76 fF                 −94           −94    −76    −125
+5% OCV on the clock to QN                      −5            −5     −4     −6
+5% OCV on about 160 ps of unshared clock path  −8            −8     −8     −8
+Left for logic and wire with their OCV         838           638    662    598
+Logic and wire                                 798           608    631    570
+The same in XOR2x1 delays                      20            15     19     11
+=============================================  ============  =====  =====  =====
+
+A register-to-register path therefore holds about 15 XOR2x1 delays of logic
+and wire in LVT, where the 1.0 GHz grade held 20. Hold does not depend on the
+period, and its budget is that of the 1.0 GHz grade.
+
+9.5.3 Port edges
+~~~~~~~~~~~~~~~~
+
+An input budget leaves the period of the port's clock, less the budget and the
+30 ps of setup uncertainty, for the input buffer, the wire and the logic up to
+a register clocked at the mean arrival, and for that register's setup. An
+output budget leaves the same time for the register's clock to output, the
+port buffer and the wire to the pin. The time inside the slice at each edge is
+given in the following table in ps.
+
+=====  ==================================  ========  ======  ================  =================
+Edge   Ports                               Clock     Budget  Inside, 1.0 GHz   Inside, 1.25 GHz
+=====  ==================================  ========  ======  ================  =================
+West   tog_*                               clk_core  400     570               370
+East   ft_*, dr_*                          clk_core  500     470               270
+South  s_axi_*, resets, scan_in, scan_out  clk_cfg   900     1,070             670
+=====  ==================================  ========  ======  ================  =================
+
+Where an input reaches a macro pin, the macro's clock lead L (section 9.5.8)
+and its setup of 50 ps come off as well. What each input reaches, its time and
+its slack in run r12 after global placement are given in the following table.
+
+===================  ==================================================  ========  =========================
+Input                Reaches                                             Time, ps  Run r12
+===================  ==================================================  ========  =========================
+tog_word, tog_group  the ingress register, through its load select       370
+tog_valid            the load select of the 136 ingress flops, the       370
+                     sideband, the frame and window counters and
+                     tog_ready
+tog_last             the credit count and its zero test, the window      370       +59.8 ps at tog_ready
+                     close, the bank busy flags and tog_ready
+ft_ready             the output register, the queue slots,               270       −16.4 ps at queue_count,
+                     queue_count, read_slot, write_slot and the                    −4.2 ps at ft_frame,
+                     credit return                                                 −1.4 ps at ft_total
+dr_ready             the drain read, the entry count, dr_valid and       220 − L   +46.8 ps at ren_in,
+                     dr_data, and the read enable (ren_in) of the                  without the lead
+                     draining bin macro
+South inputs         clk_cfg flops beside the pins, and BVALID and       670
+                     RVALID through a gate (BREADY, RREADY)
+===================  ==================================================  ========  =========================
+
+tog_word and tog_group pass only the load select of the ingress register at the
+west edge. tog_valid decides acceptance, and tog_last the credit count and the
+window close. tog_ready must fall at the acceptance edge of a window's last
+word and when the credits run out, so neither input can be registered without a
+skid stage, which would add a cycle to the latency. The path from tog_last
+through accept_last, the credit count, the window close, the bank busy flags
+and ready_next into the tog_ready flop took about 530 ps at 1.0 GHz after
+recovery (tog_last at +38.2 ps in run r6), which would miss the 370 ps by about
+160 ps in RVT. The ingress therefore computes the next tog_ready, credit count,
+window state and counters from registers alone, for a cycle with no word, with
+a word and with a last word, and tog_valid and tog_last only select among them
+ahead of the flops. tog_valid still loads the 136 ingress flops.
+
+ft_ready decides in the same cycle whether the output register takes the head
+of the queue or a new total, and dr_ready whether the drain engine reads the
+next entry, which reaches the read enable of the draining bin macro. That
+macro is clocked L ahead of the mean arrival and checks 50 ps of setup, which
+leaves 270 − 50 − L ps. These two inputs were the worst paths of run r12. A
+two-entry skid stage on each stream would keep the latency and the stream
+rules, but costs 2 × 48 and 2 × 66 flops. The frame-total queue and the drain
+engine instead compute their next state from registers for a transfer and for
+a stall, and the ready input only selects ahead of the flops and, for each
+bank, in one AND-OR gate ahead of ren_in. The queue writes its write slot at
+every total, whatever ft_ready holds, because a total that goes straight to
+the output register finds the queue empty and its slot unused. The measured
+paths of each step are given in the following table, in ps of setup slack at
+SS in sign-off of pwr_slice_fast (runs/r12-fast-grade.rst).
+
+===============================  =====================  ====================  ====================
+Path                             r12, RTL of release    r13, ingress and      r20, drain engine
+                                 1.1                    queue ahead           ahead as well
+===============================  =====================  ====================  ====================
+dr_ready to ren_in               +6.8                   +6.4                  +18.7
+ft_ready to the queue            +10.9 (720 slots)      +36.1 (queue_count)   more than +36
+tog_valid to e0_word             +26.4                  +39.0                 more than +50
+tog_last to the window state     more than +57          +66.2                 more than +48
+===============================  =====================  ====================  ====================
+
+With one gate between dr_ready and ren_in, the port meets the macros' 50 ps
+hold only through hold buffers, and that path is the grade's narrowest window:
++0.56 ps of hold at FF against +18.7 ps of setup at SS in run r20. The
+smallest buffer would take setup below 3 ps (runs/r12-fast-grade.rst,
+section 4).
+
+tog_ready, ft_* and dr_* leave flops at their edges, and the s_axi outputs
+leave clk_cfg flops. An east output has 270 ps for the flop's clock to output,
+the port buffer and the wire. In the recovered database of run r11 the latest
+east output reached its pin 520.1 ps after the clock edge at the block's clock
+pin, which is 284.2 ps after the mean arrival of 235.9 ps (pwr_slice
+Integration Notes, sections 2 and 3). The output flops and port buffers of the
+east edge must therefore stay off RVT. The west output took 270.1 ps of its
+370 ps in the same database, and the south outputs keep several hundred ps.
+
+The south edge keeps 670 ps on clk_cfg, and every south input stops at a
+clk_cfg flop beside its pin (section 3). A clk_core flop would capture one
+clk_core period after the launching clk_cfg edge, with 800 − 900 − 30 = −130
+ps, so no south input may reach a clk_core flop in this grade. Each scan chain
+keeps its clk_cfg head beside its scan_in pin for the same reason (section 10).
+
+9.5.4 Clock crossings
+~~~~~~~~~~~~~~~~~~~~~
+
+clk_cfg rises with every second clk_core edge, and a path between the domains
+is timed at one clk_core period. A path from clk_core to clk_cfg that starts at
+a clk_core edge between two clk_cfg edges, and every path from clk_cfg to
+clk_core, therefore has 800 ps, as a path within clk_core has (section 9.5.2).
+The two trees start at separate pins and share no clock path, so the OCV of
+both insertion delays, about 23 ps, comes off as well, and so does any
+difference between the two insertion delays. The crossings are the bridge
+request, acknowledge, address and data, the sampled resets into reset_pipe, and
+the busy state of the core into the AXI ready flops (section 3).
+
+In run r11 the crossings kept 289.8 ps (clk_core to clk_cfg) and 298.8 ps
+(clk_cfg to clk_core) of setup slack at SS without uncertainty (pwr_slice
+Integration Notes, section 3). At 800 ps the same paths keep 59.8 and 68.8 ps
+after uncertainty, in the recovered mix of release 1.1. Hold is checked between
+edges that both clocks share and does not depend on the period. The tolerance
+of the clk_cfg pin against the clk_core pin therefore stays set by hold at FF,
+at most 33.1 ps later and 40.6 ps earlier in run r11, because setup at SS
+allows 68.8 ps later and 59.8 ps earlier. The figures of the grade's own
+layout are in its run record.
+
+9.5.5 Stage E1 to E2
+~~~~~~~~~~~~~~~~~~~~
+
+Stage E1 to E2 ends at the sum_e2_bits and carry_e2_bits registers of each
+lane_sum and has two kinds of start point. The weight macros launch the read
+data from the macro tree, L ahead of the mean register arrival. The toggle
+registers toggles_e1 sit on the register tree, and each drives the 16 gating
+cells of its lane. The cells of lane l stand beside the rd_out pins 16b + l for
+every bit b (section 6.1), which spread over about 35 µm of the pin edge (15
+columns of 16 pins at a pitch of 0.144 µm). One flop therefore drives 16 AND2x2
+inputs of about 0.5 fF and that wire, which is read at the 11.52 fF index.
+
+The stage is budgeted at its worst start point and against the clock of its
+own E2 register, not the mean arrival. The macro tree and the register tree
+share no clock path below the clk_core pin, so the OCV of the macro paths falls
+on about 180 ps and 240 ps of insertion (section 9.2). The toggle paths share
+the register tree down to its last branches. The budget at the table points of
+section 9.5.1 is given in the following table in ps.
+
+=============================================  ======  ======  =======  =======
+Item                                           Macro,  Macro,  Toggle,  Toggle,
+                                               LVT     SLVT    LVT      SLVT
+=============================================  ======  ======  =======  =======
+Clock period                                   800     800     800      800
+Setup uncertainty                              −30     −30     −30      −30
+Setup of the E2 flop, SDFHx1                   −25     −20     −25      −20
+Macro clock to rd_out, with derate             −240    −240
+Toggle register clock to QN at 11.52 fF                        −125     −102
+Gating, AND2x2                                 −37     −31     −37      −31
+Three 4:2 levels, nine XOR2x1                  −361    −301    −361     −301
+5% OCV on the logic and the toggle register    −20     −17     −26      −22
+5% OCV on the unshared clock paths             −21     −21     −8       −8
+Left for wire, placed loads and slew           66      140     188      286
+=============================================  ======  ======  =======  =======
+
+The macro paths gain in addition the lead of the macro clock over their own E2
+register. The toggle paths gain nothing from it.
+
+In run r12 the toggle paths were the worst of the stage after global
+placement, at +2.5 ps into sum_e2_bits and +10.6 ps into carry_e2_bits with
+ideal clocks, that is without clock OCV and without skew. After the tree and
+its repair they kept more than +82 ps in sign-off at SS, and the macro paths
++81.5 ps. The recovery then takes the stage down to its margin: in the
+recovered database of run r20 the toggle paths are again the worst paths of
+the stage, and of the block (section 9.5.3 and runs/r12-fast-grade.rst). The
+stage therefore closed without any of the measures below, which stay in
+reserve, in this order:
+
+* The toggle register of each lane is duplicated, one copy for each four
+  gating cells, and each copy is placed against its cells. A copy then drives
+  about 2.9 fF, and its clock to QN falls from 124.5 to 77.5 ps in LVT, besides
+  most of the wire. The wire from the ingress register at the west edge moves
+  into stage E0 to E1, which has time to spare.
+* The gating cells and the first 4:2 level go to SLVT, which gains 26 ps in
+  the table above. By the structure of the RTL these are 256 gating cells and
+  64 columns of six cells in each lane_sum, about 5,100 cells or 18% of the
+  cell count of run r11, within the limit of 28%.
+* The last 4:2 level moves across the E2 register into stage E2 to E3, which
+  keeps the latency at 6 cycles. Stage E2 to E3 then holds four 4:2 levels
+  and keeps 133 ps at the table points in LVT for the wire from the channels
+  to tree_merge, against 259 ps with three.
+
+9.5.6 Loops
+~~~~~~~~~~~
+
+The instance loop runs from the read data of a bin macro through the one-hot
+operand select and the 48-bit add. It ends at the forwarding register, on the
+register tree, and through the write-data select at the wdata_in pins of the
+bin macros, on the macro tree. The frame loop runs from the frame accumulator
+through the clear select, the 32-bit add and the load select back into the
+accumulator. Each add is counted as a parallel-prefix adder with a propagate
+level, six AO21x1 levels for 48 bits or five for 32, and a sum level. The two
+bin macros share the macro tree down to its last branches, which leaves about
+3 ps of clock OCV between them. The budgets at the table points are given in
+the following table in ps.
+
+===========================================  ==========  ==========  ==========  ==========  ===========  ===========
+Item                                         Forward,    Forward,    Write       Write       Frame loop,  Frame loop,
+                                             LVT         RVT         data, LVT   data, RVT   LVT          RVT
+===========================================  ==========  ==========  ==========  ==========  ===========  ===========
+Clock period                                 800         800         800         800         800          800
+Setup uncertainty                            −30         −30         −30         −30         −30          −30
+Setup, SDFHx1 or the macro's 50 ps           −25         −33         −50         −50         −25          −33
+5% OCV on the unshared clock paths           −21         −21         −3          −3          −8           −8
+Macro read data with derate, or clock to QN  −240        −240        −240        −240        −94          −125
+Operand select AO222x2, or clear AND2x2      −59         −81         −59         −81         −37          −47
+Add, XOR2x1, AO21x1 levels and XOR2x1        −326        −419        −326        −419        −285         −367
+Write-data AND2x2, or load AO22x1                                    −37         −47         −48          −61
+5% OCV on the logic                          −19         −25         −21         −27         −23          −30
+Left for wire                                80          −49         34          −97         250          99
+===========================================  ==========  ==========  ==========  ==========  ===========  ===========
+
+The instance loop binds at the write data of the bin macros. The read and the
+write are both clocked from the macro tree, so the lead of the bin macros gives
+this path nothing and helps only the path into the forwarding register. At 800
+ps the loop keeps 34 ps for its wire in LVT and 107 ps in SLVT, and it would
+miss by 97 ps in RVT. Its cells therefore stay in LVT through recovery, with
+SLVT on the add where the wire between the macros' pins and the bins logic
+takes more than 34 ps. The paths from the loop's select registers lose the
+macro clock lead, and section 9.5.8 gives them. The frame loop keeps 250 ps in
+LVT and 99 ps in RVT. At 1.0 GHz each of these figures was 200 ps larger.
+
+9.5.7 Map lookup
+~~~~~~~~~~~~~~~~
+
+The instance map holds 256 entries of 7 bits in flops, with one gated clock
+for each entry (section 4). A word looks up its instance in three pipelined
+stages, which select 16:1 on e0_group[3:0] at E1, 4:1 at E2 and 4:1 at E3, so
+no stage of the word path holds the whole 256:1 select. The register port
+reads an entry in one cycle instead. Its select on map_index, which is
+access_addr[9:2], runs through all 256 entries into the answer register
+bridge_rdata in the cycle in which the access executes.
+
+The first lookup stage and the register read are the longest paths of the map.
+Each select bit drives about 900 select inputs and is counted with three BUFx4
+levels, and a 2:1 select is counted as one AO22x1. Their budgets at the table
+points are given in the following table in ps.
+
+=============================================  =======  =======  =======  =======  =======  =======
+Item                                           Lookup,  Lookup,  Lookup,  Read,    Read,    Read,
+                                               LVT      SLVT     RVT      LVT      SLVT     RVT
+=============================================  =======  =======  =======  =======  =======  =======
+Period less uncertainty, setup and 8 ps of     737      742      729      737      742      729
+clock OCV
+Clock to QN, SDFHx1 at 5.76 fF                 −94      −76      −125     −94      −76      −125
+Select fan-out, three BUFx4                    −157     −130     −200     −157     −130     −200
+16:1 or 256:1 select, four or eight AO22x1     −191     −160     −246     −382     −319     −491
+Merge OR2x2 and load AO22x1                                               −86      −71      −112
+5% OCV on the path                             −22      −18      −29      −36      −30      −46
+Left for wire                                  273      358      129      −18      116      −245
+=============================================  =======  =======  =======  =======  =======  =======
+
+The lookup keeps 273 ps in LVT and 129 ps in RVT for the wire from the ingress
+register at the west edge into inst_map, and the stages at E2 and E3 hold a
+4:1 select each. The register read, built as a tree of 2:1 selects, misses by
+18 ps in LVT before any wire. It closes with SLVT on its select tree, or with a
+flat select (a one-hot decode of map_index ahead of an AND-OR tree) in fewer
+levels, and its cells stay off RVT in recovery. Run r12 showed no map path
+among its worst paths after global placement. The measured figures are in the
+run record.
+
+9.5.8 Macro clock lead
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are clocked L ahead of the mean register arrival (section 9.2). The
+lead adds L to every path that a macro launches into a register, and takes L
+from every path that a register launches into a macro. A path from a macro to a
+macro, such as the instance loop from the read data to the write data of the
+bin macros, does not change. A path into a macro pin has 800 − 30 − 50 = 720
+ps less L, less about 21 ps of OCV on the two clock trees, for the launching
+flop, the logic, the wire and their 5% OCV. The largest lead that each group of
+pins allows is given in the following table. The paths are estimated at the
+table points in LVT. Wire is counted at about 1 ps per µm, which is what the
+macro tree of section 9.2 takes from the south clock pin to the north macro
+row.
+
+===============================  ======================================================  ========  ===========
+Pins                             Launched by                                             Path, ps  Largest L
+===============================  ======================================================  ========  ===========
+Weight addr_in, ce_in, we_in     ingress registers at the west edge, through the         404       about 295
+                                 address or enable select and about 190 µm of wire
+Weight wd_in                     staging flops beside the pins                           110       about 590
+Bin raddr_in, ren_in for a word  inst_e3 through the forwarding compare, with up to      586       about 113
+                                 200 µm of wire from inst_map
+Bin waddr_in, wen_in             E4 registers and the clear address beside the macros    283       about 415
+Bin ren_in for a drain           dr_ready at the east edge                                         about 47
+Bin wdata_in                     select registers of the instance loop, each driving 64  651       about 48
+                                 selects through two BUFx4 levels
+Bin wdata_in                     read data of the bin macros                                       no limit
+===============================  ======================================================  ========  ===========
+
+The drain read enable takes its figure from run r12, where dr_ready kept +46.8
+ps without the lead. The read data of the bin macros leaves the macro 240 ps
+after its clock, while a select register of the instance loop reaches the
+selects about 199 ps after its own clock, which is L later, and pays the OCV
+of both trees. With that OCV counted, the select registers and not the read
+data set the instance loop above a lead of about 13 ps, and every further ps of
+lead takes one ps from the 34 ps of section 9.5.6. Duplicated so that no
+buffer stands between them and their selects, they allow a lead of about
+157 ps.
+
+The lead has lower bounds on the read side. The macro paths of stage E1 to E2
+lose 21 ps of clock OCV once the tree is built, and they were not among the
+worst paths of run r12 with ideal clocks, where the worst path of the stage
+kept +2.5 ps. They therefore need a lead of up to about 20 ps at their own E2
+registers. The instance loop into the forwarding register keeps 80 ps in LVT
+without a lead and sets no bound. Hold at the macro pins that keep their check
+(every input but wd_in of the weight macros) takes part of the lead at FF,
+where the lead is about half its value at SS (21.6 to 32.7 ps at FF against
+54.1 to 58.8 ps at SS in run r11). A lead too small for hold costs hold
+buffers, not timing.
+
+By these estimates the window at SS is about 20 to 47 ps, counted at the E2
+registers for its lower end and at the launching registers in inst_bins for
+its upper end, and it rises to about 113 ps once dr_ready no longer passes
+the drain logic on its way to ren_in and the select registers of the instance
+loop stand next to their selects. The grade was built with the lead setting of
+the 1.0 GHz grade, and its macros lead by about 60 to 65 ps at SS (run r20,
+pwr_slice Integration Notes, section 3). The paths that set the upper end met
+it in sign-off: dr_ready into ren_in, computed ahead since commit 65ce24c,
+kept +18.7 ps, and the select registers into the bin write data kept about
+30 ps after recovery. The table points above are therefore pessimistic by
+some tens of ps on these paths, mostly in the wire and the fan-out buffering,
+which the placed design keeps short. The lead was left as it stands, since a
+smaller lead only moves the narrow window at the read enable (section 9.5.3)
+from setup at SS to hold at FF.
+
+9.5.9 Threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 800 ps several paths keep their time only in LVT or SLVT, and leakage
+recovery returns their cells by its margin of 25 ps (section 11.1). By the
+budgets above these are stage E1 to E2, the instance loop, the west and east
+input paths, the east outputs and the register read of the map. If all of
+lane_sum and inst_bins stayed off RVT and the other cells moved as in run r11,
+16,961 of the 28,718 cells of run r11 would be RVT (59%), above the target of
+35%. The SLVT limit of 28% is about 8,000 cells at that count, fewer than the
+9,203 cells of lane_sum, so SLVT is kept to the first level of each lane_sum
+and to single paths.
+
+9.5.10 Static IR drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The drop of the block adds to that of the chip's grid above it, so the 2% on
+each rail is shared out between the two (section 8). When the chip runs the
+1.25 GHz grade, its grid carries 1.25 times the current, as does the block,
+because the macro power and the power of the workload scale with the clock.
+The 2% is therefore split once, at the current of the 1.25 GHz grade, and the
+split holds for both grades. The block takes the drop of run r11 scaled to that
+current, 1.25 × 0.75% ≈ 0.94%, and the chip's grid takes the remaining 1.06%.
+At the current of the 1.0 GHz grade the chip's grid drops 1.06% / 1.25 =
+0.85%, and the block may take the remaining 1.15%. The shares at the current
+of each grade are given in the following table, with the drops of the
+recovered block (sign-off check ir of pwr_slice_fast_leak and pwr_slice_leak)
+and the run that measured them.
+
+=================  ======  ===========  =====  ===========  ===========  ===
+Current of         Block   Chip's grid  Sum    Block, VDD   Block, VSS   Run
+=================  ======  ===========  =====  ===========  ===========  ===
+1.25 GHz grade     0.94%   1.06%        2.00%  0.937%       0.920%       r22
+1.0 GHz grade      1.15%   0.85%        2.00%  0.752%       0.738%       r22
+=================  ======  ===========  =====  ===========  ===========  ===
+
+This split replaces, for both grades, the 1.25% that release 1.1 left to the
+chip's grid. ``make check-drop-share`` holds the drop in a sign-off report to
+the block's share of its grade. The recovered levels of both grades pass it in
+run r22 (``make check-drop-share`` and ``make check-drop-share-fast`` on the
+reports of pwr_slice_leak and pwr_slice_fast_leak). The 1.25 GHz grade is
+analysed with each weight macro at 6.25 mW and each bin macro at 2.5 mW on top
+of its typical view, and with the workload run at 800 ps. Its drop must stay within
+0.94% on each rail, while sign-off holds the limit of 2%. Leakage does not
+scale with the clock, so the drop of an unchanged layout would rise by a
+little less than 1.25 times, but the layout of the grade has more LVT and SLVT
+cells. In run r22 its drop on VDD lies only 0.003 percentage points under the
+share, so the grade keeps almost no margin on that rail.
 
 10 Test
 =======

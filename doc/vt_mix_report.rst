@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 7a120f2 by
+.. Generated file, do not edit. Made at commit f76f20b+dirty by
 
      make vt-report
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run
-base) and after it (run leak), at commit 7a120f2.
+base) and after it (run leak), at commit f76f20b+dirty.
 
 1 Databases
 -----------
@@ -34,7 +34,7 @@ After recovery   leak  build/pwr_slice/flow/results/asap7/pwr_slice/leak/6_final
 ------------------
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
-netlist counts, tie cells included, while taps, fill and decap (98,677 before
+netlist counts, tie cells included, while taps, fill and decap (98,674 before
 recovery) and the 10 macros are left out. The following table gives the count
 of each flavour and its share of the cells.
 
@@ -43,10 +43,10 @@ of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ============================
-SLVT        277    0.96 %      29    0.10 %  at most 28 %
-LVT      28,441   99.04 %   2,401    8.36 %
-RVT           0    0.00 %  26,288   91.54 %  at least 35 % after recovery
-All      28,718  100.00 %  28,718  100.00 %
+SLVT        167    0.59 %      60    0.21 %  at most 28 %
+LVT      28,029   99.41 %   2,111    7.49 %
+RVT           0    0.00 %  26,025   92.30 %  at least 35 % after recovery
+All      28,196  100.00 %  28,196  100.00 %
 =======  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery and met after it. The RVT target is met
@@ -64,31 +64,31 @@ that synthesis left without a unit in their name.
 ---------------  -----------------  ------------------------------
 Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
 ===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,146    0     0    167     979    85.43 %
-gen_lane_sum[1]     0   1,157    0     0    183     974    84.18 %
-gen_lane_sum[2]     0   1,177    0     0    148   1,029    87.43 %
-gen_lane_sum[3]     0   1,151    0     0    168     983    85.40 %
-gen_lane_sum[4]     2   1,147    0     0    188     961    83.64 %
-gen_lane_sum[5]     0   1,146    0     0    180     966    84.29 %
-gen_lane_sum[6]     0   1,129    0     0     76   1,053    93.27 %
-gen_lane_sum[7]     0   1,148    0     0    166     982    85.54 %
-u_cfg_axi           4     222    0     0      0     226   100.00 %
-u_cfg_regs          4   1,611    0     0     87   1,528    94.61 %
-u_frame_total     169   2,925    0     1     27   3,066    99.10 %
-u_inst_bins        26   1,544    0    14    156   1,400    89.17 %
-u_inst_map          0   3,611    0     0    256   3,355    92.91 %
-u_reset_pipe        1       2    0     0      0       3   100.00 %
-u_tog_ingress       4     657    0     0     23     638    96.52 %
-u_tree_merge       20   1,100    0     0     70   1,050    93.75 %
-u_weight_store      0   4,238    0     0     64   4,174    98.49 %
-top level           5     479    0     0     11     473    97.73 %
-clock tree         12     300    0    12    300       0     0.00 %
-hold buffers        0     749    0     0      3     746    99.60 %
-repair buffers     23   1,372    0     1    113   1,281    91.83 %
-port buffers        2     366    0     1      0     367    99.73 %
+gen_lane_sum[0]     0   1,092    0     0    185     907    83.06 %
+gen_lane_sum[1]     0   1,098    0     0     54   1,044    95.08 %
+gen_lane_sum[2]     0   1,087    0     0    149     938    86.29 %
+gen_lane_sum[3]     0   1,086    0     0    149     937    86.28 %
+gen_lane_sum[4]     0   1,101    0     0    118     983    89.28 %
+gen_lane_sum[5]     0   1,099    0     0    147     952    86.62 %
+gen_lane_sum[6]     0   1,098    0     0    167     931    84.79 %
+gen_lane_sum[7]     3   1,076    0     2     99     978    90.64 %
+u_cfg_axi           0     224    0     0      1     223    99.55 %
+u_cfg_regs          3   1,349    0     2     37   1,313    97.12 %
+u_frame_total       9   2,899    0     8     42   2,858    98.28 %
+u_inst_bins        71   1,634    0    32     89   1,584    92.90 %
+u_inst_map          1   3,510    0     0    256   3,255    92.71 %
+u_reset_pipe        0       3    0     0      0       3   100.00 %
+u_tog_ingress       0     735    0     0     36     699    95.10 %
+u_tree_merge        6   1,101    0     0     42   1,065    96.21 %
+u_weight_store      3   4,234    0     0     65   4,172    98.47 %
+top level           8     472    0     0      7     473    98.54 %
+clock tree         13     358    0    13    358       0     0.00 %
+hold buffers        0     679    0     0      6     673    99.12 %
+repair buffers     47   1,650    0     1     86   1,610    94.87 %
+port buffers        1     367    0     0      0     368   100.00 %
 scan                0      24    0     0      8      16    66.67 %
-other               5      40    0     0      7      38    84.44 %
-All               277  28,441    0    29  2,401  26,288    91.54 %
+other               2      53    0     2     10      43    78.18 %
+All               167  28,029    0    60  2,111  26,025    92.30 %
 ===============  ====  ======  ===  ====  =====  ======  =========
 
 4 Leakage
@@ -103,10 +103,10 @@ SRAMs and are estimates at both corners.
 -------------------  -------------------------  -------------------------
 Part                  Before    After   Change   Before    After   Change
 ===================  =======  =======  =======  =======  =======  =======
-Standard cells         45.95     9.49  -79.3 %   432.30   106.17  -75.4 %
+Standard cells         45.54     9.71  -78.7 %   438.90   107.47  -75.5 %
 Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1334.95  1298.49   -2.7 %  1721.30  1395.17  -18.9 %
-Standard-cell share   3.44 %   0.73 %           25.11 %   7.61 %
+Total                1334.54  1298.71   -2.7 %  1727.90  1396.47  -19.2 %
+Standard-cell share   3.41 %   0.75 %           25.40 %   7.70 %
 ===================  =======  =======  =======  =======  =======  =======
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -117,9 +117,9 @@ uW.
 -------  -------------  -------------
 Flavour  Before  After  Before  After
 =======  ======  =====  ======  =====
-SLVT       3.92   0.80   23.52   4.91
-LVT       42.03   4.79  408.78  48.05
-RVT        0.00   3.91    0.00  53.21
+SLVT       2.11   1.27   13.02   7.82
+LVT       43.43   4.37  425.88  43.41
+RVT        0.00   4.07    0.00  56.24
 =======  ======  =====  ======  =====
 
 5 Method
