@@ -130,7 +130,7 @@ The findings are listed in the following table.
 |       | the interface specification said that the rows |          | undefined after a scan test with capture |                              |        |
 |       | survive a scan test.                           |          | cycles.                                  |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-18 | West tog_last into tog_ready and the credit    | high     | The ingress computes the next tog_ready, | Runs r12 and r20 of the fast | passed |
+| DR-18 | West tog_last into tog_ready and the credit    | high     | The ingress computes the next tog_ready, | Runs r12 and r22 of the fast | passed |
 |       | count. At 1.0 GHz the path through the credit  |          | credit count and window state from       | grade (runs/r12-fast-grade.  |        |
 |       | add and zero test, the window close, the bank  |          | registers for a cycle with no word, a    | rst); make sim, make sim-    |        |
 |       | select and ready_next took about 530 ps after  |          | word and a last word, and tog_valid and  | fast, make check-port-edges  |        |
@@ -138,7 +138,7 @@ The findings are listed in the following table.
 |       | 800 ps. Registering the inputs drops tog_ready |          | 1316eb3). No cycle is added.             |                              |        |
 |       | a cycle late, and a skid stage adds a cycle.   |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-19 | Stage E1 to E2 does not close by the macro     | medium   | The stage is budgeted at its worst start | Runs r12 and r20 of the fast | passed |
+| DR-19 | Stage E1 to E2 does not close by the macro     | medium   | The stage is budgeted at its worst start | Runs r12 and r22 of the fast | passed |
 |       | lead alone: its worst paths start at the       |          | point against its own capture clock      | grade, sign-off of           |        |
 |       | toggle registers, on the register tree, and    |          | (specification, section 9.5.5). The      | pwr_slice_fast_leak          |        |
 |       | the E2 registers of a lane may be clocked      |          | placed and routed paths closed without   |                              |        |
@@ -147,7 +147,7 @@ The findings are listed in the following table.
 |       |                                                |          | so none of these was built (see below).  |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-20 | The chip's grid above the slice carries 1.25   | medium   | The 2% per rail is split once at the     | Sign-off ir of both recovered| passed |
-|       | times the current at the fast grade, so the    |          | fast grade's current: 1.06% for the      | levels of r20; make check-   |        |
+|       | times the current at the fast grade, so the    |          | fast grade's current: 1.06% for the      | levels of r22; make check-   |        |
 |       | 1.25% left to it in release 1.1 becomes about  |          | chip's grid (0.85% at the 1.0 GHz        | drop-share on each database  |        |
 |       | 1.56%, and with the block's 0.94% the sum      |          | grade's current) and 0.94% for the block |                              |        |
 |       | passes 2%.                                     |          | (1.15% at 1.0 GHz), in the integration   |                              |        |
@@ -218,6 +218,25 @@ below.
   and orders the scan chains by clock net. Run r11 has 28,718 placed cells and
   749 hold buffers, 2 of them at macro inputs and 309 at scan inputs
   (runs/r7-write-data-hold.rst).
+
+* DR-18 and DR-21: in run r12, from the RTL of release 1.1, the east ready
+  inputs were the worst paths of the fast grade (dr_ready +6.8 ps, ft_ready
+  +10.9 ps at SS) and tog_valid followed at +26.4 ps. In run r22, with the
+  state computed ahead, ft_ready keeps more than 37 ps and tog_valid 16.5 ps.
+  dr_ready into the bin macros' read enable keeps +3.9 ps of setup and +9.4 ps
+  of hold, the narrowest window of the grade (runs/r12-fast-grade.rst).
+* DR-19: the recovered database of r22 keeps +20.9 ps in stage E1 to E2 from
+  the weight macros and +27.6 ps from the toggle registers at SS, so no
+  toggle register copy, SLVT on the first 4:2 level or moved level was built.
+* DR-20: the block's drop in r22 is 0.752% (VDD) and 0.738% (VSS) in the
+  1.0 GHz grade against its share of 1.15%, and 0.937% and 0.920% in the
+  1.25 GHz grade against 0.94%, with no margin to speak of in the latter.
+* DR-22 to DR-28 were worked by five directed cases beside the bench
+  (tests/cases), each run at 1.0 and 0.8 ns on the RTL before and after the
+  change, each with a bad input that makes it fail, and by the scan flush of
+  the fast grade's databases. A further mutant draw found two survivors that
+  the locked bench cannot see, and the port cases catch both
+  (runs/bench.rst, section 4).
 
 The review of the write path change got the requirements and the change (RTL,
 constraints and specification section 5.2.1), and worked these cases through

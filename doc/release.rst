@@ -2,10 +2,85 @@
 pwr_slice Releases
 =====================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 hands over two speed grades of pwr_slice from one RTL, in the
+same outline with the same pins: the 1.0 GHz grade, which stays the product,
+as the recovered database pwr_slice_leak, and a 1.25 GHz grade as
+pwr_slice_fast_leak, both of run r22 (runs/r12-fast-grade.rst). The 1.0 GHz
+grade has 28,196 placed cells, 92.30% RVT and 0.21% SLVT; the 1.25 GHz grade
+29,922 placed cells, 78.55% RVT and 0.25% SLVT.
+
+The release is commit 8974b16. All four levels of r22 gave SIGNOFF PASS with
+``--record`` before it. The clean ``make signoff`` of the release commit and
+the release runs of both recovered levels are recorded in
+runs/release-1.2.rst.
+
+1.2 Changes
+-----------
+
+The changes from release 1.1 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+The 1.25 GHz grade (GRADE=fast), its own    Makefile, signoff/pwr_slice_fast*.toml, specification
+build folders and sign-off levels           section 9.5
+clk_core period from the grade, clk_cfg     constraints/pwr_slice_func.sdc
+derived from it
+Ingress, queue and drain state computed     rtl/tog_ingress.sv, rtl/frame_total.sv, rtl/inst_bins.sv,
+ahead of the port inputs                    design review DR-18 and DR-21
+West and east pins in a fixed order         flow/pins.tcl
+Hold repair on the routed database of the   flow/hold_eco.tcl, Makefile (HOLD_ECO)
+1.25 GHz grade
+Input port nets of the 1.25 GHz grade kept  flow/scan_enable.tcl, flow/config.mk
+from repair
+Placement ahead of the scan stitch where    flow/scan_stitch.tcl
+every pin is placed
+Recovery keeps the mean-arrival reference   flow/leakage_recovery.tcl
+flops, floors under a low start
+Drop split at the fast grade's current      integration notes section 6, make check-drop-share
+Directed port cases and their bad inputs    tests/cases, make check-port-edges (in CI)
+==========================================  ==========================================================
+
+The interface is unchanged in both grades. The hand-off SDC of the
+functional mode sets its grade's clk_core period ahead of the constraints.
+
+1.3 Views
+---------
+
+``make views`` and ``make views-fast`` write the files of section 3.2 for
+each recovered database, in build/pwr_slice/views/leak and
+build/pwr_slice_fast/views/leak. ``make check-models`` and ``make
+check-abstract`` pass on both grades (pwr_slice Integration Notes, sections 8
+and 9).
+
+1.4 Open items
+--------------
+
+The following items are open at release 1.2.
+
+- The read enable of the bin macros from dr_ready is the narrowest window of
+  the 1.25 GHz grade, with +3.9 ps of setup at SS and +9.4 ps of hold at FF
+  in r22. That grade keeps +4.2 ps of setup after recovery, and its VDD drop
+  is 0.937% against its share of 0.94%.
+- The macros lead the registers by 14.8 to 23.5 ps (1.25 GHz) and 24.3 to
+  32.9 ps (1.0 GHz) at FF, under the clock report's window, which judges SS.
+- No run tells the bridge guard of DR-12 from its absence (DR-27).
+- The macros have typical-only views, so the paths through them, the drop,
+  the power and the macro leakage are estimates.
+- The DRC deck runs on 114 of the die's 567 windows, as sign-off draws them.
+  ASAP7 has no LVS deck, so the LVS check traces metal and vias to the
+  cells' pins and extracts no device.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 hands the pwr_slice block over as the recovered database
@@ -31,7 +106,7 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
                                                    and faults not applicable
 ===================  ==============  ============  ===========================================
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.0 are given in the following table.
@@ -57,15 +132,15 @@ specification, section 7.3). The level above must keep the write data
 exception when it times the block flat (pwr_slice Integration Notes, section
 3).
 
-1.3 Views
+2.3 Views
 ---------
 
-``make views`` writes the same files as for release 1.0 (section 2.2) from the
+``make views`` writes the same files as for release 1.0 (section 3.2) from the
 recovered database of run r11. ``make check-models`` passes at SS and FF, with
 no arc more than 0.63 ps from the flat block, and ``make check-abstract``
 passes.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The following items are open at release 1.1.
@@ -82,10 +157,10 @@ The following items are open at release 1.1.
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
@@ -96,7 +171,7 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make views`` writes the views of the recovered database to
@@ -118,7 +193,7 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
@@ -141,7 +216,7 @@ with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The following items are open at release 1.0.

@@ -876,20 +876,22 @@ paths of each step are given in the following table, in ps of setup slack at
 SS in sign-off of pwr_slice_fast (runs/r12-fast-grade.rst).
 
 ===============================  =====================  ====================  ====================
-Path                             r12, RTL of release    r13, ingress and      r20, drain engine
+Path                             r12, RTL of release    r13, ingress and      r22, drain engine
                                  1.1                    queue ahead           ahead as well
 ===============================  =====================  ====================  ====================
-dr_ready to ren_in               +6.8                   +6.4                  +18.7
-ft_ready to the queue            +10.9 (720 slots)      +36.1 (queue_count)   more than +36
-tog_valid to e0_word             +26.4                  +39.0                 more than +50
-tog_last to the window state     more than +57          +66.2                 more than +48
+dr_ready to ren_in               +6.8                   +6.4                  +3.9 (after the
+                                                                              hold repair)
+ft_ready to the queue            +10.9 (720 slots)      +36.1 (queue_count)   more than +37
+tog_valid to e0_word             +26.4                  +39.0                 +16.5
+tog_last to the window state     more than +57          +66.2                 more than +37
 ===============================  =====================  ====================  ====================
 
 With one gate between dr_ready and ren_in, the port meets the macros' 50 ps
-hold only through hold buffers, and that path is the grade's narrowest window:
-+0.56 ps of hold at FF against +18.7 ps of setup at SS in run r20. The
-smallest buffer would take setup below 3 ps (runs/r12-fast-grade.rst,
-section 4).
+hold only through hold buffers, and that path is the grade's narrowest window.
+Detailed routing takes back about 10 ps of the hold that the repair after the
+tree leaves there, so the grade repairs hold once more on its routed database
+(runs/r12-fast-grade.rst, sections 4 and 6). In run r22 the path keeps +3.9
+ps of setup at SS and +9.4 ps of hold at FF.
 
 tog_ready, ft_* and dr_* leave flops at their edges, and the s_axi outputs
 leave clk_cfg flops. An east output has 270 ps for the flop's clock to output,
@@ -972,8 +974,8 @@ placement, at +2.5 ps into sum_e2_bits and +10.6 ps into carry_e2_bits with
 ideal clocks, that is without clock OCV and without skew. After the tree and
 its repair they kept more than +82 ps in sign-off at SS, and the macro paths
 +81.5 ps. The recovery then takes the stage down to its margin: in the
-recovered database of run r20 the toggle paths are again the worst paths of
-the stage, and of the block (section 9.5.3 and runs/r12-fast-grade.rst). The
+recovered database of run r22 the stage keeps +20.9 ps from the macros and
++27.6 ps from the toggle registers at SS (runs/r12-fast-grade.rst). The
 stage therefore closed without any of the measures below, which stay in
 reserve, in this order:
 
@@ -1126,11 +1128,11 @@ registers for its lower end and at the launching registers in inst_bins for
 its upper end, and it rises to about 113 ps once dr_ready no longer passes
 the drain logic on its way to ren_in and the select registers of the instance
 loop stand next to their selects. The grade was built with the lead setting of
-the 1.0 GHz grade, and its macros lead by about 60 to 65 ps at SS (run r20,
-pwr_slice Integration Notes, section 3). The paths that set the upper end met
-it in sign-off: dr_ready into ren_in, computed ahead since commit 65ce24c,
-kept +18.7 ps, and the select registers into the bin write data kept about
-30 ps after recovery. The table points above are therefore pessimistic by
+the 1.0 GHz grade, and its macros lead by 39.1 to 44.3 ps at SS (run r22,
+pwr_slice Integration Notes, section 3), inside the window. The paths that set
+its upper end met it in sign-off: dr_ready into ren_in, computed ahead since
+commit 65ce24c, kept +3.9 ps after the hold repair had traded its setup for
+hold, and the paths into the bin write data kept +25.3 ps after recovery. The table points above are therefore pessimistic by
 some tens of ps on these paths, mostly in the wire and the fan-out buffering,
 which the placed design keeps short. The lead was left as it stands, since a
 smaller lead only moves the narrow window at the read enable (section 9.5.3)
@@ -1148,6 +1150,11 @@ lane_sum and inst_bins stayed off RVT and the other cells moved as in run r11,
 35%. The SLVT limit of 28% is about 8,000 cells at that count, fewer than the
 9,203 cells of lane_sum, so SLVT is kept to the first level of each lane_sum
 and to single paths.
+
+The grade needed far less than that. Before recovery run r22 has 0.37% SLVT,
+and the recovery leaves 78.55% RVT and 0.25% SLVT, with the standard-cell
+leakage at TT falling from 45.07 to 15.13 uW (doc/vt_mix_report_fast.rst).
+The 1.0 GHz grade ends at 92.30% RVT.
 
 9.5.10 Static IR drop
 ~~~~~~~~~~~~~~~~~~~~~

@@ -181,3 +181,55 @@ and took the worst hold from -2.4 ps to +7.7 ps in its own session, and the
 worst setup from +19.1 ps to +5.2 ps, within its setup margin of 3 ps.
 
 r22 is the database of release 1.2 for both grades.
+
+7 Before and after
+------------------
+
+The following table compares the first layout of the 1.25 GHz grade (r12,
+RTL of release 1.1) with its layout of release 1.2 (r22), each routed (base)
+and recovered (leak). Slacks are sign-off's, in ps, from the records of both
+runs. No level of either run has a failing end, so every TNS is 0. The macro
+lead of r12 is the flow's estimate at the tree stage; that of r22 is ``make
+check-clocks-fast`` on the recovered database.
+
+==================================  =============  =============  =============  =============
+Figure                              r12 base       r12 leak       r22 base       r22 leak
+==================================  =============  =============  =============  =============
+Placed cells                        28,838         28,838         29,922         29,922
+Hold buffers (at macro inputs)      970 (15)       970 (15)       803 (6)        803 (6)
+Standard-cell area (um2)            4,678.6        4,678.6        4,683.6        4,683.6
+Setup, func, SS / TT / FF           +6.8 / +64.9   +4.7 / +65.0   +3.9 / +65.0   +4.2 / +63.5
+                                    / +99.5        / +99.3        / +99.7        / +98.8
+Hold, func, SS / TT / FF            +21.4 / +14.1  +26.4 / +15.5  +29.3 / +15.9  +32.0 / +19.0
+                                    / +2.8         / +2.3         / +8.5         / +8.1
+Setup, shift, SS                    +4,729.4       +4,678.7       +4,717.4       +4,660.3
+Hold, shift, FF                     +8.0           +9.1           +8.5           +10.4
+Workload power (mW)                 not run        104.4          104.6          104.4
+Standard-cell leakage, TT (uW)      not run        not run        45.07          15.13
+SLVT / RVT share                    11.51% / 0%    7.14% /        0.37% / 0%     0.25% /
+                                                   70.66%                        78.55%
+Macro lead, SS (ps)                 44.6 to 49.2   same tree      39.1 to 44.3   same tree
+Macro lead, FF (ps)                 16.9 to 21.1   same tree      14.8 to 23.5   same tree
+==================================  =============  =============  =============  =============
+
+The 1.0 GHz grade was rebuilt on the RTL and flow of release 1.2. The
+following table compares release 1.1 (r11) with r22. Of r11 only the figures
+that its record and release kept are given.
+
+==================================  =============  =============  =============  =============
+Figure                              r11 base       r11 leak       r22 base       r22 leak
+==================================  =============  =============  =============  =============
+Placed cells                        28,718         28,718         28,196         28,196
+Hold buffers (at macro inputs)      749 (2)        749 (2)        679 (7)        679 (7)
+Standard-cell area (um2)            4,565.6        4,565.6        4,620.8        4,620.8
+Setup, func, SS / TT / FF           +115.2 / --    +30.2 / --     +148.9 /       +26.5 /
+                                    / --           / --           +229.1 /       +190.5 /
+                                                                  +273.3         +253.3
+Hold, func, FF                      +6.9           +10.2          +6.3           +9.0
+Workload power (mW)                 83.9           83.7           83.9           83.7
+Standard-cell leakage, TT (uW)      45.95          9.49           45.54          9.71
+SLVT / RVT share                    -- / 0%        0.10% /        0.59% / 0%     0.21% /
+                                                   91.54%                        92.30%
+Macro lead, SS (ps)                 54.1 to 58.8   same tree      57.6 to 62.0   same tree
+Macro lead, FF (ps)                 21.6 to 32.7   same tree      24.3 to 32.9   same tree
+==================================  =============  =============  =============  =============
