@@ -145,7 +145,7 @@ class Graph:
         master = self.master(inst)
         if re.match(r"(BUF|HB)", master):
             return 0
-        return 1 if master.startswith("INV") else None
+        return 1 if re.match(r"(INV|CKINV)", master) else None
 
     def comes_from(self, net, port, depth=0):
         """Inversions between a port and a net that it drives through buffers and inverters."""
