@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit f76f20b+dirty by
+.. Generated file, do not edit. Made at commit 8974b16 by
 
      make vt-report
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run
-base) and after it (run leak), at commit f76f20b+dirty.
+base) and after it (run leak), at commit 8974b16.
 
 1 Databases
 -----------

@@ -1,11 +1,11 @@
-.. Generated file, do not edit. Made at commit f76f20b+dirty by
+.. Generated file, do not edit. Made at commit 8974b16+dirty by
 
      make vt-report
 
    with scripts/vt_report.py and scripts/vt_power.tcl from these databases:
 
-   before recovery (run base): build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.def
-                               build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.spef
+   before recovery (run eco): build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.def
+                              build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.spef
    after recovery (run leak): build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.def
                               build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.spef
 
@@ -15,8 +15,8 @@ Threshold voltage mix and leakage of pwr_slice
 The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
-flavour and gives the leakage of the routed database before recovery (run
-base) and after it (run leak), at commit f76f20b+dirty.
+flavour and gives the leakage of the routed database before recovery (run eco)
+and after it (run leak), at commit 8974b16+dirty.
 
 1 Databases
 -----------
@@ -26,7 +26,7 @@ The report was made from the following routed databases.
 ===============  ====  ==================================================================  ===================================================================
 Role             Run   DEF                                                                 SPEF
 ===============  ====  ==================================================================  ===================================================================
-Before recovery  base  build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.def   build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.spef
+Before recovery  eco   build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.def   build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.spef
 After recovery   leak  build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.def  build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.spef
 ===============  ====  ==================================================================  ===================================================================
 
