@@ -16,9 +16,32 @@ grade has 28,196 placed cells, 92.30% RVT and 0.21% SLVT; the 1.25 GHz grade
 29,922 placed cells, 78.55% RVT and 0.25% SLVT.
 
 The release is commit 8974b16. All four levels of r22 gave SIGNOFF PASS with
-``--record`` before it. The clean ``make signoff`` of the release commit and
-the release runs of both recovered levels are recorded in
-runs/release-1.2.rst.
+``--record`` before it. From a clean checkout of that commit, ``make
+signoff`` rebuilt both grades to GDS, byte for byte as r22, and the release
+runs followed (runs/release-1.2.rst). The verdicts are given in the following
+table.
+
+===================  ====================  ============  ===========================================
+Run                  Level                 Verdict       Checks
+===================  ====================  ============  ===========================================
+make signoff         pwr_slice             SIGNOFF PASS  28 passed; lock, frozen, antenna, rebuilt,
+                                                         levels and faults not applicable
+make signoff         pwr_slice_leak        SIGNOFF PASS  29 passed; lock, antenna, rebuilt, levels
+                                                         and faults not applicable
+make signoff         pwr_slice_fast        SIGNOFF PASS  28 passed; lock, frozen, antenna, rebuilt,
+                                                         levels and faults not applicable
+make signoff         pwr_slice_fast_leak   SIGNOFF PASS  29 passed; lock, antenna, rebuilt, levels
+                                                         and faults not applicable
+signoff --release    pwr_slice_leak        SIGNOFF PASS  29 passed; as above
+signoff --release    pwr_slice_fast_leak   SIGNOFF PASS  29 passed; as above
+===================  ====================  ============  ===========================================
+
+The clean clone has no lock folder beside it, so the lock had nothing to be
+compared with there; the record runs of r22 compared it. Every own check
+passed on the 1.0 GHz grade. On the 1.25 GHz grade the scan flush failed on a
+clock inverter that its tracer did not know, and ``make signoff`` ended with
+status 2. The tracer was mended after the release (commit 833e473), and the
+flush then passed on both databases of the grade.
 
 1.2 Changes
 -----------

@@ -59,11 +59,21 @@ drop, the power and the macro leakage are estimates.
 
 ## Status
 
-Release 1.1 is commit 7a120f2 and stays buildable from it. Release 1.2 adds
-the 1.25 GHz grade and signs off both grades again on one RTL. All four
-levels of run r22 gave SIGNOFF PASS with `--record` (runs/signoff.csv). The
-clean `make signoff` of the release and the release runs are recorded in
-runs/release-1.2.rst.
+Release 1.2 is commit 8974b16. It adds the 1.25 GHz grade and signs off
+both grades again on one RTL. From a clean clone of that commit, `make
+signoff` rebuilt all four levels to GDS, byte for byte as run r22, and gave
+SIGNOFF PASS on each of them: pwr_slice and pwr_slice_leak, the 1.0 GHz
+grade routed and recovered, and pwr_slice_fast and pwr_slice_fast_leak, the
+1.25 GHz grade, in every check with both modes at SS, TT and FF.
+`signoff run signoff/pwr_slice_leak.toml --release` and the same for
+pwr_slice_fast_leak then gave SIGNOFF PASS with 29 checks each
+(runs/release-1.2.rst). Every own check passed on the 1.0 GHz grade. On the
+1.25 GHz grade the scan flush failed, because its tracer did not know a clock
+inverter that repair had put on two chains, so that `make signoff` ended with
+status 2; the tracer was mended in commit 833e473, after which the flush
+passed on both fast databases. The commits after the release change only
+that tracer, records and documents. Release 1.1 stays buildable from commit
+7a120f2.
 
 The RTL changed once for the grade, in three units, with a reason from the
 placed paths: the ingress, the frame-total queue and the drain engine
@@ -107,7 +117,8 @@ Changes from release 1.1 (r11) to release 1.2 (r22), 1.0 GHz grade, and the
 
 Closed:
 
-- The 1.25 GHz grade at 800 ps, both levels, on the RTL of the 1.0 GHz grade.
+- The 1.25 GHz grade at 800 ps, both levels, on the RTL of the 1.0 GHz grade,
+  and the 1.0 GHz grade signed off again on the same commit.
 - The review findings on the grade's plan (doc/design_review.rst, DR-18 to
   DR-21) and the cases worked on the RTL change (DR-22 to DR-26, DR-28).
 
