@@ -47,7 +47,8 @@ CONFIG      := signoff/$(LEVEL).toml
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place equivalence early check-floorplan sim \
+.PHONY: all synth floorplan place equivalence early check-floorplan sim eco1 eco1-src eco1-report eco1-report-bad \
+        signoff-function-eco1 equivalence-eco1 \
         check-tools signoff-function layout leak levels signoff signoff-grade signoff-checks \
         ci clean FORCE \
         views gds lef lib-ss lib-ff netlist spef sdc picture
@@ -113,8 +114,8 @@ RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 # afresh. The scripts of later stages redo their own stage and the rest.
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_bands.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/scan_enable.tcl
-CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl tools/macro_clock_tree.tcl
+PLACE_SCRIPTS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/spare_gates.tcl tools/macro_clock_tree.tcl
 FINISH_SCRIPTS    := flow/layer_rc.tcl flow/cell_count.tcl
 
 FLOW_INPUTS  := $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk \
@@ -197,6 +198,10 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(LEVEL).function -j $(THREADS)
 
+# The patched RTL and bench of ECO-1, on the copy that make patches
+signoff-function-eco1: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(LEVEL)_eco1.function -j $(THREADS)
+
 # Every run of the bench in the simulator, in four states
 sim: $(SIM_CELLS)
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
@@ -218,7 +223,7 @@ check-tools:
 # The fast grade is placed, checked for equivalence and signed off early
 # as well. Its function checks differ from the base grade's only in the
 # bench's clock period, and run in its full sign-off (make signoff).
-CI_STEPS := check-tools signoff-function check-staging-bad check-reset-pulse check-reset-pulse-bad \
+CI_STEPS := check-tools signoff-function signoff-function-eco1 check-staging-bad check-reset-pulse check-reset-pulse-bad \
             check-port-edges check-port-edges-bad \
             place equivalence equivalence-bad early check-floorplan \
             place-fast equivalence-fast early-fast check-floorplan-fast
@@ -258,7 +263,7 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(RESULTS)/1_2_yosys.v $(LAYOUT
 # writes the variant eco, whose final report and GDS the stock flow then
 # makes as usual. That database is then the grade's routed layout.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
-ECO_SCRIPTS := flow/hold_eco.tcl flow/config.mk $(FUNC_SDC)
+ECO_SCRIPTS := flow/hold_eco.tcl flow/spare_gates.tcl flow/config.mk $(FUNC_SDC)
 
 ifeq ($(HOLD_ECO),1)
 FINAL_RESULTS := $(ECO_RESULTS)
@@ -300,7 +305,7 @@ layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 LEAK_RESULTS  := $(FLOW_WORK)/results/asap7/$(DESIGN)/leak
 LEAK_DIR      := build/$(LEVEL)_leak
 LEAK_CONFIG   := signoff/$(LEVEL)_leak.toml
-LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/shift_timing.tcl flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
+LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/shift_timing.tcl flow/spare_gates.tcl flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/leak.sha: FORCE
 	$(call write_stamp,$(LEAK_SCRIPTS))
@@ -329,23 +334,130 @@ $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds &: $(LEAK_RESULTS)/6_final.d
 
 leak: $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
 
+# ----------------------------------------------------------------------
+# ECO-1 on the recovered database
+# ----------------------------------------------------------------------
+
+# Revision 2 is the released RTL, model and bench with the patches of
+# eco/ applied to a copy, and a metal-only change of the recovered
+# database that builds it from spare cells (flow/eco1.tcl). The copy has
+# its own design.json, whose paths point into it.
+ECO1_DIR          := build/$(LEVEL)_eco1
+ECO1_SRC          := $(ECO1_DIR)/src
+ECO1_PATCHES      := eco/eco1_rtl.patch eco/eco1_bench.patch
+ECO1_SOURCES      := design.json $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES)
+ECO1_RTL_FILES    := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_SYNTH_DIR    := $(ECO1_DIR)/synth
+ECO1_SYNTH        := $(ECO1_SYNTH_DIR)/$(DESIGN).v
+ECO1_RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco1
+ECO1_MAP          := $(ECO1_DIR)/spare_map.txt
+ECO1_CONFIG       := signoff/$(LEVEL)_eco1.toml
+ECO1_SCRIPTS      := flow/eco1.tcl flow/config.mk
+
+$(STAMPS)/eco1_src.sha: FORCE
+	$(call write_stamp,$(ECO1_SOURCES))
+
+$(ECO1_SRC)/design.json: $(STAMPS)/eco1_src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; folder = sys.argv[1]; design = json.load(open(folder + "/design.json")); \
+	  design["files"] = [folder + "/" + path for path in design["files"]]; \
+	  design["bench"]["files"] = [folder + "/" + path for path in design["bench"]["files"]]; \
+	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO1_SRC)
+
+eco1-src: $(ECO1_SRC)/design.json
+
+# The patched RTL synthesized as the released RTL is, for the sign-off
+# command's equivalence check
+$(ECO1_SYNTH): SYNTH_DIR := $(ECO1_SYNTH_DIR)
+$(ECO1_SYNTH): RTL_FILES := $(ECO1_RTL_FILES)
+$(ECO1_SYNTH): $(ECO1_SRC)/design.json tools/synth.tcl tools/flow.mk $(FUNC_SDC)
+	$(run_synthesis)
+
+$(STAMPS)/eco1.sha: FORCE
+	$(call write_stamp,$(ECO1_SCRIPTS))
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(LEAK_DIR)/$(DESIGN).def $(STAMPS)/eco1.sha
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_DIR)
+	$(call layout_variant,eco1) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1 \
+	  ECO_START=$(abspath $(LEAK_RESULTS))/6_final.odb ECO_MAP=$(abspath $(ECO1_MAP)) ECO_OUT=$(abspath $@).new
+	mv $@.new $@
+	cp $(LEAK_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(LEAK_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+
+$(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds &: $(ECO1_RESULTS)/6_1_fill.odb
+	$(call layout_variant,eco1) do-6_report
+	$(call layout_variant,eco1) do-gds
+
+$(ECO1_DIR)/$(DESIGN).def $(ECO1_DIR)/$(DESIGN).gds &: $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_DIR)/$(DESIGN).def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_DIR)/$(DESIGN).gds
+
+eco1: $(ECO1_DIR)/$(DESIGN).def $(ECO1_DIR)/$(DESIGN).gds $(ECO1_SYNTH)
+
+# The routed netlist of the change against the patched RTL, with the map
+# of the used spare flops that the change wrote
+ECO1_NETLIST      := $(ECO1_RESULTS)/6_final.v
+ECO1_EQUIV_DIR    := $(ECO1_DIR)/equivalence
+ECO1_EQUIV_INPUTS := $(ECO1_NETLIST) $(ECO1_MAP) $(ECO1_SYNTH) $(ECO1_RTL_FILES) $(EQUIVALENCE_SCRIPTS) tools/flow.mk
+
+$(STAMPS)/equivalence_eco1.sha: FORCE
+	@for file in $(ECO1_NETLIST) $(ECO1_MAP) $(ECO1_SYNTH); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	$(call write_stamp,$(ECO1_EQUIV_INPUTS),$(ECO1_RTL_FILES))
+
+$(ECO1_EQUIV_DIR)/pass: $(STAMPS)/equivalence_eco1.sha
+	$(call run_equivalence_map,$(ECO1_NETLIST),$(ECO1_SYNTH_DIR)/stages,$(ECO1_MAP),$(ECO1_EQUIV_DIR),$(ECO1_RTL_FILES))
+
+equivalence-eco1: $(ECO1_EQUIV_DIR)/pass
+
+# Own figures of the change: spares used, nets routed again, the worst
+# slack of the new paths at SS and FF from the extraction, each corner
+# in a session of its own, and the drop of the level's sign-off run
+# against the block's share. They are worked out on every call.
+ECO1_TIMING := $(foreach corner,SS FF,$(ECO1_DIR)/timing_$(corner).txt)
+
+$(ECO1_DIR)/timing_%.txt: FORCE
+	test -f $(ECO1_DIR)/$(DESIGN).def || { echo "missing $(ECO1_DIR)/$(DESIGN).def"; exit 1; }
+	ECO_CORNER=$* ECO_DEF=$(abspath $(ECO1_DIR)/$(DESIGN).def) ECO_SPEF=$(abspath $(ECO1_RESULTS))/6_final.spef \
+	ECO_SDC=$(abspath $(FUNC_SDC)) ECO_USED=$(abspath $(ECO1_MAP)).used ECO_OUT=$(abspath $@) \
+	  openroad -no_init -threads $(THREADS) -exit scripts/eco_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+eco1-report: $(ECO1_TIMING)
+	python3 scripts/eco_report.py --def $(ECO1_DIR)/$(DESIGN).def --used $(ECO1_MAP).used \
+	  --nets $(ECO1_MAP).nets --timing $(ECO1_TIMING) --report $(SIGNOFF_OUT)/$(LEVEL)_eco1/report.json --grade $(GRADE)
+
+# The report must fail on a used cell that is not a spare
+eco1-report-bad: $(ECO1_TIMING)
+	mkdir -p $(ECO1_DIR)/report-bad
+	sed -f tests/cases/used_non_spare.sed $(ECO1_MAP).used > $(ECO1_DIR)/report-bad/used.txt
+	! cmp -s $(ECO1_MAP).used $(ECO1_DIR)/report-bad/used.txt
+	$(call expect_failure,python3 scripts/eco_report.py --def $(ECO1_DIR)/$(DESIGN).def \
+	  --used $(ECO1_DIR)/report-bad/used.txt --nets $(ECO1_MAP).nets --timing $(ECO1_TIMING) \
+	  --report $(SIGNOFF_OUT)/$(LEVEL)_eco1/report.json --grade $(GRADE))
+
 levels: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
-        $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
+        $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds \
+        $(ECO1_DIR)/$(DESIGN).def $(ECO1_DIR)/$(DESIGN).gds $(ECO1_SYNTH)
 
 # ----------------------------------------------------------------------
 # Sign-off of both grades
 # ----------------------------------------------------------------------
 
 # The two grades are built side by side, each with half the threads.
-# The sign-off command then runs on all four levels at once, each with a
-# quarter of the threads, and the views, the Vt mix report and the own
-# checks of both databases of each grade follow. Every step runs, also
-# after a failure, so that one report lists every miss.
+# The sign-off command then runs on all six levels at once, each with a
+# sixth of the threads, and the views, the Vt mix report and the own
+# checks of the three databases of each grade follow. Every step runs,
+# also after a failure, so that one report lists every miss.
 SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
 GRADES          := base fast
 HALF_THREADS    := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-QUARTER_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
-LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_fast $(DESIGN)_fast_leak
+LEVEL_THREADS   := $(shell echo $$(( $(THREADS) / 6 > 1 ? $(THREADS) / 6 : 1 )))
+LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_eco1 $(DESIGN)_fast $(DESIGN)_fast_leak $(DESIGN)_fast_eco1
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -359,7 +471,7 @@ signoff:
 	[ $$status -eq 0 ] || { echo "a grade did not build, see $(SIGNOFF_LOGS)"; exit 1; }; \
 	pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(QUARTER_THREADS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$level.toml -j $(LEVEL_THREADS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
@@ -380,7 +492,8 @@ signoff-grade: levels
 	cat $(SIGNOFF_LOGS)/$(LEVEL).log $(SIGNOFF_LOGS)/$(LEVEL)_leak.log; \
 	exit $$status
 
-# Views, report and own checks of one grade's two databases
+# Views, report and own checks of one grade's three databases. The views
+# are those of the ECO database, which is the one handed over.
 signoff-checks:
 	@status=0; \
 	for step in views check-abstract check-models vt-report check-floorplan check-own; do \
@@ -390,13 +503,22 @@ signoff-checks:
 	$(MAKE) --no-print-directory check-own $(LEAK_CHECKS) || status=1; \
 	echo "==== check-vt-recovered"; \
 	$(MAKE) --no-print-directory check-vt-recovered CHECK_RECOVERED_DEF=$(LEAK_DIR)/$(DESIGN).def || status=1; \
-	for level in $(LEVEL) $(LEVEL)_leak; do \
+	echo "==== check-own, ECO database"; \
+	$(MAKE) --no-print-directory check-own $(ECO1_CHECKS) || status=1; \
+	echo "==== check-vt-recovered, ECO database"; \
+	$(MAKE) --no-print-directory check-vt-recovered CHECK_RECOVERED_DEF=$(ECO1_DIR)/$(DESIGN).def || status=1; \
+	for step in equivalence-eco1 eco1-report; do \
+	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	for level in $(LEVEL) $(LEVEL)_leak $(LEVEL)_eco1; do \
 	  echo "==== check-drop-share, $$level"; \
 	  $(MAKE) --no-print-directory check-drop-share DROP_REPORT=$(SIGNOFF_OUT)/$$level/report.json || status=1; \
 	done; \
 	exit $$status
 
 LEAK_CHECKS := CHECK_DEF=$(LEAK_DIR)/$(DESIGN).def CHECK_SPEF=$(LEAK_RESULTS)/6_final.spef
+ECO1_CHECKS := CHECK_DEF=$(ECO1_DIR)/$(DESIGN).def CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef \
+               RTL_FILES="$(ECO1_RTL_FILES)"
 
 # A target whose name ends in -fast is that target of the fast grade.
 %-fast: FORCE
@@ -475,10 +597,10 @@ vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# The views come from the recovered database unless VIEW_RESULTS names
-# another results folder, such as $(RESULTS) for the base layout. Each
+# The views come from the ECO database unless VIEW_RESULTS names another
+# results folder, such as $(LEAK_RESULTS) for the recovered layout. Each
 # database gets a folder of its own, named after its flow variant.
-VIEW_RESULTS ?= $(LEAK_RESULTS)
+VIEW_RESULTS ?= $(ECO1_RESULTS)
 VIEW_VARIANT := $(notdir $(patsubst %/,%,$(VIEW_RESULTS)))
 VIEWS        := $(BUILD)/views/$(VIEW_VARIANT)
 VIEW_WORK    := $(VIEWS)/work
@@ -606,10 +728,10 @@ check-models-bad: $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_WORK)/flat_ss.txt
 	  echo "failed on its bad input, as it must"; \
 	else echo "expected the shifted dr_valid arc to fail, got exit status $$status"; exit 1; fi
 
-# Picture of the routed layout in doc/, from the recovered database
-# unless PICTURE_DEF names another. It is drawn on every call, because a
+# Picture of the routed layout in doc/, from the ECO database unless
+# PICTURE_DEF names another. It is drawn on every call, because a
 # picture of another database would otherwise count as up to date.
-PICTURE_DEF ?= $(LEAK_DIR)/$(DESIGN).def
+PICTURE_DEF ?= $(ECO1_DIR)/$(DESIGN).def
 PYTHON_EXE  ?= python3
 
 picture: $(PICTURE_DEF)

@@ -75,6 +75,29 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Spare cells stand in the placed count as well.
+set spares [dict create flops 0 gates 0 clock_gates 0 ties 0]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    dict incr spares flops
+  } elseif {[string match ICG* $master]} {
+    dict incr spares clock_gates
+  } elseif {[string match TIE* $master]} {
+    dict incr spares ties
+  } else {
+    dict incr spares gates
+  }
+}
+set spare_count [tcl::mathop::+ {*}[dict values $spares]]
+
+# ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
 
@@ -88,6 +111,12 @@ puts $report [format "%-34s %8d" "hold buffers at macro inputs" [dict get $holds
 puts $report [format "%-34s %8d" "hold buffers at scan inputs" [dict get $holds scan]]
 puts $report [format "%-34s %8d" "hold buffers at ports" [dict get $holds port]]
 puts $report [format "%-34s %8d" "hold buffers at other logic" [dict get $holds logic]]
+puts $report [format "%-34s %8d" "spare cells, all" $spare_count]
+puts $report [format "%-34s %8d" "spare flops" [dict get $spares flops]]
+puts $report [format "%-34s %8d" "spare gates" [dict get $spares gates]]
+puts $report [format "%-34s %8d" "spare clock gates" [dict get $spares clock_gates]]
+puts $report [format "%-34s %8d" "spare tie cells" [dict get $spares ties]]
 close $report
 utl::info FLW 970 "Placed cells [dict get $counts logic], of which hold buffers\
-  [tcl::mathop::+ {*}[dict values $holds]] ([dict get $holds macro] at macro inputs)."
+  [tcl::mathop::+ {*}[dict values $holds]] ([dict get $holds macro] at macro inputs)\
+  and spare cells $spare_count."

@@ -40,9 +40,10 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PORT_DRIVER_SLOW) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PORT_DRIVER_FAST) $(MACRO_LIBS)
 
-# Leakage recovery swaps cells to their RVT twins, so that variant reads
-# every flavour, and the port drivers come with the RVT libraries.
-ifeq ($(FLOW_VARIANT),leak)
+# Leakage recovery swaps cells to their RVT twins, so that variant and
+# the ECO on its database read every flavour, and the port drivers come
+# with the RVT libraries.
+ifneq ($(filter leak eco1,$(FLOW_VARIANT)),)
 export ASAP7_USE_VT    = LVT SLVT RVT
 PORT_DRIVER_SLOW       =
 PORT_DRIVER_FAST       =
@@ -112,7 +113,9 @@ export MACRO_ROWS_HALO_Y             = 2
 # ----------------------------------------------------------------------
 
 export POST_FLOORPLAN_TCL            = $(LAYOUT_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/scan_stitch.tcl
+export SPARE_CELLS_TCL               = $(LAYOUT_DIR)/spare_cells.tcl
+export SPARE_GATES_TCL               = $(LAYOUT_DIR)/spare_gates.tcl
 export POST_RESIZE_TCL               = $(LAYOUT_DIR)/scan_enable.tcl
 export KEEP_PORT_NETS               ?= 0
 

@@ -18,6 +18,9 @@ foreach scene {slow fast} {
 
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
+
+source $::env(SPARE_GATES_TCL)
+open_spare_gates
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -49,6 +52,24 @@ remove_fillers
 global_route -start_incremental
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
+
+# The repair can leave an endpoint under the margin (RSZ-0064), such as a
+# bin read enable behind an input port that the grade keeps from repair.
+# Each such endpoint gets one buffer ahead of its own pin, where setup
+# keeps its margin with the buffer's delay at the slow corner.
+set mended 0
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+                -sort_by_slack -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  if {[get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack] < $setup_margin + 20} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+    -buffer_name hold_pin_$mended -net_name hold_pin_${mended}_net
+  incr mended
+}
+utl::info FLW 994 "$mended endpoints under the hold margin got a buffer at the pin."
+close_spare_gates
 
 set added {}
 foreach inst [$block getInsts] {

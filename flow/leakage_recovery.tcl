@@ -20,6 +20,9 @@ foreach scene {slow fast} {
 
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
+
+source $::env(SPARE_GATES_TCL)
+open_spare_gates
 set_propagated_clock [all_clocks]
 
 set db    [ord::get_db]
@@ -87,8 +90,32 @@ foreach arrival [list $core_clock $cfg_clock] {
   }
 }
 
+# The read path of the register file keeps its flavours as well. A change
+# of the register map is the likeliest late change, and it reads the
+# access register and ends at the answer register of cfg_regs, where a
+# metal-only change can add gates and wire but swap no flavour. The first
+# change (ECO-1) cost those paths up to 80 ps at the recovered mix.
+set read_path [dict create]
+set answer_pins {}
+foreach cell [get_cells -quiet {u_cfg_regs.bridge_rdata*}] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend answer_pins $pin
+    }
+  }
+}
+if {[llength $answer_pins] == 0} {
+  utl::error FLW 975 "The answer register of cfg_regs is not found."
+}
+foreach cell [get_fanin -to $answer_pins -only_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL"} {
+    dict set read_path [$inst getName] 1
+  }
+}
+
 set original [dict create]
-set skipped  [dict create clock 0 physical 0 no_twin 0 dont_touch 0 reference 0]
+set skipped  [dict create spare 0 read_path 0 clock 0 physical 0 no_twin 0 dont_touch 0 reference 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -99,6 +126,11 @@ foreach inst [$block getInsts] {
     dict incr skipped physical
   } elseif {$tag eq "R"} {
     continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    # Spares keep LVT: a metal-only change cannot swap a flavour later.
+    dict incr skipped spare
+  } elseif {[dict exists $read_path [$inst getName]]} {
+    dict incr skipped read_path
   } elseif {[drives_clock $inst]} {
     dict incr skipped clock
   } elseif {[$inst getName] in $reference_flops} {
@@ -112,7 +144,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 970 "[dict size $original] LVT and SLVT cells are candidates;\
-  left alone: [dict get $skipped clock] clock tree cells and gates,\
+  left alone: [dict get $skipped spare] spare cells, [dict get $skipped read_path] of the register file's read path,\
+  [dict get $skipped clock] clock tree cells and gates,\
   [dict get $skipped reference] mean-arrival reference flops,\
   [dict get $skipped dont_touch] dont_touch, [dict get $skipped physical] taps, fill and decap,\
   [dict get $skipped no_twin] without an RVT twin."
@@ -342,4 +375,5 @@ if {$final_setup < $setup_floor || $final_hold < $hold_floor || $electrical} {
   utl::error FLW 975 "The recovered database misses its margins."
 }
 
+close_spare_gates
 write_db $::env(ECO_OUT)

@@ -16,17 +16,15 @@ set band_height  5.4
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ----------------------------------------------------------------------
-# First placement
+# Spare cells
 # ----------------------------------------------------------------------
 
-# The chains follow the cells' places. The stock step skips its placement
-# without ports when every pin is placed already, as the pin script does,
-# and the cells then all stand at the origin. That placement is run here.
-if {[all_pins_placed]} {
-  global_placement -skip_io -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
+# The hook runs after the global placement, so that the spare islands and
+# the chains follow the places that the cells keep. The islands are
+# placed before the flops are collected, so that the chains take the
+# spare flops like any other. Detailed placement then legalizes the
+# cells around the fixed islands.
+source $::env(SPARE_CELLS_TCL)
 
 # ----------------------------------------------------------------------
 # Clock of each scan flop
@@ -214,7 +212,18 @@ set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set previous ""
-  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # The scan input gets a buffer of its own beside its pin, as every other
+  # input has one. The port buffering ahead of this hook passes over the
+  # scan inputs, which the RTL does not read, so hold repair would have
+  # only the port net to buffer, which the 1.25 GHz grade keeps.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set input_buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "scan_in_buffer_${chain}"]
+  [$input_buffer findITerm A] connect [$port getNet]
+  set previous_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$input_buffer findITerm Y] connect $previous_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  place_near $input_buffer [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]
   set position 0
   set group_changes 0
   set chain_wire 0.0

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -35,6 +36,33 @@ LAYERS            = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 WEIGHT_MACRO = "fakeram7_256x256"
 BIN_MACRO    = "fakeregfile_128x64"
+
+# Spare cell islands: the cells of one island by role, and the clock gate
+# of each group with its ties
+SPARE_GROUPS       = ("west", "south", "east", "merge", "grid")
+SPARE_ISLAND       = {
+    "flop0": "SDFH",  "flop1": "SDFH",
+    "nand0": "NAND2", "nand1": "NAND2",
+    "nor0":  "NOR2",  "nor1":  "NOR2",
+    "inv0":  "INV",   "inv1":  "INV",
+    "xor0":  "XOR2",  "aoi0":  "AO22|AOI22",
+    "buf0":  "BUF",
+    "tielo": "TIELO", "tiehi": "TIEHI",
+}
+SPARE_CLOCK        = {"gate": "ICG", "tielo": "TIELO", "tiehi": "TIEHI"}
+
+# ECO-1 takes 11 flops and about 40 gates. Twice over, that is 22 flops in
+# 11 islands, whose 99 gates also cover the 80. The layout places 13
+# islands beside tog_ingress, and all 13 must stay within reach.
+SPARE_NEAR_UNIT    = "u_tog_ingress"
+SPARE_NEAR_UM      = 40.0
+SPARE_NEAR_COUNT   = 13
+
+# Islands stay out of the lane_sum columns, all but the tree_merge ones,
+# which stand between the columns by design.
+LANE_UNIT          = "gen_lane_sum"
+LANE_CLEAR_UM      = 6.0
+LANE_CLEAR_EXEMPT  = ("merge",)
 
 # Port edges, first match wins
 EDGES = [
@@ -575,6 +603,117 @@ def check_chains(report, design, macros, scan_inputs):
     report.item("chain lengths", bool(balanced), f"{', '.join(str(n) for n in lengths)} flops")
 
 
+def check_spares(report, design, macros):
+    dbu = design["dbu"]
+    components = design["components"]
+    island_name = re.compile(rf"spare_({'|'.join(SPARE_GROUPS)})_(\d+)_(\w+)$")
+    clock_name = re.compile(rf"spare_({'|'.join(SPARE_GROUPS)})_clock_(\w+)$")
+
+    def stem(master):
+        return re.sub(r"_ASAP7_75t_(SL|L|R)$", "", master)
+
+    def centre(box):
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    # Names
+    islands = defaultdict(dict)
+    clocks = defaultdict(dict)
+    unknown = []
+    spares = [name for name in components if name.startswith("spare_")]
+    for name in spares:
+        match = clock_name.match(name) or island_name.match(name)
+        if not match:
+            unknown.append(name)
+        elif match.re is clock_name:
+            clocks[match.group(1)][match.group(2)] = name
+        else:
+            islands[(match.group(1), match.group(2))][match.group(3)] = name
+    report.item("spare names", spares and not unknown,
+                (f"{len(spares)} spare cells in {len(islands)} islands and {len(clocks)} clock gate groups"
+                 if spares else "no spare cells (spare_*)")
+                + (f"; names outside the scheme: {', '.join(sorted(unknown)[:4])}" if unknown else ""))
+    if not spares:
+        return
+
+    # Kinds
+    def wrong_cells(cells, wanted, owner):
+        problems = [f"{owner} has no {role}" for role in wanted if role not in cells]
+        problems += [f"{owner} has an extra {role}" for role in cells if role not in wanted]
+        problems += [f"{cells[role]} is {components[cells[role]]['master']}" for role in wanted
+                     if role in cells and not re.fullmatch(rf"({wanted[role]})x\w+", stem(components[cells[role]]["master"]))]
+        return problems
+
+    problems = []
+    for (group, number), cells in sorted(islands.items()):
+        problems += wrong_cells(cells, SPARE_ISLAND, f"spare_{group}_{number}")
+    for group in sorted(set(clocks) | {group for group, _ in islands}):
+        problems += wrong_cells(clocks.get(group, {}), SPARE_CLOCK, f"spare_{group}_clock")
+    report.item("spare islands", not problems,
+                "; ".join(problems[:6]) or f"every island holds the {len(SPARE_ISLAND)} cells of the plan,"
+                f" every group its clock gate and ties")
+
+    count = {group: sum(1 for key in islands if key[0] == group) for group in SPARE_GROUPS}
+    report.item("spare groups", all(count.values()),
+                ", ".join(f"{group} {count[group]}" for group in SPARE_GROUPS) + " islands")
+
+    unfixed = [name for name in spares if components[name]["status"] != "FIXED" or not components[name]["location"]]
+    report.item("spares fixed", not unfixed,
+                f"{len(unfixed)} not FIXED, such as {sorted(unfixed)[0]}" if unfixed else f"all {len(spares)} FIXED")
+    if any(not components[name]["location"] for name in spares):
+        return
+
+    # Island centres
+    centres = {}
+    for key, cells in islands.items():
+        boxes = [box_of(components[name], macros, dbu) for name in cells.values()]
+        centres[key] = centre((min(b[0] for b in boxes), min(b[1] for b in boxes),
+                               max(b[2] for b in boxes), max(b[3] for b in boxes)))
+
+    # Within reach of tog_ingress, from the median of its registers as the
+    # placement script takes it. Its gates spread over most of the core's
+    # width and would pull the centre away.
+    unit = [centre(box_of(c, macros, dbu)) for name, c in components.items()
+            if name.split(".", 1)[0] == SPARE_NEAR_UNIT and c["location"] and c["master"] in macros
+            and c["master"].startswith("SDF")]
+    if not unit:
+        report.item("spares near tog_ingress", False, f"no placed register of {SPARE_NEAR_UNIT}")
+    else:
+        unit_x = sorted(x for x, _ in unit)[len(unit) // 2]
+        unit_y = sorted(y for _, y in unit)[len(unit) // 2]
+        near = sorted(key for key, (x, y) in centres.items() if math.hypot(x - unit_x, y - unit_y) <= SPARE_NEAR_UM)
+        by_group = defaultdict(int)
+        for group, _ in near:
+            by_group[group] += 1
+        report.item("spares near tog_ingress", len(near) >= SPARE_NEAR_COUNT,
+                    f"{len(near)} islands within {SPARE_NEAR_UM:.0f} um of its registers' centre"
+                    f" ({unit_x:.1f}, {unit_y:.1f}),"
+                    f" at least {SPARE_NEAR_COUNT}: " + ", ".join(f"{group} {n}" for group, n in sorted(by_group.items())))
+
+    # Out of the lane_sum columns
+    lanes = [centre(box_of(c, macros, dbu)) for name, c in components.items()
+             if name.startswith(LANE_UNIT) and c["location"] and c["master"] in macros]
+    closest = {}
+    for key, (x, y) in centres.items():
+        if key[0] in LANE_CLEAR_EXEMPT or not lanes:
+            continue
+        closest[key] = min(math.hypot(x - lane_x, y - lane_y) for lane_x, lane_y in lanes)
+    inside = sorted(f"spare_{group}_{number} ({distance:.1f} um)"
+                    for (group, number), distance in closest.items() if distance < LANE_CLEAR_UM)
+    if not lanes:
+        report.item("spares off lane_sum", False, f"no placed cell of {LANE_UNIT}")
+    else:
+        report.item("spares off lane_sum", not inside,
+                    f"lane_sum cells within {LANE_CLEAR_UM:.0f} um of " + ", ".join(inside[:6]) if inside else
+                    f"nearest lane_sum cell {min(closest.values()):.1f} um from an island centre,"
+                    f" {' and '.join(LANE_CLEAR_EXEMPT)} islands excepted")
+
+    placed = sum(1 for c in components.values()
+                 if c["master"] in macros and c["master"] not in (WEIGHT_MACRO, BIN_MACRO)
+                 and not re.match(r"(TAPCELL|FILLER|DECAP)", c["master"]))
+    print(f"INFO spare cells {len(spares)} of {placed} placed cells ({100 * len(spares) / placed:.2f} %),"
+          f" {sum(1 for name in spares if components[name]['master'].startswith('SDF'))} spare flops")
+
+
 def check_layers(report, config):
     low, high = config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER")
     ok = low in LAYERS and high == TOP_LAYER
@@ -667,6 +806,7 @@ def main():
         check_keepouts(report, design, macros, placed_macros)
     scan_inputs = check_pins(report, design, core)
     check_chains(report, design, macros, scan_inputs)
+    check_spares(report, design, macros)
     check_layers(report, config)
     check_bands(report, design, ordered, boxes, via_layers)
 

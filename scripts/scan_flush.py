@@ -23,6 +23,7 @@ MACRO_MODELS  = [os.path.join(ROOT, "macros", name + ".v") for name in MACROS]
 PERIOD_NS     = 10.0
 BENCH_TOP     = "scan_flush_tb"
 TRACE_DEPTH   = 32
+SPARE_FLOP    = re.compile(r"(spare_\w+_\d+)_(flop\d+)$")
 
 
 class CannotRun(Exception):
@@ -157,6 +158,20 @@ class Graph:
         found = self.comes_from(self.pin(source[0], "A"), port, depth + 1)
         return None if found is None else found ^ self.step(source[0])
 
+    def clock_gate(self, inst):
+        """Clock gate whose output reaches a flop's clock through buffers and inverters"""
+        net = self.pin(inst, "CLK")
+        for _ in range(TRACE_DEPTH):
+            source = self.driver.get(net)
+            if source is None:
+                return None
+            if self.master(source[0]).startswith("ICG"):
+                return source[0]
+            if self.step(source[0]) is None:
+                return None
+            net = self.pin(source[0], "A")
+        return None
+
     def reaches(self, net, ports, depth=0):
         """The port that a net drives through buffers and inverters, and the inversions between."""
         for port in ports:
@@ -192,18 +207,23 @@ def trace_chain(graph, chain, outputs):
     net = graph.canonical(f"scan_in[{chain}]")
     flops = latches = inversions = 0
     seen = set()
+    members = []
     while True:
         following = graph.scan_loads(net, outputs)
         if len(following) != 1:
-            return {"flops": flops, "problem": f"branches or stops after {flops} flops ({len(following)} scan loads)"}
+            return {"flops": flops, "members": members,
+                    "problem": f"branches or stops after {flops} flops ({len(following)} scan loads)"}
         kind, inst, inverted, port = following[0]
         inversions += inverted
         if kind == "out":
             problem = None if port == f"scan_out[{chain}]" else f"ends at {port}"
-            return {"flops": flops, "latches": latches, "parity": inversions % 2, "problem": problem, "seen": seen}
+            return {"flops": flops, "latches": latches, "parity": inversions % 2, "problem": problem,
+                    "seen": seen, "members": members}
         if inst in seen:
-            return {"flops": flops, "problem": f"loops back to {inst}"}
+            return {"flops": flops, "members": members, "problem": f"loops back to {inst}"}
         seen.add(inst)
+        if kind == "flop":
+            members.append(inst)
         if kind == "latch":
             latches += 1
             net = graph.pin(inst, "Q")
@@ -214,6 +234,85 @@ def trace_chain(graph, chain, outputs):
         else:
             flops += 1
             net = graph.pin(inst, "Q")
+
+
+# ----------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------
+
+def tie_level(graph, net):
+    source = graph.driver.get(net) if net else None
+    if source is None:
+        return "open"
+    master = graph.master(source[0])
+    if master.startswith("TIELO"):
+        return "tied low"
+    if master.startswith("TIEHI"):
+        return "tied high"
+    return f"from {source[0]}"
+
+
+def report_spares(graph, instances, traced):
+    """Prints each spare flop's chain and place, and the spare clock gates; returns the failures"""
+    spares = sorted(name for name, (master, _) in instances.items()
+                    if master.startswith("SDF") and SPARE_FLOP.match(name))
+    where = {}
+    for chain, result in enumerate(traced):
+        for place, inst in enumerate(result["members"], start=1):
+            where[inst] = (chain, place)
+    on_chain = [name for name in spares if name in where]
+    islands = {}
+    for name in spares:
+        island, role = SPARE_FLOP.match(name).groups()
+        islands.setdefault(island, {})[role] = name
+    print(f"{len(spares)} spare scan flops in {len(islands)} islands, {len(on_chain)} on a chain")
+    if not spares:
+        return []
+
+    roles = sorted({role for flops in islands.values() for role in flops})
+    print(f"{'spare island':<18}" + "".join(f" {role + ' chain, place':>19}" for role in roles))
+    for island in sorted(islands):
+        cells = []
+        for role in roles:
+            name = islands[island].get(role)
+            if name is None:
+                cells.append("-")
+            elif name in where:
+                cells.append(f"{where[name][0]}, {where[name][1]}")
+            else:
+                cells.append("none")
+        print(f"{island:<18}" + "".join(f" {cell:>19}" for cell in cells))
+
+    # Spare clock gates
+    gates = {}
+    failures = []
+    for name in spares:
+        gate = graph.clock_gate(name)
+        if gate is None or not re.fullmatch(r"spare_\w+_clock_gate", gate):
+            failures.append(f"{name} is clocked by {gate or 'no clock gate'}, not a spare clock gate")
+        else:
+            gates.setdefault(gate, []).append(name)
+    print(f"{'spare clock gate':<24} {'flops':>5}  {'enable':<10} test enable")
+    for gate in sorted(gates):
+        enable = tie_level(graph, graph.pin(gate, "ENA"))
+        test = graph.pin(gate, "SE")
+        on_scan_enable = test is not None and graph.comes_from(test, "scan_en") == 0
+        if not on_scan_enable:
+            failures.append(f"{gate} takes its test enable from {test or 'nothing'}, not scan_en")
+        print(f"{gate:<24} {len(gates[gate]):>5}  {enable:<10} {'scan_en' if on_scan_enable else 'not scan_en'}")
+
+    # A flop whose scan input is tied or open was never stitched. The others
+    # sit behind a break in their chain.
+    left_out = [name for name in spares if name not in where]
+    if left_out:
+        levels = {name: tie_level(graph, graph.pin(name, "SI")) for name in left_out}
+        unstitched = [name for name in left_out if not levels[name].startswith("from")]
+        behind = [name for name in left_out if name not in unstitched]
+        parts = [f"{name} with SI {levels[name]}" for name in unstitched[:6]]
+        if behind:
+            parts.append(f"{len(behind)} behind a break in their chain, such as {behind[0]}")
+        failures.append(f"{len(left_out)} spare flops on no chain: {'; '.join(parts)}")
+    return failures
 
 
 # ----------------------------------------------------------------------
@@ -354,6 +453,9 @@ def main():
         if result["problem"]:
             failed = True
             print(f"FAIL chain {chain}: {result['problem']}")
+    for problem in report_spares(graph, instances, traced):
+        failed = True
+        print(f"FAIL {problem}")
     if failed:
         print("SCAN FLUSH FAIL")
         return 1
@@ -395,7 +497,7 @@ def main():
         raise CannotRun(f"the simulation did not finish (exit {status}, {len(samples)} of {cycles} samples), see {log_path}")
 
     # Compare
-    print(f"{'chain':>5} {'flops':>6} {'lockups':>7} {'parity':>6} {'first known':>11}  result")
+    print(f"{'chain':>5} {'flops':>6} {'spares':>6} {'lockups':>7} {'parity':>6} {'first known':>11}  result")
     for chain, result in enumerate(traced):
         length, parity = result["flops"], result["parity"]
         bits = [samples[cycle][chains - 1 - chain] for cycle in range(cycles)]
@@ -408,7 +510,8 @@ def main():
                 mismatches.append(f"cycle {cycle} gave {bits[cycle]}, not {expected}")
         verdict = "pass" if not mismatches else f"FAIL {len(mismatches)} bits wrong, first at {mismatches[0]}"
         failed |= bool(mismatches)
-        print(f"{chain:>5} {length:>6} {result['latches']:>7} {'odd' if parity else 'even':>6} "
+        spares = sum(1 for inst in result["members"] if SPARE_FLOP.match(inst))
+        print(f"{chain:>5} {length:>6} {spares:>6} {result['latches']:>7} {'odd' if parity else 'even':>6} "
               f"{'-' if first_known is None else first_known:>11}  {verdict}")
     print("SCAN FLUSH FAIL" if failed else "SCAN FLUSH PASS")
     return 1 if failed else 0

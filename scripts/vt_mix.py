@@ -30,9 +30,21 @@ FLOW_GROUPS = [
     ("repair buffers",  r"(rebuffer|split|load_slew)\d+"),
     ("port buffers",    r"(input|output)\d+"),
     ("scan",            r"scan_\w+"),
+    ("spare cells",     r"spare_\w+"),
 ]
 TOP_ROW    = "top level"
 OTHER_ROW  = "other"
+
+# Spare cells are placed cells and count in the mix. They must all stay
+# LVT, because a metal-only change cannot swap a flavour afterwards.
+SPARE        = r"spare_\w+"
+SPARE_VT     = "LVT"
+SPARE_KINDS  = [
+    ("flop",        r"SDF"),
+    ("clock gate",  r"ICG"),
+    ("tie",         r"TIE(LO|HI)"),
+    ("gate",        r""),
+]
 
 
 class CannotRun(Exception):
@@ -90,6 +102,12 @@ def group(instance, design):
     return OTHER_ROW
 
 
+def spare_kind(master):
+    """Kind of a spare cell and its cell name without the flavour"""
+    cell = re.sub(r"_ASAP7_75t_(SL|L|R)$", "", master)
+    return next(name for name, pattern in SPARE_KINDS if re.match(pattern, cell)), cell
+
+
 def row_order(rows):
     """Units in name order with lane indices as numbers, then the fixed rows"""
     fixed = [TOP_ROW] + [name for name, _ in FLOW_GROUPS] + [OTHER_ROW]
@@ -103,6 +121,7 @@ def tally(path):
     design, pairs = components(path)
     overall = {name: 0 for name in FLAVOURS.values()}
     by_row = {}
+    spares = {}
     left_out = {"physical": 0, "macro": 0}
     for instance, master in pairs:
         flavour = kind(master)
@@ -112,9 +131,27 @@ def tally(path):
         overall[flavour] += 1
         row = by_row.setdefault(group(instance, design), {name: 0 for name in FLAVOURS.values()})
         row[flavour] += 1
+        if re.fullmatch(SPARE, instance):
+            counts = spares.setdefault(spare_kind(master), {name: 0 for name in FLAVOURS.values()})
+            counts[flavour] += 1
     if sum(overall.values()) == 0:
         raise CannotRun("no standard cells")
-    return {"design": design, "overall": overall, "rows": by_row, "left_out": left_out}
+    return {"design": design, "overall": overall, "rows": by_row, "left_out": left_out, "spares": spares}
+
+
+def spare_order(spares):
+    """(kind, cell) keys by the kinds' order, then by cell"""
+    rank = {name: index for index, (name, _) in enumerate(SPARE_KINDS)}
+    return sorted(spares, key=lambda key: (rank[key[0]], key[1]))
+
+
+def spare_totals(mix):
+    """Spare cells by flavour"""
+    totals = {name: 0 for name in FLAVOURS.values()}
+    for counts in mix["spares"].values():
+        for flavour, count in counts.items():
+            totals[flavour] += count
+    return totals
 
 
 def limits(after_recovery):
@@ -164,6 +201,26 @@ def main():
         cells = sum(flavours.values())
         print(f"{row:<20} {cells:>7} {flavours['SLVT']:>7} {flavours['LVT']:>7} {flavours['RVT']:>7} "
               f"{100 * flavours['SLVT'] / cells:>7.2f} {100 * flavours['RVT'] / cells:>7.2f}")
+
+    # Spare cells
+    print()
+    spares = spare_totals(mix)
+    spare_count = sum(spares.values())
+    off_flavour = spare_count - spares[SPARE_VT]
+    failed |= off_flavour > 0
+    if spare_count:
+        verdict = f"all {SPARE_VT}  pass" if not off_flavour else f"{off_flavour} not {SPARE_VT}  FAIL"
+        print(f"spare cells {spare_count} ({100 * spare_count / total:.2f} % of cells), {verdict}")
+        print(f"{'kind':<11} {'cell':<10} {'cells':>6} {'SLVT':>6} {'LVT':>6} {'RVT':>6}")
+        for key in spare_order(mix["spares"]):
+            flavours = mix["spares"][key]
+            print(f"{key[0]:<11} {key[1]:<10} {sum(flavours.values()):>6} {flavours['SLVT']:>6} "
+                  f"{flavours['LVT']:>6} {flavours['RVT']:>6}")
+        others = total - spare_count
+        print(f"without the spare cells: {others} cells, "
+              + ", ".join(f"{name} {100 * (counts[name] - spares[name]) / others:.2f} %" for name in bounds))
+    else:
+        print("spare cells 0")
 
     print("VT MIX FAIL" if failed else "VT MIX PASS")
     return 1 if failed else 0

@@ -257,7 +257,7 @@ def report(args, data):
     left = mix["before"]["left_out"]
     out += [section(2, "Cells by flavour"),
             paragraph("Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the",
-                      "netlist counts, tie cells included, while taps, fill and decap",
+                      "netlist counts, tie cells and spare cells included, while taps, fill and decap",
                       f"({left['physical']:,} before recovery) and the {left['macro']} macros are left out.",
                       "The following table gives the count of each flavour and its share of the cells.")]
     bounds = vt_mix.limits(True)
@@ -284,11 +284,44 @@ def report(args, data):
         f"{verdict(slvt['after'] <= vt_mix.SLVT_MAX)} after it. The RVT target is",
         f"{verdict(rvt_after >= vt_mix.RVT_MIN_RECOVERED)} after recovery."))
 
+    # Spare cells
+    spares = {role: vt_mix.spare_totals(mix[role]) for role in ROLES}
+    spare_count = {role: sum(spares[role].values()) for role in ROLES}
+    out.append(section(3, "Spare cells"))
+    if not any(spare_count.values()):
+        out.append(paragraph("Neither database holds spare cells (instances named spare_*)."))
+    else:
+        out.append(paragraph(
+            "The spare cells are placed in LVT, and leakage recovery leaves them, because a",
+            "metal-only change cannot swap a flavour afterwards. They count as placed cells in",
+            "the tables above. The following table lists them by kind and flavour."))
+        keys = vt_mix.spare_order(set(mix["before"]["spares"]) | set(mix["after"]["spares"]))
+        empty = {flavour: 0 for flavour in FLAVOURS}
+        rows = [[kind, cell] + [f"{mix[role]['spares'].get((kind, cell), empty)[flavour]:,}"
+                                for role in ROLES for flavour in FLAVOURS] for kind, cell in keys]
+        rows.append(["All", ""] + [f"{spares[role][flavour]:,}" for role in ROLES for flavour in FLAVOURS])
+        out += [table(["Kind", "Cell", "SLVT", "LVT", "RVT", "SLVT", "LVT", "RVT"], rows,
+                      spans=[(labels["before"], 2, 4), (labels["after"], 5, 7)]), ""]
+        off = {role: spare_count[role] - spares[role][vt_mix.SPARE_VT] for role in ROLES}
+        if not any(off.values()):
+            flavour_text = f"All of them are {vt_mix.SPARE_VT} in both databases."
+        else:
+            flavour_text = (f"Of them, {off['before']:,} before recovery and {off['after']:,} after it are not "
+                            f"{vt_mix.SPARE_VT}, against the rule that every spare cell stays {vt_mix.SPARE_VT}.")
+        others = total["after"] - spare_count["after"]
+        out.append(paragraph(
+            f"The spare cells are {share(spare_count['before'], total['before'])} of the cells before",
+            f"recovery and {share(spare_count['after'], total['after'])} after it. {flavour_text}",
+            f"The RVT share after recovery is {share(mix['after']['overall']['RVT'], total['after'])}",
+            "of all cells and would be",
+            f"{share(mix['after']['overall']['RVT'] - spares['after']['RVT'], others)} of the cells without",
+            "the spare cells. The RVT target counts them, as it counts every placed cell."))
+
     # Cells by unit
-    out += [section(3, "Cells by unit"),
+    out += [section(4, "Cells by unit"),
             paragraph("The following table splits the counts by top-level unit. Cells that the flow",
-                      "added form rows by kind. The row top level holds the tie cells and the cells",
-                      "that synthesis left without a unit in their name.")]
+                      "added form rows by kind, the spare cells among them. The row top level holds",
+                      "the tie cells and the cells that synthesis left without a unit in their name.")]
     names = vt_mix.row_order(set(mix["before"]["rows"]) | set(mix["after"]["rows"]))
     empty = {flavour: 0 for flavour in FLAVOURS}
     rows = []
@@ -303,7 +336,7 @@ def report(args, data):
                   spans=[(labels["before"], 1, 3), (labels["after"], 4, 7)]), ""]
 
     # Leakage
-    out += [section(4, "Leakage"),
+    out += [section(5, "Leakage"),
             paragraph("The following table gives the leakage of the same databases in uW, at TT and,",
                       "for reference, at SS. The macro figures rest on the typical-only model of the",
                       "SRAMs and are estimates at both corners.")]
@@ -326,7 +359,7 @@ def report(args, data):
 
     # Method
     conditions = data["conditions"]
-    out += [section(5, "Method"),
+    out += [section(6, "Method"),
             paragraph(f"Each database was read into {data['tool']} from its DEF and the SPEF that the",
                       "flow extracted, with the kit's NLDM Liberty of all three flavours at each corner",
                       "and the macros' own Liberty. The following table gives the nominal conditions",
