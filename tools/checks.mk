@@ -44,6 +44,15 @@ define expect_failure
 	else echo "expected exit status 1 on the bad input, got $$status"; exit 1; fi
 endef
 
+# As expect_failure, and the output in $(3) must also name the rule that
+# the case breaks, $(2), so that a check failing for another reason does
+# not pass here.
+define expect_failure_on
+	@$(1) > $(3) 2>&1; status=$$?; cat $(3); \
+	if [ $$status -eq 1 ] && grep -q '$(2)' $(3); then echo "failed on its bad input, as it must"; \
+	else echo "expected exit status 1 and '$(2)' on the bad input, got $$status"; exit 1; fi
+endef
+
 # Edits a copy of the routed DEF with a case of tests/cases into $(2)
 define bad_def
 	mkdir -p $(dir $(2))
@@ -63,6 +72,14 @@ check-scan-bad:
 	$(call bad_def,open_clock_gate_test_enable,$(CHECK_DIR)/scan-bad/$(DESIGN).def)
 	$(call expect_failure,python3 scripts/scan_flush.py --def $(CHECK_DIR)/scan-bad/$(DESIGN).def \
 	  --work $(CHECK_DIR)/scan-bad)
+
+# A spare flop whose scan input is tied, off every chain
+.PHONY: check-scan-spare-bad
+
+check-scan-spare-bad:
+	$(call bad_def,spare_flop_off_chain,$(CHECK_DIR)/scan-spare-bad/$(DESIGN).def)
+	$(call expect_failure_on,python3 scripts/scan_flush.py --def $(CHECK_DIR)/scan-spare-bad/$(DESIGN).def \
+	  --work $(CHECK_DIR)/scan-spare-bad,spare flops on no chain,$(CHECK_DIR)/scan-spare-bad/flush.log)
 
 # ----------------------------------------------------------------------
 # Unknown control outputs after reset
@@ -95,6 +112,20 @@ check-vt-bad:
 # The database after leakage recovery, named by the caller
 check-vt-recovered:
 	python3 scripts/vt_mix.py --after-recovery $(CHECK_RECOVERED_DEF)
+
+# The recovered database with its spare cells in RVT. It is the grade's
+# own unless the caller names another.
+.PHONY: check-vt-spare-bad
+
+check-vt-spare-bad: CHECK_RECOVERED_DEF ?= $(LEAK_DIR)/$(DESIGN).def
+check-vt-spare-bad:
+	mkdir -p $(CHECK_DIR)/vt-spare-bad
+	test -f $(CHECK_RECOVERED_DEF) || { echo "missing $(CHECK_RECOVERED_DEF)"; exit 1; }
+	sed -f tests/cases/rvt_spare_cells.sed $(CHECK_RECOVERED_DEF) > $(CHECK_DIR)/vt-spare-bad/$(DESIGN).def
+	! cmp -s $(CHECK_RECOVERED_DEF) $(CHECK_DIR)/vt-spare-bad/$(DESIGN).def || \
+	  { echo "tests/cases/rvt_spare_cells.sed changed nothing"; exit 1; }
+	$(call expect_failure_on,python3 scripts/vt_mix.py --after-recovery \
+	  $(CHECK_DIR)/vt-spare-bad/$(DESIGN).def,not LVT  FAIL,$(CHECK_DIR)/vt-spare-bad/vt_mix.log)
 
 # ----------------------------------------------------------------------
 # Clock trees and macro clock offset
@@ -131,6 +162,25 @@ check-utilization:
 check-utilization-bad:
 	$(call bad_def,shrunk_core,$(CHECK_DIR)/utilization-bad/$(DESIGN).def)
 	$(call expect_failure,python3 scripts/utilization.py --final $(CHECK_DIR)/utilization-bad/$(DESIGN).def)
+
+# ----------------------------------------------------------------------
+# Spare islands in the placed design
+# ----------------------------------------------------------------------
+
+# The floorplan check as make check-floorplan runs it, on a copy of the
+# placed DEF with one island left unfixed. The placed DEF is read as it
+# stands and never rebuilt here.
+.PHONY: check-floorplan-spare-bad
+
+check-floorplan-spare-bad: CHECK_PLACED_DEF ?= $(PLACED_DEF)
+check-floorplan-spare-bad:
+	mkdir -p $(CHECK_DIR)/floorplan-spare-bad
+	test -f $(CHECK_PLACED_DEF) || { echo "missing $(CHECK_PLACED_DEF)"; exit 1; }
+	sed -f tests/cases/unfixed_spare_island.sed $(CHECK_PLACED_DEF) > $(CHECK_DIR)/floorplan-spare-bad/$(DESIGN).def
+	! cmp -s $(CHECK_PLACED_DEF) $(CHECK_DIR)/floorplan-spare-bad/$(DESIGN).def || \
+	  { echo "tests/cases/unfixed_spare_island.sed changed nothing"; exit 1; }
+	$(call expect_failure_on,python3 scripts/check_floorplan.py --def $(CHECK_DIR)/floorplan-spare-bad/$(DESIGN).def \
+	  --config flow/config.mk --netlist $(SYNTH_NETLIST),FAIL spares fixed,$(CHECK_DIR)/floorplan-spare-bad/check.log)
 
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist
@@ -281,3 +331,22 @@ check-own check-own-bad:
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Equivalence of the ECO netlist with its spare map
+# ----------------------------------------------------------------------
+
+# A map with the polarity of one spare flop flipped must fail as a
+# difference. The ECO variables are set by the Makefile after this file
+# is read, so the target names no prerequisites.
+.PHONY: equivalence-eco1-bad
+
+equivalence-eco1-bad:
+	mkdir -p $(ECO1_DIR)/equivalence-bad
+	test -f $(ECO1_MAP) || { echo "missing $(ECO1_MAP)"; exit 1; }
+	sed -f tests/cases/flipped_spare_polarity.sed $(ECO1_MAP) > $(ECO1_DIR)/equivalence-bad/spare_map.txt
+	! cmp -s $(ECO1_MAP) $(ECO1_DIR)/equivalence-bad/spare_map.txt || \
+	  { echo "tests/cases/flipped_spare_polarity.sed changed nothing"; exit 1; }
+	$(call expect_failure,python3 tools/eqcheck.py --top $(DESIGN) --netlist $(ECO1_NETLIST) \
+	  --stages $(ECO1_SYNTH_DIR)/stages --map $(ECO1_DIR)/equivalence-bad/spare_map.txt \
+	  --out $(ECO1_DIR)/equivalence-bad/run --threads $(THREADS) $(ECO1_RTL_FILES))

@@ -17,6 +17,11 @@ SCAN_ENABLE  = "scan_en"
 SCAN_OUTPUTS = ["scan_out"]
 OPEN_KINDS   = {"x", "undriven", "full_case", "parallel_case"}
 
+# Cells that bring a mapped register out to a port of its own
+MAP_PORT     = "eqmap_{index}"
+MAP_BUFFER   = "BUFx2_ASAP7_75t_L"
+MAP_INVERTER = "INVx1_ASAP7_75t_L"
+
 # Only eqcheck's own verdict of a difference exits with 1. A check that
 # could not decide (no answer, a refused input, a crash) exits with 2, so
 # that a run on a bad netlist can tell the two apart.
@@ -67,6 +72,127 @@ def strip_outputs(text, top, names):
 
 
 # ----------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------
+
+# One line for each flop that stands for a register of the RTL under a
+# name of its own, such as a spare flop used by a metal-only change:
+#   <instance in the netlist>  <RTL register>  <true|inverted>
+# where inverted means that the flop holds the complement of the register.
+def read_map(path):
+    entries = []
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 3 or fields[2] not in ("true", "inverted"):
+                stop("%s:%d: not an entry of instance, register and true or inverted: %s"
+                     % (path, number, line.strip()))
+            entries.append({"instance": fields[0], "register": fields[1],
+                            "inverted": fields[2] == "inverted"})
+    if not entries:
+        stop(path + ": no entries")
+    for key in ("instance", "register"):
+        names = [entry[key] for entry in entries]
+        twice = sorted({name for name in names if names.count(name) > 1})
+        if twice:
+            stop(path + ": mapped more than once: " + " ".join(twice))
+    return entries
+
+
+def flop_output(text, instance):
+    escaped = re.escape(instance.lstrip("\\"))
+    found = list(re.finditer(r"^\s*\S+\s+\\?" + escaped + r"\s*\((.*?)\);", text, re.M | re.S))
+    if len(found) != 1:
+        stop("map: the netlist has %s instance %s" % ("no" if not found else "more than one", instance))
+    pin = re.search(r"\.QN\(\s*(\\\S+\s|[^\s()]+)\s*\)", found[0].group(1))
+    if not pin:
+        stop("map: instance " + instance + " has no QN output")
+    return pin.group(1).strip()
+
+
+def reference_bit(text, register):
+    widths = {}
+    for match in re.finditer(r"^\s*wire\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", text, re.M):
+        widths[match.group(3).lstrip("\\")] = (match.group(1), match.group(2))
+    if widths.get(register) == (None, None):
+        return "\\" + register + " "
+    word = re.fullmatch(r"(.+)\[(\d+)\]", register)
+    if word and word.group(1) in widths and widths[word.group(1)][0] is not None:
+        low, high = sorted(int(bound) for bound in widths[word.group(1)])
+        if low <= int(word.group(2)) <= high:
+            return "\\" + word.group(1) + " [" + word.group(2) + "]"
+    stop("map: the reference has no register " + register)
+
+
+# The ladder of the hints names, for each register of the RTL, the flop
+# that holds it and the polarity of the pin that is read. A mapped
+# register is moved to its flop's QN, which is inverted unless the flop
+# holds the complement.
+def remap_ladder(path, entries, netlist):
+    if not os.path.isfile(path):
+        stop("map: the hints hold no ladder.txt")
+    with open(path) as ladder:
+        lines = ladder.read().splitlines()
+    by_source = {}
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if len(fields) == 6 and not line.startswith("#"):
+            by_source[fields[0].replace("/", ".")] = index
+    for entry in entries:
+        index = by_source.get(entry["register"])
+        if index is None:
+            stop("map: synthesis has no register " + entry["register"])
+        fields = lines[index].split("\t")
+        if fields[1] != "kept":
+            stop("map: register " + entry["register"] + " is " + fields[1] + " in synthesis")
+        fields[2:5] = [entry["instance"].lstrip("\\"), "QN", "same" if entry["inverted"] else "inverted"]
+        lines[index] = "\t".join(fields)
+    with open(path, "w") as ladder:
+        ladder.write("\n".join(lines) + "\n")
+
+    # A kept register that is neither in the netlist nor in the map leaves
+    # the ladder unused, and the search alone seldom decides the design.
+    instances = set(match.group(1).lstrip("\\")
+                    for match in re.finditer(r"^\s*\S+\s+(\\\S+|\w+)\s*\(", netlist, re.M))
+    missing = [fields[0] for fields in (lines[index].split("\t") for index in by_source.values())
+               if fields[1] == "kept" and fields[2].replace("/", ".") not in instances]
+    if missing:
+        print("eqcheck.py: %d kept registers have no flop in the netlist and no map entry: %s"
+              % (len(missing), " ".join(missing[:20])))
+
+
+def add_ports(text, top, names, body):
+    header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        stop("map: no module " + top + " in the reference")
+    end = text.index("endmodule", header.end())
+    for name in names:
+        if re.search(r"\b" + name + r"\b", text):
+            stop("map: the name " + name + " is taken")
+    declarations = "".join("  output %s;\n  wire %s;\n" % (name, name) for name in names)
+    return (text[:header.end(1)] + ", " + ", ".join(names) + text[header.end(1):header.end()] + "\n"
+            + declarations + text[header.end():end] + body + text[end:])
+
+
+# Each mapped register also becomes an output of both designs, so the
+# proof holds the map itself and a wrong flop or polarity is a difference.
+def map_registers(entries, reference, candidate, top):
+    names = [MAP_PORT.format(index=index) for index in range(len(entries))]
+    reference_body = ""
+    candidate_body = ""
+    for name, entry in zip(names, entries):
+        reference_body += "  assign %s = %s;\n" % (name, reference_bit(reference, entry["register"]))
+        output = flop_output(candidate, entry["instance"])
+        cell = MAP_BUFFER if entry["inverted"] else MAP_INVERTER
+        candidate_body += " %s %s_cell (.A(%s ), .Y(%s));\n" % (cell, name, output, name)
+        print("eqcheck.py: port %s compares %s with %s (%s)"
+              % (name, entry["register"], entry["instance"], "inverted" if entry["inverted"] else "true"))
+    return add_ports(reference, top, names, reference_body), add_ports(candidate, top, names, candidate_body)
+
+
+# ----------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------
 
@@ -109,6 +235,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=600)
+    parser.add_argument("--map", help="flops that stand for RTL registers under other names")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -118,6 +245,7 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(inputs)
     libs = libraries()
+    entries = read_map(args.map) if args.map else []
 
     # Reference from the RTL
     command = ["gatesyn", "ref", "--top", args.top, "-o", os.path.join(inputs, "ref.v"),
@@ -141,9 +269,16 @@ def main():
     # Candidate and hints
     with open(args.netlist) as netlist:
         text = strip_outputs(netlist.read(), args.top, SCAN_OUTPUTS)
+    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    if entries:
+        with open(os.path.join(inputs, "ref.v")) as reference:
+            reference_text = reference.read()
+        reference_text, text = map_registers(entries, reference_text, text, args.top)
+        with open(os.path.join(inputs, "ref.v"), "w") as reference:
+            reference.write(reference_text)
+        remap_ladder(os.path.join(inputs, "stages", "ladder.txt"), entries, text)
     with open(os.path.join(inputs, "netlist.v"), "w") as candidate:
         candidate.write(text)
-    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
     write_job(os.path.join(out, "job.yaml"), args.top, libs, args.threads, args.budget)
     with open(os.path.join(out, "run.log"), "w") as log:

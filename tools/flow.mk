@@ -98,3 +98,10 @@ define run_equivalence
 	  --stages $(SYNTH_DIR)/stages --out $(EQUIV_DIR) --threads $(THREADS) \
 	  $(RTL_FILES)
 endef
+
+# The same job for a netlist whose flops stand for RTL registers under
+# other names: $(1) netlist, $(2) stages, $(3) map, $(4) folder, $(5) RTL
+define run_equivalence_map
+	python3 tools/eqcheck.py --top $(DESIGN) --netlist $(1) --stages $(2) --map $(3) \
+	  --out $(4) --threads $(THREADS) $(5)
+endef
