@@ -18,6 +18,11 @@ k. A word accepted in cycle k has its acceptance edge at k + 1, which is edge E0
 of the pipeline. Edges and cycles are those of clk_core unless clk_cfg is
 named.
 
+Two revisions of the slice exist. Revision 1 (release 1.2) has version 0x01 in
+ID[15:8], and revision 2 (release 1.3) has version 0x02. Revision 2 adds the
+long-frame flag of section 6.14 and changes nothing else. Every rule of this
+document holds for both revisions, except where it is marked revision 2.
+
 2 Ports
 =======
 
@@ -149,12 +154,18 @@ s_axi_araddr. They are listed in the following table.
 +=============+===============+========+==============+==============================================+
 | 0x000       | ID            | RO     | 0x5057_0180  | [31:16] 0x5057, [15:8] version 0x01, [7:0]   |
 |             |               |        |              | LANES. The reset value is that of LANES =    |
-|             |               |        |              | 128.                                         |
+|             |               |        |              | 128. Revision 2 has version 0x02 and reads   |
+|             |               |        |              | 0x5057_0280 at LANES = 128.                  |
 +-------------+---------------+--------+--------------+----------------------------------------------+
 | 0x004       | CONTROL       | WO     | none         | [0] WIN_END. Writing 1 issues the window-end |
 |             |               |        |              | command of section 6.4.                      |
+|             |               |        |              | [1] LONG_FRAME_CLEAR, revision 2 only.       |
+|             |               |        |              | Writing 1 clears STATUS.LONG_FRAME (section  |
+|             |               |        |              | 6.14). Revision 1 ignores the bit.           |
 +-------------+---------------+--------+--------------+----------------------------------------------+
 | 0x008       | STATUS        | RO     | 0x0000_0000  | [6:0] state bits, listed in the next table.  |
+|             |               |        |              | [7] LONG_FRAME in revision 2, 0 in revision  |
+|             |               |        |              | 1.                                           |
 +-------------+---------------+--------+--------------+----------------------------------------------+
 | 0x00C       | WINDOW_LEN    | RW     | 0x0000_0010  | [15:0] frames per window, 0 for 65,535.      |
 |             |               |        |              | Taken when the first word of a window is     |
@@ -177,8 +188,8 @@ s_axi_araddr. They are listed in the following table.
 | 0x400 + 4g  | MAP[g]        | RW     | not reset    | g = 0 to 255. [6:0] instance of group g.     |
 +-------------+---------------+--------+--------------+----------------------------------------------+
 
-The bits of STATUS are listed in the following table. Each bit is high while
-its condition holds.
+The bits of STATUS are listed in the following table. Bits 0 to 6 are high
+while their condition holds. Bit 7 exists in revision 2 only and is sticky.
 
 +------+------------------+----------------------------------------------------------+
 | Bit  | Name             | Condition                                                |
@@ -199,6 +210,10 @@ its condition holds.
 | 5    | CUR_BANK         | Bank of the current window, equal to WINDOW_COUNT[0].    |
 +------+------------------+----------------------------------------------------------+
 | 6    | HOLD             | The window hold keeps tog_ready low (section 6.9).       |
++------+------------------+----------------------------------------------------------+
+| 7    | LONG_FRAME       | Revision 2. A word with 256 or more earlier words in its |
+|      |                  | frame has been accepted since the last clear or core     |
+|      |                  | reset (section 6.14). Reads 0 in revision 1.             |
 +------+------------------+----------------------------------------------------------+
 
 The following rules apply to all registers.
@@ -265,7 +280,8 @@ The responses to unusual accesses are listed in the following table.
 +----------------------------------------------+-----------+----------------------------------+
 | A read of CONTROL or STAGING[k]              | OKAY      | Returns 0.                       |
 +----------------------------------------------+-----------+----------------------------------+
-| A write of CONTROL with bit 0 low            | OKAY      | No effect.                       |
+| A write of CONTROL with bit 0 low, and in    | OKAY      | No effect.                       |
+| revision 2 with bit 1 low as well            |           |                                  |
 +----------------------------------------------+-----------+----------------------------------+
 | A window-end command against a busy bank     | OKAY      | No effect (section 6.4, rule 1). |
 +----------------------------------------------+-----------+----------------------------------+
@@ -571,6 +587,82 @@ STATUS, FRAME_COUNT or WINDOW_COUNT returns the state of cycle R + 1 of
 section 5.3. After the B response of a window-end command, STATUS shows the
 result of that command.
 
+6.14 Long-frame flag (revision 2)
+---------------------------------
+
+This section applies to revision 2 only. In revision 1, STATUS[7] reads 0 and
+CONTROL[1] has no effect.
+
+The word count of a frame is the number of its words accepted so far (frames
+as in section 3.1). It is 0 after a core reset and after the acceptance edge
+of every last word. STATUS.LONG_FRAME is set at the acceptance edge of a word
+that has 256 or more earlier words in its frame, which is the 257th word of a
+frame and every later one, the last word included. A frame of 256 words or
+fewer never sets it. The word is accepted and processed as in revision 1. Its
+group sum enters the frame total, which stays exact up to 512 words and wraps
+beyond, and its instance entry. tog_ready, the streams and the latency do not
+change.
+
+A CONTROL write with bit 1 high clears the flag. The clear is issued in the
+core cycle that starts at edge R + 2 of section 5.3, the same cycle as the
+window-end command of a write of 0b11, and it takes effect at edge R + 3, one
+cycle before BVALID rises.
+
+The flag after edge e follows from the first of the rules below that applies.
+
+1. It is 0 when the core reset is asserted in the cycle that ends at e
+   (section 7.1).
+2. It is 1 when a word accepted at e has 256 or more earlier words in its
+   frame.
+3. It is 0 when e is edge R + 3 of a CONTROL write with bit 1 high that the
+   core has taken (section 7.2 for a register port reset).
+4. Otherwise it keeps its value from before e.
+
+A set and a clear at the same edge therefore leave the flag set. A read of
+STATUS returns the flag after edge R + 1 of its own access (section 6.13). A
+read accepted after the B response of a clear returns 0, unless a word has set
+the flag again after the clear.
+
+The flag is not tied to a window. A window-end command waits for the last word
+of an open frame (section 6.4, rule 2), while the clear acts at once. After a
+write of 0b11 during a frame that already holds 256 or more words, the next
+word of that frame sets the flag again, and the window that follows starts
+with the flag set.
+
+Software that reports the flag per window waits until the window's last frame
+has ended, which WINDOW_COUNT shows when it has moved past the window. It then
+reads STATUS and writes CONTROL with bit 1 high and bit 0 low. The value read
+holds every set caused by the frames of that window. It also holds a set from
+a frame of the next window that passed 256 words before the read, and a frame
+of the next window whose words beyond the 256th all fall between the read and
+the clear is reported by neither read.
+
+The cases listed in the following table follow from these rules. Frame
+lengths are counted in accepted words.
+
++------------------------------------------------+-----------------------------------------------+
+| Case                                           | LONG_FRAME                                    |
++================================================+===============================================+
+| Frames of 1 to 256 words only                  | Stays 0                                       |
++------------------------------------------------+-----------------------------------------------+
+| A frame of 257 words                           | Set at the acceptance edge of its last word   |
++------------------------------------------------+-----------------------------------------------+
+| A frame of 300 words                           | Set at the acceptance edges of words 257 to   |
+|                                                | 300                                           |
++------------------------------------------------+-----------------------------------------------+
+| A clear whose edge R + 3 is the acceptance     | Stays 1                                       |
+| edge of word 257 or later of a frame           |                                               |
++------------------------------------------------+-----------------------------------------------+
+| A write of 0b11 after word 270 of a 300-word   | 0 from edge R + 3, 1 again from the           |
+| frame, with words 271 to 300 after edge R + 3  | acceptance edge of word 271                   |
++------------------------------------------------+-----------------------------------------------+
+| A core reset after word 200 of a frame,        | Stays 0, because the reset ends the count     |
+| followed by a frame of 100 words               |                                               |
++------------------------------------------------+-----------------------------------------------+
+| A register port reset alone, with no clear in  | Unchanged                                     |
+| flight                                         |                                               |
++------------------------------------------------+-----------------------------------------------+
+
 7 Resets
 ========
 
@@ -594,7 +686,9 @@ A core reset (rst_core_n) clears the following state:
 * the frame and window counters and the bank tag,
 * the frame total queue, the credits and the drain engine,
 * WINDOW_LEN, COMMIT, STATUS, FRAME_COUNT and WINDOW_COUNT, which take their
-  reset values.
+  reset values,
+* in revision 2, STATUS.LONG_FRAME, the word count of the open frame and a
+  LONG_FRAME clear that has not yet acted, all from edge s + 4 of section 7.4.
 
 The bin banks are written to zero by the initialization that follows the
 reset. The weight rows, the staging register and MAP keep their contents. The
@@ -638,6 +732,25 @@ while rst_cfg_n is sampled low, and afterwards until the core has finished any
 access that it took before the reset, such as a COMMIT that waits for its
 bubble. The times are given in section 7.4.
 
+In revision 2, rst_cfg_n alone changes neither STATUS.LONG_FRAME nor the word
+count. A LONG_FRAME clear is carried out when the core has taken its request
+into its access register, at edge R + 1 of section 5.3, and a register port
+reset after that edge does not stop it. The slave raises the request at
+clk_cfg edge R, one clk_cfg edge after the write handshake, unless it has
+sampled rst_cfg_n low at the handshake edge. The core takes every raised
+request at the next clk_core edge, because the slave raises one only while the
+core side is idle. With h the clk_cfg edge of the write handshake and s the
+first clk_cfg edge at or after h that samples rst_cfg_n low, the outcome is
+listed in the following table.
+
+==========  ==================================================================
+Reset       Clear
+==========  ==================================================================
+s = h       Not carried out. No response is given
+s > h       Carried out at clk_core edge R + 3, with R = h + 1 in clk_cfg
+            edges. The response may be lost as for any access (section 7)
+==========  ==================================================================
+
 7.3 Both resets and scan
 ------------------------
 
@@ -649,7 +762,8 @@ the SRAM chip enables are held low while scan_en is high. A capture cycle runs
 with scan_en low, and when the state shifted in has commit_write high, it
 writes the staging register into the row at commit_group. After a scan test
 with capture cycles the weight rows are therefore undefined as well, and
-software must load them again.
+software must load them again. In revision 2 the word count and LONG_FRAME
+are on the chains too, and the core reset that ends shift mode clears them.
 
 7.4 Hold-off times
 ------------------
@@ -667,7 +781,9 @@ the core has no earlier access to finish.
 +=====================+=================+==================================================+
 | rst_core_n asserted | s + 3           | Reset asserted in the core                       |
 |                     +-----------------+--------------------------------------------------+
-|                     | s + 4           | tog_ready, ft_valid and dr_valid low             |
+|                     | s + 4           | tog_ready, ft_valid and dr_valid low. In         |
+|                     |                 | revision 2, LONG_FRAME and the word count        |
+|                     |                 | cleared                                          |
 +---------------------+-----------------+--------------------------------------------------+
 | rst_core_n released | S + 3           | Core reset pipeline released                     |
 |                     +-----------------+--------------------------------------------------+

@@ -1233,6 +1233,14 @@ and clock gates are never swapped, so that tree balance and the macro clock
 lead of section 9.2 are kept. The scan output buffers are marked dont_touch
 by the layout and are kept too. Taps, fill and decap carry no timing.
 
+From release 1.3 two more sets keep their flavours (section 13). The spare
+cells stay LVT, because a metal-only change can swap no flavour and their
+future paths are unknown. The cells of the fan-in cone of the answer
+register of cfg_regs (bridge_rdata) keep theirs too, about 3,300 cells at
+each grade, because a change of the register map, the likeliest late change,
+reads the access register and ends there. ECO-1 cost those paths up to 80 ps
+at the recovered mix before this rule.
+
 A cell's slack is the worst setup slack at the slow corner over its outputs,
 in a session that reads the routed database, its extracted parasitics and
 the functional constraints. Cells are swapped in steps of headroom above a
@@ -1313,3 +1321,272 @@ other              34  hold and port buffers and top-level gates             --
 
 A cell that a step returned stays out of later steps, so some of these cells
 have more slack than the last steps needed.
+
+12 Revision 2: long-frame flag
+==============================
+
+A frame holds up to 256 words, but the fabric can break that rule. Revision 1
+of the slice (release 1.2) accepts a longer frame without a sign. Its total
+stays exact up to 512 words and wraps beyond (section 2.1), and the instance
+sums of the window carry the excess. Revision 2 counts the words of the open
+frame and raises a sticky flag, STATUS.LONG_FRAME, when a frame grows past 256
+words, so that software can see it. Software clears the flag through
+CONTROL.LONG_FRAME_CLEAR.
+
+Revision 2 is release 1.3. It is made as the metal-only change ECO-1 on the
+recovered database of each speed grade, from spare cells placed in the base
+layout. The RTL of revision 1 stays as released, and the RTL of revision 2 is
+that RTL with the ECO's patch applied. The differences are listed in the
+following table.
+
+==================  =========================  ==============================================
+Item                Revision 1 (release 1.2)   Revision 2 (release 1.3, ECO-1)
+==================  =========================  ==============================================
+ID at LANES = 128   0x5057_0180                0x5057_0280, version byte ID[15:8] = 0x02
+STATUS[7]           reads 0                    LONG_FRAME, sticky
+CONTROL[1]          ignored                    LONG_FRAME_CLEAR, writing 1 clears LONG_FRAME
+Added registers                                9-bit word count and the flag in tog_ingress,
+                                               the clear pulse in cfg_regs
+==================  =========================  ==============================================
+
+No port, cycle, latency or throughput changes. A word that sets the flag is
+accepted, summed, binned and counted exactly as in revision 1, and tog_ready
+does not depend on the count or the flag. STATUS bits 6 to 0, the other
+registers and every stream keep their behaviour. ID[7:0] still gives LANES, so
+ID reads 0x5057_0260 and 0x5057_0270 at LANES = 96 and 112.
+
+12.1 Word count and flag
+------------------------
+
+tog_ingress counts the words of the open frame that have been accepted. The
+count is 0 after a core reset and returns to 0 at the acceptance edge of every
+last word. Any other accepted word advances it by one step, until it reaches
+the state of 256 words, where it stays until the frame ends.
+
+LONG_FRAME is set at the acceptance edge of a word that finds the count at 256
+words, which is the 257th word of a frame and every later one, the last word
+included. A frame of exactly 256 words leaves the flag as it was, because its
+last word finds the count at 255 words. The flag is sticky. Once set, it stays
+high until a clear or a core reset, however many frames follow.
+
+12.2 Clear
+----------
+
+A CONTROL write with bit 1 high loads a one-cycle clear pulse in cfg_regs at
+the edge at which the access executes (edge R + 2 of the pwr_slice Interface
+Specification, section 5.3). The pulse is high in the cycle that starts at
+that edge, and the flag is low after the edge that ends it. A write of 0b11
+issues the window-end command and the clear in the same cycle.
+
+A set and a clear in the same cycle leave the flag set, so that a word of a
+long frame accepted at the edge that ends the pulse cycle is not lost.
+
+12.3 The flag and windows
+-------------------------
+
+The flag is not tied to a window. A window-end command waits for the last word
+of the open frame (pwr_slice Interface Specification, section 6.4), while the
+clear acts at its pulse. A write of 0b11 during a frame of more than 256 words
+therefore clears the flag at once, and the next word of that frame sets it
+again. The window that follows then starts with the flag set, although the
+long frame belongs to the window that the command ended.
+
+Software that reports the flag per window reads STATUS once the window's last
+frame has ended, and then writes CONTROL with bit 1 high. The window has ended
+when WINDOW_COUNT has moved past it, and a STATUS read accepted after that
+holds every set caused by the window's frames. Frames of the next window are
+already streaming by then. A frame of the next window that passes 256 words
+before the read is reported with the window that ended, and one whose words
+beyond the 256th all fall between the read and the clear is not reported.
+Both need a frame of the next window to reach its 257th word within the time
+that software takes.
+
+12.4 Resets
+-----------
+
+A core reset clears the flag, the word count of the open frame and the clear
+pulse at the first edge at which it is asserted in the core. The first word
+after the reset starts a frame with the count at 0.
+
+A register port reset alone changes neither the flag nor the count. A clear in
+flight is carried out like any other write that the core has taken (pwr_slice
+Interface Specification, section 7.2). The edge that decides is the take, the
+clk_core edge R + 1 of the pwr_slice Interface Specification, section 5.3, at
+which cfg_regs copies the request into its access register. A clear whose
+request is taken at that edge is carried out whatever rst_cfg_n does
+afterwards, because rst_cfg_n resets no flop of the core side. The slave
+raises the request at clk_cfg edge R, one clk_cfg edge after the write
+handshake, unless it has sampled rst_cfg_n low at the handshake edge. A
+request that has been raised is always taken at the next clk_core edge,
+because the slave issues one only while the core side is idle. The resulting
+rule at the ports is given in the pwr_slice Interface Specification, section
+7.2.
+
+Leaving shift mode requires both resets (section 3), and the core reset
+clears the word count and the flag, whose flops are on the scan chains like
+every other flop.
+
+12.5 Implementation
+-------------------
+
+The change adds 11 flops and a few gates to two units, and wires them at the
+top level. The added logic is listed in the following table.
+
+=====================  ================  ==================================================
+Register               Unit              Next value, in order of priority
+=====================  ================  ==================================================
+word_count[8:0]        tog_ingress       0 on rst. 0 on an accepted last word. The next
+                                         state of the sequence on any other accepted word
+                                         while the count is not WORD_COUNT_FULL. Otherwise
+                                         held
+long_frame             tog_ingress       0 on rst. 1 on an accepted word while the count is
+                                         WORD_COUNT_FULL. 0 while long_frame_clear is
+                                         high. Otherwise held
+long_frame_clear       cfg_regs          0 on rst. Otherwise loaded every cycle with the
+                                         executing CONTROL write's bit 1, like
+                                         window_end_cmd with bit 0
+=====================  ================  ==================================================
+
+The status vector of the top level gains long_frame as bit 7, ahead of the
+seven bits of revision 1, and cfg_regs returns all eight bits in a STATUS
+read. ID_VALUE carries the version byte 0x02.
+
+The word count is not binary. It steps through the maximal-length sequence of
+the polynomial :math:`x^9 + x^5 + 1`, shifting left with the XNOR of bits 8
+and 4 as the new bit 0. With XNOR feedback the state 0 lies on the sequence,
+so it serves as the reset state, and the one state that the sequence never
+enters is 0x1FF. The sequence repeats after 511 steps, so the states after 0
+to 256 words are distinct, and the count of 256 words is recognized by one
+state, WORD_COUNT_FULL = 0x19F. The state after 255 words is 0x0CF.
+
+The sequence is used because of the spare cells. Each spare island holds two
+scan flops, two NAND2, two NOR2, two inverters, one XOR2, one AOI22, one
+buffer and their tie cells. A binary count needs an XOR and a carry gate on
+every bit, which would take the XOR2 of nine islands. The shift sequence needs
+one XOR for the whole count and one inverting multiplexer per bit, which the
+AOI22 of an island provides (section 13.1). The compare with 0x19F is a small
+tree of NAND2 and NOR2 gates.
+
+The new paths from the ports are short. tog_valid reaches the count through
+its tap inverter, two NOR2 levels and the AOI22, and tog_last through one more
+NAND2, far less logic than their paths to tog_ready (section 9.5.3). The
+slack of the new paths at both grades is one of the figures of the ECO levels
+(section 13.4).
+
+13 Spare cells and metal-only changes
+=====================================
+
+Both speed grades carry spare cells in their routed layouts, so that a late
+change of function can be made in the metal and via layers alone. Revision 2
+(section 12) is the first such change, ECO-1, made on the recovered database
+of each grade. The cells, places and flavours of the base stay as they are,
+and only the wiring of the used spares and of the nets that they read
+changes.
+
+13.1 Islands
+------------
+
+Spares stand in fixed islands, each of which holds the cells of the following
+table. Every input is tied low through the island's own tie cell, and every
+gate output is left open. Instances are named spare_GROUP_NN_ROLE.
+
+==========  =================  ======  ==============================================
+Role        Cell               Count   Use in a change
+==========  =================  ======  ==============================================
+flop0/1     SDFHx1             2       a register, on a scan chain from the start
+nand0/1     NAND2x1            2       logic
+nor0/1      NOR2x1             2       logic
+inv0/1      INVx1              2       logic, or a buffer as a pair
+xor0        XOR2x1             1       logic, or an inverter with one input high
+aoi0        AOI22x1            1       the hold multiplexer of a register
+buf0        BUFx2              1       hold delay, drive, or a tap beside a driver
+tielo       TIELOx1            1       ties every input of the island
+tiehi       TIEHIx1            1       a constant 1 for a change
+==========  =================  ======  ==============================================
+
+The AOI22 serves as the hold multiplexer because the scan flop has only an
+inverting output. A flop that stores the complement of its register gives the
+register itself on QN, and AOI22(QN, hold, next, load) stores the complement
+again on hold, the complement of the new value on load, and 1, which is the
+register's 0, when neither select is high.
+
+The islands are placed by flow/spare_cells.tcl after the global placement and
+before the scan chains are stitched, and detailed placement then legalizes
+the other cells around them. The script finds each unit by the prefix of its
+instance names and sets islands on a ring around the middle of its
+registers, at 8 and 16 um, on the nearest free pair of rows that keeps 6 um
+from every lane_sum cell. The following table gives the groups.
+
+=======  =========================  ========  ===========================================
+Group    Stands beside              Islands   Reason
+=======  =========================  ========  ===========================================
+west     tog_ingress                13        the frame, window and ready control
+south    cfg_regs                   13        the register file and its access path
+east     frame_total, inst_bins     4         the east streams and the bins
+merge    tree_merge                 2         one at each block of the merge tree
+grid     a 3 by 2 grid of the core  6         the rest, 30 um from any other island
+=======  =========================  ========  ===========================================
+
+The 38 islands and 5 clock gates with their ties are 509 cells. ECO-1 takes
+one AOI22 for each of its ten registers in tog_ingress, so building it twice
+needs 20 AOI22 within reach of tog_ingress and cfg_regs, and its 57 two-input
+gates and 22 tap buffers (section 13.3) take most of the NAND2 and NOR2 of 13
+islands. The west and south groups hold 26 islands for that reason. The plan
+for the spares set about 1% of the placed cells, and the islands come to
+1.9% of the placed cells at global placement and 1.8% after routing. The
+difference follows from building the change from two-input gates.
+
+13.2 Clock and scan
+-------------------
+
+The spare flops of a group are clocked through a spare clock gate of the
+design's own kind (ICGx2), whose enable is tied low by its own tie cell and
+whose test enable is on scan_en. The flops therefore shift in shift mode and
+hold still, with no clock power, in functional mode. The scan stitch takes
+them into the chains like any other flop, with SE on scan_en and lockup
+latches where a chain changes clock. A change ties the enable of its group's
+gate high through the gate's own tie-high cell and drives D, so that it
+changes no clock net and no scan connection.
+
+With its enable tied low the gate passes no clock in the timer under the
+functional constraints, which hold scan_en low, and the scan links of the
+spare flops would go unrepaired for hold. The repair steps after the clock
+tree, in leakage recovery and in the hold repair of the routed 1.25 GHz
+database therefore take the enables off their ties for the timer, and put
+them back before the layout is routed or written (flow/spare_gates.tcl).
+Sign-off times the spare flops in shift mode.
+
+13.3 The metal-only change
+--------------------------
+
+A change is a scripted stage on the recovered database. For ECO-1 it is
+flow/eco1.tcl, which reads the database of pwr_slice_leak or
+pwr_slice_fast_leak, and works as follows.
+
+1. It finds the registers and ports that the change reads by name, and the
+   spares by role and group.
+2. Each of the ten registers of tog_ingress takes the AOI22 and a flop of one
+   west island, in a path from the island nearest the tog_ready flop. Each
+   flop stores the complement of its register.
+3. A net of the released design is read through a spare inverter or
+   buffer beside its driver, the pairs of tap and spare being taken nearest
+   first over all taps. A direct tap put up to 40 um of wire on flops of the
+   register access path in the first trial, which cost those paths up to
+   150 ps. The two port inputs are read in the middle of the count's islands,
+   which they feed.
+4. Each gate takes the free spare of its kind nearest to its inputs. The
+   selects of the count come in two copies, each among the islands of its
+   half of the bits. The three read data bits take their new term by an XOR2
+   beside their flop: the term is high only in an ID or STATUS read that
+   executes without error, where the released next value of these bits is the
+   constant of revision 1, so one gate on the late path sets ID[9] and
+   STATUS[7] and clears ID[8].
+5. The gates of the groups that hold used flops get their enable from their
+   own tie-high cell.
+6. Every net whose pins changed loses its wires. Incremental global routing
+   and detailed routing then route those nets alone.
+
+The script writes the map from each used spare flop to its register of the
+patched RTL, with the inversion, the list of used spares and the list of
+nets routed again. The project's equivalence job proves the netlist of the
+ECO database equal to the patched RTL with that map.
