@@ -99,6 +99,12 @@ define run_equivalence
 	  $(RTL_FILES)
 endef
 
+# The same job for any netlist: $(1) netlist, $(2) stages, $(3) folder, $(4) RTL
+define run_equivalence_netlist
+	python3 tools/eqcheck.py --top $(DESIGN) --netlist $(1) --stages $(2) \
+	  --out $(3) --threads $(THREADS) $(4)
+endef
+
 # The same job for a netlist whose flops stand for RTL registers under
 # other names: $(1) netlist, $(2) stages, $(3) map, $(4) folder, $(5) RTL
 define run_equivalence_map
