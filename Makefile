@@ -115,7 +115,7 @@ RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_bands.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
-CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/spare_gates.tcl tools/macro_clock_tree.tcl
+CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl tools/macro_clock_tree.tcl
 FINISH_SCRIPTS    := flow/layer_rc.tcl flow/cell_count.tcl
 
 FLOW_INPUTS  := $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk \
@@ -263,7 +263,7 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(RESULTS)/1_2_yosys.v $(LAYOUT
 # writes the variant eco, whose final report and GDS the stock flow then
 # makes as usual. That database is then the grade's routed layout.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
-ECO_SCRIPTS := flow/hold_eco.tcl flow/spare_gates.tcl flow/config.mk $(FUNC_SDC)
+ECO_SCRIPTS := flow/hold_eco.tcl flow/config.mk $(FUNC_SDC)
 
 ifeq ($(HOLD_ECO),1)
 FINAL_RESULTS := $(ECO_RESULTS)
@@ -305,7 +305,7 @@ layout: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 LEAK_RESULTS  := $(FLOW_WORK)/results/asap7/$(DESIGN)/leak
 LEAK_DIR      := build/$(LEVEL)_leak
 LEAK_CONFIG   := signoff/$(LEVEL)_leak.toml
-LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/shift_timing.tcl flow/spare_gates.tcl flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
+LEAK_SCRIPTS  := flow/leakage_recovery.tcl flow/shift_timing.tcl flow/config.mk $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/leak.sha: FORCE
 	$(call write_stamp,$(LEAK_SCRIPTS))
@@ -415,6 +415,16 @@ $(ECO1_EQUIV_DIR)/pass: $(STAMPS)/equivalence_eco1.sha
 
 equivalence-eco1: $(ECO1_EQUIV_DIR)/pass
 
+# The routed and the recovered netlists against the RTL. The sign-off
+# command's equiv check leaves some unused spare flops undecided
+# (signoff/pending), and this job stands in for it on both databases.
+.PHONY: equivalence-routed
+
+equivalence-routed:
+	@for file in $(FINAL_RESULTS)/6_final.v $(LEAK_RESULTS)/6_final.v; do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	$(call run_equivalence_netlist,$(FINAL_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence_routed,$(RTL_FILES))
+	$(call run_equivalence_netlist,$(LEAK_RESULTS)/6_final.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence_recovered,$(RTL_FILES))
+
 # Own figures of the change: spares used, nets routed again, the worst
 # slack of the new paths at SS and FF from the extraction, each corner
 # in a session of its own, and the drop of the level's sign-off run
@@ -459,6 +469,11 @@ HALF_THREADS    := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 LEVEL_THREADS   := $(shell echo $$(( $(THREADS) / 6 > 1 ? $(THREADS) / 6 : 1 )))
 LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_eco1 $(DESIGN)_fast $(DESIGN)_fast_leak $(DESIGN)_fast_eco1
 
+# A release build records every level (SIGNOFF_FLAGS=--record) and runs
+# the handed-over levels with the release bars (RELEASE_LEVELS).
+SIGNOFF_FLAGS  ?=
+RELEASE_LEVELS ?=
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; pids=""; \
@@ -471,7 +486,9 @@ signoff:
 	[ $$status -eq 0 ] || { echo "a grade did not build, see $(SIGNOFF_LOGS)"; exit 1; }; \
 	pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(LEVEL_THREADS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	  flags="$(SIGNOFF_FLAGS)"; \
+	  case " $(RELEASE_LEVELS) " in *" $$level "*) flags="$$flags --release" ;; esac; \
+	  signoff run signoff/$$level.toml -j $(LEVEL_THREADS) $$flags > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
@@ -507,7 +524,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory check-own $(ECO1_CHECKS) || status=1; \
 	echo "==== check-vt-recovered, ECO database"; \
 	$(MAKE) --no-print-directory check-vt-recovered CHECK_RECOVERED_DEF=$(ECO1_DIR)/$(DESIGN).def || status=1; \
-	for step in equivalence-eco1 eco1-report; do \
+	for step in equivalence-routed equivalence-eco1 eco1-report; do \
 	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	for level in $(LEVEL) $(LEVEL)_leak $(LEVEL)_eco1; do \
@@ -560,6 +577,9 @@ VT_BEFORE_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 VT_AFTER_RUN   ?= leak
 VT_AFTER_DEF   ?= $(LEAK_RESULTS)/6_final.def
 VT_AFTER_SPEF  ?= $(LEAK_RESULTS)/6_final.spef
+VT_ECO_RUN     ?= $(notdir $(ECO1_RESULTS))
+VT_ECO_DEF     ?= $(ECO1_DIR)/$(DESIGN).def
+VT_ECO_SPEF    ?= $(ECO1_RESULTS)/6_final.spef
 
 .PHONY: vt-report
 
@@ -586,12 +606,20 @@ $(VT_WORK)/before.power: $(VT_WORK)/before.sha
 $(VT_WORK)/after.power: $(VT_WORK)/after.sha
 	$(call vt_power,$(VT_AFTER_DEF),$(VT_AFTER_SPEF))
 
-vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power
+$(VT_WORK)/eco.sha: FORCE
+	$(call vt_stamp,$(VT_ECO_DEF),$(VT_ECO_SPEF))
+
+$(VT_WORK)/eco.power: $(VT_WORK)/eco.sha
+	$(call vt_power,$(VT_ECO_DEF),$(VT_ECO_SPEF))
+
+vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power $(VT_WORK)/eco.power
 	python3 scripts/vt_report.py --command "make vt-report $(filter VT_%,$(MAKEOVERRIDES))" \
 	  --before-run $(VT_BEFORE_RUN) --before-def $(VT_BEFORE_DEF) --before-spef $(VT_BEFORE_SPEF) \
 	  --before-power $(VT_WORK)/before.power \
 	  --after-run $(VT_AFTER_RUN) --after-def $(VT_AFTER_DEF) --after-spef $(VT_AFTER_SPEF) \
-	  --after-power $(VT_WORK)/after.power --out $(VT_REPORT)
+	  --after-power $(VT_WORK)/after.power \
+	  --eco-run $(VT_ECO_RUN) --eco-def $(VT_ECO_DEF) --eco-spef $(VT_ECO_SPEF) \
+	  --eco-power $(VT_WORK)/eco.power --out $(VT_REPORT)
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -735,7 +763,8 @@ PICTURE_DEF ?= $(ECO1_DIR)/$(DESIGN).def
 PYTHON_EXE  ?= python3
 
 picture: $(PICTURE_DEF)
-	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) doc/layout$(GRADE_TAG).png
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) doc/layout$(GRADE_TAG).png \
+	  $(if $(filter $(ECO1_DIR)/%,$(PICTURE_DEF)),--used $(ECO1_MAP).used)
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -1527,7 +1527,8 @@ merge    tree_merge                 2         one at each block of the merge tre
 grid     a 3 by 2 grid of the core  6         the rest, 30 um from any other island
 =======  =========================  ========  ===========================================
 
-The 38 islands and 5 clock gates with their ties are 509 cells. ECO-1 takes
+The 38 islands and the 5 clock gates with their hold flops and ties are 514
+cells. ECO-1 takes
 one AOI22 for each of its ten registers in tog_ingress, so building it twice
 needs 20 AOI22 within reach of tog_ingress and cfg_regs, and its 57 two-input
 gates and 22 tap buffers (section 13.3) take most of the NAND2 and NOR2 of 13
@@ -1540,21 +1541,26 @@ difference follows from building the change from two-input gates.
 -------------------
 
 The spare flops of a group are clocked through a spare clock gate of the
-design's own kind (ICGx2), whose enable is tied low by its own tie cell and
-whose test enable is on scan_en. The flops therefore shift in shift mode and
-hold still, with no clock power, in functional mode. The scan stitch takes
-them into the chains like any other flop, with SE on scan_en and lockup
-latches where a chain changes clock. A change ties the enable of its group's
-gate high through the gate's own tie-high cell and drives D, so that it
-changes no clock net and no scan connection.
+design's own kind (ICGx2), whose test enable is on scan_en. Its enable comes
+from a hold flop of the group, a scan flop on the ungated clk_core whose D is
+tied high, so that its QN, and with it the enable, is low from the first
+clock edge on. The spare flops therefore shift in shift mode and hold still,
+with no clock power, in functional mode. The scan stitch takes the spare
+flops and the hold flops into the chains like any other flop, with SE on
+scan_en and lockup latches where a chain changes clock. A change ties the
+enable of its group's gate to the group's tie-high net and drives D, so that
+it changes no clock net and no scan connection.
 
-With its enable tied low the gate passes no clock in the timer under the
-functional constraints, which hold scan_en low, and the scan links of the
-spare flops would go unrepaired for hold. The repair steps after the clock
-tree, in leakage recovery and in the hold repair of the routed 1.25 GHz
-database therefore take the enables off their ties for the timer, and put
-them back before the layout is routed or written (flow/spare_gates.tcl).
-Sign-off times the spare flops in shift mode.
+The plan tied the enable low with a tie cell. The timer then holds the
+gate's clock still in both modes, because the enable is a constant in
+functional mode and a constant enable with the test enable held high by
+shift mode passes no clock in shift mode. Every scan input that follows a
+spare flop on a chain then has no launching clock, and sign-off failed 11
+such endpoints in functional mode and 13 in shift mode as unconstrained
+(pwr_slice, first base with spares). With the hold flop the gate sees an
+enable from a register, as every gate of the design does, and the spare
+flops are timed in both modes like any other flop. Sign-off times them in
+shift mode, and in functional mode from the hold flop's QN.
 
 13.3 The metal-only change
 --------------------------

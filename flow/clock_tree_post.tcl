@@ -189,9 +189,6 @@ foreach scene {slow fast} {
 # Timing repair
 # ----------------------------------------------------------------------
 
-source $::env(SPARE_GATES_TCL)
-open_spare_gates
 repair_timing_helper
 detailed_placement
-close_spare_gates
 check_placement -verbose

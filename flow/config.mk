@@ -115,7 +115,6 @@ export MACRO_ROWS_HALO_Y             = 2
 export POST_FLOORPLAN_TCL            = $(LAYOUT_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/scan_stitch.tcl
 export SPARE_CELLS_TCL               = $(LAYOUT_DIR)/spare_cells.tcl
-export SPARE_GATES_TCL               = $(LAYOUT_DIR)/spare_gates.tcl
 export POST_RESIZE_TCL               = $(LAYOUT_DIR)/scan_enable.tcl
 export KEEP_PORT_NETS               ?= 0
 

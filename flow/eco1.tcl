@@ -62,28 +62,14 @@ proc centre {inst} {
 # ----------------------------------------------------------------------
 
 # Synthesis keeps each register in its own polarity, so the QN of a
-# register's flop is its complement. An input port goes through one
-# input buffer, whose output is the port's signal inside the block.
-proc port_signal {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      return [pin_net $inst Y]
-    }
-  }
-  return $net
-}
-
+# register's flop is its complement. The port inputs are read on the port
+# net itself, ahead of the input buffer. Behind it, the buffer of
+# tog_valid drives the ingress register's enables with no setup slack to
+# spare at 1.25 GHz, and the tap's load cost those paths 16 ps in the
+# sign-off of a first ECO database.
 set base [dict create]
-dict set base valid     [port_signal tog_valid]
-dict set base last      [port_signal tog_last]
+dict set base valid     [[$block findBTerm tog_valid] getNet]
+dict set base last      [[$block findBTerm tog_last] getNet]
 dict set base ready_n   [pin_net [find_inst {u_tog_ingress.tog_ready$_DFF_P_}] QN]
 dict set base reset_n   [pin_net [find_inst {u_reset_pipe.stage[2]$_DFF_P_}] QN]
 dict set base execute_n [pin_net [find_inst {u_cfg_regs.execute$_DFF_P_}] QN]
@@ -168,7 +154,10 @@ proc reconnect {iterm net} {
     $iterm disconnect
     $old setDoNotTouch $kept
   }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $kept
   touch $net
 }
 
@@ -463,16 +452,14 @@ foreach bit {7 8 9} {
 # Spare clock gates
 # ----------------------------------------------------------------------
 
-# The gates of the groups that hold used flops are enabled from their own
-# tie-high cells. Their clock nets and the chains stay as they are.
+# The gates of the groups that hold used flops take their enable from
+# the tie-high net of the group instead of the hold flop. Their clock
+# nets and the chains stay as they are.
 foreach group {west south} {
   set gate [find_inst spare_${group}_clock_gate]
   set tie [find_inst spare_${group}_clock_tiehi]
-  $tie setDoNotTouch 0
-  set high [odb::dbNet_create $block "spare_${group}_clock_high"]
-  reconnect [$tie findITerm H] $high
-  reconnect [$gate findITerm ENA] $high
-  lappend used $gate [find_inst spare_${group}_clock_tiehi]
+  reconnect [$gate findITerm ENA] [pin_net $tie H]
+  lappend used $gate $tie
 }
 
 # ----------------------------------------------------------------------

@@ -18,9 +18,6 @@ foreach scene {slow fast} {
 
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
-
-source $::env(SPARE_GATES_TCL)
-open_spare_gates
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -53,23 +50,92 @@ global_route -start_incremental
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
 
-# The repair can leave an endpoint under the margin (RSZ-0064), such as a
-# bin read enable behind an input port that the grade keeps from repair.
-# Each such endpoint gets one buffer ahead of its own pin, where setup
-# keeps its margin with the buffer's delay at the slow corner.
+# The repair can leave an endpoint under the margin (RSZ-0064). Such an
+# endpoint gets one buffer ahead of its own pin where setup keeps its
+# margin with the buffer's delay at the slow corner.
+#
+# The one-gate paths from the east ready inputs into the bin macros' read
+# enables have a window of about 12 ps between setup at SS and hold at FF
+# (runs r14 to r22), narrower than a buffer costs at SS. Their SLVT cells
+# are taken to LVT instead, the driver of the pin first and then back
+# along the worst hold path, as long as setup keeps its margin. The
+# swap keeps footprint and wires.
+proc slack_at {pin side} {
+  get_property [lindex [find_timing_paths -to $pin -path_delay $side] 0] slack
+}
+
+proc db_iterm {pin} {
+  set name [get_full_name $pin]
+  set cut [string last / $name]
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+}
+
 set mended 0
-foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+set swapped 0
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
                 -sort_by_slack -slack_max $hold_margin] {
   set pin [get_property $path endpoint]
-  if {[get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack] < $setup_margin + 20} {
+  set iterm [db_iterm $pin]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+    set load $pin
+    for {set step 0} {$step < 4 && [slack_at $pin min] < $hold_margin} {incr step} {
+      set driver ""
+      foreach term [[[db_iterm $load] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [$driver getMaster]
+      if {[regexp {_ASAP7_75t_SL$} [$master getName]]} {
+        set slower [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+        if {$slower ne "NULL"} {
+          $driver swapMaster $slower
+          if {[slack_at $pin max] < $setup_margin} {
+            $driver swapMaster $master
+            break
+          }
+          incr swapped
+        }
+      }
+      set worst 1e30
+      set load ""
+      foreach term [$driver getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+          continue
+        }
+        set input [get_pins -quiet "[$driver getName]/[[$term getMTerm] getName]"]
+        set through [lindex [find_timing_paths -through $input -to $pin -path_delay min] 0]
+        if {$through ne "" && [get_property $through slack] < $worst} {
+          set worst [get_property $through slack]
+          set load $input
+        }
+      }
+      if {$load eq ""} {
+        break
+      }
+    }
+    continue
+  }
+  if {[slack_at $pin max] < $setup_margin + 15} {
     continue
   }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
     -buffer_name hold_pin_$mended -net_name hold_pin_${mended}_net
   incr mended
 }
-utl::info FLW 994 "$mended endpoints under the hold margin got a buffer at the pin."
-close_spare_gates
+utl::info FLW 994 "$mended endpoints under the hold margin got a buffer at the pin, and $swapped cells\
+  on paths into macro pins were taken from SLVT to LVT."
 
 set added {}
 foreach inst [$block getInsts] {

@@ -20,9 +20,6 @@ foreach scene {slow fast} {
 
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
-
-source $::env(SPARE_GATES_TCL)
-open_spare_gates
 set_propagated_clock [all_clocks]
 
 set db    [ord::get_db]
@@ -375,5 +372,4 @@ if {$final_setup < $setup_floor || $final_hold < $hold_floor || $electrical} {
   utl::error FLW 975 "The recovered database misses its margins."
 }
 
-close_spare_gates
 write_db $::env(ECO_OUT)

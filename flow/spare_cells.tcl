@@ -384,10 +384,15 @@ foreach target $targets {
 # Spare clock gates
 # ----------------------------------------------------------------------
 
-# One gate of the design's own kind for each group, with its enable tied
-# low and its test enable on scan_en, so that the spare flops shift in
-# shift mode and draw no clock power in functional mode. An ECO ties the
-# enable high. The flops stay free of dont_touch for the tree builder.
+# One gate of the design's own kind for each group, with its test enable
+# on scan_en, so that the spare flops shift in shift mode. Its enable
+# comes from a hold flop on the ungated clock whose D is tied high, so
+# the enable is low from the first clock edge on and the spare flops draw
+# no clock power in functional mode. A tie cell on the enable would hold
+# the gate's clock still in the timer, and the scan inputs that follow
+# spare flops would then go untimed in both modes, which sign-off fails
+# as unconstrained endpoints. An ECO ties the enable high. The flops stay
+# free of dont_touch for the tree builder.
 dict for {group flops} $group_flops {
   set xs [lmap point [dict get $group_points $group] {lindex $point 0}]
   set ys [lmap point [dict get $group_points $group] {lindex $point 1}]
@@ -397,14 +402,20 @@ dict for {group flops} $group_flops {
   }
   lassign $spot x y lower_orient
   set prefix "spare_${group}_clock"
-  set cells [list gate $gate_cell tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L]
+  set cells [list gate $gate_cell hold SDFHx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L]
   set placed [place_row $prefix $cells $x $y $lower_orient]
   add_obstacle $x $y [expr {$x + [row_width $cells]}] [expr {$y + $row_height}]
 
   set gate [dict get $placed gate]
+  set hold [dict get $placed hold]
+  set high_net [odb::dbNet_create $block "${prefix}_high"]
   set enable_net [odb::dbNet_create $block "${prefix}_enable"]
   set gated_net [odb::dbNet_create $block "${prefix}_gated"]
-  [[dict get $placed tielo] findITerm L] connect $enable_net
+  [[dict get $placed tiehi] findITerm H] connect $high_net
+  [$hold findITerm D] connect $high_net
+  [$hold findITerm SE] connect $scan_enable
+  [$hold findITerm CLK] connect $core_clock
+  [$hold findITerm QN] connect $enable_net
   [$gate findITerm ENA] connect $enable_net
   [$gate findITerm SE] connect $scan_enable
   [$gate findITerm CLK] connect $core_clock
@@ -414,8 +425,8 @@ dict for {group flops} $group_flops {
   }
   [dict get $placed tielo] setDoNotTouch 1
   [dict get $placed tiehi] setDoNotTouch 1
-  $enable_net setDoNotTouch 1
-  incr spare_count 3
+  $high_net setDoNotTouch 1
+  incr spare_count 4
   utl::info FLW 956 "$prefix clocks [llength $flops] spare flops."
 }
 

@@ -49,7 +49,7 @@ SPARE_ISLAND       = {
     "buf0":  "BUF",
     "tielo": "TIELO", "tiehi": "TIEHI",
 }
-SPARE_CLOCK        = {"gate": "ICG", "tielo": "TIELO", "tiehi": "TIEHI"}
+SPARE_CLOCK        = {"gate": "ICG", "hold": "SDFH", "tielo": "TIELO", "tiehi": "TIEHI"}
 
 # ECO-1 takes 11 flops and about 40 gates. Twice over, that is 22 flops in
 # 11 islands, whose 99 gates also cover the 80. The layout places 13
@@ -650,7 +650,7 @@ def check_spares(report, design, macros):
         problems += wrong_cells(clocks.get(group, {}), SPARE_CLOCK, f"spare_{group}_clock")
     report.item("spare islands", not problems,
                 "; ".join(problems[:6]) or f"every island holds the {len(SPARE_ISLAND)} cells of the plan,"
-                f" every group its clock gate and ties")
+                f" every group its clock gate, hold flop and ties")
 
     count = {group: sum(1 for key in islands if key[0] == group) for group in SPARE_GROUPS}
     report.item("spare groups", all(count.values()),

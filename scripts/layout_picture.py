@@ -55,7 +55,13 @@ CELL_GROUPS = [
     ("cfg_axi",      0xe377c2, "cfg_axi, reset_pipe"),
     ("cfg_regs",     0x8c564b, "cfg_regs"),
     ("added",        0xc4c4c4, "flow-added, top glue"),
+    ("spare",        0x000000, "spare cells"),
+    ("used",         0xff00ff, "spares used by ECO-1"),
 ]
+
+# Spare cells are a few sites wide, so each is drawn grown by this much
+# on every side to be seen at the picture's scale.
+SPARE_GROWTH_UM = 1.5
 
 WEIGHT_FILL = 0xfbe3c8
 BIN_FILL    = 0xeeeeb0
@@ -200,12 +206,19 @@ def main():
     parser.add_argument("--lef-dir", default=LEF_DIR)
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
     parser.add_argument("--caption", help="line under the legend, default the DEF path")
+    parser.add_argument("--used", help="used spare cells, one name a line, from the ECO")
     args = parser.parse_args()
 
     # Sizes, tracks and placement
     sizes = read_sizes([os.path.join(args.lef_dir, name) for name in CELL_LEFS])
     m7_width = read_layer_width(os.path.join(args.lef_dir, TECH_LEF), "M7")
     design = read_def(args.def_path)
+    used = set()
+    if args.used:
+        with open(args.used) as lines:
+            used = {line.strip() for line in lines if line.strip()}
+        if not used:
+            raise SystemExit(f"layout_picture: {args.used} names no cell")
     dbu = design["dbu"]
     die_left, die_bottom, die_right, die_top = design["die"]
 
@@ -233,8 +246,12 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + width, y + height)
+        plain = name.replace("\\", "")
         if master in (WEIGHT_MACRO, BIN_MACRO):
             macros.append((name, master, box))
+        elif plain.startswith("spare_"):
+            grown = box.enlarged(round(SPARE_GROWTH_UM * dbu), round(SPARE_GROWTH_UM * dbu))
+            cells["used" if plain in used else "spare"].insert(grown)
         else:
             cells[unit_of(name)].insert(box)
     if missing:
@@ -286,7 +303,7 @@ def main():
     top.shapes(die_layer).insert(die)
 
     # Legend below the die, columns spread to the die width
-    entries = [(layers[group], text) for group, _, text in CELL_GROUPS]
+    entries = [(layers[group], text) for group, _, text in CELL_GROUPS if group != "used" or used]
     entries += [(weight_layer, "WS: weight SRAM"), (bin_layer, "IB: bin regfile"), (band_layer, "M7 band")]
     die_width = die.width()
     cap = round(0.02 * die_width)

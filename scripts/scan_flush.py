@@ -292,14 +292,19 @@ def report_spares(graph, instances, traced):
             failures.append(f"{name} is clocked by {gate or 'no clock gate'}, not a spare clock gate")
         else:
             gates.setdefault(gate, []).append(name)
-    print(f"{'spare clock gate':<24} {'flops':>5}  {'enable':<10} test enable")
+    print(f"{'spare clock gate':<24} {'flops':>5}  {'enable':<24} test enable")
     for gate in sorted(gates):
         enable = tie_level(graph, graph.pin(gate, "ENA"))
+        hold = gate.replace("_clock_gate", "_clock_hold")
+        if enable == f"from {hold}" and tie_level(graph, graph.pin(hold, "D")) == "tied high":
+            enable = "hold flop, low"
+        elif enable != "tied high":
+            failures.append(f"{gate} takes its enable {enable}, not from {hold} or a tie-high cell")
         test = graph.pin(gate, "SE")
         on_scan_enable = test is not None and graph.comes_from(test, "scan_en") == 0
         if not on_scan_enable:
             failures.append(f"{gate} takes its test enable from {test or 'nothing'}, not scan_en")
-        print(f"{gate:<24} {len(gates[gate]):>5}  {enable:<10} {'scan_en' if on_scan_enable else 'not scan_en'}")
+        print(f"{gate:<24} {len(gates[gate]):>5}  {enable:<24} {'scan_en' if on_scan_enable else 'not scan_en'}")
 
     # A flop whose scan input is tied or open was never stitched. The others
     # sit behind a break in their chain.
