@@ -465,8 +465,8 @@ levels: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
 # also after a failure, so that one report lists every miss.
 SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
 GRADES          := base fast
-HALF_THREADS    := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-LEVEL_THREADS   := $(shell echo $$(( $(THREADS) / 6 > 1 ? $(THREADS) / 6 : 1 )))
+HALF_THREADS    ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+LEVEL_THREADS   ?= $(shell echo $$(( $(THREADS) / 6 > 1 ? $(THREADS) / 6 : 1 )))
 LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_eco1 $(DESIGN)_fast $(DESIGN)_fast_leak $(DESIGN)_fast_eco1
 
 # A release build records every level (SIGNOFF_FLAGS=--record) and runs
