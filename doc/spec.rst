@@ -1467,11 +1467,11 @@ one XOR for the whole count and one inverting multiplexer per bit, which the
 AOI22 of an island provides (section 13.1). The compare with 0x19F is a small
 tree of NAND2 and NOR2 gates.
 
-The new paths from the ports are short. tog_valid reaches the count through
-its tap inverter, two NOR2 levels and the AOI22, and tog_last through one more
-NAND2, far less logic than their paths to tog_ready (section 9.5.3). The
-slack of the new paths at both grades is one of the figures of the ECO levels
-(section 13.4).
+The new paths from the ports are short. An accepted word reaches the count
+from the ingress's own accept gate through a tap buffer or inverter, one
+select gate and the AOI22 of the bit, and tog_last through one more NAND2.
+The slack of the new paths at both grades is one of the figures of the ECO
+levels (section 13.4).
 
 13 Spare cells and metal-only changes
 =====================================
@@ -1578,11 +1578,15 @@ pwr_slice_fast_leak, and works as follows.
    buffer beside its driver, the pairs of tap and spare being taken nearest
    first over all taps. A direct tap put up to 40 um of wire on flops of the
    register access path in the first trial, which cost those paths up to
-   150 ps. The two port inputs are read in the middle of the count's islands,
-   which they feed.
+   150 ps. tog_last is read on its port net, and an accepted word where the
+   ingress forms the D of its first valid stage, ahead of that net's hold
+   buffers, both in the middle of the count's islands. A tap of tog_valid
+   itself loaded the net that enables the ingress register, which has no
+   setup slack to spare at 1.25 GHz, and cost those paths 16 ps behind the
+   input buffer and 7 ps on the port net in the first trials.
 4. Each gate takes the free spare of its kind nearest to its inputs. The
-   selects of the count come in two copies, each among the islands of its
-   half of the bits. The three read data bits take their new term by an XOR2
+   hold and shift selects of the count come in three copies each, every copy
+   among the islands of its third of the bits. The three read data bits take their new term by an XOR2
    beside their flop: the term is high only in an ID or STATUS read that
    executes without error, where the released next value of these bits is the
    constant of revision 1, so one gate on the late path sets ID[9] and

@@ -62,15 +62,33 @@ proc centre {inst} {
 # ----------------------------------------------------------------------
 
 # Synthesis keeps each register in its own polarity, so the QN of a
-# register's flop is its complement. The port inputs are read on the port
-# net itself, ahead of the input buffer. Behind it, the buffer of
-# tog_valid drives the ingress register's enables with no setup slack to
-# spare at 1.25 GHz, and the tap's load cost those paths 16 ps in the
-# sign-off of a first ECO database.
+# register's flop is its complement. An accepted word is read where the
+# D of the first valid stage of the ingress is formed, ahead of its hold
+# buffers: that net holds exactly tog_valid and tog_ready without a core
+# reset, and its path has slack. A tap of tog_valid itself loads the net
+# that enables the ingress register, which has no setup slack to spare at
+# 1.25 GHz: it cost those paths 16 ps behind the input buffer and 7 ps on
+# the port net in the sign-off of the first two ECO databases. tog_last
+# is read on its port net.
+proc ahead_of_buffers {net} {
+  for {set step 0} {$step < 8} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [pin_net $driver A]
+  }
+  return $net
+}
+
 set base [dict create]
-dict set base valid     [[$block findBTerm tog_valid] getNet]
+dict set base accept    [ahead_of_buffers [pin_net [find_inst {u_tog_ingress.valid_stage[0]$_SDFF_PP0_}] D]]
 dict set base last      [[$block findBTerm tog_last] getNet]
-dict set base ready_n   [pin_net [find_inst {u_tog_ingress.tog_ready$_DFF_P_}] QN]
 dict set base reset_n   [pin_net [find_inst {u_reset_pipe.stage[2]$_DFF_P_}] QN]
 dict set base execute_n [pin_net [find_inst {u_cfg_regs.execute$_DFF_P_}] QN]
 dict set base write_n   [pin_net [find_inst {u_cfg_regs.access_write$_DFFE_PP_}] QN]
@@ -199,8 +217,7 @@ proc middle {insts} {
 }
 set count_aois [lmap name {count0 count1 count2 count3 count4 count5 count6 count7 count8 flag} {lindex [dict get $registers $name] 1}]
 set count_middle [middle $count_aois]
-set low_middle   [middle [lrange $count_aois 0 4]]
-set high_middle  [middle [lrange $count_aois 5 8]]
+set thirds       [list [middle [lrange $count_aois 0 2]] [middle [lrange $count_aois 3 5]] [middle [lrange $count_aois 6 8]]]
 
 lassign [centre [find_inst {u_cfg_regs.access_addr[3]$_DFFE_PP_}]] x y
 set clear_flop [take_spare south flop $x $y]
@@ -226,9 +243,9 @@ set rtl_names {
 # signal and the spare kind. The pairs of tap and spare are taken nearest
 # first over all taps, so that no tap takes the spare beside another.
 set taps {
-  valid_n    valid      inv
+  accept     accept     buf
+  accept_n   accept     inv
   last_n     last       inv
-  ready_n    ready_n    buf
   reset      reset_n    inv
   execute    execute_n  inv
   init       init_n     inv
@@ -252,7 +269,7 @@ set taps {
 # their taps stand in the middle of the count's islands, which they feed.
 set pending {}
 foreach {name source role} $taps {
-  if {$name in {valid_n last_n}} {
+  if {$name in {accept accept_n last_n}} {
     lassign $count_middle x y
   } else {
     lassign [driver_place [dict get $base $source]] x y
@@ -310,19 +327,14 @@ set gates {
   count_low       nor  west  {count_21_n count_0_n}
   full_n          nand west  {count_high count_low}
   full            inv  west  {full_n}
-  ready           nor  west  {ready_n reset}
-  ready_n_early   inv  west  {ready}
-  shift_ready     nor  west  {ready_n_early full}
-  set_ready       nor  west  {ready_n_early full_n}
-  shift_stop_n    nand west  {shift_ready last_n}
-  shift_low       nor  west  {valid_n shift_stop_n}
-  shift_high      nor  west  {valid_n shift_stop_n}
+  shift_stop      nand west  {full_n last_n}
+  shift_a         nor  west  {accept_n shift_stop}
+  shift_b         nor  west  {accept_n shift_stop}
+  shift_c         nor  west  {accept_n shift_stop}
   end_n           nand west  {last_n full}
-  stop_ready_n    nand west  {ready end_n}
-  stop            nor  west  {valid_n stop_ready_n}
-  hold_low        nor  west  {reset stop}
-  hold_high       nor  west  {reset stop}
-  valid           inv  west  {valid_n}
+  hold_a          aoi  west  {accept end_n reset reset}
+  hold_b          aoi  west  {accept end_n reset reset}
+  hold_c          aoi  west  {accept end_n reset reset}
   clear           inv  west  {clear_n}
   flag_keep       nor  west  {clear reset}
   feedback_x      xor  west  {count8 count4}
@@ -378,25 +390,25 @@ proc connect_inputs {inst role inputs} {
 }
 
 set output_pins {nand Y nor Y xor Y inv Y buf Y aoi Y}
+
 # The read data take the new term by an XOR beside their flop. The term
 # is high only in a read of ID or STATUS that executes without error,
 # where the released next value of these bits is the constant of revision
 # 1 (ID[9] = 0, ID[8] = 1, STATUS[7] = 0), so the XOR sets, clears and
-# sets them as revision 2 asks, with one gate on the late path. The selects of
-# the count stand among the islands that they drive, each copy among its
-# half of the bits, so that the late port inputs see short wires.
+# sets them as revision 2 asks, with one gate on the late path. The
+# selects of the count stand among the islands that they drive, each copy
+# among its share of the bits, so that the late accept input sees short
+# wires.
 set anchors [dict create]
 foreach {name bit} {rdata7 7 rdata8 8 rdata9 9} {
   dict set anchors $name [centre [dict get $read_flops $bit]]
 }
-foreach name {shift_stop_n end_n stop_ready_n stop valid} {
+foreach name {shift_stop end_n} {
   dict set anchors $name $count_middle
 }
-foreach name {shift_low hold_low} {
-  dict set anchors $name $low_middle
-}
-foreach name {shift_high hold_high} {
-  dict set anchors $name $high_middle
+foreach shift {shift_a shift_b shift_c} hold {hold_a hold_b hold_c} third $thirds {
+  dict set anchors $shift $third
+  dict set anchors $hold $third
 }
 
 foreach {name role group inputs} $gates {
@@ -427,14 +439,18 @@ foreach {name role group inputs} $gates {
 # 0, and the flag sets on an accepted word at the full count.
 dict for {name cells} $registers {
   lassign $cells flop aoi
-  # Bits 0 to 4 take the low copies of the selects, bits 5 to 8 the high.
-  set half [expr {$name ne "flag" && [string index $name end] >= 5 ? "high" : "low"}]
+  # Each third of the bits takes copies of the hold and shift selects of
+  # its own, which the late accept input reaches through one gate.
+  if {$name ne "flag"} {
+    set bit [string index $name end]
+    set third [lindex {a b c} [expr {$bit / 3}]]
+  }
   if {$name eq "flag"} {
-    set inputs {valid set_ready flag flag_keep}
+    set inputs {accept full flag flag_keep}
   } elseif {$name eq "count0"} {
-    set inputs [list count0 hold_$half feedback shift_$half]
+    set inputs [list count0 hold_$third feedback shift_$third]
   } else {
-    set inputs [list $name hold_$half count[expr {[string index $name end] - 1}] shift_$half]
+    set inputs [list $name hold_$third count[expr {$bit - 1}] shift_$third]
   }
   connect_inputs $aoi aoi $inputs
   set net [odb::dbNet_create $block "eco1_${name}_next"]
