@@ -198,10 +198,6 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(LEVEL).function -j $(THREADS)
 
-# The patched RTL and bench of ECO-1, on the copy that make patches
-signoff-function-eco1: $(ECO1_SRC)/design.json
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(LEVEL)_eco1.function -j $(THREADS)
-
 # Every run of the bench in the simulator, in four states
 sim: $(SIM_CELLS)
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
@@ -370,6 +366,10 @@ $(ECO1_SRC)/design.json: $(STAMPS)/eco1_src.sha
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO1_SRC)
 
 eco1-src: $(ECO1_SRC)/design.json
+
+# The patched RTL and bench of ECO-1, on the copy that make patches
+signoff-function-eco1: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(LEVEL)_eco1.function -j $(THREADS)
 
 # The patched RTL synthesized as the released RTL is, for the sign-off
 # command's equivalence check

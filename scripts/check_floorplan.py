@@ -670,11 +670,12 @@ def check_spares(report, design, macros):
                                max(b[2] for b in boxes), max(b[3] for b in boxes)))
 
     # Within reach of tog_ingress, from the median of its registers as the
-    # placement script takes it. Its gates spread over most of the core's
-    # width and would pull the centre away.
+    # placement script takes it, without the ingress data register (e0_*),
+    # which a change of control leaves alone. Its gates and that register
+    # spread over the west edge and would pull the centre away.
     unit = [centre(box_of(c, macros, dbu)) for name, c in components.items()
             if name.split(".", 1)[0] == SPARE_NEAR_UNIT and c["location"] and c["master"] in macros
-            and c["master"].startswith("SDF")]
+            and c["master"].startswith("SDF") and not name.split(".", 1)[1].startswith("e0_")]
     if not unit:
         report.item("spares near tog_ingress", False, f"no placed register of {SPARE_NEAR_UNIT}")
     else:
