@@ -9,6 +9,8 @@
 # register arrival. At 30 ps ahead, the 50 ps hold time at their inputs,
 # less about 30 ps from the staging flops beside the pins, still leaves
 # the 8 ps hold uncertainty covered. The window is symmetric about 50 ps.
+set ::script_dir [file dirname [file normalize [info script]]]
+
 set tree_tolerance 30.0
 set offset_low     30.0
 set offset_high    70.0
@@ -52,6 +54,7 @@ proc report {} {
   read_lef $platform/lef/fakeram7_256x256.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
   read_def $::env(DEF_FILE)
+  source [file join $::script_dir tied_spare_gates.tcl]
   read_sdc $::env(SDC_FILE)
 
   if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {

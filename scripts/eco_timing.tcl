@@ -30,27 +30,7 @@ foreach macro $macros {
 read_def $::env(ECO_DEF)
 read_spef $::env(ECO_SPEF)
 
-# The timer passes no clock through a gate whose enable is held high, as
-# the change holds those of the groups it uses. Their enables are taken
-# off the tie in this session alone, so that the timer sees the clock.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![string match spare_*_clock_gate [$inst getName]]} {
-    continue
-  }
-  set enable [$inst findITerm ENA]
-  set net [$enable getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [string match TIEHI* [[[$term getInst] getMaster] getName]]} {
-      $net setDoNotTouch 0
-      $enable disconnect
-      break
-    }
-  }
-}
+source [file join [file dirname [info script]] tied_spare_gates.tcl]
 
 set ::clock_tree_built 1
 source $::env(ECO_SDC)

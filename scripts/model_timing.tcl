@@ -35,6 +35,7 @@ if {$model eq ""} {
     read_lef $platform/lef/$macro.lef
   }
   read_def $::env(MODEL_DEF)
+  source [file join [file dirname [file normalize [info script]]] tied_spare_gates.tcl]
   set source "flat, def $::env(MODEL_DEF), spef $::env(MODEL_SPEF)"
 } else {
   read_liberty $model
