@@ -260,3 +260,262 @@ eight weight macros in the routed constraints, and that a staging word loads
 at an edge exactly when staging_write is high there (the clock gate latches
 its enable while the clock is low), so the assertion samples the right
 signals. Gate-level simulation of capture was not run.
+
+Review of revision 2 (ECO-1)
+============================
+
+Revision 2 of the slice (release 1.3) adds the long-frame flag as the
+metal-only change ECO-1, built from spare cells (specification, sections 12
+and 13). DR-29 to DR-33 are the findings of a review of the plan for the spare
+cells, the change and the ECO, worked against the requirements and that plan
+alone. DR-34 to DR-42 are cases worked step by step through the patched RTL
+against the specification, section 12, and the interface specification,
+sections 6.14 and 7. Each case is covered by a case of the bench run
+test=longframe on the patched RTL, model and bench, run in four states at 1.0
+and 0.8 ns, or by the scan flush of the ECO databases. The cases were worked
+on the databases built from commit dd4c92a, and the outcomes below are
+those of the databases of release 1.3 (commit 94bcdd0, run r30), where
+they differ.
+
+The findings and cases are listed in the following table.
+
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| ID    | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                   | Status |
++=======+================================================+==========+==========================================+==============================+========+
+| DR-29 | Spare flops inserted after the scan stitch     | medium   | The spare islands are placed fixed after | make check-scan on the six   | passed |
+|       | have SE and SI tied and sit on no chain. After |          | the first global placement and before    | databases with spares, which |        |
+|       | ECO-1 the nine word count flops and the flag   |          | the stitch, which orders the spare flops | lists the chain and place of |        |
+|       | hold live state that no shift reaches, and a   |          | into the chains, with lockup latches     | every spare flop, and on     |        |
+|       | scan test of the change fails.                 |          | where a chain changes clock              | both ECO databases shifts    |        |
+|       |                                                |          | (specification, section 13.2).           | the ECO flops; make          |        |
+|       |                                                |          |                                          | check-scan-spare-bad         |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-30 | A 300-word frame has 270 words accepted when   | medium   | Specified, not changed. The flag is not  | test=longframe, cases "0b11  | passed |
+|       | CONTROL is written with 0b11. The clear acts   |          | tied to a window, and software that      | during a long frame" and     |        |
+|       | at its pulse, the window end waits for the     |          | reports it per window reads STATUS and   | "STATUS per window", at 1.0  |        |
+|       | last word, and words 271 to 300 set the flag   |          | clears it once WINDOW_COUNT has passed   | and 0.8 ns                   |        |
+|       | again, so the next window starts with the flag |          | the window (specification, section 12.3, |                              |        |
+|       | set.                                           |          | interface specification, section 6.14).  |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-31 | CONTROL is written with 0b10 and rst_cfg_n     | low      | A clear whose request the core has taken | test=longframe, case "clear  | passed |
+|       | falls before the response. The core side       |          | at clk_core edge R + 1 is carried out    | against the register port    |        |
+|       | completes a write that it has taken, so the    |          | like any other write in flight. The      | reset", with the reset on    |        |
+|       | flag clears, while a register port reset alone |          | specification names that edge (section   | each side of that edge, at   |        |
+|       | was to change neither the flag nor the count.  |          | 12.4), and the interface specification   | 1.0 and 0.8 ns               |        |
+|       |                                                |          | gives the outcome at the ports (section  |                              |        |
+|       |                                                |          | 7.2).                                    |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-32 | The ECO netlist keeps the spare_* names of the | medium   | The ECO script writes a map from each    | make equivalence-eco1 at     | partly |
+|       | flops that hold the count, the flag and the    |          | used spare flop to its register in the   | both grades; make            |        |
+|       | clear pulse, while the patched RTL names them  |          | patched RTL, with the inversion, and the | equivalence-eco1-bad, which  |        |
+|       | in tog_ingress and cfg_regs. A match by name   |          | project's equivalence job proves the ECO | fails with the polarity of   |        |
+|       | leaves 11 registers unmatched on each side and |          | netlist equal to the patched RTL with    | the first map entry flipped; |        |
+|       | the count, the flag and the STATUS[7] read     |          | that map.                                | the sign-off equiv and rtl   |        |
+|       | unproven, and the unused spare flops stand as  |          |                                          | checks of pwr_slice_eco1 and |        |
+|       | extra registers.                               |          |                                          | pwr_slice_fast_eco1, run by  |        |
+|       |                                                |          |                                          | make signoff                 |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-33 | The VDD drop of the 1.25 GHz grade is 0.937%   | low      | Each group of spare flops is clocked     | Sign-off ir of all six       | passed |
+|       | against a share of 0.94%. Some 50 spare flops  |          | through a spare clock gate with its      | levels and make              |        |
+|       | clocked in every cycle from ungated leaves,    |          | enable low from a hold flop and its test | check-drop-share on each     |        |
+|       | about 1% more cells and the ECO logic push it  |          | enable on scan_en, so the spares add     | report, run by make signoff  |        |
+|       | over the share, and the two shares then add to |          | only leakage in functional mode. The     |                              |        |
+|       | more than 2%.                                  |          | drop is measured on every database with  |                              |        |
+|       |                                                |          | spares and after the ECO. The base grid  |                              |        |
+|       |                                                |          | is strengthened if the block passes its  |                              |        |
+|       |                                                |          | share, and the split is not moved.       |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-34 | A 257-word frame beside a window end. With     | none     | No fault.                                | test=longframe, cases "long  | passed |
+|       | WINDOW_LEN 2 and frames of 5 and 257 words,    |          |                                          | last frame of a window" and  |        |
+|       | word 257 ends the window. At its acceptance    |          |                                          | "STATUS per window", at 1.0  |        |
+|       | edge the count at 0x19F sets the flag, the     |          |                                          | and 0.8 ns                   |        |
+|       | count returns to 0 and WINDOW_COUNT moves on,  |          |                                          |                              |        |
+|       | so a STATUS read after WINDOW_COUNT has passed |          |                                          |                              |        |
+|       | the window shows the flag. Frames of 258 and 3 |          |                                          |                              |        |
+|       | words follow, and after a clear a window of    |          |                                          |                              |        |
+|       | two 256-word frames leaves the flag 0.         |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-35 | Exactly 256 words. The last word finds the     | none     | No fault. The nine-bit sequence first    | test=longframe, case "frame  | passed |
+|       | count at 0x0CF, the state after 255 words, so  |          | reaches 0x19F after 256 steps and        | lengths around 256 words",   |        |
+|       | the flag keeps its value and the count returns |          | repeats after 511, and the count stops   | at 1.0 and 0.8 ns            |        |
+|       | to 0. Frames of 255, 256, 257, 258, 1, 511,    |          | there until the last word.               |                              |        |
+|       | 512 and 600 words; two 256-word frames and a   |          |                                          |                              |        |
+|       | one-word frame back to back; 256 words after a |          |                                          |                              |        |
+|       | 600-word frame that left the count at 0x19F;   |          |                                          |                              |        |
+|       | 256 and 257 words with idle cycles between the |          |                                          |                              |        |
+|       | words.                                         |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-36 | A clear during an open long frame. With 270    | none     | No fault.                                | test=longframe, case "clear  | passed |
+|       | words accepted the count stays at 0x19F.       |          |                                          | during an open long frame",  |        |
+|       | CONTROL = 0b10 pulses the clear in the cycle   |          |                                          | at 1.0 and 0.8 ns            |        |
+|       | from edge R + 2, the flag is 0 after R + 3,    |          |                                          |                              |        |
+|       | and word 271 sets it again. The same with a    |          |                                          |                              |        |
+|       | 400-word frame streaming with idle cycles, the |          |                                          |                              |        |
+|       | clear at word 280 and STATUS read until the    |          |                                          |                              |        |
+|       | frame ends.                                    |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-37 | CONTROL = 0b11 after word 270 of a 300-word    | none     | No fault. The outcome is the one that    | test=longframe, case "0b11   | passed |
+|       | frame. The window-end command and the clear    |          | DR-30 specifies.                         | during a long frame", at 1.0 |        |
+|       | share the cycle from edge R + 2. The window    |          |                                          | and 0.8 ns                   |        |
+|       | waits for the last word with WIN_END_PENDING   |          |                                          |                              |        |
+|       | high, the flag is 0 after R + 3 and set again  |          |                                          |                              |        |
+|       | by word 271, the window ends with word 300,    |          |                                          |                              |        |
+|       | and the next window starts with the flag set   |          |                                          |                              |        |
+|       | until software clears it. The same at word 280 |          |                                          |                              |        |
+|       | of a streaming 400-word frame.                 |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-38 | A set and a clear in one cycle. Word 257 is    | none     | No fault. The set has priority over the  | test=longframe, cases "set   | passed |
+|       | released against the handshake of a clear so   |          | clear in tog_ingress.                    | and clear in one cycle" and  |        |
+|       | that it is accepted 2 to 8 clk_core edges      |          |                                          | "edge of the set", at 1.0    |        |
+|       | after it. At +5, edge R + 3, the set and the   |          |                                          | and 0.8 ns                   |        |
+|       | clear meet and the flag stays 1. A STATUS read |          |                                          |                              |        |
+|       | placed the same way shows word 257 accepted at |          |                                          |                              |        |
+|       | +1 to +3, which is cycle R + 1, and not at +4  |          |                                          |                              |        |
+|       | to +6.                                         |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-39 | A core reset alone in mid-traffic: rst_core_n  | none     | No fault.                                | test=longframe, case "core   | passed |
+|       | low for two clk_cfg cycles at word 280 of a    |          |                                          | reset in mid-traffic", at    |        |
+|       | 400-word frame with ft_ready high 70% of the   |          |                                          | 1.0 and 0.8 ns               |        |
+|       | time, and for one at word 100 of a 300-word    |          |                                          |                              |        |
+|       | frame with the flag clear. The flag, the count |          |                                          |                              |        |
+|       | and the clear pulse are 0 from edge s + 4. A   |          |                                          |                              |        |
+|       | STATUS read presented in the first cycle after |          |                                          |                              |        |
+|       | the reset waits out the hold-off and reads     |          |                                          |                              |        |
+|       | LONG_FRAME 0. Then a 256-word frame leaves the |          |                                          |                              |        |
+|       | flag 0 and a 257-word frame sets it, and after |          |                                          |                              |        |
+|       | the reset at word 100 a 200-word frame leaves  |          |                                          |                              |        |
+|       | it 0.                                          |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-40 | A register port reset alone in mid-traffic:    | none     | No fault.                                | test=longframe, case         | passed |
+|       | rst_cfg_n low for two clk_cfg cycles at word   |          |                                          | "register port reset in      |        |
+|       | 280 of a 400-word frame, for one at word 200   |          |                                          | mid-traffic", at 1.0 and 0.8 |        |
+|       | of a 257-word frame and for three at word 200  |          |                                          | ns                           |        |
+|       | of a 256-word frame. The core keeps streaming  |          |                                          |                              |        |
+|       | and the count runs on. A STATUS read presented |          |                                          |                              |        |
+|       | in the first cycle after the first reset reads |          |                                          |                              |        |
+|       | LONG_FRAME 1, and the two other frames end     |          |                                          |                              |        |
+|       | with the flag 1 (257 words) and 0 (256 words). |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-41 | A clear on each side of the register port      | none     | No fault. The outcome is that of the     | test=longframe, case "clear  | passed |
+|       | reset edge. CONTROL = 0b10 with rst_cfg_n      |          | interface specification, section 7.2.    | against the register port    |        |
+|       | first sampled low one clk_cfg edge before the  |          |                                          | reset", at 1.0 and 0.8 ns    |        |
+|       | handshake h, at h, at R = h + 1 and at h + 2,  |          |                                          |                              |        |
+|       | the master holding VALID up to the sampling    |          |                                          |                              |        |
+|       | edge. No case gets a response. With the reset  |          |                                          |                              |        |
+|       | at h − 1 or h the request is never raised and  |          |                                          |                              |        |
+|       | the flag stays 1. With the reset at R or later |          |                                          |                              |        |
+|       | the request raised at R is taken at clk_core   |          |                                          |                              |        |
+|       | edge R + 1, and the flag is 0.                 |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-42 | A scan shift through the ECO flops: the nine   | none     | No fault in shift. Capture through the   | make check-scan on the       | passed |
+|       | count flops, the flag and the clear pulse,     |          | new logic was not simulated.             | databases of pwr_slice_eco1  |        |
+|       | held in spare flops of the west and south      |          |                                          | and pwr_slice_fast_eco1      |        |
+|       | islands, whose spare clock gates the change    |          |                                          |                              |        |
+|       | ties high. At both grades each of them is on a |          |                                          |                              |        |
+|       | chain, and every chain shifts.                 |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+
+Both runs of test=longframe end in BENCH PASS after 26,427 cycles. They check
+15,163 words, 66 frame totals and 17 drains against the model, and 56 clears
+and 100 STATUS reads at their cycle. The other ten runs of the patched bench
+also pass at both periods, among them the two random runs, whose last phase
+adds long frames, clears and STATUS reads (3 long frames with seed 1 and 4
+with seed 2).
+
+The sweeps of DR-38 print the values given in the following table, the same at
+both periods. Edges are clk_core edges after the handshake of the STATUS read
+or of the clear.
+
+=========================  =============================  ==========================
+Word 257 accepted at edge  LONG_FRAME in the STATUS read  LONG_FRAME after the clear
+=========================  =============================  ==========================
++1                         1                              not run
++2                         1                              0
++3                         1                              0
++4                         0                              0
++5                         0                              1
++6                         0                              1
++7                         not run                        1
++8                         not run                        1
+=========================  =============================  ==========================
+
+The four cases of DR-41 give the outcomes listed in the following table, the
+same at both periods.
+
+===============================================  ===============  ==================================
+rst_cfg_n first sampled low                      Clear            LONG_FRAME in the first read after
+===============================================  ===============  ==================================
+One clk_cfg edge before the handshake            not carried out  1
+At the handshake edge                            not carried out  1
+At edge R, one clk_cfg edge after the handshake  carried out      0
+Two clk_cfg edges after the handshake            carried out      0
+===============================================  ===============  ==================================
+
+To see that the run can fail, copies of the patched RTL with one edit each
+were run with test=longframe at 1.0 ns. Every copy fails, first in the case
+given in the following table.
+
+===================================================================  =============================================
+Edit of the patched RTL                                              First failing case
+===================================================================  =============================================
+The clear has priority over the set in tog_ingress                   set and clear in one cycle
+WORD_COUNT_FULL at 0x0CF, the state after 255 words                  frame lengths around 256 words
+The count runs on past 0x19F                                         clear during an open long frame
+A last word does not return the count to 0                           frame lengths around 256 words
+A last word does not set the flag                                    257-word frame
+The core reset leaves the flag as it is                              revision 2 ID, then core reset in mid-traffic
+The clear pulse is loaded from CONTROL[0]                            257-word frame
+The slave raises no request when rst_cfg_n is sampled low at edge R  clear against the register port reset
+===================================================================  =============================================
+
+In the databases of commit dd4c92a, on which the cases were worked, the scan
+flush placed the spare flops that the change used as given in the following
+table, by chain and place in the chain. Chains 1 to 4, which held them,
+passed at both grades, as did the other four. The databases of the release
+use other islands for some registers.
+
+=========================  ====================  ============  =======================  ============
+Register                   pwr_slice_eco1        Chain, place  pwr_slice_fast_eco1      Chain, place
+=========================  ====================  ============  =======================  ============
+word_count[0]              spare_west_05_flop0   3, 455        spare_west_05_flop0      3, 409
+word_count[1]              spare_west_07_flop0   3, 456        spare_west_07_flop0      3, 406
+word_count[2]              spare_west_06_flop0   3, 451        spare_west_06_flop0      3, 404
+word_count[3]              spare_west_08_flop0   2, 750        spare_west_08_flop0      2, 737
+word_count[4]              spare_west_09_flop0   3, 457        spare_west_09_flop0      3, 410
+word_count[5]              spare_west_04_flop0   3, 459        spare_west_10_flop0      3, 417
+word_count[6]              spare_west_11_flop0   3, 460        spare_west_11_flop0      3, 413
+word_count[7]              spare_west_03_flop0   4, 135        spare_west_04_flop0      3, 412
+word_count[8]              spare_west_13_flop0   4, 136        spare_west_03_flop0      4, 158
+long_frame                 spare_west_01_flop0   4, 137        spare_west_13_flop0      4, 159
+long_frame_clear           spare_south_01_flop0  1, 105        spare_south_11_flop0     1, 314
+=========================  ====================  ============  =======================  ============
+
+The outcomes of the findings rest on these runs.
+
+* DR-29: in each of the six databases of release 1.3 the scan flush finds
+  every scan flop in a chain, the 76 spare flops of the 38 islands and the 5
+  hold flops of the spare gates among them. The five spare clock gates take
+  scan_en on their test enable and their enable from their hold flop, and
+  the gates of the west and south groups take it from their tie-high net in
+  the two ECO databases. make check-scan-spare-bad fails on its bad input.
+  The chain and place of each used flop in the databases of the release are
+  in the scan flush's output of make signoff (runs/release-1.3.rst).
+* DR-32 is met by the project's equivalence job and not by the sign-off
+  command alone. make equivalence-eco1 ends EQUIVALENT on the ECO netlists of
+  both grades with the spare map as written, and make equivalence-eco1-bad
+  fails with the polarity of the first map entry flipped. The sign-off
+  command's equiv check matches the renamed registers of the change but
+  leaves 6 to 11 unused spare flops undecided on every level with spares;
+  that item stands in signoff/pending as a fault of the command (tool), with
+  the equivalence job of the routed, recovered and ECO netlists in its place
+  (make equivalence-routed, make equivalence-eco1). The rtl check passes,
+  with the unused spares resting on its random runs.
+* DR-33: the spare gates are enabled from a hold flop that is low from the
+  first clock edge, which gives the spare flops no clock in functional mode,
+  as the plan's tie did. In the release run the 1.0 GHz databases drop
+  0.752% on VDD and 0.738% on VSS against a share of 1.15%, and the 1.25 GHz
+  databases 0.937% and 0.920% against 0.94%, the same before and after
+  ECO-1 (runs/release-1.3.rst).
+
+Gate-level simulation of test=longframe on the ECO netlists, and capture
+through the new logic, were not run in this review.

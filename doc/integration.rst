@@ -75,6 +75,59 @@ Signal layers       M2 to M7, M1 for pin access only
 Grid layers         M8 and M9, supply pins on M9
 ==================  =======================================
 
+1.1 Release 1.3: revision 2 and spare cells
+-------------------------------------------
+
+From release 1.3 the handed-over database of each grade is that of its ECO
+level, pwr_slice_eco1 (1.0 GHz) and pwr_slice_fast_eco1 (1.25 GHz), in
+``flow/results/asap7/pwr_slice/eco1/`` under the grade's build folder, with
+the hand-off views of ``make views`` in ``views/eco1/``. It holds revision 2
+of the slice (pwr_slice Specification, section 12), made from spare cells as
+a metal-only change of the recovered database (section 13). The levels of
+each grade are given in the following table.
+
+========  ==============  ===================  ===================  ====================
+Grade     Routed level    Recovered level      Handed over          Build folder
+========  ==============  ===================  ===================  ====================
+1.0 GHz   pwr_slice       pwr_slice_leak       pwr_slice_eco1       build/pwr_slice
+1.25 GHz  pwr_slice_fast  pwr_slice_fast_leak  pwr_slice_fast_eco1  build/pwr_slice_fast
+========  ==============  ===================  ===================  ====================
+
+Ports, pins, outline, M7 bands, supply pins and the clock and reset scheme
+are those of release 1.2. Software sees revision 2 in the registers given in
+the following table (pwr_slice Interface Specification, sections 4 and 6.14).
+
+===============  ===============  =============================================
+Register         Revision 1       Revision 2
+===============  ===============  =============================================
+ID               0x5057_0180      0x5057_0280 at LANES = 128 (ID[15:8] = 0x02)
+STATUS[7]        0                LONG_FRAME, sticky, set by the 257th and
+                                  every later word of a frame
+CONTROL[1]       ignored          LONG_FRAME_CLEAR, write 1 to clear
+===============  ===============  =============================================
+
+Both grades carry 38 spare islands and 5 spare clock gates, 514 cells in
+all, placed fixed and named spare_GROUP_NN_ROLE (specification, section
+13.1). A later metal-only change takes them the way ECO-1 does:
+
+1. A new register takes a spare flop, which stores the complement of the
+   register and gives the register itself on QN, and the AOI22 of the same
+   island as its hold multiplexer. The flop is on a scan chain already.
+2. The gate of the flop's group is enabled by moving its ENA from the
+   group's hold flop to the group's tie-high net. No clock net and no scan
+   connection changes.
+3. A released net is read through a spare inverter or buffer beside its
+   driver, and an existing register's D takes a new term through a spare
+   gate beside the flop.
+4. Only the nets whose pins change are routed again (incremental global
+   routing and detailed routing), hold is mended with spare buffers or
+   routing, and the equivalence job is given the map of the used spare flops
+   (``tools/eqcheck.py --map``).
+
+The spares left after ECO-1 are given in section 11 with the figures of the
+release. The west and south groups stand beside tog_ingress and the register
+access path of cfg_regs, where ECO-1 could be built a second time.
+
 2 Edges, pins and port budgets
 ==============================
 
@@ -756,3 +809,40 @@ following:
   section, which take the macros' power from their typical-only views, with
   5 mW added to each weight macro and 2 mW to each bin macro in the 1.0 GHz
   grade, and 6.25 mW and 2.5 mW in the 1.25 GHz grade.
+
+11 Release 1.3 figures
+======================
+
+The figures of this section are those of the databases of release 1.3, run
+r30 (runs/r23-spares-eco1.rst), rebuilt byte for byte by the clean ``make
+signoff`` of commit 94bcdd0 (runs/release-1.3.rst). The geometry of the
+block (outline, pins, M7 bands, supply pins) is that of the sections above.
+The scan chains now also hold the 76 spare flops and the 5 hold flops of the
+spare gates, and are stitched after the global placement (specification,
+section 13.2), so their heads, lengths and wire differ from the tables of
+section 7, which are those of run r22.
+
+ECO-1 uses 98 spare cells in each grade (13 AOI22, 11 flops, 29 inverters,
+1 buffer, 15 NAND2, 21 NOR2, 4 XOR2, 2 clock gates and their 2 tie-high
+cells) and leaves 416, among them 41 flops, 13 AOI22 and 22 XOR2 in the west
+and south groups beside tog_ingress and cfg_regs. It routed 147 nets again in
+the 1.0 GHz grade and 146 in the 1.25 GHz grade, and added, removed, moved or
+resized no cell (sign-off frozen). The map of the used spare flops is
+``build/pwr_slice_eco1/spare_map.txt`` (and ``pwr_slice_fast_eco1``), and the
+list of used spares and nets routed again stands beside it.
+
+The drops of the handed-over databases against the block's share are given
+in the following table (sign-off check ir of the release run).
+
+========  =============  ==========  ==========
+Grade     Block's share  Block, VDD  Block, VSS
+========  =============  ==========  ==========
+1.0 GHz   1.15 %         0.752 %     0.738 %
+1.25 GHz  0.94 %         0.937 %     0.920 %
+========  =============  ==========  ==========
+
+The spare flops draw no clock in functional mode before the change, and the
+unused spare flops of the west and south groups, whose gates ECO-1 enables,
+take the clock with D tied low. The drops of the 1.25 GHz grade are those of
+release 1.2 to within the figures' last digit, and leave 0.003 percentage
+points of margin on VDD.

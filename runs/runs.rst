@@ -55,6 +55,16 @@ r20   fast: hold ECO, margins 5 and 3 ps         ECO       +15 (+19)     0      
 r21   fast: input port nets kept from repair     ECO       +19 (+19)     0      +2.1 (+1.5)    --        0    --        29611   768 (2)
 r22   scan stitch placement restored             GDS       +143          0      +5.2           --        0    --        28196   679 (7)
 r22   fast: the same, with the hold ECO          ECO       +5 (+4)       0      +7.7 (+8.5)    --        0    --        29922   803 (6)
+r23   spares at the first placement, ECO-1       ECO       -209          --     --             --        --   --        --      --
+r23   fast: the same                             ECO       -78           --     --             --        --   --        --      --
+r24   ECO taps through spare buffers             ECO       -46           --     --             --        --   --        --      --
+r25   spares and stitch after global placement   ECO       -65           --     --             --        --   --        --      --
+r26   inverter taps; fast: the same              ECO       -15; -92      --     --             --        --   --        --      --
+r26b  selects by bits, islands at cfg access     ECO       -0.4; -6.0    --     --             --        --   --        --      --
+r27   recovery keeps the read path of cfg_regs   ECO       +25.2         0      +9.2           --        0    --        28778   801 (21)
+r28   spare gates from a hold flop               GDS       (+30.7)       0      (+9.6)         --        0    --        28778   801 (21)
+r29   fast: hold ECO by SLVT to LVT at macros    ECO       (+0.4)        0      (+5.2)         --        0    --        30335   1032 (0)
+r30   fast: ECO-1 taps the accepted word         ECO       (+0.6)        0      (+5.2)         --        0    --        30335   1032 (0)
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
@@ -99,6 +109,12 @@ The runs that decided something have a record of their own:
   data, the macro clock tree and its lead, the scan order by clock net, the
   review of the change, signals from M2 and the sign-off of release 1.1 (r7a
   to r11).
+- ``r23-spares-eco1.rst``: spare cell islands in the base of both grades,
+  their clock gates, the read path kept by the recovery, the hold repair at
+  the bin read enables, and ECO-1 from spares on each recovered database
+  (r23 to r30).
+- ``release-1.3.rst``: ``make signoff`` of all six levels from a clean
+  checkout of release 1.3, with the records of every level.
 - ``r12-fast-grade.rst``: the 1.25 GHz grade, its first layout from the RTL
   of release 1.1, the ingress, queue and drain state computed ahead of the
   port inputs, the pins of both grades, and the hold repair on the routed
