@@ -2,10 +2,89 @@
 pwr_slice Releases
 =====================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 puts spare cell islands into the base of both speed grades and
+hands over revision 2 of the slice, the long-frame flag (pwr_slice
+Specification, section 12), made from those spares as the metal-only change
+ECO-1 on the recovered database of each grade (section 13). The handed-over
+databases are pwr_slice_eco1 (1.0 GHz) and pwr_slice_fast_eco1 (1.25 GHz).
+The RTL, model and testbench of the repository stay those of release 1.2,
+and revision 2 is that RTL, model and bench with the patches of eco/.
+
+The release is commit 94bcdd0. From a clean checkout of that commit, beside
+the locked limits, ``make signoff THREADS=14 HALF_THREADS=4 LEVEL_THREADS=2
+SIGNOFF_FLAGS=--record`` rebuilt all six levels to GDS, byte for byte as the
+databases of run r30 (runs/r23-spares-eco1.rst), ran the sign-off command on
+each with its record, built the hand-off views of both ECO databases, and ran
+the own checks on all six databases (runs/release-1.3.rst). It ended with status 0.
+The sign-off command gave SIGNOFF OPEN on every level, with every check
+passing but equiv, which leaves 6 to 11 unused spare flops undecided
+(signoff/pending, tool). No level therefore reached SIGNOFF PASS, and the
+release runs (``--release``) of the two ECO levels, started on byte-identical
+databases, were stopped after 24 checks. The main figures of the six levels
+are given in runs/release-1.3.rst, section 1.
+
+1.2 Changes
+-----------
+
+The changes from release 1.2 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+38 spare islands and 5 spare clock gates    flow/spare_cells.tcl, specification section 13
+in both grades, placed after the global
+placement, before the scan stitch
+Scan stitch after the global placement,     flow/scan_stitch.tcl
+with a buffer at each scan input
+Spare gates enabled from a hold flop        flow/spare_cells.tcl, specification section 13.2
+Recovery leaves spares and the register     flow/leakage_recovery.tcl, specification section 11.1
+file's read path in their flavours
+Hold repair of the 1.25 GHz routed          flow/hold_eco.tcl
+database takes SLVT cells into macro pins
+to LVT
+Revision 2 (ID 0x5057_0280, STATUS[7],      eco/, specification section 12, interface specification
+CONTROL[1])                                 sections 4, 6.14 and 7
+ECO-1 from spares on each recovered         flow/eco1.tcl, signoff/pwr_slice*_eco1.toml
+database, with its map and figures          (make eco1, make equivalence-eco1, make eco1-report)
+Own checks include the spares               scripts/scan_flush.py, scripts/check_floorplan.py,
+                                            scripts/vt_mix.py, scripts/vt_report.py, flow/cell_count.tcl
+Hand-off views and picture from the ECO     Makefile (views, picture)
+databases
+==========================================  ==========================================================
+
+1.3 Open items
+--------------
+
+The open items of release 1.3 are given in the following list.
+
+- The sign-off command's equiv check leaves 6 to 11 unused spare flops
+  undecided on every level with spares (signoff/pending, tool). Every level
+  is therefore SIGNOFF OPEN, not SIGNOFF PASS, and ``signoff run
+  --release`` cannot pass. The project's equivalence job stands in (make
+  equivalence-routed, make equivalence-eco1).
+- The 1.25 GHz ECO database keeps +0.6 ps of setup at SS and +5.2 ps of hold
+  at FF (sign-off slack of run r30), and the grade's VDD drop stays at
+  0.937% against its share of 0.94%.
+- The spares take 1.69% and 1.79% of the placed cells, against about 1% in
+  the plan, because ECO-1 built twice over from two-input gates needs 26
+  islands beside tog_ingress and cfg_regs.
+- Recovery keeps the register file's read path in its flavours, which lowers
+  RVT to 80.30% and 68.32% and raises the leakage at TT after recovery.
+- Gate-level simulation of test=longframe on the ECO netlists and a scan
+  capture through the new logic were not run.
+- The open items of release 1.2 on the macro clock lead at FF, DR-27, the
+  mutant counted equivalent without a proof and the DRC windows stand.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 hands over two speed grades of pwr_slice from one RTL, in the
@@ -43,7 +122,7 @@ clock inverter that its tracer did not know, and ``make signoff`` ended with
 status 2. The tracer was mended after the release (commit 833e473), and the
 flush then passed on both databases of the grade.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.1 are given in the following table.
@@ -73,7 +152,7 @@ Directed port cases and their bad inputs    tests/cases, make check-port-edges (
 The interface is unchanged in both grades. The hand-off SDC of the
 functional mode sets its grade's clk_core period ahead of the constraints.
 
-1.3 Views
+2.3 Views
 ---------
 
 ``make views`` and ``make views-fast`` write the files of section 3.2 for
@@ -82,7 +161,7 @@ build/pwr_slice_fast/views/leak. ``make check-models`` and ``make
 check-abstract`` pass on both grades (pwr_slice Integration Notes, sections 8
 and 9).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The following items are open at release 1.2.
@@ -100,10 +179,10 @@ The following items are open at release 1.2.
   ASAP7 has no LVS deck, so the LVS check traces metal and vias to the
   cells' pins and extracts no device.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 hands the pwr_slice block over as the recovered database
@@ -129,7 +208,7 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
                                                    and faults not applicable
 ===================  ==============  ============  ===========================================
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.0 are given in the following table.
@@ -155,7 +234,7 @@ specification, section 7.3). The level above must keep the write data
 exception when it times the block flat (pwr_slice Integration Notes, section
 3).
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` writes the same files as for release 1.0 (section 3.2) from the
@@ -163,7 +242,7 @@ recovered database of run r11. ``make check-models`` passes at SS and FF, with
 no arc more than 0.63 ps from the flat block, and ``make check-abstract``
 passes.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The following items are open at release 1.1.
@@ -180,10 +259,10 @@ The following items are open at release 1.1.
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
@@ -194,7 +273,7 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make views`` writes the views of the recovered database to
@@ -216,7 +295,7 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
@@ -239,7 +318,7 @@ with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following items are open at release 1.0.

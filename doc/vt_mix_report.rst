@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 8974b16 by
+.. Generated file, do not edit. Made at commit 94bcdd0+dirty by
 
      make vt-report
 
@@ -8,15 +8,19 @@
                                build/pwr_slice/flow/results/asap7/pwr_slice/base/6_final.spef
    after recovery (run leak): build/pwr_slice/flow/results/asap7/pwr_slice/leak/6_final.def
                               build/pwr_slice/flow/results/asap7/pwr_slice/leak/6_final.spef
+   after ECO-1 (run eco1): build/pwr_slice_eco1/pwr_slice.def
+                           build/pwr_slice/flow/results/asap7/pwr_slice/eco1/6_final.spef
 
 Threshold voltage mix and leakage of pwr_slice
 ==============================================
 
 The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
-footprint and keeps placement and wires. This report counts the cells of each
-flavour and gives the leakage of the routed database before recovery (run
-base) and after it (run leak), at commit 8974b16.
+footprint and keeps placement and wires. The first metal-only change, ECO-1,
+is made on the recovered database by wiring spare cells into the function.
+This report counts the cells of each flavour and gives the leakage of the
+routed database before recovery (run base), after it (run leak) and after
+ECO-1 (run eco1), at commit 94bcdd0+dirty.
 
 1 Databases
 -----------
@@ -28,101 +32,157 @@ Role             Run   DEF                                                      
 ===============  ====  =============================================================  ==============================================================
 Before recovery  base  build/pwr_slice/flow/results/asap7/pwr_slice/base/6_final.def  build/pwr_slice/flow/results/asap7/pwr_slice/base/6_final.spef
 After recovery   leak  build/pwr_slice/flow/results/asap7/pwr_slice/leak/6_final.def  build/pwr_slice/flow/results/asap7/pwr_slice/leak/6_final.spef
+After ECO-1      eco1  build/pwr_slice_eco1/pwr_slice.def                             build/pwr_slice/flow/results/asap7/pwr_slice/eco1/6_final.spef
 ===============  ====  =============================================================  ==============================================================
 
 2 Cells by flavour
 ------------------
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
-netlist counts, tie cells included, while taps, fill and decap (98,674 before
-recovery) and the 10 macros are left out. The following table gives the count
-of each flavour and its share of the cells.
+netlist counts, tie cells and spare cells included, while taps, fill and decap
+(98,547 before recovery) and the 10 macros are left out. The following table
+gives the count of each flavour and its share of the cells.
 
-=======  ======  ========  ======  ========  ============================
-         Before recovery   After recovery
--------  ----------------  ----------------  ----------------------------
-Flavour   Cells     Share   Cells     Share  Target
-=======  ======  ========  ======  ========  ============================
-SLVT        167    0.59 %      60    0.21 %  at most 28 %
-LVT      28,029   99.41 %   2,111    7.49 %
-RVT           0    0.00 %  26,025   92.30 %  at least 35 % after recovery
-All      28,196  100.00 %  28,196  100.00 %
-=======  ======  ========  ======  ========  ============================
+=======  ======  ========  ======  ========  ======  ========  ============================
+         Before recovery   After recovery    After ECO-1
+-------  ----------------  ----------------  ----------------  ----------------------------
+Flavour   Cells     Share   Cells     Share   Cells     Share  Target
+=======  ======  ========  ======  ========  ======  ========  ============================
+SLVT        274    0.95 %      65    0.23 %      65    0.23 %  at most 28 %
+LVT      28,504   99.05 %   5,604   19.47 %   5,604   19.47 %
+RVT           0    0.00 %  23,109   80.30 %  23,109   80.30 %  at least 35 % after recovery
+All      28,778  100.00 %  28,778  100.00 %  28,778  100.00 %
+=======  ======  ========  ======  ========  ======  ========  ============================
 
-The SLVT target is met before recovery and met after it. The RVT target is met
-after recovery.
+The SLVT target is met before recovery, met after it and met after ECO-1. The
+RVT target is met after recovery and met after ECO-1.
 
-3 Cells by unit
+Compared with the recovered database, ECO-1 adds and removes no cell, and
+gives no cell another master, so it swaps no flavour. The count of each
+flavour is the same as after recovery. It uses 98 spare cells, which change
+from spare to used but count as placed cells before and after the change alike
+(sections 3 and 4).
+
+3 Spare cells
+-------------
+
+The spare cells are placed in LVT, and leakage recovery leaves them, because a
+metal-only change cannot swap a flavour afterwards. They count as placed cells
+in the tables above. The following table lists them by kind and flavour. The
+column Used gives those that ECO-1 wired into the function.
+
+==========  =======  ====  ===  ====  ====  ===  ===  ====  ===  ===  ====
+                     Before recovery  After recovery  After ECO-1
+----------  -------  ---------------  --------------  --------------------
+Kind        Cell     SLVT  LVT   RVT  SLVT  LVT  RVT  SLVT  LVT  RVT  Used
+==========  =======  ====  ===  ====  ====  ===  ===  ====  ===  ===  ====
+flop        SDFHx1      0   81     0     0   81    0     0   81    0    11
+clock gate  ICGx2       0    5     0     0    5    0     0    5    0     2
+tie         TIEHIx1     0   43     0     0   43    0     0   43    0     2
+tie         TIELOx1     0   43     0     0   43    0     0   43    0     0
+gate        AOI22x1     0   38     0     0   38    0     0   38    0    13
+gate        BUFx2       0   38     0     0   38    0     0   38    0     1
+gate        INVx1       0   76     0     0   76    0     0   76    0    29
+gate        NAND2x1     0   76     0     0   76    0     0   76    0    15
+gate        NOR2x1      0   76     0     0   76    0     0   76    0    21
+gate        XOR2x1      0   38     0     0   38    0     0   38    0     4
+All                     0  514     0     0  514    0     0  514    0    98
+==========  =======  ====  ===  ====  ====  ===  ===  ====  ===  ===  ====
+
+ECO-1 uses 98 of the 514 spare cells (83 gates, 11 flops, 2 clock gates and 2
+tie cells) and leaves 416 spare. A spare cell counts as used where the change
+moved one of its pins to another net, or gave the net of a tie cell a new pin.
+The used cells keep their spare_* names and their flavour.
+
+The spare cells are 1.79 % of the cells before recovery, 1.79 % after it and
+1.79 % after ECO-1, the used ones included. All of them are LVT in the three
+databases. The RVT share after recovery is 80.30 % of all cells and would be
+81.76 % of the cells without the spare cells. After ECO-1 it is 80.30 % and
+would be 81.48 % without the 416 spare cells left unused. The RVT target
+counts them, as it counts every placed cell.
+
+4 Cells by unit
 ---------------
 
 The following table splits the counts by top-level unit. Cells that the flow
-added form rows by kind. The row top level holds the tie cells and the cells
-that synthesis left without a unit in their name.
+added form rows by kind, the spare cells among them. The row top level holds
+the tie cells and the cells that synthesis left without a unit in their name.
+After ECO-1 the spare cells that the change uses move to the row used spare
+cells, and the RVT share is that of the database after ECO-1.
 
-===============  ====  ======  ===  ====  =====  ======  =========
-                 Before recovery    After recovery
----------------  -----------------  ------------------------------
-Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
-===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,092    0     0    185     907    83.06 %
-gen_lane_sum[1]     0   1,098    0     0     54   1,044    95.08 %
-gen_lane_sum[2]     0   1,087    0     0    149     938    86.29 %
-gen_lane_sum[3]     0   1,086    0     0    149     937    86.28 %
-gen_lane_sum[4]     0   1,101    0     0    118     983    89.28 %
-gen_lane_sum[5]     0   1,099    0     0    147     952    86.62 %
-gen_lane_sum[6]     0   1,098    0     0    167     931    84.79 %
-gen_lane_sum[7]     3   1,076    0     2     99     978    90.64 %
-u_cfg_axi           0     224    0     0      1     223    99.55 %
-u_cfg_regs          3   1,349    0     2     37   1,313    97.12 %
-u_frame_total       9   2,899    0     8     42   2,858    98.28 %
-u_inst_bins        71   1,634    0    32     89   1,584    92.90 %
-u_inst_map          1   3,510    0     0    256   3,255    92.71 %
-u_reset_pipe        0       3    0     0      0       3   100.00 %
-u_tog_ingress       0     735    0     0     36     699    95.10 %
-u_tree_merge        6   1,101    0     0     42   1,065    96.21 %
-u_weight_store      3   4,234    0     0     65   4,172    98.47 %
-top level           8     472    0     0      7     473    98.54 %
-clock tree         13     358    0    13    358       0     0.00 %
-hold buffers        0     679    0     0      6     673    99.12 %
-repair buffers     47   1,650    0     1     86   1,610    94.87 %
-port buffers        1     367    0     0      0     368   100.00 %
-scan                0      24    0     0      8      16    66.67 %
-other               2      53    0     2     10      43    78.18 %
-All               167  28,029    0    60  2,111  26,025    92.30 %
-===============  ====  ======  ===  ====  =====  ======  =========
+================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
+                  Before recovery    After recovery       After ECO-1
+----------------  -----------------  -------------------  ------------------------------
+Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
+================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
+gen_lane_sum[0]      0   1,100    0     0    158     942     0    158     942    85.64 %
+gen_lane_sum[1]      1   1,097    0     0     93   1,005     0     93   1,005    91.53 %
+gen_lane_sum[2]      0   1,094    0     0     29   1,065     0     29   1,065    97.35 %
+gen_lane_sum[3]      0   1,090    0     0     77   1,013     0     77   1,013    92.94 %
+gen_lane_sum[4]      2   1,098    0     0    148     952     0    148     952    86.55 %
+gen_lane_sum[5]      1   1,096    0     0     80   1,017     0     80   1,017    92.71 %
+gen_lane_sum[6]      0   1,097    0     0     88   1,009     0     88   1,009    91.98 %
+gen_lane_sum[7]      0   1,096    0     0    137     959     0    137     959    87.50 %
+u_cfg_axi            0     226    0     0      1     225     0      1     225    99.56 %
+u_cfg_regs           4   1,351    0     4  1,223     128     4  1,223     128     9.45 %
+u_frame_total       12   2,899    0    11     24   2,876    11     24   2,876    98.80 %
+u_inst_bins        130   1,595    0    34     96   1,595    34     96   1,595    92.46 %
+u_inst_map           1   3,517    0     0  2,048   1,470     0  2,048   1,470    41.79 %
+u_reset_pipe         0       3    0     0      0       3     0      0       3   100.00 %
+u_tog_ingress        2     732    0     1     68     665     1     68     665    90.60 %
+u_tree_merge        11   1,100    0     0     60   1,051     0     60   1,051    94.60 %
+u_weight_store       0   4,238    0     0     64   4,174     0     64   4,174    98.49 %
+top level           13     474    0     0     85     402     0     85     402    82.55 %
+clock tree          13     368    0    13    368       0    13    368       0     0.00 %
+hold buffers         1     800    0     0     19     782     0     19     782    97.63 %
+repair buffers      81   1,527    0     2    214   1,392     2    214   1,392    86.57 %
+port buffers         2     359    0     0      1     360     0      1     360    99.72 %
+scan                 0      32    0     0      8      24     0      8      24    75.00 %
+spare cells          0     514    0     0    514       0     0    416       0     0.00 %
+used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
+other                0       1    0     0      1       0     0      1       0     0.00 %
+All                274  28,504    0    65  5,604  23,109    65  5,604  23,109    80.30 %
+================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
-4 Leakage
+5 Leakage
 ---------
 
 The following table gives the leakage of the same databases in uW, at TT and,
-for reference, at SS. The macro figures rest on the typical-only model of the
-SRAMs and are estimates at both corners.
+for reference, at SS. The column Recovery gives the change from before to
+after recovery, and the column By ECO-1 the change from after recovery to
+after ECO-1. The macro figures rest on the typical-only model of the SRAMs and
+are estimates at both corners.
 
-===================  =======  =======  =======  =======  =======  =======
-                     TT                         SS
--------------------  -------------------------  -------------------------
-Part                  Before    After   Change   Before    After   Change
-===================  =======  =======  =======  =======  =======  =======
-Standard cells         45.54     9.71  -78.7 %   438.90   107.47  -75.5 %
-Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1334.54  1298.71   -2.7 %  1727.90  1396.47  -19.2 %
-Standard-cell share   3.41 %   0.75 %           25.40 %   7.70 %
-===================  =======  =======  =======  =======  =======  =======
+===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
+                     TT                                             SS
+-------------------  ---------------------------------------------  ---------------------------------------------
+Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
+===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
+Standard cells         47.28    16.46    16.44   -65.2 %    -0.1 %   451.87   169.67   169.64   -62.5 %    -0.0 %
+Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
+Total                1336.28  1305.46  1305.44    -2.3 %    -0.0 %  1740.87  1458.67  1458.64   -16.2 %    -0.0 %
+Standard-cell share   3.54 %   1.26 %   1.26 %                      25.96 %  11.63 %  11.63 %
+===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
 uW.
 
-=======  ======  =====  ======  =====
-         TT             SS
--------  -------------  -------------
-Flavour  Before  After  Before  After
-=======  ======  =====  ======  =====
-SLVT       2.11   1.27   13.02   7.82
-LVT       43.43   4.37  425.88  43.41
-RVT        0.00   4.07    0.00  56.24
-=======  ======  =====  ======  =====
+=======  ======  =====  =====  ======  ======  ======
+         TT                    SS
+-------  --------------------  ----------------------
+Flavour  Before  After  ECO-1  Before   After   ECO-1
+=======  ======  =====  =====  ======  ======  ======
+SLVT       3.17   1.26   1.26   19.76    7.69    7.69
+LVT       44.11  11.82  11.81  432.12  115.16  115.13
+RVT        0.00   3.38   3.38    0.00   46.83   46.83
+=======  ======  =====  =====  ======  ======  ======
 
-5 Method
+ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 16.46 to 16.44
+uW. It adds, removes and swaps no cell, so the difference comes only from the
+state weights, which change at the inputs that it rewired and in the logic
+that these drive.
+
+6 Method
 --------
 
 Each database was read into OpenROAD 26Q2 from its DEF and the SPEF that the
@@ -146,8 +206,11 @@ checked to agree within 0.01 %.
 No constraints were read, so the power engine took its default input activity.
 Leakage does not depend on activity, but the kit's leakage tables depend on
 the input state, and the tool weights them with the state probabilities that
-follow from that activity. Both databases are weighted alike.
+follow from that activity. All three databases are weighted alike.
 
 Taps, fill and decap have no Liberty view and add no leakage. The macro
 Liberty has one typical view, which was also read for the SS corner, so the
 macro leakage is the same at both corners.
+
+The changes of ECO-1 were found by comparing the components and nets of its
+DEF with those of the recovered DEF, by instance name.

@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 8974b16+dirty by
+.. Generated file, do not edit. Made at commit 94bcdd0+dirty by
 
      make vt-report
 
@@ -8,15 +8,19 @@
                               build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.spef
    after recovery (run leak): build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.def
                               build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.spef
+   after ECO-1 (run eco1): build/pwr_slice_fast_eco1/pwr_slice.def
+                           build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco1/6_final.spef
 
 Threshold voltage mix and leakage of pwr_slice
 ==============================================
 
 The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
-footprint and keeps placement and wires. This report counts the cells of each
-flavour and gives the leakage of the routed database before recovery (run eco)
-and after it (run leak), at commit 8974b16+dirty.
+footprint and keeps placement and wires. The first metal-only change, ECO-1,
+is made on the recovered database by wiring spare cells into the function.
+This report counts the cells of each flavour and gives the leakage of the
+routed database before recovery (run eco), after it (run leak) and after ECO-1
+(run eco1), at commit 94bcdd0+dirty.
 
 1 Databases
 -----------
@@ -28,101 +32,157 @@ Role             Run   DEF                                                      
 ===============  ====  ==================================================================  ===================================================================
 Before recovery  eco   build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.def   build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco/6_final.spef
 After recovery   leak  build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.def  build/pwr_slice_fast/flow/results/asap7/pwr_slice/leak/6_final.spef
+After ECO-1      eco1  build/pwr_slice_fast_eco1/pwr_slice.def                             build/pwr_slice_fast/flow/results/asap7/pwr_slice/eco1/6_final.spef
 ===============  ====  ==================================================================  ===================================================================
 
 2 Cells by flavour
 ------------------
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
-netlist counts, tie cells included, while taps, fill and decap (99,068 before
-recovery) and the 10 macros are left out. The following table gives the count
-of each flavour and its share of the cells.
+netlist counts, tie cells and spare cells included, while taps, fill and decap
+(99,071 before recovery) and the 10 macros are left out. The following table
+gives the count of each flavour and its share of the cells.
 
-=======  ======  ========  ======  ========  ============================
-         Before recovery   After recovery
--------  ----------------  ----------------  ----------------------------
-Flavour   Cells     Share   Cells     Share  Target
-=======  ======  ========  ======  ========  ============================
-SLVT        112    0.37 %      74    0.25 %  at most 28 %
-LVT      29,810   99.63 %   6,344   21.20 %
-RVT           0    0.00 %  23,504   78.55 %  at least 35 % after recovery
-All      29,922  100.00 %  29,922  100.00 %
-=======  ======  ========  ======  ========  ============================
+=======  ======  ========  ======  ========  ======  ========  ============================
+         Before recovery   After recovery    After ECO-1
+-------  ----------------  ----------------  ----------------  ----------------------------
+Flavour   Cells     Share   Cells     Share   Cells     Share  Target
+=======  ======  ========  ======  ========  ======  ========  ============================
+SLVT        144    0.47 %      60    0.20 %      60    0.20 %  at most 28 %
+LVT      30,191   99.53 %   9,550   31.48 %   9,550   31.48 %
+RVT           0    0.00 %  20,725   68.32 %  20,725   68.32 %  at least 35 % after recovery
+All      30,335  100.00 %  30,335  100.00 %  30,335  100.00 %
+=======  ======  ========  ======  ========  ======  ========  ============================
 
-The SLVT target is met before recovery and met after it. The RVT target is met
-after recovery.
+The SLVT target is met before recovery, met after it and met after ECO-1. The
+RVT target is met after recovery and met after ECO-1.
 
-3 Cells by unit
+Compared with the recovered database, ECO-1 adds and removes no cell, and
+gives no cell another master, so it swaps no flavour. The count of each
+flavour is the same as after recovery. It uses 98 spare cells, which change
+from spare to used but count as placed cells before and after the change alike
+(sections 3 and 4).
+
+3 Spare cells
+-------------
+
+The spare cells are placed in LVT, and leakage recovery leaves them, because a
+metal-only change cannot swap a flavour afterwards. They count as placed cells
+in the tables above. The following table lists them by kind and flavour. The
+column Used gives those that ECO-1 wired into the function.
+
+==========  =======  ====  ===  ====  ====  ===  ===  ====  ===  ===  ====
+                     Before recovery  After recovery  After ECO-1
+----------  -------  ---------------  --------------  --------------------
+Kind        Cell     SLVT  LVT   RVT  SLVT  LVT  RVT  SLVT  LVT  RVT  Used
+==========  =======  ====  ===  ====  ====  ===  ===  ====  ===  ===  ====
+flop        SDFHx1      0   81     0     0   81    0     0   81    0    11
+clock gate  ICGx2       0    5     0     0    5    0     0    5    0     2
+tie         TIEHIx1     0   43     0     0   43    0     0   43    0     2
+tie         TIELOx1     0   43     0     0   43    0     0   43    0     0
+gate        AOI22x1     0   38     0     0   38    0     0   38    0    13
+gate        BUFx2       0   38     0     0   38    0     0   38    0     1
+gate        INVx1       0   76     0     0   76    0     0   76    0    29
+gate        NAND2x1     0   76     0     0   76    0     0   76    0    15
+gate        NOR2x1      0   76     0     0   76    0     0   76    0    21
+gate        XOR2x1      0   38     0     0   38    0     0   38    0     4
+All                     0  514     0     0  514    0     0  514    0    98
+==========  =======  ====  ===  ====  ====  ===  ===  ====  ===  ===  ====
+
+ECO-1 uses 98 of the 514 spare cells (83 gates, 11 flops, 2 clock gates and 2
+tie cells) and leaves 416 spare. A spare cell counts as used where the change
+moved one of its pins to another net, or gave the net of a tie cell a new pin.
+The used cells keep their spare_* names and their flavour.
+
+The spare cells are 1.69 % of the cells before recovery, 1.69 % after it and
+1.69 % after ECO-1, the used ones included. All of them are LVT in the three
+databases. The RVT share after recovery is 68.32 % of all cells and would be
+69.50 % of the cells without the spare cells. After ECO-1 it is 68.32 % and
+would be 69.27 % without the 416 spare cells left unused. The RVT target
+counts them, as it counts every placed cell.
+
+4 Cells by unit
 ---------------
 
 The following table splits the counts by top-level unit. Cells that the flow
-added form rows by kind. The row top level holds the tie cells and the cells
-that synthesis left without a unit in their name.
+added form rows by kind, the spare cells among them. The row top level holds
+the tie cells and the cells that synthesis left without a unit in their name.
+After ECO-1 the spare cells that the change uses move to the row used spare
+cells, and the RVT share is that of the database after ECO-1.
 
-===============  ====  ======  ===  ====  =====  ======  =========
-                 Before recovery    After recovery
----------------  -----------------  ------------------------------
-Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
-===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,185    0     0    442     743    62.70 %
-gen_lane_sum[1]     0   1,193    0     0    447     746    62.53 %
-gen_lane_sum[2]     0   1,182    0     0    385     797    67.43 %
-gen_lane_sum[3]     0   1,187    0     0    492     695    58.55 %
-gen_lane_sum[4]     0   1,190    0     0    513     677    56.89 %
-gen_lane_sum[5]     2   1,181    0     0    442     741    62.64 %
-gen_lane_sum[6]     0   1,179    0     0    453     726    61.58 %
-gen_lane_sum[7]     1   1,173    0     1    527     646    55.03 %
-u_cfg_axi           2     226    0     0      1     227    99.56 %
-u_cfg_regs          0   1,620    0     0    196   1,424    87.90 %
-u_frame_total       0   3,234    0     0    293   2,941    90.94 %
-u_inst_bins        25   1,773    0    21    337   1,440    80.09 %
-u_inst_map          0   3,597    0     0    257   3,340    92.86 %
-u_reset_pipe        1       2    0     0      0       3   100.00 %
-u_tog_ingress       8     742    0     2    177     571    76.13 %
-u_tree_merge       19   1,104    0    18    373     732    65.18 %
-u_weight_store      0   4,238    0     0     64   4,174    98.49 %
-top level          11     462    0     4     46     423    89.43 %
-clock tree         12     479    0    12    479       0     0.00 %
-hold buffers        0     803    0     0    100     703    87.55 %
-repair buffers     24   1,603    0    11    268   1,348    82.85 %
-port buffers        3     365    0     2      5     361    98.10 %
-scan                0      24    0     0      8      16    66.67 %
-other               4      68    0     3     39      30    41.67 %
-All               112  29,810    0    74  6,344  23,504    78.55 %
-===============  ====  ======  ===  ====  =====  ======  =========
+================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
+                  Before recovery    After recovery       After ECO-1
+----------------  -----------------  -------------------  ------------------------------
+Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
+================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
+gen_lane_sum[0]      2   1,176    0     1    407     770     1    407     770    65.37 %
+gen_lane_sum[1]      1   1,191    0     1    398     793     1    398     793    66.53 %
+gen_lane_sum[2]      1   1,183    0     0    374     810     0    374     810    68.41 %
+gen_lane_sum[3]      1   1,186    0     1    309     877     1    309     877    73.88 %
+gen_lane_sum[4]      1   1,184    0     1    401     783     1    401     783    66.08 %
+gen_lane_sum[5]      0   1,175    0     0    379     796     0    379     796    67.74 %
+gen_lane_sum[6]      0   1,176    0     0    352     824     0    352     824    70.07 %
+gen_lane_sum[7]      0   1,178    0     0    375     803     0    375     803    68.17 %
+u_cfg_axi            4     224    0     0      1     227     0      1     227    99.56 %
+u_cfg_regs           1   1,630    0     1  1,482     148     1  1,482     148     9.07 %
+u_frame_total        0   3,232    0     0    258   2,974     0    258   2,974    92.02 %
+u_inst_bins         41   1,752    0    25    401   1,367    25    401   1,367    76.24 %
+u_inst_map           1   3,597    0     0  2,074   1,524     0  2,074   1,524    42.36 %
+u_reset_pipe         1       2    0     0      0       3     0      0       3   100.00 %
+u_tog_ingress        2     752    0     2    273     479     2    273     479    63.53 %
+u_tree_merge         5   1,127    0     0    485     647     0    485     647    57.16 %
+u_weight_store       0   4,237    0     0     64   4,173     0     64   4,173    98.49 %
+top level           11     457    0     4     92     372     4     92     372    79.49 %
+clock tree          12     313    0    12    313       0    12    313       0     0.00 %
+hold buffers         0   1,032    0     0    289     743     0    289     743    72.00 %
+repair buffers      57   1,427    0     9    258   1,217     9    258   1,217    82.01 %
+port buffers         0     360    0     0      5     355     0      5     355    98.61 %
+scan                 0      32    0     0      8      24     0      8      24    75.00 %
+spare cells          0     514    0     0    514       0     0    416       0     0.00 %
+used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
+other                3      54    0     3     38      16     3     38      16    28.07 %
+All                144  30,191    0    60  9,550  20,725    60  9,550  20,725    68.32 %
+================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
-4 Leakage
+5 Leakage
 ---------
 
 The following table gives the leakage of the same databases in uW, at TT and,
-for reference, at SS. The macro figures rest on the typical-only model of the
-SRAMs and are estimates at both corners.
+for reference, at SS. The column Recovery gives the change from before to
+after recovery, and the column By ECO-1 the change from after recovery to
+after ECO-1. The macro figures rest on the typical-only model of the SRAMs and
+are estimates at both corners.
 
-===================  =======  =======  =======  =======  =======  =======
-                     TT                         SS
--------------------  -------------------------  -------------------------
-Part                  Before    After   Change   Before    After   Change
-===================  =======  =======  =======  =======  =======  =======
-Standard cells         45.07    15.13  -66.4 %   434.23   156.60  -63.9 %
-Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1334.07  1304.13   -2.2 %  1723.23  1445.60  -16.1 %
-Standard-cell share   3.38 %   1.16 %           25.20 %  10.83 %
-===================  =======  =======  =======  =======  =======  =======
+===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
+                     TT                                             SS
+-------------------  ---------------------------------------------  ---------------------------------------------
+Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
+===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
+Standard cells         45.66    21.40    21.38   -53.1 %    -0.1 %   439.36   215.18   215.13   -51.0 %    -0.0 %
+Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
+Total                1334.66  1310.40  1310.38    -1.8 %    -0.0 %  1728.36  1504.18  1504.13   -13.0 %    -0.0 %
+Standard-cell share   3.42 %   1.63 %   1.63 %                      25.42 %  14.31 %  14.30 %
+===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
 uW.
 
-=======  ======  =====  ======  ======
-         TT             SS
--------  -------------  --------------
-Flavour  Before  After  Before   After
-=======  ======  =====  ======  ======
-SLVT       1.62   1.35    9.89    8.22
-LVT       43.45  10.32  424.35  100.92
-RVT        0.00   3.45    0.00   47.46
-=======  ======  =====  ======  ======
+=======  ======  =====  =====  ======  ======  ======
+         TT                    SS
+-------  --------------------  ----------------------
+Flavour  Before  After  ECO-1  Before   After   ECO-1
+=======  ======  =====  =====  ======  ======  ======
+SLVT       1.57   1.07   1.07    9.39    6.46    6.46
+LVT       44.09  17.56  17.54  429.98  170.61  170.56
+RVT        0.00   2.77   2.77    0.00   38.12   38.12
+=======  ======  =====  =====  ======  ======  ======
 
-5 Method
+ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 21.40 to 21.38
+uW. It adds, removes and swaps no cell, so the difference comes only from the
+state weights, which change at the inputs that it rewired and in the logic
+that these drive.
+
+6 Method
 --------
 
 Each database was read into OpenROAD 26Q2 from its DEF and the SPEF that the
@@ -146,8 +206,11 @@ checked to agree within 0.01 %.
 No constraints were read, so the power engine took its default input activity.
 Leakage does not depend on activity, but the kit's leakage tables depend on
 the input state, and the tool weights them with the state probabilities that
-follow from that activity. Both databases are weighted alike.
+follow from that activity. All three databases are weighted alike.
 
 Taps, fill and decap have no Liberty view and add no leakage. The macro
 Liberty has one typical view, which was also read for the SS corner, so the
 macro leakage is the same at both corners.
+
+The changes of ECO-1 were found by comparing the components and nets of its
+DEF with those of the recovered DEF, by instance name.
