@@ -122,7 +122,7 @@ all, placed fixed and named spare_GROUP_NN_ROLE (specification, section
 4. Only the nets whose pins change are routed again (incremental global
    routing and detailed routing), hold is mended with spare buffers or
    routing, and the equivalence job is given the map of the used spare flops
-   (``tools/eqcheck.py --map``).
+   (the map option of the equivalence job, tools/README.rst).
 
 The spares left after ECO-1 are given in section 11 with the figures of the
 release. The west and south groups stand beside tog_ingress and the register
