@@ -178,15 +178,48 @@ set others [lsort -real -index 1 [lmap flop $flops {
 }]]
 set total [llength $others]
 
+# The spare flops of a slice close its chain, after every flop of the
+# function, so that a spare flop's scan output reaches only another spare
+# flop or the chain's scan_out gate, never the scan input of a register
+# that synthesis made. Where a spare flop fed such a register, the
+# sign-off equivalence proof left the spare's next state undecided
+# (release 1.3: 11 spare flops on each base level, each one the last of a
+# run of spares ahead of a function flop, while all 65 that fed a spare
+# flop or a scan_out gate were decided). The spares are clocked from
+# clk_core through their gates, as the flops ahead of them are, so the
+# move adds no lockup latch.
+proc is_spare_flop {inst} {
+  return [string match spare_*_flop* [$inst getName]]
+}
+
 set chains {}
 set start 0
+set tail_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $total / $chain_count}]
   set slice [lrange $others $start [expr {$end - 1}]]
+  set function_flops {}
+  set spare_flops {}
+  foreach member $slice {
+    if {[is_spare_flop [lindex $member 0]]} {
+      lappend spare_flops $member
+    } else {
+      lappend function_flops $member
+    }
+  }
   set head [lindex $flops [lsearch -exact -index 0 $flops [lindex $heads $chain]]]
-  lappend chains [concat [list $head] [chain_order $slice]]
+  set order [concat [list $head] [chain_order $function_flops]]
+  if {[llength $spare_flops] > 0} {
+    if {[lindex $order end 3] ne "clk_core"} {
+      utl::error FLW 947 "Chain $chain ends on a [lindex $order end 3] flop ahead of its spare flops."
+    }
+    set order [concat $order [chain_order $spare_flops]]
+  }
+  incr tail_count [llength $spare_flops]
+  lappend chains $order
   set start $end
 }
+utl::info FLW 948 "$tail_count spare flops close their chains."
 
 # ----------------------------------------------------------------------
 # Stitch
