@@ -172,52 +172,101 @@ proc chain_order {members} {
 }
 
 set ::scan_band_height $band_height
-set others [lsort -real -index 1 [lmap flop $flops {
-  if {[lsearch -exact $heads [lindex $flop 0]] >= 0} { continue }
-  set flop
-}]]
-set total [llength $others]
 
-# The spare flops of a slice close its chain, after every flop of the
-# function, so that a spare flop's scan output reaches only another spare
-# flop or the chain's scan_out gate, never the scan input of a register
-# that synthesis made. Where a spare flop fed such a register, the
-# sign-off equivalence proof left the spare's next state undecided
-# (release 1.3: 11 spare flops on each base level, each one the last of a
-# run of spares ahead of a function flop, while all 65 that fed a spare
-# flop or a scan_out gate were decided). The spares are clocked from
-# clk_core through their gates, as the flops ahead of them are, so the
-# move adds no lockup latch.
+# Spare flops close the chains, after every flop of the function, and
+# each chain's tail holds the spares of one group only. A spare flop whose
+# gate is still closed must not feed the scan input of a register that the
+# synthesized netlist holds, or the sign-off equivalence proof leaves its
+# next state undecided. In release 1.3 the spares stood among the function
+# flops, and 11 such spares were undecided on each base level. With mixed
+# groups in one tail, the ECO levels still left a grid spare undecided
+# that fed a used west spare. With one group a tail, a used spare follows
+# a function flop or a spare of its own group, whose gate the change
+# opens, so that spare's next state is the constant of its D.
 proc is_spare_flop {inst} {
   return [string match spare_*_flop* [$inst getName]]
 }
 
-set chains {}
+set function_flops {}
+set spare_groups [dict create]
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {[lsearch -exact $heads $inst] >= 0} {
+    continue
+  }
+  if {[is_spare_flop $inst]} {
+    regexp {^spare_([a-z]+)_} [$inst getName] -> group
+    dict lappend spare_groups $group $flop
+  } else {
+    lappend function_flops $flop
+  }
+}
+set function_flops [lsort -real -index 1 $function_flops]
+set total [llength $function_flops]
+
+# Function slices, with the middle of each in x
+set slices {}
+set slice_x {}
 set start 0
-set tail_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $total / $chain_count}]
-  set slice [lrange $others $start [expr {$end - 1}]]
-  set function_flops {}
-  set spare_flops {}
-  foreach member $slice {
-    if {[is_spare_flop [lindex $member 0]]} {
-      lappend spare_flops $member
-    } else {
-      lappend function_flops $member
+  set slice [lrange $function_flops $start [expr {$end - 1}]]
+  lappend slices $slice
+  lappend slice_x [lindex $slice [expr {[llength $slice] / 2}] 1]
+  set start $end
+}
+
+# A group of more than 13 spare flops is cut in x into tails of up to 13.
+set max_tail 13
+set tails {}
+foreach group [lsort [dict keys $spare_groups]] {
+  set members [lsort -real -index 1 [dict get $spare_groups $group]]
+  set parts [expr {([llength $members] + $max_tail - 1) / $max_tail}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $members] / $parts}]
+    set last  [expr {($part + 1) * [llength $members] / $parts - 1}]
+    set tail [lrange $members $first $last]
+    set xs [lsort -real [lmap member $tail {lindex $member 1}]]
+    lappend tails [list [lindex $xs [expr {[llength $xs] / 2}]] $group $tail]
+  }
+}
+if {[llength $tails] > $chain_count} {
+  utl::error FLW 949 "[llength $tails] tails of spare flops for $chain_count chains."
+}
+
+# Tails in x order, each on the free chain whose slice lies nearest
+set chain_tail [dict create]
+foreach tail [lsort -real -index 0 $tails] {
+  set best ""
+  set best_distance 1e30
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[dict exists $chain_tail $chain]} {
+      continue
+    }
+    set distance [expr {abs([lindex $slice_x $chain] - [lindex $tail 0])}]
+    if {$distance < $best_distance} {
+      set best $chain
+      set best_distance $distance
     }
   }
+  dict set chain_tail $best $tail
+}
+
+set chains {}
+set tail_count 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head [lindex $flops [lsearch -exact -index 0 $flops [lindex $heads $chain]]]
-  set order [concat [list $head] [chain_order $function_flops]]
-  if {[llength $spare_flops] > 0} {
+  set order [concat [list $head] [chain_order [lindex $slices $chain]]]
+  if {[dict exists $chain_tail $chain]} {
+    lassign [dict get $chain_tail $chain] tail_x group tail
     if {[lindex $order end 3] ne "clk_core"} {
       utl::error FLW 947 "Chain $chain ends on a [lindex $order end 3] flop ahead of its spare flops."
     }
-    set order [concat $order [chain_order $spare_flops]]
+    set order [concat $order [chain_order $tail]]
+    incr tail_count [llength $tail]
+    utl::info FLW 948 "Chain $chain closes with [llength $tail] spare flops of the $group group."
   }
-  incr tail_count [llength $spare_flops]
   lappend chains $order
-  set start $end
 }
 utl::info FLW 948 "$tail_count spare flops close their chains."
 
