@@ -1233,13 +1233,26 @@ and clock gates are never swapped, so that tree balance and the macro clock
 lead of section 9.2 are kept. The scan output buffers are marked dont_touch
 by the layout and are kept too. Taps, fill and decap carry no timing.
 
-From release 1.3 two more sets keep their flavours (section 13). The spare
-cells stay LVT, because a metal-only change can swap no flavour and their
-future paths are unknown. The cells of the fan-in cone of the answer
-register of cfg_regs (bridge_rdata) keep theirs too, about 3,300 cells at
-each grade, because a change of the register map, the likeliest late change,
-reads the access register and ends there. ECO-1 cost those paths up to 80 ps
-at the recovered mix before this rule.
+From release 1.3 the spare cells keep their flavours. They stay LVT,
+because a metal-only change can swap no flavour and their future paths are
+unknown.
+
+The fan-in cone of the answer register of cfg_regs (bridge_rdata), about
+3,300 cells at each grade with its source registers, is swapped down to a
+larger margin at that register, the read margin, from release 1.3.1. A change
+of the register map is the likeliest late change. It reads the access
+register and ends at the answer register, where a metal-only change can add
+gates and wire but swap no flavour. ECO-1 is such a change. It taps the
+access address through spare inverters 6 to 13 um from their drivers and
+puts an XOR2 ahead of three answer flops (section 13.3). On a database
+recovered to 25 ps everywhere (run r26b) these paths lost 7 to 80 ps. The
+read margin is that cost plus the margin of 25 ps that covers the recovery
+session against sign-off, 80 + 25 = 105 ps. A cell of the cone is swapped
+only where its slack exceeds 105 ps plus the headroom of the step, and after
+each step every path into the answer register that ends below 105 ps gets
+the cells of that step back. A grade whose read paths start below 105 ps
+keeps them at their start, since no cell on them is then swapped. Release
+1.3 left the whole cone in its flavours instead.
 
 A cell's slack is the worst setup slack at the slow corner over its outputs,
 in a session that reads the routed database, its extracted parasitics and
@@ -1561,6 +1574,18 @@ such endpoints in functional mode and 13 in shift mode as unconstrained
 enable from a register, as every gate of the design does, and the spare
 flops are timed in both modes like any other flop. Sign-off times them in
 shift mode, and in functional mode from the hold flop's QN.
+
+The spare flops of each chain close it. The stitch orders the function
+flops of a chain first and its spare flops after them, so that a spare
+flop's scan output reaches only another spare flop or the chain's scan_out
+gate. With the spares among the function flops (release 1.3), sign-off's
+equivalence proof left the next state of 6 to 11 spare flops undecided on
+each level, and each of them fed the scan input of a register of the
+synthesized netlist. The tail costs no lockup latch, because the spares are
+clocked from clk_core as the last function flops of every chain are, and it
+lengthens the chains by 6 to 284 um of wire. A change that uses a spare flop
+keeps its place in the chain, and the flop then feeds the next spare flop or
+the scan_out gate.
 
 13.3 The metal-only change
 --------------------------

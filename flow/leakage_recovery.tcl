@@ -36,6 +36,12 @@ set block [ord::get_db_block]
 set setup_margin 25.0
 set hold_margin  10.0
 
+# Paths into the answer register of cfg_regs keep room for a metal-only
+# change of the register map: 80 ps for the change (the most that ECO-1
+# cost these paths) on top of the margin above (specification, section
+# 11.1).
+set read_margin 105.0
+
 # Headroom steps, in ps of setup slack above the margin. A cell is swapped
 # in the first step whose headroom it exceeds, so the cells on the least
 # critical paths go first.
@@ -87,11 +93,10 @@ foreach arrival [list $core_clock $cfg_clock] {
   }
 }
 
-# The read path of the register file keeps its flavours as well. A change
-# of the register map is the likeliest late change, and it reads the
-# access register and ends at the answer register of cfg_regs, where a
-# metal-only change can add gates and wire but swap no flavour. The first
-# change (ECO-1) cost those paths up to 80 ps at the recovered mix.
+# The read path of the register file is swapped down to the read margin
+# only. A change of the register map is the likeliest late change, and it
+# reads the access register and ends at the answer register of cfg_regs,
+# where a metal-only change can add gates and wire but swap no flavour.
 set read_path [dict create]
 set answer_pins {}
 foreach cell [get_cells -quiet {u_cfg_regs.bridge_rdata*}] {
@@ -112,7 +117,7 @@ foreach cell [get_fanin -to $answer_pins -only_cells] {
 }
 
 set original [dict create]
-set skipped  [dict create spare 0 read_path 0 clock 0 physical 0 no_twin 0 dont_touch 0 reference 0]
+set skipped  [dict create spare 0 clock 0 physical 0 no_twin 0 dont_touch 0 reference 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -126,8 +131,6 @@ foreach inst [$block getInsts] {
   } elseif {[string match spare_* [$inst getName]]} {
     # Spares keep LVT: a metal-only change cannot swap a flavour later.
     dict incr skipped spare
-  } elseif {[dict exists $read_path [$inst getName]]} {
-    dict incr skipped read_path
   } elseif {[drives_clock $inst]} {
     dict incr skipped clock
   } elseif {[$inst getName] in $reference_flops} {
@@ -140,8 +143,13 @@ foreach inst [$block getInsts] {
     dict set original [$inst getName] [$master getName]
   }
 }
-utl::info FLW 970 "[dict size $original] LVT and SLVT cells are candidates;\
-  left alone: [dict get $skipped spare] spare cells, [dict get $skipped read_path] of the register file's read path,\
+set read_candidates [llength [lmap name [dict keys $original] {
+  if {![dict exists $read_path $name]} { continue }
+  set name
+}]]
+utl::info FLW 970 "[dict size $original] LVT and SLVT cells are candidates,\
+  $read_candidates of them on the register file's read path;\
+  left alone: [dict get $skipped spare] spare cells,\
   [dict get $skipped clock] clock tree cells and gates,\
   [dict get $skipped reference] mean-arrival reference flops,\
   [dict get $skipped dont_touch] dont_touch, [dict get $skipped physical] taps, fill and decap,\
@@ -196,6 +204,28 @@ proc instances_on_paths {side limit} {
   return [dict keys $found]
 }
 
+# Instances on the paths into the answer register below a slack, in ps
+proc read_path_instances {limit} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -to $::answer_pins -slack_max $limit \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port]} {
+        dict set found [db_name [get_full_name [$pin instance]]] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc read_worst_ps {} {
+  set worst 1e6
+  foreach path_end [find_timing_paths -path_delay max -to $::answer_pins -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+
 # Drivers of the nets that break a slew or capacitance limit
 proc electrical_violators {} {
   with_output_to_variable text {
@@ -239,7 +269,9 @@ proc count_swapped {flavour} {
 # cells stay out of later steps.
 set start_setup [worst_ps max]
 set start_hold  [worst_ps min]
-utl::info FLW 971 [format "Start: setup %.1f ps, hold %.1f ps." $start_setup $start_hold]
+set start_read  [read_worst_ps]
+utl::info FLW 971 [format "Start: setup %.1f ps, hold %.1f ps, %.1f ps into the answer register." \
+  $start_setup $start_hold $start_read]
 
 set kept [dict create]
 
@@ -260,7 +292,8 @@ proc run_step {flavour headroom from_flavours} {
 
   set chosen {}
   dict for {name slack} [candidate_slack $names] {
-    if {$slack > $::setup_margin + $headroom} {
+    set margin [expr {[dict exists $::read_path $name] ? $::read_margin : $::setup_margin}]
+    if {$slack > $margin + $headroom} {
       lappend chosen $name
     }
   }
@@ -276,6 +309,7 @@ proc run_step {flavour headroom from_flavours} {
     if {[worst_ps max] < $::setup_margin} {
       set back [instances_on_paths max $::setup_margin]
     }
+    lappend back {*}[read_path_instances $::read_margin]
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
       lappend back {*}[electrical_violators]
     }
@@ -306,6 +340,15 @@ foreach headroom $steps {
 foreach headroom [lrange $steps end-2 end] {
   run_step L $headroom {SL}
 }
+
+set read_rvt 0
+foreach name [dict keys $read_path] {
+  if {[dict exists $original $name] && [flavour [[$block findInst $name] getMaster]] eq "R"} {
+    incr read_rvt
+  }
+}
+utl::info FLW 976 [format "Read path: %d of %d candidates in RVT, worst setup into the answer register %.1f ps (margin %.0f ps)." \
+  $read_rvt $read_candidates [read_worst_ps] $read_margin]
 
 # ----------------------------------------------------------------------
 # Hold
@@ -367,7 +410,8 @@ report_check_types -max_slew -max_capacitance -violators
 # since cells on paths under the margin are never left swapped. As for
 # hold, swaps on shared clock leaves may move it by a fraction of a ps.
 set setup_floor [expr {$start_setup < $setup_margin ? $start_setup - 0.5 : $setup_margin}]
-if {$final_setup < $setup_floor || $final_hold < $hold_floor || $electrical} {
+set read_floor  [expr {$start_read < $read_margin ? $start_read - 0.5 : $read_margin}]
+if {$final_setup < $setup_floor || $final_hold < $hold_floor || [read_worst_ps] < $read_floor || $electrical} {
   report_checks -path_delay min_max -format full_clock_expanded -fields {capacitance slew} -digits 2
   utl::error FLW 975 "The recovered database misses its margins."
 }
