@@ -415,9 +415,8 @@ $(ECO1_EQUIV_DIR)/pass: $(STAMPS)/equivalence_eco1.sha
 
 equivalence-eco1: $(ECO1_EQUIV_DIR)/pass
 
-# The routed and the recovered netlists against the RTL. The sign-off
-# command's equiv check leaves some unused spare flops undecided
-# (signoff/pending), and this job stands in for it on both databases.
+# The routed and the recovered netlists against the RTL, with every spare
+# in place, as a second proof beside the sign-off command's equiv check.
 .PHONY: equivalence-routed
 
 equivalence-routed:
