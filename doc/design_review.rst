@@ -517,5 +517,7 @@ The outcomes of the findings rest on these runs.
   databases 0.937% and 0.920% against 0.94%, the same before and after
   ECO-1 (runs/release-1.3.rst).
 
-Gate-level simulation of test=longframe on the ECO netlists, and capture
-through the new logic, were not run in this review.
+Gate-level simulation of test=longframe ran in the gatesim check of the
+sign-off command on both ECO levels of release 1.3, on the resynthesized
+and the final netlist from four start states, and passed. Capture through
+the new logic was not run.

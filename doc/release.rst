@@ -76,8 +76,10 @@ The open items of release 1.3 are given in the following list.
   islands beside tog_ingress and cfg_regs.
 - Recovery keeps the register file's read path in its flavours, which lowers
   RVT to 80.30% and 68.32% and raises the leakage at TT after recovery.
-- Gate-level simulation of test=longframe on the ECO netlists and a scan
-  capture through the new logic were not run.
+- Gate-level simulation of test=longframe ran in the gatesim check of the
+  sign-off command, on the resynthesized and the final netlist of both ECO
+  levels from four start states, and passed. A scan capture through the
+  new logic was not run.
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 

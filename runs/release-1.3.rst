@@ -100,6 +100,11 @@ none ran to its end.
 4 Not run
 ---------
 
-Gate-level simulation of test=longframe on the ECO netlists and a scan
-capture through the new logic were not run. The DRC deck runs on the windows
+The gatesim check of the sign-off command ran every bench run of the
+patched design, test=longframe included, on the resynthesized netlist of
+the patched RTL and on the final netlist of each ECO database, from four
+start states each (seed1, seed2, seed3 and all ones), and passed on both ECO
+levels in 2,600 s and 2,643 s. An earlier version of this record said that
+gate-level simulation of test=longframe was not run, which was wrong. A scan
+capture through the new logic was not run. The DRC deck runs on the windows
 that sign-off draws.
