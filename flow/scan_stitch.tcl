@@ -204,7 +204,8 @@ foreach flop $flops {
 set function_flops [lsort -real -index 1 $function_flops]
 set total [llength $function_flops]
 
-# Function slices, with the middle of each in x
+# Function slices of equal count, with the middle of each in x, to place
+# the tails
 set slices {}
 set slice_x {}
 set start 0
@@ -250,6 +251,23 @@ foreach tail [lsort -real -index 0 $tails] {
     }
   }
   dict set chain_tail $best $tail
+}
+
+# The function slices are cut again, so that every chain, with its tail,
+# holds the same number of flops to within one.
+set spare_count [expr {[llength $flops] - [llength $heads] - $total}]
+set slices {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set share [expr {($chain + 1) * ($total + $spare_count) / $chain_count - $chain * ($total + $spare_count) / $chain_count}]
+  if {[dict exists $chain_tail $chain]} {
+    incr share -[llength [lindex [dict get $chain_tail $chain] 2]]
+  }
+  lappend slices [lrange $function_flops $start [expr {$start + $share - 1}]]
+  incr start $share
+}
+if {$start != $total} {
+  utl::error FLW 950 "The function slices hold $start of $total flops."
 }
 
 set chains {}
