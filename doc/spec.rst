@@ -892,6 +892,11 @@ Detailed routing takes back about 10 ps of the hold that the repair after the
 tree leaves there, so the grade repairs hold once more on its routed database
 (runs/r12-fast-grade.rst, sections 4 and 6). In run r22 the path keeps +3.9
 ps of setup at SS and +9.4 ps of hold at FF.
+That repair adds no buffer at a macro pin. From release 1.3 it takes the
+cells of such a path one flavour slower instead, from the pin back along the
+worst hold path, and from release 1.3.1 in two passes, SLVT to LVT and then
+LVT to RVT, as long as the pin keeps 3 ps of setup and the worst setup of
+the block keeps its start.
 
 tog_ready, ft_* and dr_* leave flops at their edges, and the s_axi outputs
 leave clk_cfg flops. An east output has 270 ps for the flop's clock to output,
@@ -1235,7 +1240,12 @@ by the layout and are kept too. Taps, fill and decap carry no timing.
 
 From release 1.3 the spare cells keep their flavours. They stay LVT,
 because a metal-only change can swap no flavour and their future paths are
-unknown.
+unknown. From release 1.3.1 the buffers and inverters of the scan enable
+tree keep theirs as well (about 170 cells at each grade). The recovery
+session holds scan_en constant, as the functional constraints do, and reads
+no slew on the tree, while sign-off judges its slews in both modes. With the
+tree in RVT, sign-off found 31 scan enable pins at up to 333 ps against the
+limit of 320 ps, where the session read 68 ps.
 
 The fan-in cone of the answer register of cfg_regs (bridge_rdata), about
 3,300 cells at each grade with its source registers, is swapped down to a

@@ -42,8 +42,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PORT_DRIVER_FAST) $(MACRO_LIBS)
 
 # Leakage recovery swaps cells to their RVT twins, so that variant and
 # the ECO on its database read every flavour, and the port drivers come
-# with the RVT libraries.
-ifneq ($(filter leak eco1,$(FLOW_VARIANT)),)
+# with the RVT libraries. So does the hold repair on the routed database,
+# which may take a cell on a path into a macro pin to RVT.
+ifneq ($(filter eco leak eco1,$(FLOW_VARIANT)),)
 export ASAP7_USE_VT    = LVT SLVT RVT
 PORT_DRIVER_SLOW       =
 PORT_DRIVER_FAST       =

@@ -10,6 +10,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # ----------------------------------------------------------------------
 
 read_db $::env(ECO_START)
+read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 foreach scene {slow fast} {
@@ -56,12 +57,17 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_
 #
 # The one-gate paths from the east ready inputs into the bin macros' read
 # enables have a window of about 12 ps between setup at SS and hold at FF
-# (runs r14 to r22), narrower than a buffer costs at SS. Their SLVT cells
-# are taken to LVT instead, the driver of the pin first and then back
-# along the worst hold path, as long as setup keeps its margin. The
-# swap keeps footprint and wires.
+# (runs r14 to r22), narrower than a buffer costs at SS. Their cells are
+# taken one flavour slower instead (SLVT to LVT, LVT to RVT), the driver
+# of the pin first and then back along the worst hold path, as long as
+# setup keeps its margin. The swap keeps footprint and wires.
 proc slack_at {pin side} {
-  get_property [lindex [find_timing_paths -to $pin -path_delay $side] 0] slack
+  set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+  if {$path eq ""} {
+    utl::warn FLW 996 "No $side path ends at [get_full_name $pin]."
+    return 1e6
+  }
+  get_property $path slack
 }
 
 proc db_iterm {pin} {
@@ -80,49 +86,67 @@ proc db_iterm {pin} {
 
 set mended 0
 set swapped 0
+# The endpoints are taken first: a swap leaves the path objects stale.
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
                 -sort_by_slack -slack_max $hold_margin] {
-  set pin [get_property $path endpoint]
+  lappend endpoints [get_property $path endpoint]
+}
+foreach pin $endpoints {
   set iterm [db_iterm $pin]
   if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
-    set load $pin
-    for {set step 0} {$step < 4 && [slack_at $pin min] < $hold_margin} {incr step} {
-      set driver ""
-      foreach term [[[db_iterm $load] getNet] getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver [$term getInst]
+    # Each pass walks back from the pin and takes every cell one flavour
+    # slower, so a second pass reaches RVT where the first stopped at LVT.
+    set setup_bound 0
+    for {set pass 0} {$pass < 2 && !$setup_bound && [slack_at $pin min] < $hold_margin} {incr pass} {
+      set load $pin
+      for {set step 0} {$step < 4 && [slack_at $pin min] < $hold_margin} {incr step} {
+        set driver ""
+        foreach term [[[db_iterm $load] getNet] getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
         }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set master [$driver getMaster]
-      if {[regexp {_ASAP7_75t_SL$} [$master getName]]} {
-        set slower [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+        if {$driver eq ""} {
+          break
+        }
+        set master [$driver getMaster]
+        set slower "NULL"
+        if {[regexp {_ASAP7_75t_SL$} [$master getName]]} {
+          set slower [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+        } elseif {[regexp {_ASAP7_75t_L$} [$master getName]]} {
+          set slower [[ord::get_db] findMaster [regsub {_L$} [$master getName] _R]]
+        }
         if {$slower ne "NULL"} {
           $driver swapMaster $slower
-          if {[slack_at $pin max] < $setup_margin} {
+          set setup [slack_at $pin max]
+          utl::info FLW 995 [format "%s: %s to %s, hold %.1f ps, setup %.1f ps." [get_full_name $pin] \
+            [$driver getName] [$slower getName] [slack_at $pin min] $setup]
+          # A swapped cell may also drive other endpoints, so the worst setup
+          # of the design must keep the margin too.
+          if {$setup < $setup_margin || [worst_ps max] < min($setup_margin, $start_setup)} {
             $driver swapMaster $master
+            set setup_bound 1
             break
           }
           incr swapped
         }
-      }
-      set worst 1e30
-      set load ""
-      foreach term [$driver getITerms] {
-        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
-          continue
+        set worst 1e30
+        set load ""
+        foreach term [$driver getITerms] {
+          if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+            continue
+          }
+          set input [get_pins -quiet "[$driver getName]/[[$term getMTerm] getName]"]
+          set through [lindex [find_timing_paths -through $input -to $pin -path_delay min] 0]
+          if {$through ne "" && [get_property $through slack] < $worst} {
+            set worst [get_property $through slack]
+            set load $input
+          }
         }
-        set input [get_pins -quiet "[$driver getName]/[[$term getMTerm] getName]"]
-        set through [lindex [find_timing_paths -through $input -to $pin -path_delay min] 0]
-        if {$through ne "" && [get_property $through slack] < $worst} {
-          set worst [get_property $through slack]
-          set load $input
+        if {$load eq ""} {
+          break
         }
-      }
-      if {$load eq ""} {
-        break
       }
     }
     continue
@@ -135,7 +159,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_p
   incr mended
 }
 utl::info FLW 994 "$mended endpoints under the hold margin got a buffer at the pin, and $swapped cells\
-  on paths into macro pins were taken from SLVT to LVT."
+  on paths into macro pins were taken one flavour slower."
 
 set added {}
 foreach inst [$block getInsts] {
@@ -186,7 +210,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_eco_drc.rpt -verbose 1
 # Fill and supply
 # ----------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
+# A cell taken to RVT needs fill of its own implant beside it.
+filler_placement [concat $::env(FILL_CELLS) [lmap cell $::env(FILL_CELLS) {regsub {_L$} $cell _R}]]
 global_connect
 check_placement -verbose
 

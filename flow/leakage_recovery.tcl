@@ -116,8 +116,31 @@ foreach cell [get_fanin -to $answer_pins -only_cells] {
   }
 }
 
+# The scan enable tree keeps its flavours too. The session holds scan_en
+# constant and reads no slew on the tree, while sign-off judges it in both
+# modes: with its buffers in RVT, sign-off found 31 scan enable pins at up
+# to 333 ps against the limit of 320 ps, where this session read 68 ps.
+set scan_enable_tree [dict create]
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+        && ![dict exists $scan_enable_tree [$inst getName]]} {
+      dict set scan_enable_tree [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 set original [dict create]
-set skipped  [dict create spare 0 clock 0 physical 0 no_twin 0 dont_touch 0 reference 0]
+set skipped  [dict create spare 0 scan_enable 0 clock 0 physical 0 no_twin 0 dont_touch 0 reference 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -131,6 +154,8 @@ foreach inst [$block getInsts] {
   } elseif {[string match spare_* [$inst getName]]} {
     # Spares keep LVT: a metal-only change cannot swap a flavour later.
     dict incr skipped spare
+  } elseif {[dict exists $scan_enable_tree [$inst getName]]} {
+    dict incr skipped scan_enable
   } elseif {[drives_clock $inst]} {
     dict incr skipped clock
   } elseif {[$inst getName] in $reference_flops} {
@@ -149,7 +174,7 @@ set read_candidates [llength [lmap name [dict keys $original] {
 }]]
 utl::info FLW 970 "[dict size $original] LVT and SLVT cells are candidates,\
   $read_candidates of them on the register file's read path;\
-  left alone: [dict get $skipped spare] spare cells,\
+  left alone: [dict get $skipped spare] spare cells, [dict get $skipped scan_enable] of the scan enable tree,\
   [dict get $skipped clock] clock tree cells and gates,\
   [dict get $skipped reference] mean-arrival reference flops,\
   [dict get $skipped dont_touch] dont_touch, [dict get $skipped physical] taps, fill and decap,\
