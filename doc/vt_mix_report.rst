@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 94bcdd0+dirty by
+.. Generated file, do not edit. Made at commit 77e4e14+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run base), after it (run leak) and after
-ECO-1 (run eco1), at commit 94bcdd0+dirty.
+ECO-1 (run eco1), at commit 77e4e14+dirty.
 
 1 Databases
 -----------
@@ -40,7 +40,7 @@ After ECO-1      eco1  build/pwr_slice_eco1/pwr_slice.def                       
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(98,547 before recovery) and the 10 macros are left out. The following table
+(98,369 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ======  ========  ============================
@@ -48,10 +48,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT        274    0.95 %      65    0.23 %      65    0.23 %  at most 28 %
-LVT      28,504   99.05 %   5,604   19.47 %   5,604   19.47 %
-RVT           0    0.00 %  23,109   80.30 %  23,109   80.30 %  at least 35 % after recovery
-All      28,778  100.00 %  28,778  100.00 %  28,778  100.00 %
+SLVT        343    1.18 %      84    0.29 %      84    0.29 %  at most 28 %
+LVT      28,667   98.82 %   2,377    8.19 %   2,377    8.19 %
+RVT           0    0.00 %  26,549   91.52 %  26,549   91.52 %  at least 35 % after recovery
+All      29,010  100.00 %  29,010  100.00 %  29,010  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery, met after it and met after ECO-1. The
@@ -94,11 +94,11 @@ tie cells) and leaves 416 spare. A spare cell counts as used where the change
 moved one of its pins to another net, or gave the net of a tie cell a new pin.
 The used cells keep their spare_* names and their flavour.
 
-The spare cells are 1.79 % of the cells before recovery, 1.79 % after it and
-1.79 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 80.30 % of all cells and would be
-81.76 % of the cells without the spare cells. After ECO-1 it is 80.30 % and
-would be 81.48 % without the 416 spare cells left unused. The RVT target
+The spare cells are 1.77 % of the cells before recovery, 1.77 % after it and
+1.77 % after ECO-1, the used ones included. All of them are LVT in the three
+databases. The RVT share after recovery is 91.52 % of all cells and would be
+93.17 % of the cells without the spare cells. After ECO-1 it is 91.52 % and
+would be 92.85 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -115,33 +115,33 @@ cells, and the RVT share is that of the database after ECO-1.
 ----------------  -----------------  -------------------  ------------------------------
 Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
-gen_lane_sum[0]      0   1,100    0     0    158     942     0    158     942    85.64 %
-gen_lane_sum[1]      1   1,097    0     0     93   1,005     0     93   1,005    91.53 %
-gen_lane_sum[2]      0   1,094    0     0     29   1,065     0     29   1,065    97.35 %
-gen_lane_sum[3]      0   1,090    0     0     77   1,013     0     77   1,013    92.94 %
-gen_lane_sum[4]      2   1,098    0     0    148     952     0    148     952    86.55 %
-gen_lane_sum[5]      1   1,096    0     0     80   1,017     0     80   1,017    92.71 %
-gen_lane_sum[6]      0   1,097    0     0     88   1,009     0     88   1,009    91.98 %
-gen_lane_sum[7]      0   1,096    0     0    137     959     0    137     959    87.50 %
-u_cfg_axi            0     226    0     0      1     225     0      1     225    99.56 %
-u_cfg_regs           4   1,351    0     4  1,223     128     4  1,223     128     9.45 %
-u_frame_total       12   2,899    0    11     24   2,876    11     24   2,876    98.80 %
-u_inst_bins        130   1,595    0    34     96   1,595    34     96   1,595    92.46 %
-u_inst_map           1   3,517    0     0  2,048   1,470     0  2,048   1,470    41.79 %
+gen_lane_sum[0]      0   1,100    0     0     21   1,079     0     21   1,079    98.09 %
+gen_lane_sum[1]      0   1,098    0     0     18   1,080     0     18   1,080    98.36 %
+gen_lane_sum[2]      0   1,094    0     0     70   1,024     0     70   1,024    93.60 %
+gen_lane_sum[3]      0   1,088    0     0     29   1,059     0     29   1,059    97.33 %
+gen_lane_sum[4]      0   1,100    0     0    204     896     0    204     896    81.45 %
+gen_lane_sum[5]      5   1,083    0     2      1   1,085     2      1   1,085    99.72 %
+gen_lane_sum[6]      0   1,093    0     0      0   1,093     0      0   1,093   100.00 %
+gen_lane_sum[7]      1   1,087    0     0     42   1,046     0     42   1,046    96.14 %
+u_cfg_axi            5     220    0     0      1     224     0      1     224    99.56 %
+u_cfg_regs           2   1,340    0     2    102   1,238     2    102   1,238    92.25 %
+u_frame_total       20   2,883    0    13     29   2,861    13     29   2,861    98.55 %
+u_inst_bins        165   1,539    0    36     80   1,588    36     80   1,588    93.19 %
+u_inst_map           0   3,516    0     0    256   3,260     0    256   3,260    92.72 %
 u_reset_pipe         0       3    0     0      0       3     0      0       3   100.00 %
-u_tog_ingress        2     732    0     1     68     665     1     68     665    90.60 %
-u_tree_merge        11   1,100    0     0     60   1,051     0     60   1,051    94.60 %
-u_weight_store       0   4,238    0     0     64   4,174     0     64   4,174    98.49 %
-top level           13     474    0     0     85     402     0     85     402    82.55 %
-clock tree          13     368    0    13    368       0    13    368       0     0.00 %
-hold buffers         1     800    0     0     19     782     0     19     782    97.63 %
-repair buffers      81   1,527    0     2    214   1,392     2    214   1,392    86.57 %
-port buffers         2     359    0     0      1     360     0      1     360    99.72 %
+u_tog_ingress        8     726    0     0     36     698     0     36     698    95.10 %
+u_tree_merge        23   1,082    0     0     45   1,060     0     45   1,060    95.93 %
+u_weight_store       0   4,238    0     0     65   4,173     0     65   4,173    98.47 %
+top level           15     470    0     0     22     463     0     22     463    95.46 %
+clock tree          13     601    0    13    601       0    13    601       0     0.00 %
+hold buffers         0   1,007    0     0     22     985     0     22     985    97.82 %
+repair buffers      75   1,347    0    15    201   1,206    15    201   1,206    84.81 %
+port buffers         2     357    0     0      1     358     0      1     358    99.72 %
 scan                 0      32    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
-other                0       1    0     0      1       0     0      1       0     0.00 %
-All                274  28,504    0    65  5,604  23,109    65  5,604  23,109    80.30 %
+other                9      49    0     3      9      46     3      9      46    79.31 %
+All                343  28,667    0    84  2,377  26,549    84  2,377  26,549    91.52 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,26 +158,26 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         47.28    16.46    16.44   -65.2 %    -0.1 %   451.87   169.67   169.64   -62.5 %    -0.0 %
+Standard cells         48.69    10.47    10.45   -78.5 %    -0.2 %   463.37   115.06   115.02   -75.2 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1336.28  1305.46  1305.44    -2.3 %    -0.0 %  1740.87  1458.67  1458.64   -16.2 %    -0.0 %
-Standard-cell share   3.54 %   1.26 %   1.26 %                      25.96 %  11.63 %  11.63 %
+Total                1337.69  1299.47  1299.45    -2.9 %    -0.0 %  1752.37  1404.06  1404.02   -19.9 %    -0.0 %
+Standard-cell share   3.64 %   0.81 %   0.80 %                      26.44 %   8.19 %   8.19 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
 uW.
 
-=======  ======  =====  =====  ======  ======  ======
+=======  ======  =====  =====  ======  =====  =====
          TT                    SS
--------  --------------------  ----------------------
-Flavour  Before  After  ECO-1  Before   After   ECO-1
-=======  ======  =====  =====  ======  ======  ======
-SLVT       3.17   1.26   1.26   19.76    7.69    7.69
-LVT       44.11  11.82  11.81  432.12  115.16  115.13
-RVT        0.00   3.38   3.38    0.00   46.83   46.83
-=======  ======  =====  =====  ======  ======  ======
+-------  --------------------  --------------------
+Flavour  Before  After  ECO-1  Before  After  ECO-1
+=======  ======  =====  =====  ======  =====  =====
+SLVT       4.04   1.37   1.37   25.13   8.41   8.41
+LVT       44.65   4.94   4.92  438.24  49.16  49.13
+RVT        0.00   4.16   4.16    0.00  57.48  57.48
+=======  ======  =====  =====  ======  =====  =====
 
-ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 16.46 to 16.44
+ECO-1 changes the standard-cell leakage at TT by -0.2 %, from 10.47 to 10.45
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.

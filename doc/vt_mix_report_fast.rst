@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 94bcdd0+dirty by
+.. Generated file, do not edit. Made at commit 77e4e14+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run eco), after it (run leak) and after ECO-1
-(run eco1), at commit 94bcdd0+dirty.
+(run eco1), at commit 77e4e14+dirty.
 
 1 Databases
 -----------
@@ -40,7 +40,7 @@ After ECO-1      eco1  build/pwr_slice_fast_eco1/pwr_slice.def                  
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(99,071 before recovery) and the 10 macros are left out. The following table
+(98,868 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ======  ========  ============================
@@ -48,10 +48,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT        144    0.47 %      60    0.20 %      60    0.20 %  at most 28 %
-LVT      30,191   99.53 %   9,550   31.48 %   9,550   31.48 %
-RVT           0    0.00 %  20,725   68.32 %  20,725   68.32 %  at least 35 % after recovery
-All      30,335  100.00 %  30,335  100.00 %  30,335  100.00 %
+SLVT         59    0.19 %      30    0.10 %      30    0.10 %  at most 28 %
+LVT      30,099   99.23 %   7,335   24.18 %   7,335   24.18 %
+RVT         175    0.58 %  22,968   75.72 %  22,968   75.72 %  at least 35 % after recovery
+All      30,333  100.00 %  30,333  100.00 %  30,333  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery, met after it and met after ECO-1. The
@@ -96,9 +96,9 @@ The used cells keep their spare_* names and their flavour.
 
 The spare cells are 1.69 % of the cells before recovery, 1.69 % after it and
 1.69 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 68.32 % of all cells and would be
-69.50 % of the cells without the spare cells. After ECO-1 it is 68.32 % and
-would be 69.27 % without the 416 spare cells left unused. The RVT target
+databases. The RVT share after recovery is 75.72 % of all cells and would be
+77.02 % of the cells without the spare cells. After ECO-1 it is 75.72 % and
+would be 76.77 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -115,33 +115,33 @@ cells, and the RVT share is that of the database after ECO-1.
 ----------------  -----------------  -------------------  ------------------------------
 Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
-gen_lane_sum[0]      2   1,176    0     1    407     770     1    407     770    65.37 %
-gen_lane_sum[1]      1   1,191    0     1    398     793     1    398     793    66.53 %
-gen_lane_sum[2]      1   1,183    0     0    374     810     0    374     810    68.41 %
-gen_lane_sum[3]      1   1,186    0     1    309     877     1    309     877    73.88 %
-gen_lane_sum[4]      1   1,184    0     1    401     783     1    401     783    66.08 %
-gen_lane_sum[5]      0   1,175    0     0    379     796     0    379     796    67.74 %
-gen_lane_sum[6]      0   1,176    0     0    352     824     0    352     824    70.07 %
-gen_lane_sum[7]      0   1,178    0     0    375     803     0    375     803    68.17 %
-u_cfg_axi            4     224    0     0      1     227     0      1     227    99.56 %
-u_cfg_regs           1   1,630    0     1  1,482     148     1  1,482     148     9.07 %
-u_frame_total        0   3,232    0     0    258   2,974     0    258   2,974    92.02 %
-u_inst_bins         41   1,752    0    25    401   1,367    25    401   1,367    76.24 %
-u_inst_map           1   3,597    0     0  2,074   1,524     0  2,074   1,524    42.36 %
-u_reset_pipe         1       2    0     0      0       3     0      0       3   100.00 %
-u_tog_ingress        2     752    0     2    273     479     2    273     479    63.53 %
-u_tree_merge         5   1,127    0     0    485     647     0    485     647    57.16 %
+gen_lane_sum[0]      0   1,174    0     0    502     672     0    502     672    57.24 %
+gen_lane_sum[1]      0   1,191    0     0    439     752     0    439     752    63.14 %
+gen_lane_sum[2]      0   1,184    0     0    472     712     0    472     712    60.14 %
+gen_lane_sum[3]      0   1,186    0     0    371     815     0    371     815    68.72 %
+gen_lane_sum[4]      0   1,185    0     0    454     731     0    454     731    61.69 %
+gen_lane_sum[5]      0   1,175    0     0    426     749     0    426     749    63.74 %
+gen_lane_sum[6]      0   1,175    0     0    390     785     0    390     785    66.81 %
+gen_lane_sum[7]      0   1,176    0     0    537     639     0    537     639    54.34 %
+u_cfg_axi            0     228    0     0      1     227     0      1     227    99.56 %
+u_cfg_regs           0   1,620    0     0    574   1,046     0    574   1,046    64.57 %
+u_frame_total        1   3,230    0     1    346   2,884     1    346   2,884    89.26 %
+u_inst_bins          8   1,769    1     5    269   1,504     5    269   1,504    84.59 %
+u_inst_map           1   3,597    0     0    281   3,317     0    281   3,317    92.19 %
+u_reset_pipe         1       2    0     0      1       2     0      1       2    66.67 %
+u_tog_ingress        0     741    0     0    173     568     0    173     568    76.65 %
+u_tree_merge         3   1,104    0     2    459     646     2    459     646    58.36 %
 u_weight_store       0   4,237    0     0     64   4,173     0     64   4,173    98.49 %
-top level           11     457    0     4     92     372     4     92     372    79.49 %
-clock tree          12     313    0    12    313       0    12    313       0     0.00 %
-hold buffers         0   1,032    0     0    289     743     0    289     743    72.00 %
-repair buffers      57   1,427    0     9    258   1,217     9    258   1,217    82.01 %
-port buffers         0     360    0     0      5     355     0      5     355    98.61 %
+top level            9     456    0     1     56     408     1     56     408    87.74 %
+clock tree          12     394    0    12    394       0    12    394       0     0.00 %
+hold buffers         0     699  170     0    113     756     0    113     756    87.00 %
+repair buffers      21   1,545    1     6    415   1,146     6    415   1,146    73.13 %
+port buffers         2     355    3     2      3     355     2      3     355    98.61 %
 scan                 0      32    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
-other                3      54    0     3     38      16     3     38      16    28.07 %
-All                144  30,191    0    60  9,550  20,725    60  9,550  20,725    68.32 %
+other                1     130    0     1     73      57     1     73      57    43.51 %
+All                 59  30,099  175    30  7,335  22,968    30  7,335  22,968    75.72 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,10 +158,10 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         45.66    21.40    21.38   -53.1 %    -0.1 %   439.36   215.18   215.13   -51.0 %    -0.0 %
+Standard cells         45.25    16.43    16.42   -63.7 %    -0.1 %   437.86   170.57   170.52   -61.0 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1334.66  1310.40  1310.38    -1.8 %    -0.0 %  1728.36  1504.18  1504.13   -13.0 %    -0.0 %
-Standard-cell share   3.42 %   1.63 %   1.63 %                      25.42 %  14.31 %  14.30 %
+Total                1334.25  1305.43  1305.42    -2.2 %    -0.0 %  1726.86  1459.57  1459.52   -15.5 %    -0.0 %
+Standard-cell share   3.39 %   1.26 %   1.26 %                      25.36 %  11.69 %  11.68 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -172,12 +172,12 @@ uW.
 -------  --------------------  ----------------------
 Flavour  Before  After  ECO-1  Before   After   ECO-1
 =======  ======  =====  =====  ======  ======  ======
-SLVT       1.57   1.07   1.07    9.39    6.46    6.46
-LVT       44.09  17.56  17.54  429.98  170.61  170.56
-RVT        0.00   2.77   2.77    0.00   38.12   38.12
+SLVT       1.02   0.84   0.84    6.20    5.12    5.12
+LVT       44.23  12.25  12.23  431.60  119.61  119.56
+RVT        0.01   3.34   3.34    0.08   45.84   45.84
 =======  ======  =====  =====  ======  ======  ======
 
-ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 21.40 to 21.38
+ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 16.43 to 16.42
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.
