@@ -305,7 +305,7 @@ The findings and cases are listed in the following table.
 |       |                                                |          | gives the outcome at the ports (section  |                              |        |
 |       |                                                |          | 7.2).                                    |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-32 | The ECO netlist keeps the spare_* names of the | medium   | The ECO script writes a map from each    | make equivalence-eco1 at     | partly |
+| DR-32 | The ECO netlist keeps the spare_* names of the | medium   | The ECO script writes a map from each    | make equivalence-eco1 at     | passed |
 |       | flops that hold the count, the flag and the    |          | used spare flop to its register in the   | both grades; make            |        |
 |       | clear pulse, while the patched RTL names them  |          | patched RTL, with the inversion, and the | equivalence-eco1-bad, which  |        |
 |       | in tog_ingress and cfg_regs. A match by name   |          | project's equivalence job proves the ECO | fails with the polarity of   |        |
@@ -509,7 +509,10 @@ The outcomes of the findings rest on these runs.
   that item stands in signoff/pending as a fault of the command (tool), with
   the equivalence job of the routed, recovered and ECO netlists in its place
   (make equivalence-routed, make equivalence-eco1). The rtl check passes,
-  with the unused spares resting on its random runs.
+  with the unused spares resting on its random runs. This was the state of
+  release 1.3. From release 1.3.1 the sign-off command's equiv check passes
+  on every level as well (DR-43), and the project's job stays as a second
+  proof.
 * DR-33: the spare gates are enabled from a hold flop that is low from the
   first clock edge, which gives the spare flops no clock in functional mode,
   as the plan's tie did. In the release run the 1.0 GHz databases drop
@@ -521,3 +524,138 @@ Gate-level simulation of test=longframe ran in the gatesim check of the
 sign-off command on both ECO levels of release 1.3, on the resynthesized
 and the final netlist from four start states, and passed. Capture through
 the new logic was not run.
+
+Review of the spare structure (release 1.3.1)
+=============================================
+
+Release 1.3.1 moves the spare flops to the tails of the scan chains and
+gives the recovery a read margin on the register file's read path
+(specification, sections 11.1 and 13.2). DR-43 and DR-44 are the findings
+that led to it. DR-45 to DR-55 are cases worked by a reviewer who had no
+part in the spare structure, through a metal-only change that uses a spare
+flop of each group: its clock, its chain position, its scan shift and the
+sign-off equiv check after the change. The changes were made on scratch
+copies of the 1.0 GHz databases of runs r31 and r32 (a gate's enable moved
+to its tie-high net, a spare flop's D joined to the D net of a nearby
+clk_core register, one of that register's loads moved to the spare), left
+unrouted, and each was checked by the sign-off command's equiv check alone
+and by the project's scan flush. The databases of the release (run r34)
+keep the tails of run r32 on the same chains and differ only in where the
+function slices are cut (DR-51). The change of each group's first spare was
+made again on the release base, one group a run and all five at once, with
+the same outcome, and the scan flush of both ECO-1 databases passed with
+896 shift cycles.
+
+The findings and cases are listed in the following table.
+
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| ID    | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                   | Status |
++=======+================================================+==========+==========================================+==============================+========+
+| DR-43 | Release 1.3: the equiv check of the sign-off   | high     | The stitch closes each chain with the    | Sign-off equiv of all six    | passed |
+|       | command leaves the next state of 11 spare      |          | spare flops of one group, after every    | levels in the release run of |        |
+|       | flops undecided on pwr_slice                   |          | function flop (specification, section    | 1.3.1, and runs r31 to r34   |        |
+|       | (spare_east_01_flop0, spare_grid_01_flop0 and  |          | 13.2), so a spare with a closed gate     | (runs/r31-spare-tails.rst)   |        |
+|       | 9 more), 11 on each base and recovered level   |          | feeds only spares of its group or the    |                              |        |
+|       | and 7 and 6 on the ECO levels, so no level     |          | chain's scan_out gate, and a used spare  |                              |        |
+|       | with spares reaches SIGNOFF PASS. Each is an   |          | follows a function flop or a spare whose |                              |        |
+|       | unused spare whose gate is closed and whose    |          | gate the change opens.                   |                              |        |
+|       | scan output reaches the scan input of a        |          |                                          |                              |        |
+|       | register of the synthesized netlist. Every     |          |                                          |                              |        |
+|       | spare that fed a spare flop or a scan_out gate |          |                                          |                              |        |
+|       | was decided.                                   |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-44 | Release 1.3 keeps the whole fan-in of the      | medium   | The recovery swaps the cone down to a    | Recovery session and make    | partly |
+|       | answer register of cfg_regs (about 3,300       |          | read margin of 105 ps at the answer      | eco1-report of both grades   |        |
+|       | cells) out of the recovery, and TT leakage     |          | register, the 80 ps that ECO-1 cost      | in the release run of 1.3.1, |        |
+|       | after recovery rises from 9.71 to 16.46 uW     |          | these paths plus the 25 ps of the        | and make vt-report           |        |
+|       | (1.0 GHz) and from 15.13 to 21.40 uW (1.25     |          | recovery session (specification, section |                              |        |
+|       | GHz), while a read change needs only a bounded |          | 11.1). The 1.25 GHz read paths start at  |                              |        |
+|       | margin at that register.                       |          | 78.5 ps and keep it, so a read change    |                              |        |
+|       |                                                |          | there has about 55 ps where the margin   |                              |        |
+|       |                                                |          | asks for 80.                             |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-45 | With spares of several groups in one chain     | high     | One group a tail (DR-43). Every first-   | Scratch changes of the run   | passed |
+|       | tail (run r31), ECO-1 leaves                   |          | of-tail spare, used alone with only its  | r32 base, equiv check of the |        |
+|       | spare_grid_04_flop1 undecided on both ECO      |          | own gate opened, then passes.            | sign-off command on each     |        |
+|       | levels: its gate stays closed and its scan     |          |                                          |                              |        |
+|       | output feeds spare_west_08_flop0, which the    |          |                                          |                              |        |
+|       | change renames to word_count[3]. Any change    |          |                                          |                              |        |
+|       | that uses the first spare after a group        |          |                                          |                              |        |
+|       | boundary fails the same way.                   |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-46 | West group: a change uses spare_west_08_flop1, | none     | No fault. The used flop keeps its SI and | Scratch changes of the run   | passed |
+|       | the first spare of chain 3's tail (after a     |          | SE and shifts with no new scan           | r32 base and of the release  |        |
+|       | function flop of inst_map),                    |          | connection, and equiv passes on each     | base (run r34), equiv check  |        |
+|       | spare_west_13_flop0, the first of chain 4's    |          | change (6,035 and 6,036 registers).      | and scan flush of each       |        |
+|       | tail, or spare_west_01_flop0 in its middle,    |          |                                          |                              |        |
+|       | each as a copy of a nearby clk_core register   |          |                                          |                              |        |
+|       | with only the west gate tied high. The west    |          |                                          |                              |        |
+|       | gate clocks 26 flops on chains 3 and 4, one    |          |                                          |                              |        |
+|       | buffer below the gate.                         |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-47 | South group: spare_south_09_flop1 and          | none     | No fault, as DR-46.                      | Scratch changes of the run   | passed |
+|       | spare_south_08_flop0 (first of the tails of    |          |                                          | r32 base and of the release  |        |
+|       | chains 1 and 2) and spare_south_04_flop0       |          |                                          | base (run r34), equiv check  |        |
+|       | (middle of chain 2's tail), with only the      |          |                                          | and scan flush of each       |        |
+|       | south gate tied high. The island               |          |                                          |                              |        |
+|       | spare_south_01 is split between the two        |          |                                          |                              |        |
+|       | chains, under one gate.                        |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-48 | East group: spare_east_04_flop0 (first of      | none     | No fault, as DR-46.                      | Scratch changes of the run   | passed |
+|       | chain 7's tail) and spare_east_03_flop1 (its   |          |                                          | r32 base and of the release  |        |
+|       | middle, which failed behind a closed grid      |          |                                          | base (run r34), equiv check  |        |
+|       | spare in run r31), with only the east gate     |          |                                          | and scan flush of each       |        |
+|       | tied high. The east gate clocks 8 flops, all   |          |                                          |                              |        |
+|       | on chain 7.                                    |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-49 | Merge group: spare_merge_01_flop0 (first of    | none     | No fault, as DR-46.                      | Scratch changes of the run   | passed |
+|       | chain 6's tail) and spare_merge_02_flop1 (its  |          |                                          | r32 base and of the release  |        |
+|       | middle), with only the merge gate tied high.   |          |                                          | base (run r34), equiv check  |        |
+|       | The merge gate clocks 4 flops, all on chain 6. |          |                                          | and scan flush of each       |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-50 | Grid group: spare_grid_02_flop1 (first of      | none     | No fault in equiv or shift, as DR-46.    | Scratch changes of the run   | passed |
+|       | chain 5's tail) and spare_grid_05_flop0 (its   |          | The shift timing of such a change was    | r32 base and of the release  |        |
+|       | middle), with only the grid gate tied high.    |          | not run.                                 | base (run r34), equiv check  |        |
+|       | The grid gate hangs on the clk_core root and   |          |                                          | and scan flush of each       |        |
+|       | clocks 12 flops through five levels of         |          |                                          |                              |        |
+|       | buffers, all on chain 5, whose tail crosses    |          |                                          |                              |        |
+|       | the core (about 640 um of wire).               |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-51 | With tails of 0 to 13 spares added to function | medium   | The function slices are cut again after  | make check-floorplan on the  | passed |
+|       | slices of equal count (run r32), the chains    |          | the tails are placed, so every chain     | databases of the release run |        |
+|       | hold 754 to 767 flops, the floorplan check     |          | holds 763 or 764 flops.                  | of 1.3.1                     |        |
+|       | fails its chain balance (at most 7.6 flops     |          |                                          |                              |        |
+|       | apart), and a load takes 899 shift cycles      |          |                                          |                              |        |
+|       | instead of 896.                                |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-52 | A change copies an existing register into a    | low      | Specified for later changes: a copy of   | Scratch change of the run    | open   |
+|       | spare flop that stores its complement (D       |          | an existing register takes that          | r32 base, equiv check        |        |
+|       | through a spare inverter, QN through another). |          | register's D and uses QN as it is        | (fails), and the same copy   |        |
+|       | equiv fails: u_tree_merge.group_sum_e4[9]      |          | (integration notes, section 1.1).        | in its own polarity (passes) |        |
+|       | differs. The same copy in the register's own   |          | Complement storage stays for registers   |                              |        |
+|       | polarity passes.                               |          | that are new in the patched RTL, which   |                              |        |
+|       |                                                |          | the check pairs, as in ECO-1.            |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-53 | A used spare drives a function load with a D   | none     | No fault. equiv fails on the read spare  | Scratch changes of the run   | passed |
+|       | that matches no register (D from an inverter   |          | (u_inst_map.candidate_e2[0][5] differs)  | r32 base, equiv check        |        |
+|       | of a register's D). equiv must fail, and a     |          | and passes while only the chain reads    |                              |        |
+|       | spare read only by its chain must not change   |          | it.                                      |                              |        |
+|       | the proof.                                     |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-54 | Chains 1 to 7 end on a spare of their tail     | low      | None needed for the function, since      | Sign-off slack of            | passed |
+|       | group. In the 1.25 GHz ECO-1,                  |          | scan_out is gated by scan_en. The shift  | pwr_slice_fast_eco1 in shift |        |
+|       | spare_west_10_flop0 and spare_south_11_flop0   |          | paths from the two flops to scan_out[3]  | mode in the release run of   |        |
+|       | end chains 3 and 1 and drive function loads as |          | and scan_out[1] are timed by sign-off.   | 1.3.1 (5.79 ns of setup at   |        |
+|       | well as the scan_out gate.                     |          |                                          | those ports)                 |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-55 | A change that opens the grid, east or merge    | low      | None. The drop of a change that opens    | Sign-off ir of the ECO       | open   |
+|       | gate clocks that group's unused spares with D  |          | another gate is to be measured on that   | levels in the release run of |        |
+|       | tied low, which adds clock power. ECO-1 opens  |          | change's level.                          | 1.3.1 (west and south only)  |        |
+|       | the west and south gates only, and its drop is |          |                                          |                              |        |
+|       | measured.                                      |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+
+The changes of DR-45 to DR-53 were not routed, so their timing, the rtl
+check, the bench and capture through them were not run. The changes were
+made on the 1.0 GHz grade only. The 1.25 GHz grade was checked for its
+tails, its chain lengths and the places of the spares that ECO-1 uses.

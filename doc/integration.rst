@@ -112,7 +112,10 @@ all, placed fixed and named spare_GROUP_NN_ROLE (specification, section
 
 1. A new register takes a spare flop, which stores the complement of the
    register and gives the register itself on QN, and the AOI22 of the same
-   island as its hold multiplexer. The flop is on a scan chain already.
+   island as its hold multiplexer. The flop is on a scan chain already. A
+   copy of an existing register takes that register's D and uses QN as it
+   is, because the sign-off equivalence check pairs a copy only in the
+   register's own polarity.
 2. The gate of the flop's group is enabled by moving its ENA from the
    group's hold flop to the group's tie-high net. No clock net and no scan
    connection changes.
@@ -123,6 +126,15 @@ all, placed fixed and named spare_GROUP_NN_ROLE (specification, section
    routing and detailed routing), hold is mended with spare buffers or
    routing, and the equivalence job is given the map of the used spare flops
    (the map option of the equivalence job, tools/README.rst).
+
+The spare flops close the scan chains, the spares of one group in each
+chain's tail (south on chains 1 and 2, west on 3 and 4, grid on 5, merge on
+6 and east on 7), so that a used flop follows a function flop or a spare of
+its own group, whose gate the change opens. A spare whose gate stays closed
+then feeds no register of the synthesized netlist, which the sign-off
+equivalence check needs (specification, section 13.2). Opening the grid,
+east or merge gate clocks that group's unused spares too, and the drop of
+such a change is to be measured on its own level.
 
 The spares left after ECO-1 are given in section 11 with the figures of the
 release. The west and south groups stand beside tog_ingress and the register
@@ -810,26 +822,29 @@ following:
   5 mW added to each weight macro and 2 mW to each bin macro in the 1.0 GHz
   grade, and 6.25 mW and 2.5 mW in the 1.25 GHz grade.
 
-11 Release 1.3 figures
-======================
+11 Release 1.3.1 figures
+========================
 
-The figures of this section are those of the databases of release 1.3, run
-r30 (runs/r23-spares-eco1.rst), rebuilt byte for byte by the clean ``make
-signoff`` of commit 94bcdd0 (runs/release-1.3.rst). The geometry of the
-block (outline, pins, M7 bands, supply pins) is that of the sections above.
-The scan chains now also hold the 76 spare flops and the 5 hold flops of the
-spare gates, and are stitched after the global placement (specification,
-section 13.2), so their heads, lengths and wire differ from the tables of
-section 7, which are those of run r22.
+The figures of this section are those of the databases of release 1.3.1,
+run r34 (runs/r31-spare-tails.rst), rebuilt byte for byte by the clean
+``make signoff`` of commit 77e4e14 (runs/release-1.3.1.rst), which gave
+SIGNOFF PASS on all six levels. The geometry of the block (outline, pins,
+M7 bands, supply pins) is that of the sections above. The scan chains also
+hold the 76 spare flops and the 5 hold flops of the spare gates, and are
+stitched after the global placement (specification, section 13.2), so their
+heads and wire differ from the tables of section 7, which are those of run
+r22. Every chain holds 763 or 764 flops, and chains 1 to 7 end on the spares
+of one group each.
 
 ECO-1 uses 98 spare cells in each grade (13 AOI22, 11 flops, 29 inverters,
 1 buffer, 15 NAND2, 21 NOR2, 4 XOR2, 2 clock gates and their 2 tie-high
 cells) and leaves 416, among them 41 flops, 13 AOI22 and 22 XOR2 in the west
-and south groups beside tog_ingress and cfg_regs. It routed 147 nets again in
-the 1.0 GHz grade and 146 in the 1.25 GHz grade, and added, removed, moved or
-resized no cell (sign-off frozen). The map of the used spare flops is
-``build/pwr_slice_eco1/spare_map.txt`` (and ``pwr_slice_fast_eco1``), and the
-list of used spares and nets routed again stands beside it.
+and south groups beside tog_ingress and cfg_regs. It routed 146 nets again
+in the 1.0 GHz grade and 144 in the 1.25 GHz grade (sign-off frozen; the
+change's own list holds 145 and 144), and added, removed, moved or resized
+no cell. The map of the used spare flops is
+``build/pwr_slice_eco1/spare_map.txt`` (and ``pwr_slice_fast_eco1``), and
+the list of used spares and nets routed again stands beside it.
 
 The drops of the handed-over databases against the block's share are given
 in the following table (sign-off check ir of the release run).
@@ -844,5 +859,13 @@ Grade     Block's share  Block, VDD  Block, VSS
 The spare flops draw no clock in functional mode before the change, and the
 unused spare flops of the west and south groups, whose gates ECO-1 enables,
 take the clock with D tied low. The drops of the 1.25 GHz grade are those of
-release 1.2 to within the figures' last digit, and leave 0.003 percentage
-points of margin on VDD.
+release 1.2 and 1.3 to within the figures' last digit, and leave 0.003
+percentage points of margin on VDD.
+
+Leakage recovery of release 1.3.1 swaps the read path of cfg_regs down to a
+read margin of 105 ps and keeps the scan enable tree in its flavours
+(specification, section 11.1). The recovered databases hold 91.52% RVT
+(1.0 GHz) and 75.72% (1.25 GHz), and the standard cells leak 10.47 and
+16.43 uW at TT (the Vt Mix Reports). The hold repair of the 1.25 GHz routed
+database now reads the RVT libraries and takes RVT delay cells, so that
+database holds 175 RVT cells before recovery.

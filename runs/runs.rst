@@ -65,6 +65,13 @@ r27   recovery keeps the read path of cfg_regs   ECO       +25.2         0      
 r28   spare gates from a hold flop               GDS       (+30.7)       0      (+9.6)         --        0    --        28778   801 (21)
 r29   fast: hold ECO by SLVT to LVT at macros    ECO       (+0.4)        0      (+5.2)         --        0    --        30335   1032 (0)
 r30   fast: ECO-1 taps the accepted word         ECO       (+0.6)        0      (+5.2)         --        0    --        30335   1032 (0)
+r31   spare flops at the chain tails             ECO       --            --     --             --        0    --        --      --
+r32   one spare group a tail, read margin        ECO       (+33.8)       0      (+7.8)         --        0    --        28909   967 (47)
+r32   fast: the same                             ECO       (+1.1)        0      (+8.2)         --        0    --        30254   904 (4)
+r33   chains of equal length                     ECO       (+11.4)       0      (+10.8)        --        0    --        29010   1007 (36)
+r33   fast: the same                             ECO       (+7.9)        0      (-3.2)         --        0    --        30334   870 (5)
+r34   scan enable tree kept in recovery          ECO       (+11.4)       0      (+10.8)        --        0    --        29010   1007 (36)
+r34   fast: hold repair to RVT at macro pins     ECO       (+7.8)        0      (+1.3)         --        0    --        30333   869 (5)
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
@@ -88,6 +95,13 @@ Runs r7a to r11 were judged at the clock tree stage and by their hold buffers
 (runs/r7-write-data-hold.rst), and their databases were replaced by the next
 run, so the figures that no one read before that are missing. The hold of r9
 in sign-off is at FF, and r9 failed the DRC deck on two V0.M1.AUX.3 markers.
+
+Rows r31 to r34 rebuild both grades from synthesis to ECO-1 and give, in
+brackets, sign-off's setup and hold of the ECO level (runs/r31-spare-tails.rst).
+The 1.0 GHz row of r33 failed the electrical check on the scan enable tree of
+its recovered and ECO levels, and the 1.25 GHz row missed hold at FF, so r34
+replaced them. The hold buffers of r34 are those of the routed database,
+before the ECO.
 
 2 Records
 ---------
@@ -113,6 +127,13 @@ The runs that decided something have a record of their own:
   their clock gates, the read path kept by the recovery, the hold repair at
   the bin read enables, and ECO-1 from spares on each recovered database
   (r23 to r30).
+- ``r31-spare-tails.rst``: the cause of the undecided spare flops, the
+  spare flops at the chain tails with one group a tail, chains of equal
+  length, the read margin of the recovery, the scan enable tree and the hold
+  repair at the bin read enables (r31 to r34).
+- ``release-1.3.1.rst``: ``make signoff`` of all six levels from a clean
+  checkout of release 1.3.1, SIGNOFF PASS on each, and the release runs of
+  both ECO levels.
 - ``release-1.3.rst``: ``make signoff`` of all six levels from a clean
   checkout of release 1.3, with the records of every level.
 - ``r12-fast-grade.rst``: the 1.25 GHz grade, its first layout from the RTL
