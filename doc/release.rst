@@ -2,10 +2,91 @@
 pwr_slice Releases
 =====================
 
-1 Release 1.3
-=============
+1 Release 1.3.1
+===============
 
 1.1 Release
+-----------
+
+Release 1.3.1 hands over the same function as release 1.3, revision 2 of the
+slice made from spare cells as the metal-only change ECO-1 on the recovered
+database of each grade, and is signed off: the sign-off command gives
+SIGNOFF PASS on all six levels. The spare flops now close the scan chains,
+one spare group in each chain's tail, so that the sign-off equivalence check
+decides every spare flop, and the leakage recovery swaps the register file's
+read path down to a read margin instead of leaving it whole. The handed-over
+databases are pwr_slice_eco1 (1.0 GHz) and pwr_slice_fast_eco1 (1.25 GHz).
+
+The release is commit 77e4e14. From a clean checkout of that commit, beside
+the locked limits, ``make signoff THREADS=14 HALF_THREADS=4 LEVEL_THREADS=2
+SIGNOFF_FLAGS=--record`` rebuilt all six levels to GDS, byte for byte as the
+databases of run r34 (runs/r31-spare-tails.rst), gave SIGNOFF PASS on each
+and recorded it, built the hand-off views of both ECO databases and ran the
+own checks on all six databases. It ended with status 0 after 91 minutes.
+The release runs of the two ECO levels (``signoff run ... --release``),
+run after the clean build on its databases, passed to their end. The figures are given in runs/release-1.3.1.rst.
+
+1.2 Changes
+-----------
+
+The changes from release 1.3 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+Spare flops close the scan chains, one      flow/scan_stitch.tcl, specification section 13.2
+spare group in each chain's tail, chains
+of equal length
+Recovery swaps the read path of cfg_regs    flow/leakage_recovery.tcl, specification section 11.1
+down to a read margin of 105 ps, and
+keeps the scan enable tree
+Hold repair of the 1.25 GHz routed          flow/hold_eco.tcl, flow/config.mk, specification
+database takes cells on paths into macro    section 9.5.3
+pins one flavour slower in two passes,
+to RVT
+ECO-1 made again on the new recovered       flow/eco1.tcl (unchanged), signoff/pwr_slice_fast_eco1.toml
+databases, frozen exceptions from its
+used list
+The pending list is empty                   signoff/
+==========================================  ==========================================================
+
+The main figures against release 1.3 are given in the following table.
+
+========================  ===================  ===================  ===================  ===================
+Figure                    1.0 GHz, 1.3         1.0 GHz, 1.3.1       1.25 GHz, 1.3        1.25 GHz, 1.3.1
+========================  ===================  ===================  ===================  ===================
+Verdict, every level      SIGNOFF OPEN         SIGNOFF PASS         SIGNOFF OPEN         SIGNOFF PASS
+ECO setup at SS, ps       +30.7                +11.4                +0.6                 +7.8
+ECO hold at FF, ps        +9.6                 +10.8                +5.2                 +1.3
+RVT after recovery        80.30 %              91.52 %              68.32 %              75.72 %
+TT leakage after          16.46 uW             10.47 uW             21.40 uW             16.43 uW
+recovery, cells
+VDD drop of the ECO       0.752 %              0.752 %              0.937 %              0.937 %
+level
+Placed cells, spares      28,778, 514          29,010, 514          30,335, 514          30,333, 514
+========================  ===================  ===================  ===================  ===================
+
+1.3 Open items
+--------------
+
+- The 1.0 GHz recovered and ECO levels keep +11.4 ps of setup at SS, against
+  +30.7 ps in release 1.3. The recovery session read +25.9 ps there, 14.5 ps
+  better than sign-off, more than the 12 ps seen before.
+- The 1.25 GHz levels keep +1.3 to +1.8 ps of hold at FF on the bin read
+  enables, and their read paths into the answer register start at about
+  79 ps, under the read margin of 105 ps, so a read change there has about
+  55 ps.
+- The spares take 1.77% and 1.69% of the placed cells, against about 1% in
+  the plan.
+- Scan capture through the new logic of ECO-1 was not run. The metal-only
+  changes of the review of the spare structure were not routed.
+- The open items of release 1.2 on the macro clock lead at FF, DR-27, the
+  mutant counted equivalent without a proof and the DRC windows stand.
+
+2 Release 1.3
+=============
+
+2.1 Release
 -----------
 
 Release 1.3 puts spare cell islands into the base of both speed grades and
@@ -29,7 +110,7 @@ release runs (``--release``) of the two ECO levels, started on byte-identical
 databases, were stopped after 24 checks. The main figures of the six levels
 are given in runs/release-1.3.rst, section 1.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.2 are given in the following table.
@@ -58,7 +139,7 @@ Hand-off views and picture from the ECO     Makefile (views, picture)
 databases
 ==========================================  ==========================================================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The open items of release 1.3 are given in the following list.
@@ -83,10 +164,10 @@ The open items of release 1.3 are given in the following list.
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 hands over two speed grades of pwr_slice from one RTL, in the
@@ -124,7 +205,7 @@ clock inverter that its tracer did not know, and ``make signoff`` ended with
 status 2. The tracer was mended after the release (commit 833e473), and the
 flush then passed on both databases of the grade.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.1 are given in the following table.
@@ -154,7 +235,7 @@ Directed port cases and their bad inputs    tests/cases, make check-port-edges (
 The interface is unchanged in both grades. The hand-off SDC of the
 functional mode sets its grade's clk_core period ahead of the constraints.
 
-2.3 Views
+3.3 Views
 ---------
 
 ``make views`` and ``make views-fast`` write the files of section 3.2 for
@@ -163,7 +244,7 @@ build/pwr_slice_fast/views/leak. ``make check-models`` and ``make
 check-abstract`` pass on both grades (pwr_slice Integration Notes, sections 8
 and 9).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The following items are open at release 1.2.
@@ -181,10 +262,10 @@ The following items are open at release 1.2.
   ASAP7 has no LVS deck, so the LVS check traces metal and vias to the
   cells' pins and extracts no device.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 hands the pwr_slice block over as the recovered database
@@ -210,7 +291,7 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
                                                    and faults not applicable
 ===================  ==============  ============  ===========================================
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.0 are given in the following table.
@@ -236,7 +317,7 @@ specification, section 7.3). The level above must keep the write data
 exception when it times the block flat (pwr_slice Integration Notes, section
 3).
 
-3.3 Views
+4.3 Views
 ---------
 
 ``make views`` writes the same files as for release 1.0 (section 3.2) from the
@@ -244,7 +325,7 @@ recovered database of run r11. ``make check-models`` passes at SS and FF, with
 no arc more than 0.63 ps from the flat block, and ``make check-abstract``
 passes.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following items are open at release 1.1.
@@ -261,10 +342,10 @@ The following items are open at release 1.1.
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
@@ -275,7 +356,7 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make views`` writes the views of the recovered database to
@@ -297,7 +378,7 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
@@ -320,7 +401,7 @@ with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The following items are open at release 1.0.
