@@ -13,10 +13,12 @@ SIGNOFF_OUT := build/signoff
 
 # One RTL, two speed grades in the same outline. GRADE=base is the
 # 1.0 GHz grade (levels pwr_slice and pwr_slice_leak), GRADE=fast the
-# 1.25 GHz grade (pwr_slice_fast and pwr_slice_fast_leak). Each grade
-# builds in a folder of its own, so that the grades never share a
-# database. A target name ending in -fast runs that target for the fast
-# grade (make place-fast, make leak-fast).
+# 1.25 GHz grade (pwr_slice_fast and pwr_slice_fast_leak). GRADE=compact
+# is the derivative in the smaller tile at 1.0 GHz, built from revision 2
+# (pwr_slice_compact and pwr_slice_compact_leak). Each grade builds in a
+# folder of its own, so that the grades never share a database. A target
+# name ending in -fast or -compact runs that target for that grade (make
+# place-fast, make leak-compact).
 GRADE ?= base
 
 ifeq ($(GRADE),base)
@@ -29,8 +31,13 @@ LEVEL          := $(DESIGN)_fast
 GRADE_TAG      := _fast
 CORE_PERIOD_PS := 800
 HOLD_ECO       := 1
+else ifeq ($(GRADE),compact)
+LEVEL          := $(DESIGN)_compact
+GRADE_TAG      := _compact
+CORE_PERIOD_PS := 1000
+HOLD_ECO       := 1
 else
-$(error GRADE is '$(GRADE)': base or fast)
+$(error GRADE is '$(GRADE)': base, fast or compact)
 endif
 
 # The functional constraints read the period from the environment.
@@ -47,9 +54,9 @@ CONFIG      := signoff/$(LEVEL).toml
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place equivalence early check-floorplan sim eco1 eco1-src eco1-report eco1-report-bad \
+.PHONY: all synth floorplan place place-report equivalence early early-leak check-floorplan sim eco1 eco1-src eco1-report eco1-report-bad \
         signoff-function-eco1 equivalence-eco1 \
-        check-tools signoff-function layout leak levels signoff signoff-grade signoff-checks \
+        check-tools signoff-function signoff-bench layout leak levels signoff signoff-grade signoff-checks \
         ci clean FORCE \
         views gds lef lib-ss lib-ff netlist spef sdc picture
 
@@ -64,9 +71,38 @@ design_field = $(shell python3 -c 'import json, sys, functools; \
                            sys.argv[1:], json.load(open("design.json"))); \
   print(" ".join(value) if isinstance(value, list) else value)' $(1))
 
-RTL_FILES      := $(call design_field,files)
-BENCH_TOP      := $(call design_field,bench top)
-BENCH_FILES    := $(call design_field,bench files)
+RELEASE_RTL_FILES   := $(call design_field,files)
+RELEASE_BENCH_FILES := $(call design_field,bench files)
+RTL_FILES           := $(RELEASE_RTL_FILES)
+BENCH_TOP           := $(call design_field,bench top)
+BENCH_FILES         := $(RELEASE_BENCH_FILES)
+
+# Revision 2 is the released RTL, model and bench with the patches of
+# eco/ applied to a copy in the build folder. The copy has its own
+# design.json, whose paths point into it. The compact derivative is
+# synthesized from that copy, and its checks read it.
+REV2_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
+REV2_SOURCES := design.json $(RELEASE_RTL_FILES) $(RELEASE_BENCH_FILES) $(REV2_PATCHES)
+
+define patch_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(REV2_SOURCES) $(1)
+	for patch in $(REV2_PATCHES); do \
+	  patch -d $(1) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; folder = sys.argv[1]; design = json.load(open(folder + "/design.json")); \
+	  design["files"] = [folder + "/" + path for path in design["files"]]; \
+	  design["bench"]["files"] = [folder + "/" + path for path in design["bench"]["files"]]; \
+	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(1)
+endef
+
+SOURCE_DIR :=
+ifeq ($(GRADE),compact)
+SOURCE_DIR  := build/$(LEVEL)/src
+RTL_FILES   := $(addprefix $(SOURCE_DIR)/,$(RELEASE_RTL_FILES))
+BENCH_FILES := $(addprefix $(SOURCE_DIR)/,$(RELEASE_BENCH_FILES))
+endif
 
 # The own checks read the extraction of the grade's routed layout.
 CHECK_SPEF ?= $(FINAL_RESULTS)/6_final.spef
@@ -95,8 +131,18 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: $(if $(SOURCE_DIR),$(SOURCE_DIR)/design.json) FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(RTL_FILES) $(CORE_PERIOD_PS))
+
+$(STAMPS)/source.sha: FORCE
+	$(call write_stamp,$(REV2_SOURCES))
+
+ifneq ($(SOURCE_DIR),)
+$(SOURCE_DIR)/design.json: $(STAMPS)/source.sha
+	$(call patch_sources,$(SOURCE_DIR))
+
+sources: $(SOURCE_DIR)/design.json
+endif
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(run_synthesis)
@@ -165,6 +211,17 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(RESULTS)/3_3_place_gp.odb
 	cp $(RESULTS)/3_3_place_gp.odb.def $(PLACED_DEF)
 	cp $(RESULTS)/3_3_place_gp.odb.v $(PLACED_NETLIST)
 
+# Cells by region, slack at the slow corner and a scratch global route of
+# the global placement, to judge it before the clock tree and routing
+PLACE_REPORT := $(PLACE_DIR)/report.txt
+
+$(PLACE_REPORT): $(RESULTS)/3_3_place_gp.odb flow/placement_report.tcl
+	mkdir -p $(PLACE_DIR)
+	$(LAYOUT) run RUN_SCRIPT=$(abspath flow/placement_report.tcl) RUN_LOG_NAME_STEM=3_9_placement_report \
+	  REPORT_DATABASE=$(abspath $<) REPORT_SDC=$(abspath $(FUNC_SDC)) REPORT_FILE=$(abspath $@)
+
+place-report: $(PLACE_REPORT)
+
 floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(PLACED_DEF) $(PLACED_NETLIST)
@@ -187,9 +244,14 @@ equivalence: $(EQUIV_DIR)/pass
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(THREADS)
 
+# The recovered level's limits on the same placement, before any layout
+# exists to recover
+early-leak: $(PLACED_DEF)
+	signoff run $(LEAK_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/$(LEVEL)_leak.early
+
 check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
-	  --netlist $(SYNTH_NETLIST)
+	  --netlist $(SYNTH_NETLIST) --grade $(GRADE)
 
 # ----------------------------------------------------------------------
 # RTL and bench
@@ -197,6 +259,10 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(LEVEL).function -j $(THREADS)
+
+# Lock, design and bench alone, on the grade's own sources
+signoff-bench: $(if $(SOURCE_DIR),$(SOURCE_DIR)/design.json)
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(LEVEL).bench -j $(THREADS)
 
 # Every run of the bench in the simulator, in four states
 sim: $(SIM_CELLS)
@@ -218,11 +284,17 @@ check-tools:
 
 # The fast grade is placed, checked for equivalence and signed off early
 # as well. Its function checks differ from the base grade's only in the
-# bench's clock period, and run in its full sign-off (make signoff).
+# bench's clock period, and run in its full sign-off (make signoff). The
+# compact derivative runs lock, design and bench on its revision 2
+# sources, and is placed, proved equal to them and signed off early at
+# both its levels. Coverage and mutants of revision 2 run in its full
+# sign-off.
 CI_STEPS := check-tools signoff-function signoff-function-eco1 check-staging-bad check-reset-pulse check-reset-pulse-bad \
             check-port-edges check-port-edges-bad \
             place equivalence equivalence-bad early check-floorplan \
-            place-fast equivalence-fast early-fast check-floorplan-fast
+            place-fast equivalence-fast early-fast check-floorplan-fast \
+            signoff-bench-compact place-compact equivalence-compact early-compact early-leak-compact \
+            check-floorplan-compact check-floorplan-compact-bad
 
 # Every step runs, also after a failure, so that one report lists them all.
 ci:
@@ -334,15 +406,12 @@ leak: $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
 # ECO-1 on the recovered database
 # ----------------------------------------------------------------------
 
-# Revision 2 is the released RTL, model and bench with the patches of
-# eco/ applied to a copy, and a metal-only change of the recovered
-# database that builds it from spare cells (flow/eco1.tcl). The copy has
-# its own design.json, whose paths point into it.
+# Revision 2 on a released database is a metal-only change of the
+# recovered database that builds it from spare cells (flow/eco1.tcl),
+# checked against the patched copy of the sources.
 ECO1_DIR          := build/$(LEVEL)_eco1
 ECO1_SRC          := $(ECO1_DIR)/src
-ECO1_PATCHES      := eco/eco1_rtl.patch eco/eco1_bench.patch
-ECO1_SOURCES      := design.json $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES)
-ECO1_RTL_FILES    := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_RTL_FILES    := $(addprefix $(ECO1_SRC)/,$(RELEASE_RTL_FILES))
 ECO1_SYNTH_DIR    := $(ECO1_DIR)/synth
 ECO1_SYNTH        := $(ECO1_SYNTH_DIR)/$(DESIGN).v
 ECO1_RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco1
@@ -351,19 +420,10 @@ ECO1_CONFIG       := signoff/$(LEVEL)_eco1.toml
 ECO1_SCRIPTS      := flow/eco1.tcl flow/config.mk
 
 $(STAMPS)/eco1_src.sha: FORCE
-	$(call write_stamp,$(ECO1_SOURCES))
+	$(call write_stamp,$(REV2_SOURCES))
 
 $(ECO1_SRC)/design.json: $(STAMPS)/eco1_src.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 -c 'import json, sys; folder = sys.argv[1]; design = json.load(open(folder + "/design.json")); \
-	  design["files"] = [folder + "/" + path for path in design["files"]]; \
-	  design["bench"]["files"] = [folder + "/" + path for path in design["bench"]["files"]]; \
-	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO1_SRC)
+	$(call patch_sources,$(ECO1_SRC))
 
 eco1-src: $(ECO1_SRC)/design.json
 
@@ -449,24 +509,31 @@ eco1-report-bad: $(ECO1_TIMING)
 	  --used $(ECO1_DIR)/report-bad/used.txt --nets $(ECO1_MAP).nets --timing $(ECO1_TIMING) \
 	  --report $(SIGNOFF_OUT)/$(LEVEL)_eco1/report.json --grade $(GRADE))
 
-levels: $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
-        $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds \
-        $(ECO1_DIR)/$(DESIGN).def $(ECO1_DIR)/$(DESIGN).gds $(ECO1_SYNTH)
+# The compact derivative carries revision 2 from synthesis and has no
+# ECO level.
+GRADE_LEVELS := $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds \
+                $(LEAK_DIR)/$(DESIGN).def $(LEAK_DIR)/$(DESIGN).gds
+ifneq ($(GRADE),compact)
+GRADE_LEVELS += $(ECO1_DIR)/$(DESIGN).def $(ECO1_DIR)/$(DESIGN).gds $(ECO1_SYNTH)
+endif
+
+levels: $(GRADE_LEVELS)
 
 # ----------------------------------------------------------------------
 # Sign-off of both grades
 # ----------------------------------------------------------------------
 
-# The two grades are built side by side, each with half the threads.
-# The sign-off command then runs on all six levels at once, each with a
-# sixth of the threads, and the views, the Vt mix report and the own
-# checks of the three databases of each grade follow. Every step runs,
+# The three grades are built side by side, each with a third of the
+# threads. The sign-off command then runs on all eight levels at once,
+# each with an eighth of the threads, and the views, the Vt mix report
+# and the own checks of the databases of each grade follow. Every step runs,
 # also after a failure, so that one report lists every miss.
 SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
-GRADES          := base fast
-HALF_THREADS    ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-LEVEL_THREADS   ?= $(shell echo $$(( $(THREADS) / 6 > 1 ? $(THREADS) / 6 : 1 )))
-LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_eco1 $(DESIGN)_fast $(DESIGN)_fast_leak $(DESIGN)_fast_eco1
+GRADES          := base fast compact
+HALF_THREADS    ?= $(shell echo $$(( $(THREADS) / 3 > 1 ? $(THREADS) / 3 : 1 )))
+LEVEL_THREADS   ?= $(shell echo $$(( $(THREADS) / 8 > 1 ? $(THREADS) / 8 : 1 )))
+LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_eco1 $(DESIGN)_fast $(DESIGN)_fast_leak $(DESIGN)_fast_eco1 \
+                   $(DESIGN)_compact $(DESIGN)_compact_leak
 
 # A release build records every level (SIGNOFF_FLAGS=--record) and runs
 # the handed-over levels with the release bars (RELEASE_LEVELS).
@@ -509,7 +576,26 @@ signoff-grade: levels
 	exit $$status
 
 # Views, report and own checks of one grade's three databases. The views
-# are those of the ECO database, which is the one handed over.
+# are those of the ECO database, which is the one handed over. The
+# compact derivative hands over its recovered database.
+ifeq ($(GRADE),compact)
+signoff-checks:
+	@status=0; \
+	for step in views check-abstract check-models vt-report check-floorplan check-own; do \
+	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	echo "==== check-own, recovered database"; \
+	$(MAKE) --no-print-directory check-own $(LEAK_CHECKS) || status=1; \
+	echo "==== check-vt-recovered"; \
+	$(MAKE) --no-print-directory check-vt-recovered CHECK_RECOVERED_DEF=$(LEAK_DIR)/$(DESIGN).def || status=1; \
+	echo "==== equivalence-routed"; \
+	$(MAKE) --no-print-directory equivalence-routed || status=1; \
+	for level in $(LEVEL) $(LEVEL)_leak; do \
+	  echo "==== check-drop-share, $$level"; \
+	  $(MAKE) --no-print-directory check-drop-share DROP_REPORT=$(SIGNOFF_OUT)/$$level/report.json || status=1; \
+	done; \
+	exit $$status
+else
 signoff-checks:
 	@status=0; \
 	for step in views check-abstract check-models vt-report check-floorplan check-own; do \
@@ -531,14 +617,19 @@ signoff-checks:
 	  $(MAKE) --no-print-directory check-drop-share DROP_REPORT=$(SIGNOFF_OUT)/$$level/report.json || status=1; \
 	done; \
 	exit $$status
+endif
 
 LEAK_CHECKS := CHECK_DEF=$(LEAK_DIR)/$(DESIGN).def CHECK_SPEF=$(LEAK_RESULTS)/6_final.spef
 ECO1_CHECKS := CHECK_DEF=$(ECO1_DIR)/$(DESIGN).def CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef \
                RTL_FILES="$(ECO1_RTL_FILES)"
 
-# A target whose name ends in -fast is that target of the fast grade.
+# A target whose name ends in -fast or -compact is that target of the
+# fast grade or of the compact derivative.
 %-fast: FORCE
 	@$(MAKE) --no-print-directory GRADE=fast $*
+
+%-compact: FORCE
+	@$(MAKE) --no-print-directory GRADE=compact $*
 
 # ----------------------------------------------------------------------
 # Drop share
@@ -611,23 +702,38 @@ $(VT_WORK)/eco.sha: FORCE
 $(VT_WORK)/eco.power: $(VT_WORK)/eco.sha
 	$(call vt_power,$(VT_ECO_DEF),$(VT_ECO_SPEF))
 
-vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power $(VT_WORK)/eco.power
-	python3 scripts/vt_report.py --command "make vt-report $(filter VT_%,$(MAKEOVERRIDES))" \
+# The compact derivative has no ECO database, so its report gives the
+# routed and the recovered databases alone.
+ifeq ($(GRADE),compact)
+VT_ECO_POWER :=
+VT_ECO_ARGS  :=
+else
+VT_ECO_POWER := $(VT_WORK)/eco.power
+VT_ECO_ARGS  := --eco-run $(VT_ECO_RUN) --eco-def $(VT_ECO_DEF) --eco-spef $(VT_ECO_SPEF) \
+                --eco-power $(VT_WORK)/eco.power
+endif
+
+vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power $(VT_ECO_POWER)
+	python3 scripts/vt_report.py --command "make vt-report $(if $(filter compact,$(GRADE)),GRADE=compact )$(filter VT_%,$(MAKEOVERRIDES))" \
 	  --before-run $(VT_BEFORE_RUN) --before-def $(VT_BEFORE_DEF) --before-spef $(VT_BEFORE_SPEF) \
 	  --before-power $(VT_WORK)/before.power \
 	  --after-run $(VT_AFTER_RUN) --after-def $(VT_AFTER_DEF) --after-spef $(VT_AFTER_SPEF) \
 	  --after-power $(VT_WORK)/after.power \
-	  --eco-run $(VT_ECO_RUN) --eco-def $(VT_ECO_DEF) --eco-spef $(VT_ECO_SPEF) \
-	  --eco-power $(VT_WORK)/eco.power --out $(VT_REPORT)
+	  $(VT_ECO_ARGS) --out $(VT_REPORT)
 
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
 # The views come from the ECO database unless VIEW_RESULTS names another
-# results folder, such as $(LEAK_RESULTS) for the recovered layout. Each
+# results folder, such as $(LEAK_RESULTS) for the recovered layout, which
+# is the compact derivative's own. Each
 # database gets a folder of its own, named after its flow variant.
+ifeq ($(GRADE),compact)
+VIEW_RESULTS ?= $(LEAK_RESULTS)
+else
 VIEW_RESULTS ?= $(ECO1_RESULTS)
+endif
 VIEW_VARIANT := $(notdir $(patsubst %/,%,$(VIEW_RESULTS)))
 VIEWS        := $(BUILD)/views/$(VIEW_VARIANT)
 VIEW_WORK    := $(VIEWS)/work
@@ -758,7 +864,11 @@ check-models-bad: $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_WORK)/flat_ss.txt
 # Picture of the routed layout in doc/, from the ECO database unless
 # PICTURE_DEF names another. It is drawn on every call, because a
 # picture of another database would otherwise count as up to date.
+ifeq ($(GRADE),compact)
+PICTURE_DEF ?= $(LEAK_DIR)/$(DESIGN).def
+else
 PICTURE_DEF ?= $(ECO1_DIR)/$(DESIGN).def
+endif
 PYTHON_EXE  ?= python3
 
 picture: $(PICTURE_DEF)

@@ -85,6 +85,16 @@ OUTLINE               := $(shell awk -v cells=$(SYNTH_CELL_AREA) -v macros=$(MAC
                            h = int(h / 2.16 + 0.5) * 2.16; \
                            w = int(ratio * h / 0.054 + 0.5) * 0.054; \
                            printf "%.3f %.3f", w, h }')
+# The compact derivative is given its tile, the grid point nearest 60 %
+# starting utilization at the same cell and macro area. Its macro array
+# stands 57 sites west of centre, so that rows remain beside the bin
+# macros (macros.tcl, floorplan.tcl). At 54 to 56 sites those rows came
+# to 13.986 to 14.094 um on whole sites, and the row cutter dropped them.
+ifeq ($(GRADE),compact)
+OUTLINE               := 244.296 187.920
+export MACRO_ARRAY_SHIFT_SITES = -57
+endif
+
 DIE_WIDTH              = $(word 1,$(OUTLINE))
 DIE_HEIGHT             = $(word 2,$(OUTLINE))
 

@@ -30,3 +30,26 @@ tapcell \
   -halo_width_x   2 \
   -halo_width_y   2 \
   -row_min_width  14
+
+# The bins logic and the instance loop use the rows west of the bin
+# macros. The cutter drops a piece that comes to about 14.1 um with its
+# end caps, so the rows are looked for rather than assumed.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box    [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set found  0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $middle && $middle < [$row_box yMax]
+        && abs([$row_box xMax] - ([$box xMin] - $halo)) <= [$row getSpacing]} {
+      set found 1
+      utl::info FLW 906 "Rows beside [$inst getName]: [format %.3f [expr {([$row_box xMax] - [$row_box xMin]) / double($dbu)}]] um."
+    }
+  }
+  if {!$found} {
+    utl::error FLW 907 "No row beside [$inst getName]: the gap west of it is under the row cutter's minimum."
+  }
+}

@@ -376,6 +376,48 @@ utl::info FLW 976 [format "Read path: %d of %d candidates in RVT, worst setup in
   $read_rvt $read_candidates [read_worst_ps] $read_margin]
 
 # ----------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------
+
+# A step returns the drivers of the nets that it pushes over a limit. A
+# later step can slow the input edge of a driver that an earlier step
+# swapped, and the net then breaks its limit with no cell of that step
+# on it (two tree_merge inputs at 321 ps, compact run r37). Such a driver
+# and the cells that drive its inputs go back to their first flavour.
+for {set round 0} {$round < 10} {incr round} {
+  if {![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
+    break
+  }
+  set undone 0
+  foreach name [electrical_violators] {
+    set inst  [$block findInst $name]
+    set names [list $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} {
+            lappend names [[$source getInst] getName]
+          }
+        }
+      }
+    }
+    foreach candidate $names {
+      if {[dict exists $original $candidate]} {
+        set cell [$block findInst $candidate]
+        if {[[$cell getMaster] getName] ne [dict get $original $candidate]} {
+          $cell swapMaster [$db findMaster [dict get $original $candidate]]
+          incr undone
+        }
+      }
+    }
+  }
+  utl::info FLW 977 "Slew round $round: $undone cells returned."
+  if {!$undone} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------
 

@@ -80,6 +80,13 @@ set channel      30.0
 
 set array_width [expr {4 * $macro_width + 2 * $channel}]
 set array_left  [snap_down [expr {$core_left + ($core_right - $core_left - $array_width) / 2}] $site_step]
+
+# A tile whose centred array leaves the rows beside the bin macros under
+# 14 um moves the array west by whole sites.
+set shift_sites [expr {[info exists ::env(MACRO_ARRAY_SHIFT_SITES)] ? $::env(MACRO_ARRAY_SHIFT_SITES) : 0}]
+if {$shift_sites != 0} {
+  set array_left [expr {$array_left + $shift_sites * $site_step}]
+}
 set upper_y     [snap_down [expr {$core_top - $macro_height}] $track_step]
 
 # The lowest pin of a macro is 0.048 um above its edge. Butted against
@@ -139,15 +146,22 @@ foreach entry $bin_macros {
 # ----------------------------------------------------------------------
 
 # Rows narrower than 14 um beside a macro get no tap. The outline keeps
-# both side strips and the gap west of the banks above that.
+# the west strip and the rows west of the banks, cut on whole sites,
+# above that. The rows of
+# the south strip run below the columns across the whole core, so its
+# height is reported and not held to the row rule.
 set west_strip [expr {$array_left - $core_left - $halo}]
-set east_gap   [expr {$bin_x - ([lindex $column_x 3] + $macro_width) - 2 * $halo}]
+set east_gap   [expr {[snap_down [expr {$bin_x - $halo}] $site_step] \
+                      - ceil(([lindex $column_x 3] + $macro_width + $halo) / $site_step - 1e-6) * $site_step}]
 set south_strip [expr {$lower_y - $core_bottom - $halo}]
-foreach {label width} [list west $west_strip east $east_gap south $south_strip] {
+foreach {label width} [list west $west_strip east $east_gap] {
   if {$width < 14.0} {
     utl::error FLW 903 "The $label strip beside the macros is [format %.2f $width] um wide, under 14 um."
   }
 }
+utl::info FLW 905 "Rows beside the macros: west [format %.3f $west_strip] um, east of the array\
+  [format %.3f [expr {$core_right - [lindex $column_x 3] - $macro_width - $halo}]] um, beside the bin\
+  macros [format %.3f $east_gap] um. South strip [format %.3f $south_strip] um high."
 
 foreach entry [concat $weight_macros $bin_macros] {
   set inst [lindex $entry 1]

@@ -18,7 +18,6 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 # Targets
 # ----------------------------------------------------------------------
 
-UTILIZATION       = 0.52
 UTILIZATION_SLACK = 0.02
 ASPECT            = 1.3
 ASPECT_SLACK      = 0.01
@@ -36,6 +35,11 @@ LAYERS            = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 WEIGHT_MACRO = "fakeram7_256x256"
 BIN_MACRO    = "fakeregfile_128x64"
+
+# Starting utilization and die by grade
+GRADES      = ("base", "fast", "compact")
+UTILIZATION = {"base": 0.52, "fast": 0.52, "compact": 0.607}
+DIE_UM      = {"base": (263.952, 203.040), "fast": (263.952, 203.040), "compact": (244.296, 187.920)}
 
 # Spare cell islands: the cells of one island by role, and the clock gate
 # of each group with its ties
@@ -304,9 +308,16 @@ def overlaps(a, b):
     return a[0] < b[2] - epsilon and b[0] < a[2] - epsilon and a[1] < b[3] - epsilon and b[1] < a[3] - epsilon
 
 
-def check_outline(report, design, macros, cell_area, core):
+def check_outline(report, design, macros, cell_area, core, grade):
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
+    size = [design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]]
+    wanted = DIE_UM[grade]
+    exact = size == [round(value * dbu) for value in wanted]
+    measured = f"{size[0] / dbu:.3f} x {size[1] / dbu:.3f} um"
+    report.item("die", exact, f"{measured} for the {grade} grade" if exact
+                else f"{measured}, not the {wanted[0]:.3f} x {wanted[1]:.3f} um of the {grade} grade")
+
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report.item("aspect", abs(aspect - ASPECT) <= ASPECT_SLACK * ASPECT,
                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {aspect:.4f}:1")
@@ -315,7 +326,7 @@ def check_outline(report, design, macros, cell_area, core):
     macro_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
                      for c in design["components"].values() if c["master"] in (WEIGHT_MACRO, BIN_MACRO))
     utilization = (cell_area + macro_area) / core_area
-    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_SLACK,
+    report.item("utilization", abs(utilization - UTILIZATION[grade]) <= UTILIZATION_SLACK,
                 f"{100 * utilization:.1f} % at the floorplan ({cell_area:.0f} um2 synthesized,"
                 f" {macro_area:.0f} um2 macros, core {core_area:.0f} um2)")
 
@@ -416,6 +427,39 @@ def check_keepouts(report, design, macros, placed_macros):
                 "; ".join([f"rows within {HALO_UM} um of {name}" for name in sorted(rows_in)]
                           + [f"{count} cells within {HALO_UM} um of {name}" for name, count in cells_in.items()])
                 or f"no row or cell within {HALO_UM} um of a macro")
+
+
+def check_strips(report, design, ordered, boxes, core):
+    dbu = design["dbu"]
+    weights = [name for column in ordered for name in column]
+    bins = [name for name in boxes if name not in weights]
+    array_left = min(boxes[name][0] for name in ordered[0])
+    array_right = max(boxes[name][2] for name in ordered[-1])
+    west = array_left - core[0]
+    east = core[2] - array_right
+    gap = min(boxes[name][0] for name in bins) - HALO_UM - (array_right + HALO_UM)
+    south = min(boxes[name][1] for name in weights) - HALO_UM - core[1]
+
+    # The rows west of each bin macro are read from the DEF, because the
+    # row cutter drops a piece that the gap alone would allow.
+    beside = []
+    for name in bins:
+        middle = (boxes[name][1] + boxes[name][3]) / 2
+        widths = [(x1 - x0) / dbu for x0, y0, x1, _ in design["rows"]
+                  if y0 / dbu <= middle < y0 / dbu + ROW_HEIGHT_UM
+                  and abs(x1 / dbu - (boxes[name][0] - HALO_UM)) <= 0.054 + 1e-6]
+        beside.append(max(widths) if widths else 0.0)
+    rows_beside = min(beside) if beside else 0.0
+
+    # The south strip's rows run below the columns across the core, so its
+    # height is reported and not held to the row width.
+    rows = {"west of the array": west - HALO_UM, "beside the bin macros": rows_beside}
+    narrow = [label for label, width in rows.items() if width < ROW_MIN_UM - 1e-6]
+    report.item("strips", not narrow,
+                f"west {west:.3f} um (rows of {west - HALO_UM:.3f} um), east {east:.3f} um,"
+                f" gap west of the bin macros {gap:.3f} um with rows of {rows_beside:.3f} um,"
+                f" south {south:.3f} um high"
+                + (f"; rows {' and '.join(narrow)} under {ROW_MIN_UM} um or missing" if narrow else ""))
 
 
 def check_pins(report, design, core):
@@ -769,6 +813,8 @@ def main():
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build/pwr_slice/synth/pwr_slice.v"),
                         help="synthesized netlist, for the utilization at the floorplan")
     parser.add_argument("--lef-dir", default=os.path.join(FLOW_HOME, "platforms/asap7/lef"))
+    parser.add_argument("--grade", choices=GRADES, default="base",
+                        help="grade or derivative, for the starting utilization and the die")
     args = parser.parse_args()
 
     for path in (args.def_file, args.config, args.netlist):
@@ -799,12 +845,15 @@ def main():
     cell_area = sum(count * macros[name]["size"][0] * macros[name]["size"][1]
                     for name, count in cells.items() if name in macros and name not in (WEIGHT_MACRO, BIN_MACRO))
 
-    check_outline(report, design, macros, cell_area, core)
+    check_outline(report, design, macros, cell_area, core, args.grade)
     placed = check_macros(report, design, macros, core)
     ordered, boxes = [], {}
     if placed:
         placed_macros, ordered, boxes = placed
         check_keepouts(report, design, macros, placed_macros)
+        check_strips(report, design, ordered, boxes, core)
+    else:
+        report.item("strips", False, "no macro array to measure")
     scan_inputs = check_pins(report, design, core)
     check_chains(report, design, macros, scan_inputs)
     check_spares(report, design, macros)

@@ -12,8 +12,11 @@ import sys
 # The 2% of static drop on each rail is split once, at the current of the
 # 1.25 GHz grade, between the block and the chip's grid above it. At the
 # current of the 1.0 GHz grade the chip's grid drops 1.06 / 1.25 = 0.85%.
+# The compact tile draws the 1.0 GHz current from 14.3% less area, 1.167
+# times the current per area, and the chip's grid drops 0.848 x 1.167 =
+# 0.99% over it.
 LIMIT_PCT       = 2.0
-CHIP_SHARE_PCT  = {"fast": 1.06, "base": 0.85}
+CHIP_SHARE_PCT  = {"fast": 1.06, "base": 0.85, "compact": 0.99}
 RAILS           = ("VDD", "VSS")
 DROP_TEXT       = re.compile(r"^\s*([0-9.]+) %")
 
