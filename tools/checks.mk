@@ -182,6 +182,24 @@ check-floorplan-spare-bad:
 	$(call expect_failure_on,python3 scripts/check_floorplan.py --def $(CHECK_DIR)/floorplan-spare-bad/$(DESIGN).def \
 	  --config flow/config.mk --netlist $(SYNTH_NETLIST),FAIL spares fixed,$(CHECK_DIR)/floorplan-spare-bad/check.log)
 
+# The floorplan check of the compact derivative on a copy of its placed
+# DEF without the rows beside the bin macros. It reads the compact build
+# from any grade, and never rebuilds the placed DEF.
+.PHONY: check-floorplan-compact-bad
+
+COMPACT_BUILD     := build/$(DESIGN)_compact
+COMPACT_CHECK_DIR := $(COMPACT_BUILD)/checks/floorplan-compact-bad
+
+check-floorplan-compact-bad: CHECK_COMPACT_DEF ?= $(COMPACT_BUILD)/place/$(DESIGN).def
+check-floorplan-compact-bad:
+	mkdir -p $(COMPACT_CHECK_DIR)
+	test -f $(CHECK_COMPACT_DEF) || { echo "missing $(CHECK_COMPACT_DEF)"; exit 1; }
+	sed -f tests/cases/dropped_bin_rows.sed $(CHECK_COMPACT_DEF) > $(COMPACT_CHECK_DIR)/$(DESIGN).def
+	! cmp -s $(CHECK_COMPACT_DEF) $(COMPACT_CHECK_DIR)/$(DESIGN).def || \
+	  { echo "tests/cases/dropped_bin_rows.sed changed nothing"; exit 1; }
+	$(call expect_failure_on,python3 scripts/check_floorplan.py --def $(COMPACT_CHECK_DIR)/$(DESIGN).def \
+	  --config flow/config.mk --netlist $(COMPACT_BUILD)/synth/$(DESIGN).v --grade compact,FAIL strips,$(COMPACT_CHECK_DIR)/check.log)
+
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist
 # ----------------------------------------------------------------------
