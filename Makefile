@@ -564,6 +564,28 @@ signoff:
 	done; \
 	exit $$status
 
+# The six product levels against the build folder of an earlier release,
+# REFERENCE_BUILD: every DEF byte for byte, every GDS by its digest
+# without the dates of the write (scripts/gds_digest.py).
+PRODUCT_DATABASES := $(DESIGN)/final $(DESIGN)_leak $(DESIGN)_eco1 \
+                     $(DESIGN)_fast/final $(DESIGN)_fast_leak $(DESIGN)_fast_eco1
+
+.PHONY: compare-levels
+
+compare-levels:
+	@test -n "$(REFERENCE_BUILD)" || { echo "REFERENCE_BUILD names no folder"; exit 2; }
+	@status=0; \
+	for database in $(PRODUCT_DATABASES); do \
+	  here=build/$$database/$(DESIGN); there=$(REFERENCE_BUILD)/$$database/$(DESIGN); \
+	  if cmp -s $$here.def $$there.def; then echo "same DEF $$database"; \
+	  else echo "DIFFERENT DEF $$database"; status=1; fi; \
+	  mine=$$(python3 scripts/gds_digest.py $$here.gds) || { echo "$$mine"; exit 2; }; \
+	  theirs=$$(python3 scripts/gds_digest.py $$there.gds) || { echo "$$theirs"; exit 2; }; \
+	  if [ "$${mine%% *}" = "$${theirs%% *}" ]; then echo "same GDS $$database"; \
+	  else echo "DIFFERENT GDS $$database"; status=1; fi; \
+	done; \
+	exit $$status
+
 # The sign-off command on the two levels of one grade, side by side
 signoff-grade: levels
 	@mkdir -p $(SIGNOFF_LOGS)
