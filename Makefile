@@ -526,7 +526,8 @@ levels: $(GRADE_LEVELS)
 # The three grades are built side by side, each with a third of the
 # threads. The sign-off command then runs on all eight levels at once,
 # each with an eighth of the threads, and the views, the Vt mix report
-# and the own checks of the databases of each grade follow. Every step runs,
+# and the own checks of the databases of the three grades follow, side
+# by side with a third of the threads each. Every step runs,
 # also after a failure, so that one report lists every miss.
 SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
 GRADES          := base fast compact
@@ -558,10 +559,13 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	pids=""; \
 	for grade in $(GRADES); do \
-	  echo "==== own checks, grade $$grade"; \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-checks || status=1; \
+	  $(MAKE) --no-print-directory GRADE=$$grade THREADS=$(HALF_THREADS) signoff-checks \
+	    > $(SIGNOFF_LOGS)/checks_$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "==== own checks, grade $$grade"; cat $(SIGNOFF_LOGS)/checks_$$grade.log; done; \
 	exit $$status
 
 # The six product levels against the build folder of an earlier release,
