@@ -14,13 +14,16 @@ LEF_DIR   = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 LEFS      = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef", "fakeregfile_128x64.lef"]
 
-START        = 0.52
+# The product's outline was sized at 52 %. The compact derivative's tile
+# is given by the chip, at 60.7 % of its core with the same cell area.
+START        = {"base": 0.52, "fast": 0.52, "compact": 0.607}
 START_SLACK  = 0.02
 
 # The outline never grows, so scan, the clock tree, hold buffers and
 # timing repair all land in the same core. The ceiling leaves the cells
 # 20 points of it, about one and a half times what the 48,000 placed
 # cells of the estimate take at this design's mean cell area (0.14 um2).
+# The compact tile keeps the same ceiling, with 4 points above its start.
 FINAL_MAX    = 0.65
 
 # The floorplan DEF already holds the scan flops, which are swapped in at
@@ -104,6 +107,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", help="DEF after the floorplan, held to the start utilization")
     parser.add_argument("--final", help="routed DEF, held to the ceiling")
+    parser.add_argument("--grade", choices=sorted(START), default="base")
     args = parser.parse_args()
     if not args.floorplan and not args.final:
         raise CannotRun("give --floorplan, --final or both")
@@ -112,10 +116,11 @@ def main():
     failed = False
     if args.floorplan:
         start = measure(args.floorplan, sizes)
-        met = abs(start - START) <= START_SLACK
+        planned = START[args.grade]
+        met = abs(start - planned) <= START_SLACK
         failed |= not met
         print(f"{'pass' if met else 'FAIL'} start utilization {100 * start:.1f} %, "
-              f"planned {100 * START:.0f} +- {100 * START_SLACK:.0f} %")
+              f"planned {100 * planned:.{0 if args.grade != 'compact' else 1}f} +- {100 * START_SLACK:.0f} %")
     if args.final:
         final = measure(args.final, sizes)
         met = final <= FINAL_MAX
