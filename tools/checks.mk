@@ -157,7 +157,7 @@ check-clocks-bad:
 check-utilization:
 	test -f $(CHECK_FLOORPLAN) || \
 	  $(LAYOUT) -o $(abspath $(basename $(CHECK_FLOORPLAN))) $(notdir $(CHECK_FLOORPLAN))
-	python3 scripts/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $(CHECK_DEF)
+	python3 scripts/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $(CHECK_DEF) --grade $(GRADE)
 
 check-utilization-bad:
 	$(call bad_def,shrunk_core,$(CHECK_DIR)/utilization-bad/$(DESIGN).def)
