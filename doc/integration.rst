@@ -869,3 +869,72 @@ read margin of 105 ps and keeps the scan enable tree in its flavours
 16.43 uW at TT (the Vt Mix Reports). The hold repair of the 1.25 GHz routed
 database now reads the RVT libraries and takes RVT delay cells, so that
 database holds 175 RVT cells before recovery.
+
+12 Compact derivative (release 1.4)
+===================================
+
+The compact derivative is the same block, revision 2 in its netlist, in the
+smaller tile of the next chip at 1.0 GHz (specification, section 14). Its
+levels are pwr_slice_compact, the routed layout with the routed hold repair,
+and pwr_slice_compact_leak, its leakage recovery, which is handed over. It
+builds in ``build/pwr_slice_compact/`` with ``make X-compact`` (or ``make X
+GRADE=compact``), and the handed-over database is
+``flow/results/asap7/pwr_slice/leak/`` under that folder. Ports, registers,
+clocks, modes, port budgets, resets and scan are those of the product with
+revision 2 (section 1.1), and the ID register reads 0x5057_0280.
+
+12.1 Outline and pins
+---------------------
+
+The outline is given in the following table.
+
+============================  ======================================
+Item                          Compact
+============================  ======================================
+Die                           244.296 × 187.920 µm (45,908 µm²)
+Core                          2.160 to 242.136 µm, 2.160 to 185.760 µm
+Weight macro columns, x       20.358 µm west strip, then 33.25 µm
+                              columns with 30 µm channels (MY, R0,
+                              MY, R0), array 22.518 to 215.518 µm
+Bin macros                    x 233.766 µm, y 2.160 and 35.760 µm, R0
+M7 bands                      28.992–49.376, 92.224–112.608,
+                              125.504–145.888, 188.736–209.120 µm,
+                              1,276 of 3,817 tracks
+Supply pins                   M9 straps at the product's pitch
+============================  ======================================
+
+Every pin stands on the product's edge and in the product's order. The
+west pins keep the product's span, 19.3 to 118.1 µm above the die's south
+edge, and the east pins stand from 71.36 to 93.96 µm, 2 µm above the bin
+macros, as in the product, so both edges keep the product's pin places. The
+south edge spreads its pins evenly over the core width, so the south pins
+stand 0.92 times as far apart as in the product and move west with the
+narrower die. The Liberty library and cell names are those of the product
+(pwr_slice_ss, pwr_slice_ff, pwr_slice), so a chip reads the views of one
+variant only.
+
+12.2 Drop
+---------
+
+The compact tile draws the current of the 1.0 GHz grade from 14.3% less
+area, so the chip's grid is taken to drop 0.99% over it, and the block's
+share is 1.01% per rail. The drops of both compact databases are given in
+the following table (sign-off check ir, run r38).
+
+========================  =============  ==========  ==========
+Database                  Block's share  Block, VDD  Block, VSS
+========================  =============  ==========  ==========
+pwr_slice_compact         1.01 %         0.903 %     0.663 %
+pwr_slice_compact_leak    1.01 %         0.902 %     0.663 %
+========================  =============  ==========  ==========
+
+The chip's grid over the compact tile must drop at most 0.99% at the
+1.0 GHz current, so that the two together stay within 2%.
+
+12.3 Views
+----------
+
+``make views-compact`` writes the views of pwr_slice_compact_leak into
+``build/pwr_slice_compact/views/leak/``, with the files of section 8, and
+``make check-abstract-compact`` and ``make check-models-compact`` check them
+as for the product. ``make signoff`` builds and checks them.

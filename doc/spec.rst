@@ -1635,3 +1635,117 @@ The script writes the map from each used spare flop to its register of the
 patched RTL, with the inversion, the list of used spares and the list of
 nets routed again. The project's equivalence job proves the netlist of the
 ECO database equal to the patched RTL with that map.
+
+14 Compact derivative
+=====================
+
+The compact derivative places the slice in the smaller tile of the next
+chip, at the product's 1.0 GHz grade. It has two levels: pwr_slice_compact,
+the routed layout with spares and the routed hold repair, and
+pwr_slice_compact_leak, its leakage recovery, which is handed over. The
+derivative carries revision 2 (section 12) in its netlist from synthesis, so
+it has no ECO level. ``make`` applies the patches of eco/ to a copy of the
+RTL, model and bench, as for the ECO levels, synthesizes that copy at LANES =
+128, and proves every compact netlist equal to it. The ID register reads
+0x5057_0280. LANES, the ten macros, the clocks, modes, uncertainty, OCV,
+port budgets and pin edges, the M7 reservation, the Vt mix targets, full
+scan in 8 chains and the spare islands are the product's. The six levels of
+the product are not changed by the derivative (``GRADE=compact`` builds in
+a folder of its own).
+
+14.1 Tile
+---------
+
+The tile is given by the chip, and is not derived again from the synthesis
+of the derivative. It is the point of the placement grid nearest 60%
+starting utilization at the frozen synthesized area, with the product's
+ratio of 1.3:1. The outline is given in the following table.
+
+=============================  ======================  ======================
+Quantity                       Product                 Compact
+=============================  ======================  ======================
+Die                            263.952 × 203.040 µm    244.296 × 187.920 µm
+Die area                       53,593 µm²              45,908 µm² (−14.3%)
+Core                           259.632 × 198.720 µm    239.976 × 183.600 µm
+Core area                      51,594 µm²              44,060 µm²
+Starting utilization, frozen   51.8%                   60.7%
+area (3,817 + 22,906 µm²)
+Starting utilization, own      51.9% (3,860 µm²)       60.8% (3,868 µm²)
+netlist
+=============================  ======================  ======================
+
+The floorplan check holds the die to 244.296 × 187.920 µm exactly and the
+starting utilization to 60.7% ± 2%.
+
+14.2 Strips
+-----------
+
+The product's topology stays: four weight macro columns of two at the north
+edge, channels of 30 µm between columns 1 and 2 and between columns 3 and 4,
+the bin macros in the south-east corner facing west, and tree_merge and the
+register port in the strip south of the columns. The columns and channels
+take 193.0 µm of the 239.976 µm core width. Centred, the array would leave
+rows of about 11.1 µm west of the bin macros, which get no tap (section
+7.2). The array therefore stands 57 sites (3.078 µm) west of the centred
+place. At 54 to 56 sites the rows west of the bin macros came to 13.986 to
+14.094 µm on whole sites, and the row cutter, which keeps a row from about
+14.1 µm with its end caps, dropped them (run r35). The layout then put the
+bins logic in the south strip. The floorplan step now stops when those rows
+are missing, and the floorplan check fails on a placed DEF without them. The
+strips are given in the following table.
+
+=================================  ==============  ==============
+Strip                              Product         Compact
+=================================  ==============  ==============
+West of the array                  33.264 µm       20.358 µm
+Rows beside the west columns       31.264 µm       18.358 µm
+East of the array                  33.368 µm       26.618 µm
+Gap west of the bin macros         20.998 µm       14.248 µm
+Rows west of the bin macros        20.898 µm       14.148 µm
+South of the columns (height)      28.432 µm       13.312 µm
+=================================  ==============  ==============
+
+The south strip is 49 rows high. Its rows run below the columns across the
+whole core, so the 14 µm rule for rows beside a macro does not apply to its
+height. The west pins keep the product's span (19.3 to 118.1 µm), and the
+east pins start 2 µm above the bin macros, as in the product.
+
+14.3 Densities
+--------------
+
+The cell density outside the macros rises from 16.6% (product, placed
+utilization 53.6%) to 22.5% (compact, 62.8%) at global placement. The
+placement of the derivative is judged before the clock tree by
+``make place-report-compact`` (flow/placement_report.tcl), which counts the
+cells of each unit in the south strip, the side strips and the array, times
+the placement at SS with estimated wires, gives the slack of the instance
+loop and the half-perimeter wire length, and routes the placement globally
+as a scratch estimate. inst_map and cfg_regs fill the south strip across the
+core and reach into the foot of the first channel, and inst_bins stays in
+the rows west of the bin macros (runs/r35-compact.rst).
+
+14.4 M7 share
+-------------
+
+The four bands over the macro columns move with the array. At the compact
+die width they hold 1,276 of the 3,817 M7 tracks (33.4%), four bands of
+20.384 µm. Signals route on M2 to M7, as in the product (section 7.3), and
+M7 remains the top signal layer, which the requirement of M1 to M7 allows.
+
+14.5 Drop share
+---------------
+
+The compact block draws the current of the 1.0 GHz grade from 14.3% less
+area, 53,593 / 45,908 = 1.167 times the current per area. The chip's grid
+above the tile is taken to drop in proportion, 0.848% × 1.167 = 0.990% at
+that current (section 9.5.10 gives 1.06% / 1.25 = 0.848% over the product's
+tile), which leaves the block 2% − 0.990% = 1.01% per rail. The drop of both
+compact databases is held to 1.01% by ``make check-drop-share-compact``. The
+shares are given in the following table.
+
+=========================  ======  ===========  =====
+Tile, 1.0 GHz current      Block   Chip's grid  Sum
+=========================  ======  ===========  =====
+Product                    1.15%   0.85%        2.00%
+Compact                    1.01%   0.99%        2.00%
+=========================  ======  ===========  =====

@@ -1,0 +1,153 @@
+Runs r35 to r38: the compact derivative
+=======================================
+
+The compact derivative places revision 2 of the slice in a tile of 244.296 ×
+187.920 µm at 1.0 GHz (specification, section 14). Runs r35 and r36 are its
+first global placements, judged by ``make place-report-compact`` before any
+clock tree or routing, and r37 and r38 its first full layouts by ``make
+levels-compact`` at eight threads. The product's figures for comparison are
+those of its placement in the same working copy (the placed DEF of release
+1.3.1, byte for byte) and of run r34. The sign-off figures of r38 come from
+``signoff run`` on both compact levels at four threads each, before the
+levels had a row in runs/signoff.csv.
+
+1 First placement (r35)
+-----------------------
+
+The plan stood the macro array 54 sites west of centre, for rows of 14.044
+µm beside the bin macros. The layout put the array on whole sites, 25.596 µm
+from the die edge when centred and 22.680 µm at 54 sites, which gave a gap of
+14.086 µm and rows of 13.986 µm on whole sites. The row cutter dropped them
+without an error: the placed DEF has no row west of the bin macros between
+15.4 and 71.4 µm. A trial at 55 sites (rows of 14.040 µm) gave the same. The
+placement report showed where the bins logic went, in the following lines
+(cells by unit: south strip, west strip, east strip, between the columns).
+
+::
+
+   u_tog_ingress       488    231      2     48
+   u_inst_map         1863    705      0    946
+   u_inst_bins         885      0    657     57
+   u_cfg_regs          869    203      0    304
+
+   Setup at the slow corner: worst 54.7 ps, total 0.0 ps
+   Instance loop from the bin macros: slack 93.5 ps to u_inst_bins.gen_bank[0].u_bank.u_macro/wdata_in[21]
+   Half-perimeter wire length: 217571 um
+
+inst_bins had moved into the south strip west of the bin macros, and
+inst_map, pushed from there, filled the foot of the first channel and the
+west strip. The last net of the instance loop, from the write data gate to
+the macro pin, carried 10.45 fF and 55 ps. The cause was the row cutter's
+minimum, which keeps a row from about 14.1 µm with its end caps: at 56 sites
+(14.094 µm) the rows were still dropped, and at 57 sites (14.148 µm) they
+stood.
+
+Fix: the array stands 57 sites (3.078 µm) west of the centred place
+(flow/config.mk), the floorplan step stops with FLW-0907 when no row stands
+west of a bin macro (flow/floorplan.tcl), and the floorplan check reads the
+rows beside the bin macros from the DEF and fails on the r35 placement.
+
+2 Placement with rows beside the bin macros (r36)
+-------------------------------------------------
+
+The following table compares the placement of r36 with the product's, by the
+same report. Cells are counted by the name of their unit and by the region of
+their origin.
+
+=============================  =====================  =====================
+Figure                         Product                Compact, r36
+=============================  =====================  =====================
+inst_map: south, west, array   3,515, 3, 0            3,087, 131, 298
+cfg_regs: south, west, array   1,323, 0, 32           1,247, 16, 115
+inst_bins: south, east         270, 1,324             7, 1,582
+tree_merge: south, array       41, 1,065              0, 1,084
+Setup at SS (placed)           +117.5 ps              +54.8 ps
+Instance loop at SS (placed)   +129.3 ps              +114.4 ps
+Half-perimeter wire length     203,799 µm             211,843 µm (+3.9%)
+Global route estimate          no edge over           1 edge over by 1 track
+=============================  =====================  =====================
+
+The south strip of 13.3 µm holds inst_map and cfg_regs across the whole core
+width in place of the product's south-west block, and 298 inst_map cells
+reach into the foot of the first channel, below the lane_sum cells of macros
+1 and 3. tree_merge stays in the channels, as in the product. inst_bins keeps
+to the 14.148 µm rows beside the bin macros and the east strip above them.
+The worst placed path is not a wire: it is a 24-bit ripple carry in
+tree_merge (carry_e3[2] to group_sum_e4[22]), 22 MAJ gates of about 40 ps
+each in the revision 2 netlist, and the routed layout of r38 ends with
++150.8 ps of setup at SS. The
+scratch global route left one gcell edge at the stack gap between the two
+macros of a column one track over its adjusted capacity, with free tracks
+beside it.
+
+No route can pass through the M7 bands, which are routing obstructions over
+the macro columns, and no cell or row lies within a macro halo (floorplan
+check, macro keep-outs). The placement was taken to routing as it stood.
+
+3 First layout (r37)
+--------------------
+
+The routed layout came to the hold repair with +140.4 ps of setup and −2.4
+ps of hold, and the repair added 74 hold buffers and routed 146 nets again.
+Leakage recovery then stopped with FLW-0975.
+
+::
+
+   [INFO FLW-0974] End: setup 25.9 ps, hold 9.4 ps, 26343 of 27425 candidates RVT, 1022 LVT, 60 SLVT, 2 slew and capacitance violations.
+   u_tree_merge._1735_/B                 320.00  321.32   -1.32 (VIOLATED)
+   u_tree_merge._1715_/B                 320.00  321.29   -1.29 (VIOLATED)
+   [ERROR FLW-0975] The recovered database misses its margins.
+
+Each step of the recovery returns the drivers of the nets that its own swaps
+push over a limit. Here the drivers had been swapped in an earlier step, and
+a later step slowed the edge at their inputs, so the net broke the limit with
+no cell of that step on it. Fix: after the steps, a driver of a net over a
+limit and the cells that drive its inputs go back to their first flavour,
+until no net is over (flow/leakage_recovery.tcl, FLW-0977). The product's
+recovered databases end with no such net, and rebuild byte for byte.
+
+4 Full layout (r38)
+-------------------
+
+The recovery returned 5 cells in its first slew round and ended with setup
++25.9 ps and hold +9.4 ps in its own session, and the read path kept 108.2
+ps into the answer register with 3,033 of its 3,323 cells in RVT. The
+sign-off command gave the following verdicts. The record item failed on both,
+because runs/signoff.csv had no row for the new levels yet.
+
+::
+
+   SIGNOFF FAIL pwr_slice_compact (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL pwr_slice_compact_leak (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   ir drop/VDD 0.90157 % (at most 2), 6.31 mV at clkbuf_2_0__f_macro_clock2610 (83.052, 113.13)
+   ir drop/VSS 0.66343 % (at most 2), 4.64 mV at u_weight_store.gen_macro[4].u_sram.u_macro (135.643, 143.664)
+
+The following table compares the compact with the product's run r34, in ps,
+mW and percent of the supply.
+
+==================================  =====================  =====================
+Figure                              Product, r34           Compact, r38
+==================================  =====================  =====================
+Routed wire length                  228,415 µm             234,950 µm (+2.9%)
+Global route                        no overflow            no overflow
+Setup at SS, routed / recovered     +114.3 / +11.4         +150.8 / +34.0
+Hold at FF, routed / recovered      +5.1 / +10.8           +8.3 / +9.2
+Placed cells (hold buffers)         29,010 (1,007)         29,039 (942)
+Spare cells                         1.77%                  1.77%
+RVT after recovery                  91.52%                 91.28%
+TT leakage, before / after          48.69 / 10.47 µW       48.32 / 10.78 µW
+VDD / VSS drop, recovered           0.752 / 0.738%         0.902 / 0.663%
+Drop share                          1.15%                  1.01%
+Power at the workload, recovered    83.8 mW                83.8 mW
+==================================  =====================  =====================
+
+The wire is longer in the smaller tile because inst_map and cfg_regs lie in a
+strip of 13.3 µm across the core instead of a block in the south-west corner.
+Timing is better at both levels. The drop on VDD rises from 0.752% to 0.902%
+and is worst at a macro clock buffer in the first channel, 0.108 percentage
+points inside the compact share of 1.01%. The drop on VSS falls, and the two
+rails now differ by a quarter.
+
+Not run in these runs: the own checks were run by ``make
+signoff-checks-compact`` afterwards, and the record of both levels was left
+to the release build.
