@@ -659,3 +659,41 @@ The changes of DR-45 to DR-53 were not routed, so their timing, the rtl
 check, the bench and capture through them were not run. The changes were
 made on the 1.0 GHz grade only. The 1.25 GHz grade was checked for its
 tails, its chain lengths and the places of the spares that ECO-1 uses.
+
+Review of the compact derivative plan (release 1.4)
+===================================================
+
+The plan of the compact derivative (specification, section 14) was reviewed
+before its first layout by working its strips, its drop share and its layer
+list through concrete figures. DR-56 to DR-58 are those findings, and the
+layout runs of runs/r35-compact.rst cover them.
+
+The findings are listed in the following table.
+
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| ID    | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                   | Status |
++=======+================================================+==========+==========================================+==============================+========+
+| DR-56 | Compact tile: with the weight array centred in | high     | The array stands 57 sites (3.078 um)     | Runs r35 and r36 (first      | passed |
+|       | the 239.976 um core, the rows west of the bin  |          | west of centre, which leaves rows of     | placements), the floorplan   |        |
+|       | macros would be about 11.1 um wide, under the  |          | 14.148 um there. The plan's 54 sites     | step's row check, the        |        |
+|       | 14 um rule, and the floorplan step stops.      |          | left 13.986 um on whole sites, which the | floorplan check in CI and    |        |
+|       | Those rows hold inst_bins and the instance     |          | row cutter dropped without an error (run | its bad input                |        |
+|       | loop.                                          |          | r35): the floorplan step now stops when  | (dropped_bin_rows.sed)       |        |
+|       |                                                |          | the rows are missing, and the floorplan  |                              |        |
+|       |                                                |          | check reads them from the DEF.           |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-57 | The drop share of 1.15% assumes the product's  | medium   | The compact block's share is 2% - 0.990% | Sign-off ir (run r38) and    | passed |
+|       | tile. The compact tile draws the same current  |          | = 1.01% per rail (specification, section | make check-drop-share-compact|        |
+|       | from 45,908 um2, 1.167 times the current per   |          | 14.5), and the integration notes give    | pwr_slice_compact and        |        |
+|       | area, so the chip's grid drops about 0.990%    |          | the chip's grid 0.99% over the tile.     | pwr_slice_compact_leak       |        |
+|       | over it. A block at 1.10% would pass a 1.15%   |          |                                          |                              |        |
+|       | share and give 2.09% at the cells.             |          |                                          |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-58 | The requirements route signals on M1 to M7,    | low      | No change. The product routes signals on | Floorplan check (routing     | passed |
+|       | and the plan of the derivative names M2 to M7. |          | M2 to M7 since the router's M1 wires     | layers) and sign-off routing |        |
+|       |                                                |          | broke the kit's rule V0.M1.AUX.3 (run    | of both compact levels       |        |
+|       |                                                |          | r9), M7 stays the top layer, and the     |                              |        |
+|       |                                                |          | compact keeps the product's layers so    |                              |        |
+|       |                                                |          | that its congestion and wire length      |                              |        |
+|       |                                                |          | compare directly.                        |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
