@@ -684,7 +684,7 @@ The findings are listed in the following table.
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-57 | The drop share of 1.15% assumes the product's  | medium   | The compact block's share is 2% - 0.990% | Sign-off ir (run r38) and    | passed |
 |       | tile. The compact tile draws the same current  |          | = 1.01% per rail (specification, section | make check-drop-share-compact|        |
-|       | from 45,908 um2, 1.167 times the current per   |          | 14.5), and the integration notes give    | pwr_slice_compact and        |        |
+|       | from 45,908 um2, 1.167 times the current per   |          | 14.5), and the integration notes give    | on pwr_slice_compact and     |        |
 |       | area, so the chip's grid drops about 0.990%    |          | the chip's grid 0.99% over the tile.     | pwr_slice_compact_leak       |        |
 |       | over it. A block at 1.10% would pass a 1.15%   |          |                                          |                              |        |
 |       | share and give 2.09% at the cells.             |          |                                          |                              |        |
