@@ -524,15 +524,17 @@ levels: $(GRADE_LEVELS)
 # ----------------------------------------------------------------------
 
 # The three grades are built side by side, each with a third of the
-# threads. The sign-off command then runs on all eight levels at once,
-# each with an eighth of the threads, and the views, the Vt mix report
-# and the own checks of the databases of the three grades follow, side
-# by side with a third of the threads each. Every step runs,
-# also after a failure, so that one report lists every miss.
+# threads. The sign-off command then runs on the eight levels, at most
+# SIGNOFF_JOBS at a time, and the views, the Vt mix report and the own
+# checks of the databases of the three grades follow, side by side with a
+# third of the threads each. A sign-off run takes 4 to 7 GB, and eight at
+# once ran out of memory on 47 GB (release 1.4). Every step runs, also
+# after a failure, so that one report lists every miss.
+SIGNOFF_JOBS    ?= 4
 SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
 GRADES          := base fast compact
 HALF_THREADS    ?= $(shell echo $$(( $(THREADS) / 3 > 1 ? $(THREADS) / 3 : 1 )))
-LEVEL_THREADS   ?= $(shell echo $$(( $(THREADS) / 8 > 1 ? $(THREADS) / 8 : 1 )))
+LEVEL_THREADS   ?= $(shell echo $$(( $(THREADS) / $(SIGNOFF_JOBS) > 1 ? $(THREADS) / $(SIGNOFF_JOBS) : 1 )))
 LEVELS          := $(DESIGN) $(DESIGN)_leak $(DESIGN)_eco1 $(DESIGN)_fast $(DESIGN)_fast_leak $(DESIGN)_fast_eco1 \
                    $(DESIGN)_compact $(DESIGN)_compact_leak
 
@@ -551,13 +553,10 @@ signoff:
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do echo "==== build, grade $$grade"; tail -n 5 $(SIGNOFF_LOGS)/build_$$grade.log; done; \
 	[ $$status -eq 0 ] || { echo "a grade did not build, see $(SIGNOFF_LOGS)"; exit 1; }; \
-	pids=""; \
-	for level in $(LEVELS); do \
+	printf '%s\n' $(LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c ' \
 	  flags="$(SIGNOFF_FLAGS)"; \
-	  case " $(RELEASE_LEVELS) " in *" $$level "*) flags="$$flags --release" ;; esac; \
-	  signoff run signoff/$$level.toml -j $(LEVEL_THREADS) $$flags > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	  case " $(RELEASE_LEVELS) " in *" LEVEL "*) flags="$$flags --release" ;; esac; \
+	  signoff run signoff/LEVEL.toml -j $(LEVEL_THREADS) $$flags > $(SIGNOFF_LOGS)/LEVEL.log 2>&1' || status=1; \
 	for level in $(LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	pids=""; \
 	for grade in $(GRADES); do \
