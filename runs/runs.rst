@@ -72,6 +72,10 @@ r33   chains of equal length                     ECO       (+11.4)       0      
 r33   fast: the same                             ECO       (+7.9)        0      (-3.2)         --        0    --        30334   870 (5)
 r34   scan enable tree kept in recovery          ECO       (+11.4)       0      (+10.8)        --        0    --        29010   1007 (36)
 r34   fast: hold repair to RVT at macro pins     ECO       (+7.8)        0      (+1.3)         --        0    --        30333   869 (5)
+r35   compact: first placement, 54 sites west    GP        +54.7         0      --             --        --   --        --      --
+r36   compact: array 57 sites west               GP        +54.8         0      --             --        --   --        --      --
+r37   compact: first layout                      ECO       +25.9         0      +9.4           3         0    --        29039   942 (1)
+r38   compact: slew round in recovery            ECO       (+34.0)       0      (+9.2)         3         0    4731      29039   942 (1)
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
@@ -102,6 +106,15 @@ The 1.0 GHz row of r33 failed the electrical check on the scan enable tree of
 its recovered and ECO levels, and the 1.25 GHz row missed hold at FF, so r34
 replaced them. The hold buffers of r34 are those of the routed database,
 before the ECO.
+
+Rows r35 to r38 are the compact derivative (runs/r35-compact.rst). Its
+placements r35 and r36 were judged by the placement report at SS before any
+clock tree (stage GP, global placement), and r37 stopped in the recovery on
+two slew violations, so its figures are those of the recovery session.
+Row r38 gives sign-off's setup and hold of the recovered level in brackets,
+as rows r31 to r34 do for the ECO levels. Overflow of r37 and r38 counts the
+three tracks by which three gcell edges of the flow's global route exceed
+their adjusted capacity, each with free tracks beside it.
 
 2 Records
 ---------
@@ -134,6 +147,12 @@ The runs that decided something have a record of their own:
 - ``release-1.3.1.rst``: ``make signoff`` of all six levels from a clean
   checkout of release 1.3.1, SIGNOFF PASS on each, and the release runs of
   both ECO levels.
+- ``r35-compact.rst``: the first placements of the compact derivative, the
+  rows beside the bin macros, the slew round of the recovery and its first
+  full layout with sign-off (r35 to r38).
+- ``release-1.4.rst``: ``make signoff`` of all eight levels from a clean
+  checkout of release 1.4, the release run of pwr_slice_compact_leak, and
+  the product's databases against those of release 1.3.1.
 - ``release-1.3.rst``: ``make signoff`` of all six levels from a clean
   checkout of release 1.3, with the records of every level.
 - ``r12-fast-grade.rst``: the 1.25 GHz grade, its first layout from the RTL
