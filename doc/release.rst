@@ -2,10 +2,85 @@
 pwr_slice Releases
 =====================
 
-1 Release 1.3.1
-===============
+1 Release 1.4
+=============
 
 1.1 Release
+-----------
+
+Release 1.4 adds the compact derivative of the slice, revision 2 in a tile
+of 244.296 × 187.920 µm at 1.0 GHz, for the next chip, and keeps the six
+levels of release 1.3.1 as they were. The derivative has two levels,
+pwr_slice_compact and pwr_slice_compact_leak, and the recovered one is
+handed over (pwr_slice Specification, section 14; Integration Notes,
+section 12). The handed-over databases of the product stay pwr_slice_eco1
+(1.0 GHz) and pwr_slice_fast_eco1 (1.25 GHz).
+
+The release is commit 4d93fed. From a clean checkout of that commit, beside
+the locked limits, ``make signoff THREADS=14 HALF_THREADS=4 SIGNOFF_JOBS=4
+LEVEL_THREADS=3 SIGNOFF_FLAGS=--record`` rebuilt all eight levels to GDS,
+gave SIGNOFF PASS on each and recorded it, built the hand-off views of both
+ECO databases and of pwr_slice_compact_leak, and ran the own checks on all
+eight databases. It ended with status 0. The release run of
+pwr_slice_compact_leak (``signoff run ... --release``) passed on its
+databases. The six product databases came out byte for byte as those of
+release 1.3.1, and the compact ones as those of run r38. The figures are
+given in runs/release-1.4.rst.
+
+1.2 Changes
+-----------
+
+The changes from release 1.3.1 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+Compact derivative (GRADE=compact) from     Makefile, flow/config.mk, signoff/pwr_slice_compact*.toml,
+the patched sources, given tile, array 57   specification section 14
+sites west of centre
+Floorplan stops without rows beside the     flow/floorplan.tcl, flow/macros.tcl
+bin macros, strips reported
+Recovery returns drivers of nets that       flow/leakage_recovery.tcl
+break a slew limit after a later step
+Floorplan, utilization and drop share       scripts/check_floorplan.py, scripts/utilization.py,
+checks by grade, with a bad compact input   scripts/drop_share.py, tests/cases/dropped_bin_rows.sed
+Placement report before the clock tree      flow/placement_report.tcl (``make place-report``)
+Product databases against a release build   scripts/gds_digest.py (``make compare-levels``)
+``make signoff`` with three grades, at      Makefile
+most four sign-off runs at once
+==========================================  ==========================================================
+
+The compact derivative against the product is given in the following table
+(runs r34 and r38).
+
+===============================  ===================  ===================
+Figure                           Product, 1.0 GHz     Compact, 1.0 GHz
+===============================  ===================  ===================
+Die                              263.952 × 203.040    244.296 × 187.920
+Starting utilization             51.9 %               60.8 %
+Routed wire length               228,415 µm           234,950 µm
+Setup at SS, routed / recovered  +114.3 / +11.4 ps    +150.8 / +34.0 ps
+Hold at FF, routed / recovered   +5.1 / +10.8 ps      +8.3 / +9.2 ps
+RVT after recovery               91.52 %              91.28 %
+TT leakage after recovery        10.47 µW             10.78 µW
+VDD / VSS drop, handed over      0.752 / 0.738 %      0.902 / 0.663 %
+Drop share                       1.15 %               1.01 %
+===============================  ===================  ===================
+
+1.3 Open items
+--------------
+
+- The compact's drop on VDD is 0.902% against its share of 1.01%, and the
+  two rails differ by a quarter. The cause of that difference was not
+  studied.
+- The compact's wire is 2.9% longer than the product's, because inst_map and
+  cfg_regs lie in the 13.3 µm south strip across the core.
+- The open items of release 1.3.1 stand.
+
+2 Release 1.3.1
+===============
+
+2.1 Release
 -----------
 
 Release 1.3.1 hands over the same function as release 1.3, revision 2 of the
@@ -26,7 +101,7 @@ own checks on all six databases. It ended with status 0 after 91 minutes.
 The release runs of the two ECO levels (``signoff run ... --release``),
 run after the clean build on its databases, passed to their end. The figures are given in runs/release-1.3.1.rst.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.3 are given in the following table.
@@ -66,7 +141,7 @@ level
 Placed cells, spares      28,778, 514          29,010, 514          30,335, 514          30,333, 514
 ========================  ===================  ===================  ===================  ===================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - The 1.0 GHz recovered and ECO levels keep +11.4 ps of setup at SS, against
@@ -83,10 +158,10 @@ Placed cells, spares      28,778, 514          29,010, 514          30,335, 514 
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 puts spare cell islands into the base of both speed grades and
@@ -110,7 +185,7 @@ release runs (``--release``) of the two ECO levels, started on byte-identical
 databases, were stopped after 24 checks. The main figures of the six levels
 are given in runs/release-1.3.rst, section 1.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.2 are given in the following table.
@@ -139,7 +214,7 @@ Hand-off views and picture from the ECO     Makefile (views, picture)
 databases
 ==========================================  ==========================================================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The open items of release 1.3 are given in the following list.
@@ -164,10 +239,10 @@ The open items of release 1.3 are given in the following list.
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 hands over two speed grades of pwr_slice from one RTL, in the
@@ -205,7 +280,7 @@ clock inverter that its tracer did not know, and ``make signoff`` ended with
 status 2. The tracer was mended after the release (commit 833e473), and the
 flush then passed on both databases of the grade.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.1 are given in the following table.
@@ -235,16 +310,16 @@ Directed port cases and their bad inputs    tests/cases, make check-port-edges (
 The interface is unchanged in both grades. The hand-off SDC of the
 functional mode sets its grade's clk_core period ahead of the constraints.
 
-3.3 Views
+4.3 Views
 ---------
 
-``make views`` and ``make views-fast`` write the files of section 3.2 for
+``make views`` and ``make views-fast`` write the files of section 6.2 for
 each recovered database, in build/pwr_slice/views/leak and
 build/pwr_slice_fast/views/leak. ``make check-models`` and ``make
 check-abstract`` pass on both grades (pwr_slice Integration Notes, sections 8
 and 9).
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The following items are open at release 1.2.
@@ -262,10 +337,10 @@ The following items are open at release 1.2.
   ASAP7 has no LVS deck, so the LVS check traces metal and vias to the
   cells' pins and extracts no device.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 hands the pwr_slice block over as the recovered database
@@ -291,7 +366,7 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
                                                    and faults not applicable
 ===================  ==============  ============  ===========================================
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes from release 1.0 are given in the following table.
@@ -317,15 +392,15 @@ specification, section 7.3). The level above must keep the write data
 exception when it times the block flat (pwr_slice Integration Notes, section
 3).
 
-4.3 Views
+5.3 Views
 ---------
 
-``make views`` writes the same files as for release 1.0 (section 3.2) from the
+``make views`` writes the same files as for release 1.0 (section 6.2) from the
 recovered database of run r11. ``make check-models`` passes at SS and FF, with
 no arc more than 0.63 ps from the flat block, and ``make check-abstract``
 passes.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The following items are open at release 1.1.
@@ -342,10 +417,10 @@ The following items are open at release 1.1.
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
@@ -356,7 +431,7 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-5.2 Views
+6.2 Views
 ---------
 
 ``make views`` writes the views of the recovered database to
@@ -378,7 +453,7 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
@@ -401,7 +476,7 @@ with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following items are open at release 1.0.

@@ -72,17 +72,33 @@ width in place of the product's south-west block, and 298 inst_map cells
 reach into the foot of the first channel, below the lane_sum cells of macros
 1 and 3. tree_merge stays in the channels, as in the product. inst_bins keeps
 to the 14.148 µm rows beside the bin macros and the east strip above them.
-The worst placed path is not a wire: it is a 24-bit ripple carry in
-tree_merge (carry_e3[2] to group_sum_e4[22]), 22 MAJ gates of about 40 ps
-each in the revision 2 netlist, and the routed layout of r38 ends with
-+150.8 ps of setup at SS. The
-scratch global route left one gcell edge at the stack gap between the two
+The worst placed path is the register file's read path, from
+access_addr[6] through the address decode to the answer register
+bridge_rdata[0], at +54.8 ps. Its decode nets carry 10 to 17 fF with slews
+of 108 to 160 ps, because cfg_regs is spread along the strip. The next
+paths are three more read data bits (+77.7 to +100.6 ps) and the 24-bit
+ripple carry of tree_merge (+90.2 ps, the worst path of r35, logic alone).
+The placement report's end list at SS was:
+
+::
+
+   u_cfg_regs.bridge_rdata[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  945.70  890.94   54.75 (MET)
+   u_cfg_regs.bridge_rdata[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  937.45  859.75   77.69 (MET)
+   u_cfg_regs.bridge_rdata[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  938.94  854.42   84.52 (MET)
+   u_tree_merge.group_sum_e4[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  946.59  856.37   90.22 (MET)
+   u_cfg_regs.bridge_rdata[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  939.07  838.51  100.57 (MET)
+
+The routed database of r38 gives the recovery 189.5 ps into the answer
+register (the product's r34, 194.6 ps). The placement is shown in r36-compact-placement.png, drawn by
+scripts/layout_picture.py from the placed DEF. The scratch global route left one gcell edge at the stack gap between the two
 macros of a column one track over its adjusted capacity, with free tracks
 beside it.
 
 No route can pass through the M7 bands, which are routing obstructions over
 the macro columns, and no cell or row lies within a macro halo (floorplan
-check, macro keep-outs). The placement was taken to routing as it stood.
+check, macro keep-outs). Every placed path met timing at SS with margin and
+the estimate had no overflow, so the placement was taken to routing as it
+stood.
 
 3 First layout (r37)
 --------------------

@@ -85,4 +85,4 @@ of which the following lines are an excerpt, as they came out:
 
 The release bars left no check open. The row check-models of
 signoff/pending names one of the project's own checks, which the sign-off
-command does not judge, and it stays open (doc/release.rst section 4).
+command does not judge, and it stays open (doc/release.rst, open items of release 1.0).
