@@ -16,6 +16,40 @@ pwr_slice,setup_slack_ns,0.114268
 pwr_slice,synth_cells,25021
 pwr_slice,timed_endpoints,29814
 pwr_slice,wire_length_um,228415
+pwr_slice_compact,bench_cycles,18717
+pwr_slice_compact,bench_frame_latency_cycles,6
+pwr_slice_compact,bench_nets_per_cycle,128
+pwr_slice_compact,bench_workload_end_ns,18483.5
+pwr_slice_compact,bench_workload_start_ns,16948.5
+pwr_slice_compact,cell_area_um2,4730.57
+pwr_slice_compact,core_area_um2,44059.6
+pwr_slice_compact,die_area_um2,45908.1
+pwr_slice_compact,excepted_endpoints,4096
+pwr_slice_compact,exceptions,4
+pwr_slice_compact,hold_slack_ns,0.008264
+pwr_slice_compact,period_ns,1
+pwr_slice_compact,power_mw,83.9766
+pwr_slice_compact,setup_slack_ns,0.150816
+pwr_slice_compact,synth_cells,25196
+pwr_slice_compact,timed_endpoints,29858
+pwr_slice_compact,wire_length_um,234950
+pwr_slice_compact_leak,bench_cycles,18717
+pwr_slice_compact_leak,bench_frame_latency_cycles,6
+pwr_slice_compact_leak,bench_nets_per_cycle,128
+pwr_slice_compact_leak,bench_workload_end_ns,18483.5
+pwr_slice_compact_leak,bench_workload_start_ns,16948.5
+pwr_slice_compact_leak,cell_area_um2,4730.57
+pwr_slice_compact_leak,core_area_um2,44059.6
+pwr_slice_compact_leak,die_area_um2,45908.1
+pwr_slice_compact_leak,excepted_endpoints,4096
+pwr_slice_compact_leak,exceptions,4
+pwr_slice_compact_leak,hold_slack_ns,0.009212
+pwr_slice_compact_leak,period_ns,1
+pwr_slice_compact_leak,power_mw,83.7831
+pwr_slice_compact_leak,setup_slack_ns,0.034018
+pwr_slice_compact_leak,synth_cells,25196
+pwr_slice_compact_leak,timed_endpoints,29858
+pwr_slice_compact_leak,wire_length_um,234950
 pwr_slice_eco1,bench_cycles,18717
 pwr_slice_eco1,bench_frame_latency_cycles,6
 pwr_slice_eco1,bench_nets_per_cycle,128
