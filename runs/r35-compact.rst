@@ -96,9 +96,10 @@ beside it.
 
 No route can pass through the M7 bands, which are routing obstructions over
 the macro columns, and no cell or row lies within a macro halo (floorplan
-check, macro keep-outs). Every placed path met timing at SS with margin and
-the estimate had no overflow, so the placement was taken to routing as it
-stood.
+check, macro keep-outs). Every placed path met timing at SS with margin,
+and the placement was taken to routing as it stood, with the estimate's one
+gcell edge over its adjusted capacity: the placement was not changed to
+remove it.
 
 3 First layout (r37)
 --------------------
@@ -145,7 +146,7 @@ mW and percent of the supply.
 Figure                              Product, r34           Compact, r38
 ==================================  =====================  =====================
 Routed wire length                  228,415 µm             234,950 µm (+2.9%)
-Global route                        no overflow            no overflow
+Global route, edges over capacity   0                      3, by 1 track each
 Setup at SS, routed / recovered     +114.3 / +11.4         +150.8 / +34.0
 Hold at FF, routed / recovered      +5.1 / +10.8           +8.3 / +9.2
 Placed cells (hold buffers)         29,010 (1,007)         29,039 (942)
@@ -162,7 +163,16 @@ strip of 13.3 µm across the core instead of a block in the south-west corner.
 Timing is better at both levels. The drop on VDD rises from 0.752% to 0.902%
 and is worst at a macro clock buffer in the first channel, 0.108 percentage
 points inside the compact share of 1.01%. The drop on VSS falls, and the two
-rails now differ by a quarter.
+rails now differ by a quarter (cause in runs/release-1.4.rst, section 4).
+
+The global route of the routed layout ended with three gcell edges one
+track over their adjusted capacity, each with free tracks below its raw
+capacity (GRT-9010), and detailed routing then ended with no violation.
+All three lie in the south strip, at y = 7.4 to 10.3 µm under x = 83.2,
+115.1 and 120.8 µm, and carry horizontal wires of cfg_regs and inst_map.
+The product's global route ends with none. An earlier version of this
+table said that the compact had no overflow: that was wrong, and the run
+table gives 3 for r37 and r38.
 
 Not run in these runs: the own checks were run by ``make
 signoff-checks-compact`` afterwards, and the record of both levels was left
