@@ -919,7 +919,8 @@ variant only.
 The compact tile draws the current of the 1.0 GHz grade from 14.3% less
 area, so the chip's grid is taken to drop 0.99% over it, and the block's
 share is 1.01% per rail. The drops of both compact databases are given in
-the following table (sign-off check ir, run r38).
+the following table (sign-off check ir, run r38 and the release run of
+1.4, runs/release-1.4.rst).
 
 ========================  =============  ==========  ==========
 Database                  Block's share  Block, VDD  Block, VSS

@@ -17,14 +17,15 @@ section 12). The handed-over databases of the product stay pwr_slice_eco1
 (1.0 GHz) and pwr_slice_fast_eco1 (1.25 GHz).
 
 The release is commit 4d93fed. From a clean checkout of that commit, beside
-the locked limits, ``make signoff THREADS=14 HALF_THREADS=4 SIGNOFF_JOBS=4
+the locked limits, ``make signoff THREADS=12 HALF_THREADS=4 SIGNOFF_JOBS=4
 LEVEL_THREADS=3 SIGNOFF_FLAGS=--record`` rebuilt all eight levels to GDS,
 gave SIGNOFF PASS on each and recorded it, built the hand-off views of both
 ECO databases and of pwr_slice_compact_leak, and ran the own checks on all
 eight databases. It ended with status 0. The release run of
 pwr_slice_compact_leak (``signoff run ... --release``) passed on its
 databases. The six product databases came out byte for byte as those of
-release 1.3.1, and the compact ones as those of run r38. The figures are
+release 1.3.1, and the compact ones gave the sign-off figures, Vt mix
+report and layout picture of run r38. The figures are
 given in runs/release-1.4.rst.
 
 1.2 Changes
@@ -70,9 +71,13 @@ Drop share                       1.15 %               1.01 %
 1.3 Open items
 --------------
 
-- The compact's drop on VDD is 0.902% against its share of 1.01%, and the
-  two rails differ by a quarter. The cause of that difference was not
-  studied.
+- The compact's drop on VDD is 0.902% against its share of 1.01%, and on
+  VSS 0.663%. The worst VDD node is a macro clock buffer at the east end of
+  the first channel's rows, where the core grid lacks the VDD strap of its
+  last M5 pair (runs/release-1.4.rst, section 5).
+- The compact's global route ends with three gcell edges one track over
+  their adjusted capacity, with free tracks, in the south strip; detailed
+  routing is clean (runs/release-1.4.rst, section 6).
 - The compact's wire is 2.9% longer than the product's, because inst_map and
   cfg_regs lie in the 13.3 µm south strip across the core.
 - The open items of release 1.3.1 stand.
