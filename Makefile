@@ -289,25 +289,49 @@ check-tools:
 # sources, and is placed, proved equal to them and signed off early at
 # both its levels. Coverage and mutants of revision 2 run in its full
 # sign-off.
-CI_STEPS := check-tools signoff-function signoff-function-eco1 check-staging-bad check-reset-pulse check-reset-pulse-bad \
-            check-port-edges check-port-edges-bad \
-            place equivalence equivalence-bad early check-floorplan \
-            place-fast equivalence-fast early-fast check-floorplan-fast \
-            signoff-bench-compact place-compact equivalence-compact early-compact early-leak-compact \
-            check-floorplan-compact check-floorplan-compact-bad
+CI_GROUPS      := base fast compact
+CI_GROUP_base  := check-tools signoff-function signoff-function-eco1 check-staging-bad check-reset-pulse check-reset-pulse-bad \
+                  check-port-edges check-port-edges-bad \
+                  place equivalence equivalence-bad early check-floorplan
+CI_GROUP_fast  := place-fast equivalence-fast early-fast check-floorplan-fast
+CI_GROUP_compact := signoff-bench-compact place-compact equivalence-compact early-compact early-leak-compact \
+                  check-floorplan-compact check-floorplan-compact-bad
+CI_STEPS       := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+CI_LOGS        := build/ci
 
-# Every step runs, also after a failure, so that one report lists them all.
+# The three groups build in folders of their own and run side by side,
+# each step after step. Every step runs, also after a failure, so that one
+# report lists them all; a group that leaves no result counts as failed.
+define ci_group
+( passed=0; failed=0; missed=""; \
+  for step in $(CI_GROUP_$(1)); do \
+    echo "==== $$step"; \
+    if $(MAKE) --no-print-directory $$step; then \
+      passed=$$((passed + 1)); \
+    else \
+      failed=$$((failed + 1)); missed="$$missed $$step"; \
+    fi; \
+  done; \
+  echo "$$passed $$failed$$missed" > $(CI_LOGS)/$(1).result ) > $(CI_LOGS)/$(1).log 2>&1 &
+endef
+
 ci:
-	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@$(foreach group,$(CI_GROUPS),$(call ci_group,$(group))) wait; \
+	passed=0; failed=0; missed=""; \
+	for group in $(CI_GROUPS); do \
+	  echo "==== group $$group"; \
+	  cat $(CI_LOGS)/$$group.log; \
+	  if [ -s $(CI_LOGS)/$$group.result ]; then \
+	    read group_passed group_failed group_missed < $(CI_LOGS)/$$group.result; \
+	    passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
+	    missed="$$missed $$group_missed"; \
 	  else \
-	    failed=$$((failed + 1)); missed="$$missed $$step"; \
+	    failed=$$((failed + 1)); missed="$$missed group-$$group"; \
 	  fi; \
 	done; \
-	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	missed=$$(echo $$missed); \
+	[ -z "$$missed" ] || echo "failed: $$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
