@@ -44,9 +44,10 @@ layout figures are those of run r34 (runs/r31-spare-tails.rst), rebuilt byte
 for byte by the clean `make signoff` of release 1.3.1 and again by that of
 release 1.4; the compact derivative's are those of run r38
 (runs/r35-compact.rst), which the clean `make signoff` of the release
-commit 4d93fed gave again, with the same Vt mix report and layout picture. Every level was recorded there with `--record`
-(runs/signoff.csv, runs/release-1.4.rst), and the bench figures come from the
-bench runs of the same sign-off.
+commit 4d93fed gave again, with the same Vt mix report and layout picture.
+Every level was recorded there with `--record` (runs/signoff.csv,
+runs/release-1.4.rst), and the bench figures come from the bench runs of the
+same sign-off.
 
 | Item | Target | 1.0 GHz grade (pwr_slice_eco1, r34) | 1.25 GHz grade (pwr_slice_fast_eco1, r34) | Compact derivative (pwr_slice_compact_leak, r38) | Source |
 |---|---|---|---|---|---|
@@ -84,9 +85,12 @@ the own checks on all eight databases; it ended with status 0
 (runs/release-1.4.rst). `signoff run signoff/pwr_slice_compact_leak.toml
 --release` then ran to its end on the release database and passed. The six
 product databases are byte for byte those of release 1.3.1 (DEFs, and GDS up
-to the dates of the write, by `make compare-levels`). CI (`.ci/run`) passed
-on a clean clone of main with no home folder. The commits after 4d93fed
-hold records and documents only.
+to the dates of the write, by `make compare-levels`). The commits after
+4d93fed hold records and documents, and one change to CI (6b87796): the
+serial `make ci` took 22 min 18 s on an idle machine, over the 20 minutes
+allowed, and its three groups now run side by side. CI (`.ci/run`) passed
+on a clean clone of 6b87796 with no home folder: 24 passed, 0 failed, in
+10 min 43 s.
 
 Changes from release 1.3.1 to release 1.4 (runs r35 to r38,
 runs/r35-compact.rst):
@@ -170,7 +174,10 @@ against its RTL, the early sign-off on the placed DEF (both compact levels),
 and the floorplan, spare and scan check, with the equivalence check on a bad
 netlist and the compact floorplan check on a bad placement once. The function
 checks of the 1.25 GHz levels differ only in the bench's period, and the
-coverage and mutants of revision 2 run in the full sign-off. `make signoff`
+coverage and mutants of revision 2 run in the full sign-off. The steps of
+the 1.0 GHz grade, the 1.25 GHz grade and the compact derivative run as
+three groups side by side, each in build folders of its own, and every step
+runs also after a failure. `make signoff`
 rebuilds both grades and the compact derivative from a clean checkout to
 GDS, the hold repair, the leakage recovery and ECO-1 included, runs the
 whole sign-off on all eight levels, builds the hand-off views of both ECO
