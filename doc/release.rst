@@ -28,6 +28,11 @@ release 1.3.1, and the compact ones gave the sign-off figures, Vt mix
 report and layout picture of run r38. The figures are
 given in runs/release-1.4.rst.
 
+After the release commit, CI was changed to run the steps of the two grades
+and the compact derivative as three groups side by side (commit 6b87796):
+run one step after another, it took 22 min 18 s on an idle machine, over
+the 20 minutes allowed, and in groups 10 min 43 s.
+
 1.2 Changes
 -----------
 
