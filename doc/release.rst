@@ -82,7 +82,8 @@ Drop share                       1.15 %               1.01 %
   last M5 pair (runs/release-1.4.rst, section 5).
 - The compact's global route ends with three gcell edges one track over
   their adjusted capacity, with free tracks, in the south strip; detailed
-  routing is clean (runs/release-1.4.rst, section 6).
+  routing is clean (runs/release-1.4.rst, section 6). A trial at a
+  placement density of 0.5 (run r39) removed them, at 5.1% more wire.
 - The compact's wire is 2.9% longer than the product's, because inst_map and
   cfg_regs lie in the 13.3 µm south strip across the core.
 - The open items of release 1.3.1 stand.

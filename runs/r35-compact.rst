@@ -177,3 +177,38 @@ table gives 3 for r37 and r38.
 Not run in these runs: the own checks were run by ``make
 signoff-checks-compact`` afterwards, and the record of both levels was left
 to the release build.
+
+5 Trial at a placement density of 0.5 (r39)
+-------------------------------------------
+
+The three gcell edges over capacity lie in the south strip, where the
+global placement packs inst_map and cfg_regs to its target density of 0.6
+(the flow's default; the routability mode did not inflate them, its estimate
+reading 0.892 of the target at the top 1%). After release 1.4, a scratch
+clone of commit 7830b05 ran ``make GRADE=compact THREADS=8
+PLACE_DENSITY=0.5 levels``, so that the placer spreads those cells further,
+and the sign-off command on both levels at seven threads each, without
+``--record``. Nothing of it is committed but this record and the row in
+runs/runs.rst.
+
+===================================  =====================  =====================
+Figure                               r38 (release 1.4)      r39, density 0.5
+===================================  =====================  =====================
+Global route, edges over capacity    3, by 1 track each     0
+Tightest global route area           95 % at (85.5, 99.2)   93 % at (85.5, 99.2)
+Routed wire length                   234,950 µm             247,020 µm (+5.1 %)
+Setup at SS, routed / recovered      +150.8 / +34.0 ps      +170.4 / +29.6 ps
+Hold at FF, routed / recovered       +8.3 / +9.2 ps         +9.7 / +10.3 ps
+Placed cells (hold buffers)          29,039 (942)           29,085 (839)
+Read path after recovery             108.2 ps               105.4 ps (margin 105)
+VDD / VSS drop, recovered            0.902 / 0.663 %        0.797 / 0.663 %
+Power at the workload, recovered     83.8 mW                83.8 mW
+===================================  =====================  =====================
+
+Every check of both levels passed but record, whose wire length (247,020
+µm) lies outside the tolerance of the release's row (234,950 ± 4,700 µm),
+so both gave SIGNOFF FAIL on that item alone. The worst VDD node moved to a
+bin macro. The own checks, the Vt mix report and the views were not run on
+r39. The read path keeps only 0.4 ps over the recovery's margin. A release
+with this change would set the density in flow/config.mk for the compact
+grade and record its levels again.

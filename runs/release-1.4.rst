@@ -183,8 +183,11 @@ at y = 7.4 to 10.3 µm under x = 83.2, 115.1 and 120.8 µm, and carry
 horizontal wires of cfg_regs and inst_map, which the strip holds across the
 whole core width (runs/r35-compact.rst, section 2). The product's global
 route ends with none. The placement estimate of r36 had shown one such
-edge, and the layout went to detailed routing with it; no change to the
-strip was tried.
+edge, and the layout went to detailed routing with it, and release 1.4 keeps
+it. After the release, a trial at a placement density of 0.5 for the
+compact (run r39, runs/r35-compact.rst, section 5) ended its global route
+with no edge over, at 5.1% more wire, and passed every sign-off item but the
+record of the release's wire length; it is not in the release.
 
 7 The product against release 1.3.1
 -----------------------------------
@@ -233,4 +236,4 @@ Two earlier attempts did not end:
 A scan capture through the new logic of ECO-1 was not run. The DRC deck
 runs on the windows that sign-off draws. The compact's global route
 overflow (section 6) and the VDD strap at the east end of its first channel
-(section 5) were not changed.
+(section 5) were not changed in the release.

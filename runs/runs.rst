@@ -76,6 +76,7 @@ r35   compact: first placement, 54 sites west    GP        +54.7         0      
 r36   compact: array 57 sites west               GP        +54.8         0      --             --        --   --        --      --
 r37   compact: first layout                      ECO       +25.9         0      +9.4           3         0    --        29039   942 (1)
 r38   compact: slew round in recovery            ECO       (+34.0)       0      (+9.2)         3         0    4731      29039   942 (1)
+r39   compact: placement density 0.5 (trial)     ECO       (+29.6)       0      (+10.3)        0         0    4724      29085   839 (4)
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
@@ -114,7 +115,10 @@ two slew violations, so its figures are those of the recovery session.
 Row r38 gives sign-off's setup and hold of the recovered level in brackets,
 as rows r31 to r34 do for the ECO levels. Overflow of r37 and r38 counts the
 three tracks by which three gcell edges of the flow's global route exceed
-their adjusted capacity, each with free tracks beside it.
+their adjusted capacity, each with free tracks beside it. Row r39 is a trial
+after release 1.4 in a scratch clone, at a placement density of 0.5 given on
+make's command line; it is not in the release (runs/r35-compact.rst,
+section 5).
 
 2 Records
 ---------

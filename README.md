@@ -132,8 +132,11 @@ Open, each with its figure:
 - The compact's global route ends with three gcell edges one track over
   their adjusted capacity, with free tracks, in the 13.3 um south strip
   (cfg_regs and inst_map wires); detailed routing is clean. The layout went
-  to detailed routing with the placement estimate's one such edge, and no
-  change to the strip was tried (runs/release-1.4.rst, section 6).
+  to detailed routing with the placement estimate's one such edge
+  (runs/release-1.4.rst, section 6). A trial after the release at a
+  placement density of 0.5 (run r39) ended with none, at 5.1% more wire,
+  and passed every sign-off item but the record of the release's wire; it
+  is not in release 1.4.
 - The compact's routed wire is 234,950 um, 2.9% more than the product's in
   the larger tile, because inst_map and cfg_regs lie in a strip of 13.3 um
   across the core; 298 inst_map cells stand at the foot of the first
