@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import bisect
 import math
 import os
 import re
@@ -32,6 +33,12 @@ M7_SHARE          = 1.0 / 3.0
 M7_SHARE_SLACK    = 0.02
 TOP_LAYER         = "M7"
 LAYERS            = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+
+# Core grid straps on M5, in VSS and VDD pairs
+GRID_LAYER        = "M5"
+GRID_STRAP_UM     = 0.12
+GRID_SPACING_UM   = 0.072
+SUPPLY_NETS       = ("VDD", "VSS")
 
 WEIGHT_MACRO = "fakeram7_256x256"
 BIN_MACRO    = "fakeregfile_128x64"
@@ -151,7 +158,7 @@ def unescape(name):
 def read_def(path):
     design = {
         "rows": [], "tracks": {}, "components": {}, "pins": {}, "nets": {},
-        "blockages": [], "vias": {}, "special": [],
+        "blockages": [], "vias": {}, "special": [], "wires": [],
     }
     sections = defaultdict(list)
     section = None
@@ -259,6 +266,38 @@ def read_def(path):
                 if previous == ")":
                     design["special"].append((None, last[0], last[1], token))
             index += 1
+
+    # Special wires as (net, layer, width, box), in database units. A path
+    # is kept as its centre line widened to both sides, with flush ends.
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    rectangle = re.compile(r"\+\s+RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    for text in statements(sections["SPECIALNETS"]):
+        match = re.match(r"-\s+(\S+)", text)
+        if not match:
+            continue
+        net = unescape(match.group(1))
+        for layer, *corners in rectangle.findall(text):
+            x0, y0, x1, y1 = (int(value) for value in corners)
+            box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+            design["wires"].append((net, layer, min(box[2] - box[0], box[3] - box[1]), box))
+        for path in re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+", rectangle.sub("", text))[1:]:
+            words = path.split()
+            if len(words) < 2 or not words[1].isdigit():
+                continue
+            layer, width = words[0], int(words[1])
+            last = None
+            for x, y in point.findall(path):
+                current = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+                if last and width:
+                    half = width // 2
+                    box = (min(last[0], current[0]), min(last[1], current[1]),
+                           max(last[0], current[0]), max(last[1], current[1]))
+                    if box[0] == box[2]:
+                        box = (box[0] - half, box[1], box[2] + half, box[3])
+                    else:
+                        box = (box[0], box[1] - half, box[2], box[3] + half)
+                    design["wires"].append((net, layer, width, box))
+                last = current
     return design
 
 
@@ -801,6 +840,69 @@ def check_bands(report, design, ordered, boxes, via_layers):
                 f" {TOP_LAYER} tracks ({100 * share:.1f} %), no supply via in them")
 
 
+def check_grid_pairs(report, design):
+    dbu = design["dbu"]
+    width = round(GRID_STRAP_UM * dbu)
+    pair_step = round((GRID_STRAP_UM + GRID_SPACING_UM) * dbu)
+    height = round(ROW_HEIGHT_UM * dbu)
+
+    # Vertical core straps, sorted by their centre
+    straps = sorted(((box[0] + box[2]) // 2, net, box) for net, layer, wide, box in design["wires"]
+                    if layer == GRID_LAYER and net in SUPPLY_NETS and wide == width
+                    and box[2] - box[0] == width and box[3] - box[1] > width)
+    centres = [strap[0] for strap in straps]
+    if not straps:
+        report.item("M5 pairs", False, f"no {GRID_LAYER} supply straps {GRID_STRAP_UM} um wide in SPECIALNETS")
+        return
+
+    # A strap stands over a row segment where its box overlaps the row's.
+    # Its partner is the strap of the other net one strap and one spacing
+    # away, on either side, over the same segment.
+    def over(row):
+        first = bisect.bisect_left(centres, row[0] - width)
+        last = bisect.bisect_right(centres, row[2] + width)
+        return [strap for strap in straps[first:last]
+                if strap[2][0] < row[2] and row[0] < strap[2][2] and strap[2][1] < row[3] and row[1] < strap[2][3]]
+
+    lone = defaultdict(list)
+    segments = 0
+    pairs = set()
+    for x0, y0, x1, _ in design["rows"]:
+        row = (x0, y0, x1, y0 + height)
+        places = {(x, net) for x, net, _ in over(row)}
+        segments += bool(places)
+        for x, net in places:
+            other = "VDD" if net == "VSS" else "VSS"
+            partner = next((p for p in ((x - pair_step, other), (x + pair_step, other)) if p in places), None)
+            if partner:
+                pairs.add(min(x, partner[0]))
+                continue
+            # Distance from the row end next to the lone strap to the
+            # nearest strap of the missing net over the same segment
+            end = x0 if x - x0 < x1 - x else x1
+            reach = min((abs(other_x - end) for other_x, other_net in places if other_net == other), default=math.inf)
+            lone[(x, net)].append((reach, end, row))
+
+    if not lone:
+        report.item("M5 pairs", segments > 0,
+                    f"every {GRID_LAYER} pair over a row segment keeps both straps, {len(pairs)} pairs"
+                    f" over {segments} of {len(design['rows'])} row segments")
+        return
+
+    (x, net), rows = max(lone.items(), key=lambda entry: max(entry[1])[0])
+    other = "VDD" if net == "VSS" else "VSS"
+    reach, end, _ = max(rows)
+    boxes = [row for _, _, row in rows]
+    report.item("M5 pairs", False,
+                f"{len(lone)} {GRID_LAYER} strap{'s' if len(lone) > 1 else ''} without a partner over"
+                f" {sum(len(entries) for entries in lone.values())} row segments; worst: {net} at x {x / dbu:.3f} um"
+                f" without its {other} strap over {len(rows)} row segments from x {min(b[0] for b in boxes) / dbu:.3f}"
+                f" to {max(b[2] for b in boxes) / dbu:.3f} um, y {min(b[1] for b in boxes) / dbu:.3f}"
+                f" to {max(b[3] for b in boxes) / dbu:.3f} um, row end at x {end / dbu:.3f} um "
+                + (f"{reach / dbu:.3f} um from the nearest {other} strap" if reach != math.inf
+                   else f"with no {other} strap over its segment"))
+
+
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
@@ -859,6 +961,7 @@ def main():
     check_spares(report, design, macros)
     check_layers(report, config)
     check_bands(report, design, ordered, boxes, via_layers)
+    check_grid_pairs(report, design)
 
     if report.failed:
         print(f"floorplan check failed: {', '.join(report.failed)}")
