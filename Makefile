@@ -160,7 +160,7 @@ RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 # afresh. The scripts of later stages redo their own stage and the rest.
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_bands.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+PLACE_SCRIPTS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/south_strip.tcl
 CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl tools/macro_clock_tree.tcl
 FINISH_SCRIPTS    := flow/layer_rc.tcl flow/cell_count.tcl
 

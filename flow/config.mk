@@ -130,6 +130,18 @@ export POST_RESIZE_TCL               = $(LAYOUT_DIR)/scan_enable.tcl
 export KEEP_PORT_NETS               ?= 0
 
 # ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The compact's global placement is kept out of the south strip east of
+# the first channel, at this density in percent (south_strip.tcl).
+ifeq ($(GRADE),compact)
+export PRE_GLOBAL_PLACE_TCL          = $(LAYOUT_DIR)/south_strip.tcl
+export SOUTH_STRIP_FROM_COLUMN       = 2
+export SOUTH_STRIP_DENSITY           = 30
+endif
+
+# ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
 

@@ -24,6 +24,16 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # placed before the flops are collected, so that the chains take the
 # spare flops like any other. Detailed placement then legalizes the
 # cells around the fixed islands.
+# A partial placement blockage steers the global placement alone. It goes
+# before the islands are fixed, since detailed placement would take it as
+# a full blockage over fixed cells.
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 source $::env(SPARE_CELLS_TCL)
 
 # ----------------------------------------------------------------------

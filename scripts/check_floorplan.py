@@ -75,6 +75,13 @@ LANE_UNIT          = "gen_lane_sum"
 LANE_CLEAR_UM      = 6.0
 LANE_CLEAR_EXEMPT  = ("merge",)
 
+# The compact's south strip guide, a partial blockage from the halo of
+# this weight column to the east strip at this density (flow/config.mk).
+# The placer fills the share that it leaves to its target density, so the
+# cells in it, spare islands and taps included, take at most the product.
+SOUTH_GUIDE        = {"compact": (2, 0.30)}
+PLACE_DENSITY      = 0.60
+
 # Port edges, first match wins
 EDGES = [
     (r"tog_", "west"),
@@ -499,6 +506,33 @@ def check_strips(report, design, ordered, boxes, core):
                 f" gap west of the bin macros {gap:.3f} um with rows of {rows_beside:.3f} um,"
                 f" south {south:.3f} um high"
                 + (f"; rows {' and '.join(narrow)} under {ROW_MIN_UM} um or missing" if narrow else ""))
+
+
+def check_south_guide(report, design, macros, ordered, boxes, core, grade):
+    if grade not in SOUTH_GUIDE:
+        return
+    column, density = SOUTH_GUIDE[grade]
+    dbu = design["dbu"]
+    weights = [name for names in ordered for name in names]
+    guide = (boxes[ordered[column - 1][0]][0] - HALO_UM, core[1],
+             max(boxes[name][2] for name in ordered[-1]) + HALO_UM,
+             min(boxes[name][1] for name in weights) - HALO_UM)
+    area = (guide[2] - guide[0]) * (guide[3] - guide[1])
+    used = 0.0
+    for component in design["components"].values():
+        if component["master"] in (WEIGHT_MACRO, BIN_MACRO) or component["master"] not in macros:
+            continue
+        if not component["location"]:
+            continue
+        box = box_of(component, macros, dbu)
+        width = min(box[2], guide[2]) - max(box[0], guide[0])
+        height = min(box[3], guide[3]) - max(box[1], guide[1])
+        if width > 0 and height > 0:
+            used += width * height
+    limit = density * PLACE_DENSITY
+    report.item("south strip guide", used / area <= limit,
+                f"cells take {100 * used / area:.1f} % of the strip from {guide[0]:.3f} to {guide[2]:.3f} um"
+                f" (blockage at {100 * density:.0f} %, at most {100 * limit:.0f} %)")
 
 
 def check_pins(report, design, core):
@@ -954,6 +988,7 @@ def main():
         placed_macros, ordered, boxes = placed
         check_keepouts(report, design, macros, placed_macros)
         check_strips(report, design, ordered, boxes, core)
+        check_south_guide(report, design, macros, ordered, boxes, core, args.grade)
     else:
         report.item("strips", False, "no macro array to measure")
     scan_inputs = check_pins(report, design, core)
