@@ -200,6 +200,38 @@ check-floorplan-compact-bad:
 	$(call expect_failure_on,python3 scripts/check_floorplan.py --def $(COMPACT_CHECK_DIR)/$(DESIGN).def \
 	  --config flow/config.mk --netlist $(COMPACT_BUILD)/synth/$(DESIGN).v --grade compact,FAIL strips,$(COMPACT_CHECK_DIR)/check.log)
 
+# The same on a copy with inst_map crowded into the south strip, where the
+# compact's guide keeps the placement sparse
+.PHONY: check-floorplan-guide-bad
+
+GUIDE_CHECK_DIR := $(COMPACT_BUILD)/checks/floorplan-guide-bad
+
+check-floorplan-guide-bad: CHECK_COMPACT_DEF ?= $(COMPACT_BUILD)/place/$(DESIGN).def
+check-floorplan-guide-bad:
+	mkdir -p $(GUIDE_CHECK_DIR)
+	test -f $(CHECK_COMPACT_DEF) || { echo "missing $(CHECK_COMPACT_DEF)"; exit 1; }
+	sed -f tests/cases/crowded_south_strip.sed $(CHECK_COMPACT_DEF) > $(GUIDE_CHECK_DIR)/$(DESIGN).def
+	! cmp -s $(CHECK_COMPACT_DEF) $(GUIDE_CHECK_DIR)/$(DESIGN).def || \
+	  { echo "tests/cases/crowded_south_strip.sed changed nothing"; exit 1; }
+	$(call expect_failure_on,python3 scripts/check_floorplan.py --def $(GUIDE_CHECK_DIR)/$(DESIGN).def \
+	  --config flow/config.mk --netlist $(COMPACT_BUILD)/synth/$(DESIGN).v --grade compact,FAIL south strip guide,$(GUIDE_CHECK_DIR)/check.log)
+
+# The same check on a copy of the compact placed DEF whose M5 pair at the
+# east end of the first channel has lost its VDD strap
+.PHONY: check-floorplan-grid-bad
+
+GRID_CHECK_DIR    := $(COMPACT_BUILD)/checks/floorplan-grid-bad
+
+check-floorplan-grid-bad: CHECK_COMPACT_DEF ?= $(COMPACT_BUILD)/place/$(DESIGN).def
+check-floorplan-grid-bad:
+	mkdir -p $(GRID_CHECK_DIR)
+	test -f $(CHECK_COMPACT_DEF) || { echo "missing $(CHECK_COMPACT_DEF)"; exit 1; }
+	sed -f tests/cases/dropped_channel_vdd_strap.sed $(CHECK_COMPACT_DEF) > $(GRID_CHECK_DIR)/$(DESIGN).def
+	! cmp -s $(CHECK_COMPACT_DEF) $(GRID_CHECK_DIR)/$(DESIGN).def || \
+	  { echo "tests/cases/dropped_channel_vdd_strap.sed changed nothing"; exit 1; }
+	$(call expect_failure_on,python3 scripts/check_floorplan.py --def $(GRID_CHECK_DIR)/$(DESIGN).def \
+	  --config flow/config.mk --netlist $(COMPACT_BUILD)/synth/$(DESIGN).v --grade compact,FAIL M5 pairs,$(GRID_CHECK_DIR)/check.log)
+
 # ----------------------------------------------------------------------
 # Equivalence of the placed netlist
 # ----------------------------------------------------------------------
