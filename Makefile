@@ -54,7 +54,7 @@ CONFIG      := signoff/$(LEVEL).toml
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place place-report equivalence early early-leak check-floorplan sim eco1 eco1-src eco1-report eco1-report-bad \
+.PHONY: all synth floorplan place place-report place-nets equivalence early early-leak check-floorplan sim eco1 eco1-src eco1-report eco1-report-bad \
         signoff-function-eco1 equivalence-eco1 \
         check-tools signoff-function signoff-bench layout leak levels signoff signoff-grade signoff-checks \
         ci clean FORCE \
@@ -221,6 +221,17 @@ $(PLACE_REPORT): $(RESULTS)/3_3_place_gp.odb flow/placement_report.tcl
 	  REPORT_DATABASE=$(abspath $<) REPORT_SDC=$(abspath $(FUNC_SDC)) REPORT_FILE=$(abspath $@)
 
 place-report: $(PLACE_REPORT)
+
+# Half-perimeter wire length of the global placement by driving and
+# loading unit
+NET_CLASSES := $(PLACE_DIR)/nets.txt
+
+$(NET_CLASSES): $(RESULTS)/3_3_place_gp.odb scripts/net_classes.tcl
+	mkdir -p $(PLACE_DIR)
+	$(LAYOUT) run RUN_SCRIPT=$(abspath scripts/net_classes.tcl) RUN_LOG_NAME_STEM=3_9_net_classes \
+	  NET_DATABASE=$(abspath $<) NET_REPORT=$(abspath $@)
+
+place-nets: $(NET_CLASSES)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 

@@ -94,6 +94,16 @@ foreach path $loop {
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
+set answer [get_pins -quiet u_cfg_regs.bridge_rdata*/D]
+if {[llength $answer] == 0} {
+  utl::error FLW 958 "The answer register of cfg_regs is not found."
+}
+set read [find_timing_paths -to $answer -path_delay max -group_path_count 1 -sort_by_slack -corner slow]
+foreach path $read {
+  line [format "Read path into the answer register: slack %.1f ps from %s" \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $::env(REPORT_FILE).paths
 report_checks -path_delay max -corner slow -group_path_count 2 -fields {fanout cap slew} >> $::env(REPORT_FILE).paths
 report_checks -from $bins -path_delay max -corner slow -fields {fanout cap slew} >> $::env(REPORT_FILE).paths
