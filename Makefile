@@ -54,7 +54,7 @@ CONFIG      := signoff/$(LEVEL).toml
 
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place place-report place-nets equivalence early early-leak check-floorplan sim eco1 eco1-src eco1-report eco1-report-bad \
+.PHONY: all synth floorplan place place-report place-nets timer-correlation equivalence early early-leak check-floorplan sim eco1 eco1-src eco1-report eco1-report-bad \
         signoff-function-eco1 equivalence-eco1 \
         check-tools signoff-function signoff-bench layout leak levels signoff signoff-grade signoff-checks \
         ci clean FORCE \
@@ -780,6 +780,55 @@ vt-report: $(VT_WORK)/before.power $(VT_WORK)/after.power $(VT_ECO_POWER)
 	  --after-run $(VT_AFTER_RUN) --after-def $(VT_AFTER_DEF) --after-spef $(VT_AFTER_SPEF) \
 	  --after-power $(VT_WORK)/after.power \
 	  $(VT_ECO_ARGS) --out $(VT_REPORT)
+
+# ----------------------------------------------------------------------
+# Timer correlation of the recovered database
+# ----------------------------------------------------------------------
+
+# Setup at SS of the recovery session's timer against sign-off's, on the
+# grade's recovered database and the current sign-off run of its level.
+# Four set-ups run twice: once for every endpoint, then for the paths of
+# the endpoints that the first pass picks.
+CORRELATION_DIR     := $(BUILD)/correlation
+CORRELATION_RUN     := $(SIGNOFF_OUT)/$(LEVEL)_leak
+CORRELATION_FACTS   := $(CORRELATION_RUN)/timing/func/SS/sta.tsv
+CORRELATION_STEPS   := --session $(CORRELATION_DIR)/session --parasitics $(CORRELATION_DIR)/parasitics \
+                       --setup $(CORRELATION_DIR)/setup
+
+# $(1) step, $(2) endpoint list
+correlation_env = CORRELATION_SDC=$(abspath $(FUNC_SDC)) CORRELATION_OUT=$(abspath $(CORRELATION_DIR))/$(1) \
+	CORRELATION_ENDPOINTS=$(2) CORRELATION_LIBS="$$(python3 scripts/timer_correlation.py libraries \
+	--script $(CORRELATION_RUN)/timing/func/SS/sta.tcl)"
+
+# $(1) endpoint list
+define correlation_pass
+	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath scripts/timer_correlation.tcl) RUN_LOG_NAME_STEM=6_9_correlation_session \
+	  CORRELATION_TIMER=session CORRELATION_DB=$(abspath $(LEAK_RESULTS))/6_1_fill.odb \
+	  CORRELATION_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef $(call correlation_env,session,$(1)) > /dev/null
+	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath scripts/timer_correlation.tcl) RUN_LOG_NAME_STEM=6_9_correlation_parasitics \
+	  CORRELATION_TIMER=session CORRELATION_DB=$(abspath $(LEAK_RESULTS))/6_1_fill.odb \
+	  CORRELATION_SPEF=$(abspath $(CORRELATION_RUN))/parasitics/SS.spef $(call correlation_env,parasitics,$(1)) > /dev/null
+	$(LAYOUT_LEAK) run RUN_SCRIPT=$(abspath scripts/timer_correlation.tcl) RUN_LOG_NAME_STEM=6_9_correlation_setup \
+	  CORRELATION_TIMER=signoff CORRELATION_DB=$(abspath $(LEAK_RESULTS))/6_1_fill.odb \
+	  CORRELATION_SPEF=$(abspath $(CORRELATION_RUN))/parasitics/SS.spef $(call correlation_env,setup,$(1)) > /dev/null
+	mkdir -p $(CORRELATION_DIR)/signoff
+	CORRELATION_TIMER=signoff CORRELATION_DB=$(abspath $(CORRELATION_RUN))/layout/final.odb \
+	CORRELATION_SPEF=$(abspath $(CORRELATION_RUN))/parasitics/SS.spef $(call correlation_env,signoff,$(1)) \
+	  openroad -no_init -threads $(THREADS) -exit scripts/timer_correlation.tcl > $(CORRELATION_DIR)/signoff/run.log 2>&1 \
+	  || { tail -5 $(CORRELATION_DIR)/signoff/run.log; exit 1; }
+endef
+
+timer-correlation:
+	test -f $(LEAK_RESULTS)/6_1_fill.odb || { echo "missing $(LEAK_RESULTS)/6_1_fill.odb: make leak first"; exit 1; }
+	test -f $(CORRELATION_FACTS) || { echo "missing $(CORRELATION_FACTS): sign-off of $(LEVEL)_leak first"; exit 1; }
+	rm -rf $(CORRELATION_DIR)
+	mkdir -p $(CORRELATION_DIR)
+	$(call correlation_pass,)
+	python3 scripts/timer_correlation.py lists --facts $(CORRELATION_FACTS) $(CORRELATION_STEPS) \
+	  --out $(CORRELATION_DIR)/endpoints.txt
+	$(call correlation_pass,$(abspath $(CORRELATION_DIR))/endpoints.txt)
+	python3 scripts/timer_correlation.py compare --level $(LEVEL)_leak --facts $(CORRELATION_FACTS) \
+	  $(CORRELATION_STEPS) --probe $(CORRELATION_DIR)/signoff --out $(CORRELATION_DIR)
 
 # ----------------------------------------------------------------------
 # Hand-off views

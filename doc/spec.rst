@@ -1279,7 +1279,20 @@ gets its capturing flop back.
 The recovery session read the worst setup path of the base database 12 ps
 worse than sign-off in run r6 (+55.6 against +67.9 ps), and 1.8 ps worse in
 run r11 (+113.4 against +115.2 ps). The margin of 25 ps covers that spread,
-and sign-off read +29.2 and +30.2 ps after the two recoveries. A second
+and sign-off read +29.2 and +30.2 ps after the two recoveries. The gap is
+not one figure but differs by path. On the 100 worst setup endpoints at SS
+of each timer on the recovered databases of release 1.4 (run r40), the
+session read 25.7 ps worse to 25.9 ps better than sign-off on the product
+and 4.7 to 31.6 ps worse on the compact. The session reads the router's own
+extraction of the routed layout, while sign-off extracts again with rules
+of its own. Sign-off's load is about 11% lower on most nets, which makes the
+session pessimistic, but higher on a few, most on the output of the toggle
+register gen_lane_sum[5].u_lane_sum.toggles_e1[7] (15.1 against 11.8 fF),
+whose paths the session reads 25.9 ps too well. The router's timer adds
+only pessimism (inputs of one gate switching together, output delays from
+the early reference clock). The margin of 25 ps is thus about the largest
+optimism measured, and the extraction that the session reads is a setting
+that differs from sign-off's. A second
 session then times the recovered database in shift mode at both corners and
 stops the build on a negative slack.
 

@@ -29,10 +29,14 @@ set block [ord::get_db_block]
 # Margins
 # ----------------------------------------------------------------------
 
-# This session reads setup 10 to 15 ps worse than sign-off on the worst
-# paths, and swapped paths keep a further margin on top of that. Hold is
-# held where it stands: a swap only slows data, but an RVT flop asks for
-# a longer hold time.
+# This session and sign-off differ by path. On the 100 worst setup
+# endpoints of each timer in release 1.4 (run r40) the session read 25.7 ps
+# worse to 25.9 ps better than sign-off on the product, and 4.7 to 31.6 ps
+# worse on the compact. It is optimistic only where the router's own
+# extraction, which it reads, puts less load on a net than sign-off's, most
+# on the output of one toggle register, so the margin is about the largest
+# optimism seen. Hold is held where it stands: a swap only slows data, but
+# an RVT flop asks for a longer hold time.
 set setup_margin 25.0
 set hold_margin  10.0
 

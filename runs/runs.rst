@@ -157,6 +157,9 @@ The runs that decided something have a record of their own:
 - ``release-1.4.rst``: ``make signoff`` of all eight levels from a clean
   checkout of release 1.4, the release run of pwr_slice_compact_leak, and
   the product's databases against those of release 1.3.1.
+- ``r40-timer-correlation.rst``: setup at SS of the recovery session
+  against sign-off on both recovered databases of release 1.4, by path
+  class, with the parts of extraction and timer in each difference (r40).
 - ``release-1.3.rst``: ``make signoff`` of all six levels from a clean
   checkout of release 1.3, with the records of every level.
 - ``r12-fast-grade.rst``: the 1.25 GHz grade, its first layout from the RTL
