@@ -306,7 +306,8 @@ CI_GROUP_base  := check-tools signoff-function signoff-function-eco1 check-stagi
                   place equivalence equivalence-bad early check-floorplan
 CI_GROUP_fast  := place-fast equivalence-fast early-fast check-floorplan-fast
 CI_GROUP_compact := signoff-bench-compact place-compact equivalence-compact early-compact early-leak-compact \
-                  check-floorplan-compact check-floorplan-compact-bad
+                  check-floorplan-compact check-floorplan-compact-bad check-floorplan-guide-bad \
+                  check-floorplan-grid-bad
 CI_STEPS       := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOGS        := build/ci
 
