@@ -247,6 +247,28 @@ proc read_path_instances {limit} {
   return [dict keys $found]
 }
 
+# Cells that load the nets of the paths below a slack, in ps, without
+# standing on them. A swap changes a cell's input load, which can slow a
+# path that the cell is not on.
+proc side_loads {side limit to} {
+  set found [dict create]
+  set paths [expr {$to eq "" ? [find_timing_paths -path_delay $side -slack_max $limit \
+                                  -group_path_count 100000 -endpoint_path_count 1] \
+                             : [find_timing_paths -path_delay $side -to $to -slack_max $limit \
+                                  -group_path_count 100000 -endpoint_path_count 1]}]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        dict set found [db_name [get_full_name [$load instance]]] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 proc read_worst_ps {} {
   set worst 1e6
   foreach path_end [find_timing_paths -path_delay max -to $::answer_pins -group_path_count 1 -endpoint_path_count 1] {
@@ -353,12 +375,34 @@ proc run_step {flavour headroom from_flavours} {
       }
     }
     incr returned $undone
+
+    # With no cell of this step on the paths below a margin, the cells of
+    # this step that load those paths' nets go back instead.
+    if {!$undone} {
+      set back {}
+      if {[worst_ps max] < $::setup_margin} {
+        set back [side_loads max $::setup_margin ""]
+      }
+      if {[read_worst_ps] < $::read_margin} {
+        lappend back {*}[side_loads max $::read_margin $::answer_pins]
+      }
+      foreach name $back {
+        if {[dict exists $previous $name]} {
+          set inst [[ord::get_db_block] findInst $name]
+          $inst swapMaster [[ord::get_db] findMaster [dict get $previous $name]]
+          dict unset previous $name
+          dict set ::kept $flavour,$name 1
+          incr undone
+        }
+      }
+      incr returned $undone
+    }
     if {!$undone} {
       break
     }
   }
-  utl::info FLW 972 [format "%s step %3d ps: %5d swapped, %4d returned, setup %.1f ps, hold %.1f ps, %d RVT." \
-    $flavour $headroom [dict size $previous] $returned [worst_ps max] [worst_ps min] [count_swapped R]]
+  utl::info FLW 972 [format "%s step %3d ps: %5d swapped, %4d returned, setup %.1f ps, hold %.1f ps, read %.1f ps, %d RVT." \
+    $flavour $headroom [dict size $previous] $returned [worst_ps max] [worst_ps min] [read_worst_ps] [count_swapped R]]
 }
 
 foreach headroom $steps {
@@ -368,6 +412,29 @@ foreach headroom $steps {
 # SLVT cells that could not go to RVT go to LVT where the slack allows.
 foreach headroom [lrange $steps end-2 end] {
   run_step L $headroom {SL}
+}
+
+# A step can leave the read path under its margin although every cell of
+# that step on the path or on its nets' loads went back (step 35 of run
+# r52, 0.8 ps). The cells on those paths and their loads then return to
+# their first flavour, whichever step swapped them.
+for {set round 0} {$round < 10 && [read_worst_ps] < $read_margin} {incr round} {
+  set undone 0
+  foreach name [concat [read_path_instances $read_margin] [side_loads max $read_margin $answer_pins]] {
+    if {![dict exists $original $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne [dict get $original $name]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $original $name]]
+      incr undone
+    }
+  }
+  utl::info FLW 978 [format "Read path round %d: %d cells returned, %.1f ps into the answer register." \
+    $round $undone [read_worst_ps]]
+  if {!$undone} {
+    break
+  }
 }
 
 set read_rvt 0
