@@ -77,6 +77,18 @@ r36   compact: array 57 sites west               GP        +54.8         0      
 r37   compact: first layout                      ECO       +25.9         0      +9.4           3         0    --        29039   942 (1)
 r38   compact: slew round in recovery            ECO       (+34.0)       0      (+9.2)         3         0    4731      29039   942 (1)
 r39   compact: placement density 0.5 (trial)     ECO       (+29.6)       0      (+10.3)        0         0    4724      29085   839 (4)
+r41   product: region of inst_map and cfg_regs   GP        -15.2         -15.2  --             2         --   --        --      --
+r42   compact: region of inst_map, west strip    GP        -19.3         -27.7  --             4         --   --        --      --
+r43   compact: blockage 30 %, x 90 to core       GP        +86.5         0      --             0         --   --        --      --
+r44   compact: inclusive region, south-west L    GP        +52.2         0      --             0         --   --        --      --
+r45   compact: blockage 30 %, x 120 to core      GP        +91.4         0      --             0         --   --        --      --
+r46   compact: blockage 40 %, x 60 to core       GP        +97.6         0      --             0         --   --        --      --
+r47   compact: blockage 30 %, x 120 to east      GP        +94.3         0      --             0         --   --        --      --
+r48   compact: blockage 30 %, x 90 to east       GP        +90.5         0      --             0         --   --        --      --
+r49   compact: blockage 50 %, whole strip        GP        +21.4         0      --             0         --   --        --      --
+r50   compact: guide from column 2               ECO       (+33.0)       0      (+10.1)        0         0    --        29244   1093 (0)
+r51   compact: guide from column 3               ECO       +27.2         0      +11.2          0         0    --        29083   957 (3)
+r52   compact: guide and new grid                ECO       +25.4         0      +10.4          0         0    --        29268   1133 (1)
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
@@ -120,6 +132,16 @@ after release 1.4 in a scratch clone, at a placement density of 0.5 given on
 make's command line; it is not in the release (runs/r35-compact.rst,
 section 5).
 
+Run r40 is the timer correlation of the recovery session against sign-off on
+the recovered databases of release 1.4 and has no row. Rows r41 to r52 are
+the south strip of the compact (runs/r41-south-strip.rst): r41 places the
+product again with a region for inst_map and cfg_regs in its west strip,
+r42 to r49 are placement trials of the compact, judged by the placement
+report at SS (WNS is the placement's worst, overflow the gcell edges over
+in its scratch global route), and r50 to r52 take a guide through the whole
+layout. r52 adds the grid of release 1.4.1 and is its compact layout, which
+the clean build of the release made again byte for byte.
+
 2 Records
 ---------
 
@@ -157,6 +179,9 @@ The runs that decided something have a record of their own:
 - ``release-1.4.rst``: ``make signoff`` of all eight levels from a clean
   checkout of release 1.4, the release run of pwr_slice_compact_leak, and
   the product's databases against those of release 1.3.1.
+- ``r41-south-strip.rst``: the cause of the product's west-strip region,
+  placement trials of guides for the compact's south strip, and the layouts
+  with the chosen partial blockage (r41 to r52).
 - ``r40-timer-correlation.rst``: setup at SS of the recovery session
   against sign-off on both recovered databases of release 1.4, by path
   class, with the parts of extraction and timer in each difference (r40).
