@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 4d93fed+dirty by
+.. Generated file, do not edit. Made at commit 05f075f+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run base), after it (run leak) and after
-ECO-1 (run eco1), at commit 4d93fed+dirty.
+ECO-1 (run eco1), at commit 05f075f+dirty.
 
 1 Databases
 -----------
@@ -40,7 +40,7 @@ After ECO-1      eco1  build/pwr_slice_eco1/pwr_slice.def                       
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(98,369 before recovery) and the 10 macros are left out. The following table
+(98,575 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ======  ========  ============================
@@ -48,10 +48,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT        343    1.18 %      84    0.29 %      84    0.29 %  at most 28 %
-LVT      28,667   98.82 %   2,377    8.19 %   2,377    8.19 %
-RVT           0    0.00 %  26,549   91.52 %  26,549   91.52 %  at least 35 % after recovery
-All      29,010  100.00 %  29,010  100.00 %  29,010  100.00 %
+SLVT        280    0.97 %      60    0.21 %      60    0.21 %  at most 28 %
+LVT      28,456   99.03 %   2,759    9.60 %   2,759    9.60 %
+RVT           0    0.00 %  25,917   90.19 %  25,917   90.19 %  at least 35 % after recovery
+All      28,736  100.00 %  28,736  100.00 %  28,736  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery, met after it and met after ECO-1. The
@@ -94,11 +94,11 @@ tie cells) and leaves 416 spare. A spare cell counts as used where the change
 moved one of its pins to another net, or gave the net of a tie cell a new pin.
 The used cells keep their spare_* names and their flavour.
 
-The spare cells are 1.77 % of the cells before recovery, 1.77 % after it and
-1.77 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 91.52 % of all cells and would be
-93.17 % of the cells without the spare cells. After ECO-1 it is 91.52 % and
-would be 92.85 % without the 416 spare cells left unused. The RVT target
+The spare cells are 1.79 % of the cells before recovery, 1.79 % after it and
+1.79 % after ECO-1, the used ones included. All of them are LVT in the three
+databases. The RVT share after recovery is 90.19 % of all cells and would be
+91.83 % of the cells without the spare cells. After ECO-1 it is 90.19 % and
+would be 91.51 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -115,33 +115,33 @@ cells, and the RVT share is that of the database after ECO-1.
 ----------------  -----------------  -------------------  ------------------------------
 Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
-gen_lane_sum[0]      0   1,100    0     0     21   1,079     0     21   1,079    98.09 %
-gen_lane_sum[1]      0   1,098    0     0     18   1,080     0     18   1,080    98.36 %
-gen_lane_sum[2]      0   1,094    0     0     70   1,024     0     70   1,024    93.60 %
-gen_lane_sum[3]      0   1,088    0     0     29   1,059     0     29   1,059    97.33 %
-gen_lane_sum[4]      0   1,100    0     0    204     896     0    204     896    81.45 %
-gen_lane_sum[5]      5   1,083    0     2      1   1,085     2      1   1,085    99.72 %
-gen_lane_sum[6]      0   1,093    0     0      0   1,093     0      0   1,093   100.00 %
-gen_lane_sum[7]      1   1,087    0     0     42   1,046     0     42   1,046    96.14 %
-u_cfg_axi            5     220    0     0      1     224     0      1     224    99.56 %
-u_cfg_regs           2   1,340    0     2    102   1,238     2    102   1,238    92.25 %
-u_frame_total       20   2,883    0    13     29   2,861    13     29   2,861    98.55 %
-u_inst_bins        165   1,539    0    36     80   1,588    36     80   1,588    93.19 %
-u_inst_map           0   3,516    0     0    256   3,260     0    256   3,260    92.72 %
+gen_lane_sum[0]      0   1,100    0     0    213     887     0    213     887    80.64 %
+gen_lane_sum[1]      1   1,097    0     0     35   1,063     0     35   1,063    96.81 %
+gen_lane_sum[2]      0   1,094    0     0    145     949     0    145     949    86.75 %
+gen_lane_sum[3]      0   1,090    0     0     52   1,038     0     52   1,038    95.23 %
+gen_lane_sum[4]      2   1,098    0     0    113     987     0    113     987    89.73 %
+gen_lane_sum[5]      1   1,096    0     0     92   1,005     0     92   1,005    91.61 %
+gen_lane_sum[6]      0   1,097    0     0     91   1,006     0     91   1,006    91.70 %
+gen_lane_sum[7]      0   1,096    0     0    139     957     0    139     957    87.32 %
+u_cfg_axi            0     226    0     0      1     225     0      1     225    99.56 %
+u_cfg_regs           0   1,355    0     0    127   1,228     0    127   1,228    90.63 %
+u_frame_total        6   2,905    0     6     50   2,855     6     50   2,855    98.08 %
+u_inst_bins        137   1,588    0    23    115   1,587    23    115   1,587    92.00 %
+u_inst_map           1   3,517    0     0    256   3,262     0    256   3,262    92.72 %
 u_reset_pipe         0       3    0     0      0       3     0      0       3   100.00 %
-u_tog_ingress        8     726    0     0     36     698     0     36     698    95.10 %
-u_tree_merge        23   1,082    0     0     45   1,060     0     45   1,060    95.93 %
+u_tog_ingress        2     732    0     0     32     702     0     32     702    95.64 %
+u_tree_merge        24   1,087    0     0     71   1,040     0     71   1,040    93.61 %
 u_weight_store       0   4,238    0     0     65   4,173     0     65   4,173    98.47 %
-top level           15     470    0     0     22     463     0     22     463    95.46 %
-clock tree          13     601    0    13    601       0    13    601       0     0.00 %
-hold buffers         0   1,007    0     0     22     985     0     22     985    97.82 %
-repair buffers      75   1,347    0    15    201   1,206    15    201   1,206    84.81 %
-port buffers         2     357    0     0      1     358     0      1     358    99.72 %
+top level           11     476    0     0     28     459     0     28     459    94.25 %
+clock tree          13     351    0    13    351       0    13    351       0     0.00 %
+hold buffers         0     780    0     0      0     780     0      0     780   100.00 %
+repair buffers      80   1,524    0    18    260   1,326    18    260   1,326    82.67 %
+port buffers         2     359    0     0      0     361     0      0     361   100.00 %
 scan                 0      32    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
-other                9      49    0     3      9      46     3      9      46    79.31 %
-All                343  28,667    0    84  2,377  26,549    84  2,377  26,549    91.52 %
+other                0       1    0     0      1       0     0      1       0     0.00 %
+All                280  28,456    0    60  2,759  25,917    60  2,759  25,917    90.19 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,10 +158,10 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         48.69    10.47    10.45   -78.5 %    -0.2 %   463.37   115.06   115.02   -75.2 %    -0.0 %
+Standard cells         47.54    10.70    10.68   -77.5 %    -0.2 %   454.32   117.21   117.18   -74.2 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1337.69  1299.47  1299.45    -2.9 %    -0.0 %  1752.37  1404.06  1404.02   -19.9 %    -0.0 %
-Standard-cell share   3.64 %   0.81 %   0.80 %                      26.44 %   8.19 %   8.19 %
+Total                1336.54  1299.70  1299.68    -2.8 %    -0.0 %  1743.31  1406.21  1406.18   -19.3 %    -0.0 %
+Standard-cell share   3.56 %   0.82 %   0.82 %                      26.06 %   8.34 %   8.33 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -172,12 +172,12 @@ uW.
 -------  --------------------  --------------------
 Flavour  Before  After  ECO-1  Before  After  ECO-1
 =======  ======  =====  =====  ======  =====  =====
-SLVT       4.04   1.37   1.37   25.13   8.41   8.41
-LVT       44.65   4.94   4.92  438.24  49.16  49.13
-RVT        0.00   4.16   4.16    0.00  57.48  57.48
+SLVT       3.28   1.07   1.07   20.69   6.59   6.59
+LVT       44.26   5.58   5.56  433.63  54.68  54.64
+RVT        0.00   4.05   4.05    0.00  55.94  55.94
 =======  ======  =====  =====  ======  =====  =====
 
-ECO-1 changes the standard-cell leakage at TT by -0.2 %, from 10.47 to 10.45
+ECO-1 changes the standard-cell leakage at TT by -0.2 %, from 10.70 to 10.68
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.

@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 4d93fed+dirty by
+.. Generated file, do not edit. Made at commit 05f075f+dirty by
 
      make vt-report GRADE=compact
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run eco)
-and after it (run leak), at commit 4d93fed+dirty.
+and after it (run leak), at commit 05f075f+dirty.
 
 1 Databases
 -----------
@@ -35,7 +35,7 @@ After recovery   leak  build/pwr_slice_compact/flow/results/asap7/pwr_slice/leak
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(73,045 before recovery) and the 10 macros are left out. The following table
+(73,482 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ============================
@@ -43,10 +43,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ============================
-SLVT        258    0.89 %      81    0.28 %  at most 28 %
-LVT      28,611   98.53 %   2,450    8.44 %
-RVT         170    0.59 %  26,508   91.28 %  at least 35 % after recovery
-All      29,039  100.00 %  29,039  100.00 %
+SLVT        123    0.42 %      36    0.12 %  at most 28 %
+LVT      28,965   98.96 %   2,697    9.21 %
+RVT         180    0.62 %  26,535   90.66 %  at least 35 % after recovery
+All      29,268  100.00 %  29,268  100.00 %
 =======  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery and met after it. The RVT target is met
@@ -77,9 +77,9 @@ gate        XOR2x1      0   38     0     0   38    0
 All                     0  514     0     0  514    0
 ==========  =======  ====  ===  ====  ====  ===  ===
 
-The spare cells are 1.77 % of the cells before recovery and 1.77 % after it.
-All of them are LVT in both databases. The RVT share after recovery is 91.28 %
-of all cells and would be 92.93 % of the cells without the spare cells. The
+The spare cells are 1.76 % of the cells before recovery and 1.76 % after it.
+All of them are LVT in both databases. The RVT share after recovery is 90.66 %
+of all cells and would be 92.28 % of the cells without the spare cells. The
 RVT target counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -94,31 +94,32 @@ the tie cells and the cells that synthesis left without a unit in their name.
 ---------------  -----------------  ------------------------------
 Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
 ===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,104    0     0      0   1,104   100.00 %
-gen_lane_sum[1]     0   1,093    0     0     75   1,018    93.14 %
-gen_lane_sum[2]     0   1,094    0     0     29   1,065    97.35 %
-gen_lane_sum[3]     0   1,099    0     0     52   1,047    95.27 %
-gen_lane_sum[4]     0   1,101    0     0    162     939    85.29 %
-gen_lane_sum[5]     0   1,092    0     0    100     992    90.84 %
-gen_lane_sum[6]     0   1,103    0     0     52   1,051    95.29 %
-gen_lane_sum[7]     0   1,091    0     0     39   1,052    96.43 %
-u_cfg_axi           2     220    0     0      1     221    99.55 %
-u_cfg_regs         33   1,344    0    17    184   1,176    85.40 %
-u_frame_total       0   3,051    0     0     57   2,994    98.13 %
-u_inst_bins       125   1,600    0    35     53   1,637    94.90 %
-u_inst_map          1   3,513    0     0    256   3,258    92.71 %
+gen_lane_sum[0]     0   1,103    0     0    207     896    81.23 %
+gen_lane_sum[1]     0   1,094    0     0     66   1,028    93.97 %
+gen_lane_sum[2]     0   1,094    0     0     38   1,056    96.53 %
+gen_lane_sum[3]     0   1,094    0     0     39   1,055    96.44 %
+gen_lane_sum[4]     0   1,094    0     0    155     939    85.83 %
+gen_lane_sum[5]     0   1,091    0     0     10   1,081    99.08 %
+gen_lane_sum[6]     0   1,099    0     0    127     972    88.44 %
+gen_lane_sum[7]     0   1,091    0     0     14   1,077    98.72 %
+u_cfg_axi           1     220    0     0      1     220    99.55 %
+u_cfg_regs          1   1,368    0     0    194   1,175    85.83 %
+u_frame_total       2   3,044    0     0     13   3,033    99.57 %
+u_inst_bins        66   1,623    0     8     95   1,586    93.90 %
+u_inst_map          0   3,511    0     0    280   3,231    92.03 %
 u_reset_pipe        0       3    0     0      0       3   100.00 %
-u_tog_ingress       2     767    0     0     28     741    96.36 %
-u_tree_merge       21   1,065    0     6     42   1,038    95.58 %
-u_weight_store      2   4,236    0     0     65   4,173    98.47 %
-top level          20     474    0     1     36     457    92.51 %
-clock tree         15     418    0    15    418       0     0.00 %
-hold buffers        1     779  162     0      4     938    99.58 %
-repair buffers     31   1,468    2     7    275   1,219    81.21 %
-port buffers        4     351    6     0      0     361   100.00 %
-scan                1      31    0     0      8      24    75.00 %
+u_tog_ingress       0     765    0     0     55     710    92.81 %
+u_tree_merge        3   1,082    0     0     51   1,034    95.30 %
+u_weight_store      0   4,233    0     0     66   4,167    98.44 %
+top level           9     486    0     0     34     461    93.13 %
+clock tree         14     455    0    14    455       0     0.00 %
+hold buffers        1     974  158     0      0   1,133   100.00 %
+repair buffers     12   1,506    0     8    264   1,246    82.08 %
+port buffers        1     339   22     0      0     362   100.00 %
+scan                2      30    0     0      8      24    75.00 %
 spare cells         0     514    0     0    514       0     0.00 %
-All               258  28,611  170    81  2,450  26,508    91.28 %
+other              11      52    0     6     11      46    73.02 %
+All               123  28,965  180    36  2,697  26,535    90.66 %
 ===============  ====  ======  ===  ====  =====  ======  =========
 
 5 Leakage
@@ -133,10 +134,10 @@ SRAMs and are estimates at both corners.
 -------------------  -------------------------  -------------------------
 Part                  Before    After   Change   Before    After   Change
 ===================  =======  =======  =======  =======  =======  =======
-Standard cells         48.32    10.78  -77.7 %   459.40   116.55  -74.6 %
+Standard cells         46.87    10.51  -77.6 %   452.26   116.14  -74.3 %
 Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1337.32  1299.78   -2.8 %  1748.40  1405.55  -19.6 %
-Standard-cell share   3.61 %   0.83 %           26.28 %   8.29 %
+Total                1335.87  1299.51   -2.7 %  1741.26  1405.14  -19.3 %
+Standard-cell share   3.51 %   0.81 %           25.97 %   8.27 %
 ===================  =======  =======  =======  =======  =======  =======
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -147,9 +148,9 @@ uW.
 -------  -------------  -------------
 Flavour  Before  After  Before  After
 =======  ======  =====  ======  =====
-SLVT       4.00   1.69   25.26  10.80
-LVT       44.32   4.97  434.07  48.82
-RVT        0.00   4.12    0.07  56.93
+SLVT       1.97   0.99   12.22   6.05
+LVT       44.89   5.39  439.97  53.11
+RVT        0.00   4.12    0.07  56.98
 =======  ======  =====  ======  =====
 
 6 Method

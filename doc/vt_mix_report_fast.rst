@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 4d93fed+dirty by
+.. Generated file, do not edit. Made at commit 05f075f+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run eco), after it (run leak) and after ECO-1
-(run eco1), at commit 4d93fed+dirty.
+(run eco1), at commit 05f075f+dirty.
 
 1 Databases
 -----------
@@ -40,7 +40,7 @@ After ECO-1      eco1  build/pwr_slice_fast_eco1/pwr_slice.def                  
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(98,868 before recovery) and the 10 macros are left out. The following table
+(98,705 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ======  ========  ============================
@@ -48,10 +48,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT         59    0.19 %      30    0.10 %      30    0.10 %  at most 28 %
-LVT      30,099   99.23 %   7,335   24.18 %   7,335   24.18 %
-RVT         175    0.58 %  22,968   75.72 %  22,968   75.72 %  at least 35 % after recovery
-All      30,333  100.00 %  30,333  100.00 %  30,333  100.00 %
+SLVT        243    0.80 %     133    0.44 %     133    0.44 %  at most 28 %
+LVT      30,127   99.01 %   7,429   24.42 %   7,429   24.42 %
+RVT          58    0.19 %  22,866   75.15 %  22,866   75.15 %  at least 35 % after recovery
+All      30,428  100.00 %  30,428  100.00 %  30,428  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery, met after it and met after ECO-1. The
@@ -96,9 +96,9 @@ The used cells keep their spare_* names and their flavour.
 
 The spare cells are 1.69 % of the cells before recovery, 1.69 % after it and
 1.69 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 75.72 % of all cells and would be
-77.02 % of the cells without the spare cells. After ECO-1 it is 75.72 % and
-would be 76.77 % without the 416 spare cells left unused. The RVT target
+databases. The RVT share after recovery is 75.15 % of all cells and would be
+76.44 % of the cells without the spare cells. After ECO-1 it is 75.15 % and
+would be 76.19 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -115,33 +115,33 @@ cells, and the RVT share is that of the database after ECO-1.
 ----------------  -----------------  -------------------  ------------------------------
 Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
-gen_lane_sum[0]      0   1,174    0     0    502     672     0    502     672    57.24 %
-gen_lane_sum[1]      0   1,191    0     0    439     752     0    439     752    63.14 %
-gen_lane_sum[2]      0   1,184    0     0    472     712     0    472     712    60.14 %
-gen_lane_sum[3]      0   1,186    0     0    371     815     0    371     815    68.72 %
-gen_lane_sum[4]      0   1,185    0     0    454     731     0    454     731    61.69 %
-gen_lane_sum[5]      0   1,175    0     0    426     749     0    426     749    63.74 %
-gen_lane_sum[6]      0   1,175    0     0    390     785     0    390     785    66.81 %
-gen_lane_sum[7]      0   1,176    0     0    537     639     0    537     639    54.34 %
-u_cfg_axi            0     228    0     0      1     227     0      1     227    99.56 %
-u_cfg_regs           0   1,620    0     0    574   1,046     0    574   1,046    64.57 %
-u_frame_total        1   3,230    0     1    346   2,884     1    346   2,884    89.26 %
-u_inst_bins          8   1,769    1     5    269   1,504     5    269   1,504    84.59 %
-u_inst_map           1   3,597    0     0    281   3,317     0    281   3,317    92.19 %
-u_reset_pipe         1       2    0     0      1       2     0      1       2    66.67 %
-u_tog_ingress        0     741    0     0    173     568     0    173     568    76.65 %
-u_tree_merge         3   1,104    0     2    459     646     2    459     646    58.36 %
-u_weight_store       0   4,237    0     0     64   4,173     0     64   4,173    98.49 %
-top level            9     456    0     1     56     408     1     56     408    87.74 %
-clock tree          12     394    0    12    394       0    12    394       0     0.00 %
-hold buffers         0     699  170     0    113     756     0    113     756    87.00 %
-repair buffers      21   1,545    1     6    415   1,146     6    415   1,146    73.13 %
-port buffers         2     355    3     2      3     355     2      3     355    98.61 %
+gen_lane_sum[0]      5   1,175    0     3    355     822     3    355     822    69.66 %
+gen_lane_sum[1]      2   1,190    0     0    427     765     0    427     765    64.18 %
+gen_lane_sum[2]      0   1,184    0     0    406     778     0    406     778    65.71 %
+gen_lane_sum[3]      1   1,186    0     1    372     814     1    372     814    68.58 %
+gen_lane_sum[4]      2   1,183    0     1    363     821     1    363     821    69.28 %
+gen_lane_sum[5]      0   1,175    0     0    363     812     0    363     812    69.11 %
+gen_lane_sum[6]      0   1,175    0     0    323     852     0    323     852    72.51 %
+gen_lane_sum[7]      2   1,176    0     1    444     733     1    444     733    62.22 %
+u_cfg_axi            6     222    0     0      1     227     0      1     227    99.56 %
+u_cfg_regs           4   1,629    0     4    772     857     4    772     857    52.48 %
+u_frame_total        4   3,228    0     4    353   2,875     4    353   2,875    88.95 %
+u_inst_bins         61   1,740    0    53    387   1,361    53    387   1,361    75.57 %
+u_inst_map           1   3,597    0     0    294   3,304     0    294   3,304    91.83 %
+u_reset_pipe         1       2    0     0      0       3     0      0       3   100.00 %
+u_tog_ingress        8     744    0     2    278     472     2    278     472    62.77 %
+u_tree_merge         9   1,131    0     5    550     585     5    550     585    51.32 %
+u_weight_store       0   4,238    0     0     69   4,169     0     69   4,169    98.37 %
+top level           14     452    0     5     53     408     5     53     408    87.55 %
+clock tree          12     353    0    12    353       0    12    353       0     0.00 %
+hold buffers         0   1,001   57     0    303     755     0    303     755    71.36 %
+repair buffers     106   1,413    1    39    419   1,062    39    419   1,062    69.87 %
+port buffers         3     357    0     2      4     354     2      4     354    98.33 %
 scan                 0      32    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
-other                1     130    0     1     73      57     1     73      57    43.51 %
-All                 59  30,099  175    30  7,335  22,968    30  7,335  22,968    75.72 %
+other                2      30    0     1     18      13     1     18      13    40.62 %
+All                243  30,127   58   133  7,429  22,866   133  7,429  22,866    75.15 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,10 +158,10 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         45.25    16.43    16.42   -63.7 %    -0.1 %   437.86   170.57   170.52   -61.0 %    -0.0 %
+Standard cells         46.45    17.07    17.05   -63.3 %    -0.1 %   444.82   174.04   173.99   -60.9 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1334.25  1305.43  1305.42    -2.2 %    -0.0 %  1726.86  1459.57  1459.52   -15.5 %    -0.0 %
-Standard-cell share   3.39 %   1.26 %   1.26 %                      25.36 %  11.69 %  11.68 %
+Total                1335.45  1306.07  1306.05    -2.2 %    -0.0 %  1733.82  1463.04  1462.99   -15.6 %    -0.0 %
+Standard-cell share   3.48 %   1.31 %   1.31 %                      25.66 %  11.90 %  11.89 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -172,12 +172,12 @@ uW.
 -------  --------------------  ----------------------
 Flavour  Before  After  ECO-1  Before   After   ECO-1
 =======  ======  =====  =====  ======  ======  ======
-SLVT       1.02   0.84   0.84    6.20    5.12    5.12
-LVT       44.23  12.25  12.23  431.60  119.61  119.56
-RVT        0.01   3.34   3.34    0.08   45.84   45.84
+SLVT       2.39   1.64   1.64   14.71   10.17   10.17
+LVT       44.06  12.08  12.06  430.10  117.98  117.93
+RVT        0.00   3.34   3.34    0.02   45.89   45.89
 =======  ======  =====  =====  ======  ======  ======
 
-ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 16.43 to 16.42
+ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 17.07 to 17.05
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.
