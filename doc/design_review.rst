@@ -697,3 +697,56 @@ The findings are listed in the following table.
 |       |                                                |          | that its congestion and wire length      |                              |        |
 |       |                                                |          | compare directly.                        |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+
+Review of the compact clean-up plan (release 1.4.1)
+===================================================
+
+The plan to clear the compact's south strip and channel grid, and to measure
+the recovery session's timer against sign-off's (specification, sections 8,
+11.1 and 14.6), was reviewed before its runs by working the strips, the
+grid's pairs, the product's trial record and the timing records of release
+1.4 through concrete figures. DR-59 to DR-62 are those findings.
+
+The findings are listed in the following table.
+
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| ID    | Failing case                                   | Severity | Fix, or reason for none                  | Covered by                   | Status |
++=======+================================================+==========+==========================================+==============================+========+
+| DR-59 | The plan's first rule asked for a core strap   | high     | The rule names the fault itself: every   | Floorplan check (M5 pairs)   | passed |
+|       | within half a pitch of every row end. In the   |          | M5 pair of which one strap stands over a | on all three grades, failing |        |
+|       | product, channel 2's rows end 2.878 um from    |          | row segment keeps both straps. The grid  | on the release 1.4 DEFs and  |        |
+|       | the nearest VDD strap and the rows at the core |          | places its M5 pairs by query at the      | on dropped_channel_vdd_strap |        |
+|       | edges 3.8 to 4.4 um, so the check would fail   |          | offset nearest 0.3 um, in whole tracks,  | .sed; sign-off ir and drop   |        |
+|       | on all six product levels, and the compact     |          | at which every pair stands 0.248 um or   | share of both compact levels |        |
+|       | needed seven new straps.                       |          | more from each halo edge facing rows and | in release 1.4.1             |        |
+|       |                                                |          | wholly inside the core. The product      |                              |        |
+|       |                                                |          | failed the rule too, at its east core    |                              |        |
+|       |                                                |          | edge, so its grid moved (0.156 um) and   |                              |        |
+|       |                                                |          | its figures are compared before and      |                              |        |
+|       |                                                |          | after.                                   |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-60 | The plan put inst_map back in the west strip,  | high     | Cause found first (run r41): every map   | Runs r41 to r51              | passed |
+|       | sized at a third of it. The product's trial of |          | bit loads both the lookup of inst_map    | (runs/r41-south-strip.rst),  |        |
+|       | a region holding inst_map and cfg_regs there   |          | and the read mux of cfg_regs, and an     | the floorplan check's guide  |        |
+|       | had raised the wire from 198k to 335k um, and  |          | exclusive region pushes the west port    | item and its bad input, the  |        |
+|       | inst_map with its gates and select logic takes |          | buffers out. A region for inst_map alone | routed global route of       |        |
+|       | about half of the strip's rows at the          |          | (r42) raised the wire to 338k um. The    | release 1.4.1                |        |
+|       | placement density.                             |          | guide is a partial blockage at 30 % over |                              |        |
+|       |                                                |          | the south strip from the second column   |                              |        |
+|       |                                                |          | to the east strip, in global placement   |                              |        |
+|       |                                                |          | only.                                    |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-61 | The fallback, density 0.5 for the whole core   | medium   | The guide met the wire target, so the    | Clean make signoff of        | passed |
+|       | (r39), ends with no edge over but routes       |          | fallback was not taken. Both compact     | release 1.4.1 with --record  |        |
+|       | 247,020 um against the target of 234,950 um,   |          | levels are recorded again in either      |                              |        |
+|       | and fails the record item of release 1.4.      |          | case.                                    |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
+| DR-62 | The timer gap was given as one figure (14.5    | low      | The 100 worst setup endpoints of each    | Run r40 (make timer-         | passed |
+|       | ps), a difference of two worst slacks, while   |          | timer were timed in both on both         | correlation)                 |        |
+|       | the session is optimistic on some paths and    |          | recovered databases of release 1.4, and  |                              |        |
+|       | pessimistic on others.                         |          | each difference split into extraction,   |                              |        |
+|       |                                                |          | libraries and timer. The largest         |                              |        |
+|       |                                                |          | optimism, +25.9 ps, is the session's     |                              |        |
+|       |                                                |          | extraction on one toggle register's      |                              |        |
+|       |                                                |          | output.                                  |                              |        |
++-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+

@@ -847,13 +847,14 @@ no cell. The map of the used spare flops is
 the list of used spares and nets routed again stands beside it.
 
 The drops of the handed-over databases against the block's share are given
-in the following table (sign-off check ir of the release run).
+in the following table (sign-off check ir of the release build of 1.4.1,
+whose grid places every M5 pair inside the core).
 
 ========  =============  ==========  ==========
 Grade     Block's share  Block, VDD  Block, VSS
 ========  =============  ==========  ==========
 1.0 GHz   1.15 %         0.752 %     0.738 %
-1.25 GHz  0.94 %         0.937 %     0.920 %
+1.25 GHz  0.94 %         0.937 %     0.919 %
 ========  =============  ==========  ==========
 
 The spare flops draw no clock in functional mode before the change, and the
@@ -918,16 +919,23 @@ variant only.
 
 The compact tile draws the current of the 1.0 GHz grade from 14.3% less
 area, so the chip's grid is taken to drop 0.99% over it, and the block's
-share is 1.01% per rail. The drops of both compact databases are given in
-the following table (sign-off check ir, run r38 and the release run of
-1.4, runs/release-1.4.rst).
+share is 1.01% per rail. The drops of both compact databases before and
+after the grid of release 1.4.1 are given in the following table (sign-off
+check ir of the release builds, runs/release-1.4.rst and
+runs/release-1.4.1.rst).
 
-========================  =============  ==========  ==========
-Database                  Block's share  Block, VDD  Block, VSS
-========================  =============  ==========  ==========
-pwr_slice_compact         1.01 %         0.903 %     0.663 %
-pwr_slice_compact_leak    1.01 %         0.902 %     0.663 %
-========================  =============  ==========  ==========
+========================  =============  =================  =================
+Database                  Block's share  VDD, 1.4 / 1.4.1   VSS, 1.4 / 1.4.1
+========================  =============  =================  =================
+pwr_slice_compact         1.01 %         0.903 / 0.796 %    0.663 / 0.664 %
+pwr_slice_compact_leak    1.01 %         0.902 / 0.796 %    0.663 / 0.664 %
+========================  =============  =================  =================
+
+In release 1.4 the worst VDD node was a macro clock buffer at the east end
+of the first channel (83.052, 113.13 µm), where the core grid's last M5 pair
+had lost its VDD strap. In release 1.4.1 that pair keeps both straps, and
+the worst VDD node is bin bank 0 (237.946, 19.104 µm), as for VSS in the
+product. The worst VSS node stays weight macro 4.
 
 The chip's grid over the compact tile must drop at most 0.99% at the
 1.0 GHz current, so that the two together stay within 2%.

@@ -2,10 +2,93 @@
 pwr_slice Releases
 =====================
 
-1 Release 1.4
-=============
+1 Release 1.4.1
+===============
 
 1.1 Release
+-----------
+
+Release 1.4.1 cleans up the compact derivative and keeps its tile, its RTL
+and the product's RTL. The compact's global placement runs with a partial
+blockage over the east part of its south strip, so that inst_map and
+cfg_regs stay together in the south-west corner and the west strip, and the
+global route of the routed layout ends with no edge over capacity. The core
+grid of every grade places its M5 pairs clear of the macro halos and inside
+the core, so that no pair loses a strap, which moves the product's grid by
+0.144 µm (pwr_slice Specification, sections 8 and 14.6). The recovery
+session's timer was measured against sign-off's (run r40). The handed-over
+databases stay pwr_slice_eco1, pwr_slice_fast_eco1 and
+pwr_slice_compact_leak.
+
+The release is commit 05f075f. From a clean checkout of that commit, beside
+the locked limits, ``make signoff THREADS=12 HALF_THREADS=4 SIGNOFF_JOBS=4
+LEVEL_THREADS=3 SIGNOFF_FLAGS=--record`` rebuilt all eight levels to GDS,
+gave SIGNOFF PASS on each and recorded it, built the hand-off views, and ran
+the own checks on all eight databases. It ended with status 2, because the
+clock report failed on both compact databases: their macro clock pins lead
+the register tree by 69.2 to 74.2 ps at SS, over the window of 30 to 70 ps.
+Every other own check passed. The release run of pwr_slice_compact_leak
+(``signoff run ... --release``) passed on its databases. The product's
+databases differ from those of release 1.4, and their figures before and
+after are compared in runs/release-1.4.1.rst.
+
+1.2 Changes
+-----------
+
+The changes from release 1.4 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+M5 pairs placed by query clear of the       flow/pdn.tcl, specification section 8
+macro halos and inside the core
+Partial blockage over the compact's south   flow/south_strip.tcl, flow/config.mk, flow/scan_stitch.tcl,
+strip during global placement               specification section 14.6
+Floorplan check: M5 pairs on every grade,   scripts/check_floorplan.py, tests/cases/crowded_south_strip.sed,
+south strip guide on the compact            tests/cases/dropped_channel_vdd_strap.sed
+Recovery returns side loads of failing      flow/leakage_recovery.tcl
+paths and restores the read margin
+Read path in the placement report, wire     flow/placement_report.tcl, scripts/net_classes.tcl
+by unit (``make place-nets``)
+Timer correlation (``make                   scripts/timer_correlation.tcl, scripts/timer_correlation.py,
+timer-correlation``)                        runs/r40-timer-correlation.rst
+ECO-1 frozen exceptions of the new spares   signoff/pwr_slice_eco1.toml, signoff/pwr_slice_fast_eco1.toml
+==========================================  ==========================================================
+
+The compact of release 1.4 against that of release 1.4.1 is given in the
+following table (runs r38 and r52).
+
+=====================================  ===================  ===================
+Figure                                 Release 1.4          Release 1.4.1
+=====================================  ===================  ===================
+Global route, edges over capacity      3                    0
+Routed wire length                     234,950 µm           234,814 µm
+Setup at SS, routed / recovered        +150.8 / +34.0 ps    +133.1 / +26.1 ps
+Hold at FF, routed / recovered         +8.3 / +9.2 ps       +10.0 / +10.2 ps
+RVT after recovery                     91.28 %              90.66 %
+TT leakage after recovery              10.78 µW             10.51 µW
+VDD / VSS drop, handed over            0.902 / 0.663 %      0.796 / 0.664 %
+Macro clock lead at SS                 50.6 to 59.4 ps      69.2 to 74.2 ps
+=====================================  ===================  ===================
+
+1.3 Open items
+--------------
+
+- The compact's clock report fails: macro clock lead 69.2 to 74.2 ps at SS
+  against the window of 30 to 70 ps, after the register tree grew by 36.7
+  ps (runs/release-1.4.1.rst, section 2; signoff/pending).
+- The recovery session reads the router's own extraction, a setting that
+  differs from sign-off's, and is optimistic by up to 25.9 ps on the paths
+  of one toggle register (run r40).
+- The compact's placed instance loop keeps +106.9 ps against r36's +114.4
+  ps; it lies outside the guide.
+- The open items of release 1.4 that concern neither the south strip nor
+  the grid stand.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Release 1.4 adds the compact derivative of the slice, revision 2 in a tile
@@ -33,7 +116,7 @@ and the compact derivative as three groups side by side (commit 6b87796):
 run one step after another, it took 22 min 18 s on an idle machine, over
 the 20 minutes allowed, and in groups 10 min 43 s.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.3.1 are given in the following table.
@@ -73,7 +156,7 @@ VDD / VSS drop, handed over      0.752 / 0.738 %      0.902 / 0.663 %
 Drop share                       1.15 %               1.01 %
 ===============================  ===================  ===================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - The compact's drop on VDD is 0.902% against its share of 1.01%, and on
@@ -88,10 +171,10 @@ Drop share                       1.15 %               1.01 %
   cfg_regs lie in the 13.3 µm south strip across the core.
 - The open items of release 1.3.1 stand.
 
-2 Release 1.3.1
+3 Release 1.3.1
 ===============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3.1 hands over the same function as release 1.3, revision 2 of the
@@ -112,7 +195,7 @@ own checks on all six databases. It ended with status 0 after 91 minutes.
 The release runs of the two ECO levels (``signoff run ... --release``),
 run after the clean build on its databases, passed to their end. The figures are given in runs/release-1.3.1.rst.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.3 are given in the following table.
@@ -152,7 +235,7 @@ level
 Placed cells, spares      28,778, 514          29,010, 514          30,335, 514          30,333, 514
 ========================  ===================  ===================  ===================  ===================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - The 1.0 GHz recovered and ECO levels keep +11.4 ps of setup at SS, against
@@ -169,10 +252,10 @@ Placed cells, spares      28,778, 514          29,010, 514          30,335, 514 
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 puts spare cell islands into the base of both speed grades and
@@ -196,7 +279,7 @@ release runs (``--release``) of the two ECO levels, started on byte-identical
 databases, were stopped after 24 checks. The main figures of the six levels
 are given in runs/release-1.3.rst, section 1.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.2 are given in the following table.
@@ -225,7 +308,7 @@ Hand-off views and picture from the ECO     Makefile (views, picture)
 databases
 ==========================================  ==========================================================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The open items of release 1.3 are given in the following list.
@@ -250,10 +333,10 @@ The open items of release 1.3 are given in the following list.
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 hands over two speed grades of pwr_slice from one RTL, in the
@@ -291,7 +374,7 @@ clock inverter that its tracer did not know, and ``make signoff`` ended with
 status 2. The tracer was mended after the release (commit 833e473), and the
 flush then passed on both databases of the grade.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes from release 1.1 are given in the following table.
@@ -321,7 +404,7 @@ Directed port cases and their bad inputs    tests/cases, make check-port-edges (
 The interface is unchanged in both grades. The hand-off SDC of the
 functional mode sets its grade's clk_core period ahead of the constraints.
 
-4.3 Views
+5.3 Views
 ---------
 
 ``make views`` and ``make views-fast`` write the files of section 6.2 for
@@ -330,7 +413,7 @@ build/pwr_slice_fast/views/leak. ``make check-models`` and ``make
 check-abstract`` pass on both grades (pwr_slice Integration Notes, sections 8
 and 9).
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The following items are open at release 1.2.
@@ -348,10 +431,10 @@ The following items are open at release 1.2.
   ASAP7 has no LVS deck, so the LVS check traces metal and vias to the
   cells' pins and extracts no device.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 hands the pwr_slice block over as the recovered database
@@ -377,7 +460,7 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
                                                    and faults not applicable
 ===================  ==============  ============  ===========================================
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes from release 1.0 are given in the following table.
@@ -403,7 +486,7 @@ specification, section 7.3). The level above must keep the write data
 exception when it times the block flat (pwr_slice Integration Notes, section
 3).
 
-5.3 Views
+6.3 Views
 ---------
 
 ``make views`` writes the same files as for release 1.0 (section 6.2) from the
@@ -411,7 +494,7 @@ recovered database of run r11. ``make check-models`` passes at SS and FF, with
 no arc more than 0.63 ps from the flat block, and ``make check-abstract``
 passes.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following items are open at release 1.1.
@@ -428,10 +511,10 @@ The following items are open at release 1.1.
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
@@ -442,7 +525,7 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-6.2 Views
+7.2 Views
 ---------
 
 ``make views`` writes the views of the recovered database to
@@ -464,7 +547,7 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-6.3 Sign-off
+7.3 Sign-off
 ------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
@@ -487,7 +570,7 @@ with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The following items are open at release 1.0.

@@ -546,7 +546,11 @@ and the tree in the middle, the results on the east and control on the south.
   the south-west part of the south strip. A region that held them in the west
   strip raised the wire length from 198k µm to 335k µm and the routing
   estimate of the worst 1% of the block from 0.70 to 2.67 of capacity, so the
-  region was not kept.
+  region was not kept. Each of the 1,792 map bits loads both the lookup of
+  inst_map and the read mux of cfg_regs, and an exclusive region over the
+  strip keeps out the buffers of the west pins and tog_ingress. Placed again
+  in run r41, such a region doubled the map bit nets and the two units' own
+  nets and lengthened the west port nets from 3.9k to 14.0k µm.
 * The east strip holds frame_total and inst_bins. The two bin macros stand one
   above the other in the south-east corner, with their pins facing west
   towards the bins logic.
@@ -579,6 +583,20 @@ M1 rails and M2 followpins carry the supply along the cell rows. Straps on M5
 and M6 carry it across the block, with M5 straps over each macro to reach its
 supply pins on M4. M8 and M9 form the top mesh, joined to M6 by via stacks
 outside the M7 bands. The block's supply pins are its M9 straps.
+
+The core's M5 straps stand in VSS and VDD pairs at a pitch of 5.4 µm. The
+grid generator drops a strap that comes within the M5 spacing of a macro halo
+or runs past the core edge, and keeps the other strap of its pair, so that
+the rows beside it lie 5.4 µm from one supply. Every pair of which one strap
+stands over a row segment must keep both straps, and the floorplan check
+holds every grade to that. The grid script therefore takes the M5 offset by
+query: the offset nearest 0.3 µm, in whole M5 tracks of 0.048 µm, at which
+every pair stands at least 0.248 µm clear of each halo edge that faces rows,
+or wholly inside the halo, and wholly inside the core. Both product grades
+get 0.156 µm. At 0.3 µm their last pair lost its VDD strap past the east
+core edge, so that the rows east of column 4 ended 5.34 µm from VDD (release
+1.4). The compact gets 0.108 µm. At 0.3 µm its pair at the east end of the
+first channel lost its VDD strap 0.056 µm short of the halo.
 
 Static IR drop is limited to 2% of the supply on each rail. The analysis uses
 the activity of the workload run. Each weight macro carries 5 mW and each bin
@@ -1733,9 +1751,11 @@ placement of the derivative is judged before the clock tree by
 cells of each unit in the south strip, the side strips and the array, times
 the placement at SS with estimated wires, gives the slack of the instance
 loop and the half-perimeter wire length, and routes the placement globally
-as a scratch estimate. inst_map and cfg_regs fill the south strip across the
-core and reach into the foot of the first channel, and inst_bins stays in
-the rows west of the bin macros (runs/r35-compact.rst).
+as a scratch estimate. Without a guide, inst_map and cfg_regs fill the south
+strip across the core and reach into the foot of the first channel, and
+inst_bins stays in the rows west of the bin macros (runs/r35-compact.rst).
+Since release 1.4.1 a partial blockage keeps the two units out of the south
+strip east of the first channel (section 14.6).
 
 14.4 M7 share
 -------------
@@ -1762,3 +1782,42 @@ Tile, 1.0 GHz current      Block   Chip's grid  Sum
 Product                    1.15%   0.85%        2.00%
 Compact                    1.01%   0.99%        2.00%
 =========================  ======  ===========  =====
+
+14.6 South strip
+----------------
+
+The south strip is 13.3 µm high. Without a guide, global placement spreads
+inst_map and cfg_regs along its whole width, and in release 1.4 the global
+route of the routed layout ended with three gcell edges one track over their
+adjusted capacity below the middle columns (runs/r35-compact.rst). The two
+units must stay together, because every map bit loads both the lookup of
+inst_map and the read mux of cfg_regs (section 7.2). A region for inst_map
+alone in the west strip raised the placement's wire length from 211.8k to
+337.7k µm (run r42). A partial placement blockage at 30% over the south
+strip, from the halo of the second weight column to the east strip, keeps
+both units in the south-west corner, the west strip and the foot of the
+first channel (flow/south_strip.tcl, runs/r41-south-strip.rst). The
+blockage steers the global placement only. It is removed before the spare
+islands are fixed and the cells are legalized, because detailed placement
+treats it as a full blockage. The floorplan check holds the cells in the
+blocked strip, spare islands and taps included, to the blockage's 30% of
+the placement density of 0.6, that is 18% of its area (9.1% in release
+1.4.1). The following table compares the compact of release 1.4 with that of
+release 1.4.1.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.4 (r38)       Release 1.4.1 (r52)
+=====================================  ======================  ======================
+Global route, edges over capacity      3                       0
+Routed wire                            234,950 µm              234,814 µm
+Placed read path, instance loop        +54.8, +114.4 ps        +121.4, +106.9 ps
+Recovered setup at SS, hold at FF      +34.0, +9.2 ps          +26.1, +10.2 ps
+VDD, VSS drop (share 1.01%)            0.902%, 0.663%          0.796%, 0.664%
+Macro clock lead at SS                 50.6 to 59.4 ps         69.2 to 74.2 ps
+=====================================  ======================  ======================
+
+The guide moved the 1,792 map flops away from the clock root at the south
+edge, and the register tree's mean insertion delay rose by 36.7 ps, so the
+macro clock pins now lead by more than the clock report's window of 30 to
+70 ps around the planned 50 ps (section 9.2).
+Sign-off's slack passes, and the miss stands open (runs/release-1.4.1.rst).

@@ -39,34 +39,32 @@ in [doc/release.rst](doc/release.rst).
 ## Targets and results
 
 The requirements' targets are compared with the measured results of the
-handed-over databases of release 1.4 in the following table. The product's
-layout figures are those of run r34 (runs/r31-spare-tails.rst), rebuilt byte
-for byte by the clean `make signoff` of release 1.3.1 and again by that of
-release 1.4; the compact derivative's are those of run r38
-(runs/r35-compact.rst), which the clean `make signoff` of the release
-commit 4d93fed gave again, with the same Vt mix report and layout picture.
-Every level was recorded there with `--record` (runs/signoff.csv,
-runs/release-1.4.rst), and the bench figures come from the bench runs of the
-same sign-off.
+handed-over databases of release 1.4.1 in the following table. Every figure
+comes from the clean `make signoff` of the release commit 05f075f, which
+recorded every level with `--record` (runs/signoff.csv,
+runs/release-1.4.1.rst). Its compact layout is that of run r52
+(runs/r41-south-strip.rst), rebuilt byte for byte, and the product's
+layouts are those of release 1.4 with the power grid of release 1.4.1. The
+bench figures come from the bench runs of the same sign-off.
 
-| Item | Target | 1.0 GHz grade (pwr_slice_eco1, r34) | 1.25 GHz grade (pwr_slice_fast_eco1, r34) | Compact derivative (pwr_slice_compact_leak, r38) | Source |
+| Item | Target | 1.0 GHz grade (pwr_slice_eco1) | 1.25 GHz grade (pwr_slice_fast_eco1) | Compact derivative (pwr_slice_compact_leak, r52) | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on pwr_slice, pwr_slice_leak and pwr_slice_eco1 | SIGNOFF PASS on pwr_slice_fast, pwr_slice_fast_leak and pwr_slice_fast_eco1 | SIGNOFF PASS on pwr_slice_compact and pwr_slice_compact_leak | sign-off, release run of 1.4 |
-| Setup and hold | met at SS and FF, 5% OCV, func and shift | setup +11.4 ps (func, SS), hold +10.8 ps (FF) | setup +7.8 ps (func, SS), hold +1.3 ps (FF) | setup +34.0 ps (func, SS), hold +9.2 ps (FF) | sign-off slack |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on pwr_slice, pwr_slice_leak and pwr_slice_eco1 | SIGNOFF PASS on pwr_slice_fast, pwr_slice_fast_leak and pwr_slice_fast_eco1 | SIGNOFF PASS on pwr_slice_compact and pwr_slice_compact_leak | sign-off, release build of 1.4.1 and release run |
+| Setup and hold | met at SS and FF, 5% OCV, func and shift | setup +18.1 ps (func, SS), hold +9.5 ps (FF) | setup +6.3 ps (func, SS), hold +5.5 ps (FF) | setup +26.1 ps (func, SS), hold +10.2 ps (FF) | sign-off slack |
 | Clock | 1.0 GHz or 1.25 GHz clk_core, clk_cfg at half | met | met | met at 1.0 GHz | sign-off slack |
-| SLVT | at most 28% of cells | 0.29% | 0.10% | 0.28% | scripts/vt_mix.py |
-| RVT after recovery | at least 35% of cells, timing met | 91.52% (also after ECO-1) | 75.72% (also after ECO-1) | 91.28% | scripts/vt_mix.py |
-| Leakage at TT | reported before and after | standard cells 48.69 to 10.47 uW, 10.45 uW after ECO-1 | standard cells 45.25 to 16.43 uW, 16.42 uW after ECO-1 | standard cells 48.32 to 10.78 uW | doc/vt_mix_report.rst, doc/vt_mix_report_fast.rst, doc/vt_mix_report_compact.rst |
+| SLVT | at most 28% of cells | 0.21% | 0.44% | 0.12% | scripts/vt_mix.py |
+| RVT after recovery | at least 35% of cells, timing met | 90.19% (also after ECO-1) | 75.15% (also after ECO-1) | 90.66% | scripts/vt_mix.py |
+| Leakage at TT | reported before and after | standard cells 47.54 to 10.70 uW, 10.68 uW after ECO-1 | standard cells 46.45 to 17.07 uW, 17.05 uW after ECO-1 | standard cells 46.87 to 10.51 uW | doc/vt_mix_report.rst, doc/vt_mix_report_fast.rst, doc/vt_mix_report_compact.rst |
 | Frame-total latency | at most 10 cycles | 6 cycles | 6 cycles | 6 cycles | bench workload run |
 | Throughput | 128 nets per cycle | 128 | 128 | 128 | bench workload run |
-| Static IR drop | 2% per rail with the chip's grid; block share 1.15% at 1.0 GHz current, 0.94% at 1.25 GHz, 1.01% in the compact tile | 0.752% VDD, 0.738% VSS | 0.937% VDD, 0.920% VSS | 0.902% VDD, 0.663% VSS | sign-off ir, make check-drop-share |
-| Placed cells | about 48,000 (estimate) | 29,010: 1,007 hold buffers, 514 spare cells | 30,333: 869 hold buffers, 514 spare cells | 29,039: 942 hold buffers, 514 spare cells | cell_count.rpt |
-| Spare cells | about 1% of placed cells, ECO-1 twice over beside tog_ingress and cfg_regs | 514 (1.77%), 26 islands beside them; ECO-1 uses 98 | 514 (1.69%), the same; ECO-1 uses 98 | 514 (1.77%), the same islands, groups and chain tails | scripts/check_floorplan.py, make eco1-report |
-| Metal-only change | only metal changes and spare cells, hold by spares or routing | no cell added, moved or resized; 146 nets routed again; new paths +101.9 ps setup at SS, +24.0 ps hold at FF | the same; 144 nets routed again; new paths +24.9 ps setup at SS, +24.0 ps hold at FF | none: revision 2 is in the netlist | sign-off frozen, make eco1-report |
+| Static IR drop | 2% per rail with the chip's grid; block share 1.15% at 1.0 GHz current, 0.94% at 1.25 GHz, 1.01% in the compact tile | 0.752% VDD, 0.738% VSS | 0.937% VDD, 0.919% VSS | 0.796% VDD, 0.664% VSS | sign-off ir, make check-drop-share |
+| Placed cells | about 48,000 (estimate) | 28,736: 780 hold buffers, 514 spare cells | 30,428: 1,058 hold buffers, 514 spare cells | 29,268: 1,133 hold buffers, 514 spare cells | cell_count.rpt |
+| Spare cells | about 1% of placed cells, ECO-1 twice over beside tog_ingress and cfg_regs | 514 (1.79%), 26 islands beside them; ECO-1 uses 98 | 514 (1.69%), the same; ECO-1 uses 98 | 514 (1.76%), the same islands, groups and chain tails | scripts/check_floorplan.py, make eco1-report |
+| Metal-only change | only metal changes and spare cells, hold by spares or routing | no cell added, moved or resized; 145 nets routed again; new paths +69.7 ps setup at SS, +24.4 ps hold at FF | the same; 144 nets routed again; new paths +23.4 ps setup at SS, +23.5 ps hold at FF | none: revision 2 is in the netlist | sign-off frozen, make eco1-report |
 | Revision 2 | ID 0x5057_0280, STATUS[7], CONTROL[1] | netlist equal to the patched RTL (sign-off equiv, and the equivalence job with the spare map) | the same | placed, routed and recovered netlists equal to the patched RTL (equivalence job), sign-off equiv against its own synthesis | sign-off equiv, make equivalence-eco1, make equivalence-routed-compact, bench test=longframe |
 | Outline and pins | fixed at RTL freeze, the same for both grades; the compact tile given by the chip | 263.952 x 203.040 um (53,593 um2) | the same, every pin in the same place | 244.296 x 187.920 um (45,908 um2), pins on the product's edges in its order | sign-off goals, sign-off frozen |
-| Routing | M1 to M7, a third of M7 kept free | signals on M2 to M7, no metal in the 1,376-track bands | the same | signals on M2 to M7, bands of 1,276 of 3,817 tracks; global route ends with 3 gcell edges 1 track over the adjusted capacity, detailed routing clean | scripts/check_floorplan.py, global route log |
-| Power at the workload | none | 83.9 mW (macros at 5 and 2 mW each on top of their views) | 104.5 mW (6.25 and 2.5 mW, workload at 0.8 ns) | 83.8 mW (as the product) | sign-off power |
+| Routing | M1 to M7, a third of M7 kept free | signals on M2 to M7, no metal in the 1,376-track bands | the same | signals on M2 to M7, bands of 1,276 of 3,817 tracks; global route ends with no gcell edge over its adjusted capacity, routed wire 234,814 um | scripts/check_floorplan.py, global route log |
+| Power at the workload | none | 83.9 mW (macros at 5 and 2 mW each on top of their views) | 104.6 mW (6.25 and 2.5 mW, workload at 0.8 ns) | 83.8 mW (as the product) | sign-off power |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage on the patched RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% | 100% and 95% | 100% and 95% | sign-off mutants on the patched RTL |
 
@@ -75,85 +73,96 @@ drop, the power and the macro leakage are estimates.
 
 ## Status
 
-Release 1.4 is commit 4d93fed. It adds the compact derivative and keeps the
-six levels of release 1.3.1 as they were. From a clean clone of that commit
-beside the locked limits, `make signoff THREADS=12 HALF_THREADS=4
+Release 1.4.1 is commit 05f075f. It places the compact's global placement
+away from the east part of its south strip, places the core grid's M5 pairs
+of every grade clear of the macro halos and the core edges, and measures the
+recovery session's timer against sign-off's. From a clean clone of that
+commit beside the locked limits, `make signoff THREADS=12 HALF_THREADS=4
 SIGNOFF_JOBS=4 LEVEL_THREADS=3 SIGNOFF_FLAGS=--record` rebuilt all eight
 levels to GDS, gave SIGNOFF PASS on every level and recorded it, built the
 hand-off views of both ECO databases and of pwr_slice_compact_leak, and ran
-the own checks on all eight databases; it ended with status 0
-(runs/release-1.4.rst). `signoff run signoff/pwr_slice_compact_leak.toml
---release` then ran to its end on the release database and passed. The six
-product databases are byte for byte those of release 1.3.1 (DEFs, and GDS up
-to the dates of the write, by `make compare-levels`). The commits after
-4d93fed hold records and documents, and one change to CI (6b87796): the
-serial `make ci` took 22 min 18 s on an idle machine, over the 20 minutes
-allowed, and its three groups now run side by side. CI (`.ci/run`) passed
-on a clean clone of 6b87796 with no home folder: 24 passed, 0 failed, in
-10 min 43 s.
+the own checks on all eight databases in 2 h 15 min. It ended with status
+2, because one own check failed: the clock report of both compact
+databases (below, and signoff/pending). Every other own check passed.
+`signoff run signoff/pwr_slice_compact_leak.toml --release` then ran on the
+release databases (runs/release-1.4.1.rst). The product's grid moved, so its
+six databases are not those of release 1.4; its figures before and after
+are compared in runs/release-1.4.1.rst. The commits after 05f075f hold
+records and documents. CI (`.ci/run`) results are in runs/release-1.4.1.rst.
 
-Changes from release 1.3.1 to release 1.4 (runs r35 to r38,
-runs/r35-compact.rst):
+Changes from release 1.4 to release 1.4.1 (runs r40 to r52,
+runs/r40-timer-correlation.rst, runs/r41-south-strip.rst):
 
-- `GRADE=compact` builds the compact derivative: revision 2 synthesized from
-  the patched sources, in the given tile of 244.296 x 187.920 um, with the
-  product's topology, pins, bands, spares, scan and grid (specification,
-  section 14). The macro array stands 57 sites west of centre. The plan's 54
-  sites left rows of 13.986 um beside the bin macros, which the row cutter
-  dropped, and the bins logic then went into the south strip (run r35); the
-  floorplan step now stops when those rows are missing.
-- Leakage recovery returns the driver of a net that breaks a slew limit
-  after a later step, with the cells that drive it (run r37). The product's
-  recovered databases are unchanged by it.
-- The floorplan and utilization checks take the grade, with the compact's
-  targets, and the floorplan check fails on a compact placement without rows
-  beside the bin macros. `make place-report` judges a global placement
-  before the clock tree. The drop share check knows the compact's 1.01%.
-- `make signoff` builds three grades and signs off eight levels, at most four
-  at a time, and CI adds the compact's placement, equivalence, early
-  sign-off of both levels, floorplan check and bench.
+- The compact's global placement runs with a partial blockage at 30% over
+  its south strip from the halo of the second weight column to the east
+  strip (flow/south_strip.tcl), removed before the spare islands are fixed.
+  inst_map and cfg_regs stay together in the south-west corner, the west
+  strip and the foot of the first channel, since every map bit loads both
+  the lookup and the register file's read mux (run r41). The global route
+  of the routed layout ends with no edge over capacity, at 234,814 um of
+  wire (release 1.4: three edges, 234,950 um).
+- The core grid takes its M5 offset by query, so that every M5 pair stands
+  clear of the macro halos and inside the core: 0.108 um in the compact,
+  0.156 um in the product, whose last pair had lost its VDD strap past the
+  east core edge. The floorplan check holds every grade to the rule that an
+  M5 pair over a row segment keeps both straps, and the compact to its south
+  strip guide, each with a bad input. The compact's VDD drop fell from
+  0.902% to 0.796% of its 1.01% share.
+- Leakage recovery returns the cells that load a failing path's nets, and a
+  last round restores the read margin of 105 ps; it failed at 104.7 ps in
+  run r52 without it.
+- `make timer-correlation` compares the recovery session's setup at SS with
+  sign-off's by path and splits each difference into extraction, libraries
+  and timer (run r40). `make place-report` gives the read path, and `make
+  place-nets` the wire length by unit.
 
 Closed:
 
-- SIGNOFF PASS on all eight levels from one clean `make signoff` that ended
-  with status 0, the compact --release run passing, and the product's six
-  databases byte for byte as in release 1.3.1. The pending list is empty.
-- The review rows DR-56 to DR-58 (doc/design_review.rst): the rows beside
-  the bin macros in the compact tile, its drop share of 1.01%, and its
-  routing layers.
+- SIGNOFF PASS on all eight levels from one clean `make signoff`, with every
+  record written.
+- The compact's global route ends with no gcell edge over its adjusted
+  capacity (tightest area 94% at (85.5, 99.2) um), and its routed wire,
+  234,814 um, is within release 1.4's 234,950 um.
+- Every M5 pair of the core grid keeps both straps on all three grades.
+- The recovery session's timer measured against sign-off on both recovered
+  databases of release 1.4 (run r40).
+- Review rows DR-59 to DR-62 (doc/design_review.rst).
 
 Open, each with its figure:
 
-- The compact's VDD drop is 0.902% against its share of 1.01%, and its VSS
-  drop 0.663%. The worst VDD node is a macro clock buffer at the east end
-  of the first channel's rows, where the core grid has the VSS strap of its
-  last M5 pair but not the VDD one, 0.056 um short of the macro halo
-  (runs/release-1.4.rst, section 5). The grid was not changed.
-- The compact's global route ends with three gcell edges one track over
-  their adjusted capacity, with free tracks, in the 13.3 um south strip
-  (cfg_regs and inst_map wires); detailed routing is clean. The layout went
-  to detailed routing with the placement estimate's one such edge
-  (runs/release-1.4.rst, section 6). A trial after the release at a
-  placement density of 0.5 (run r39) ended with none, at 5.1% more wire,
-  and passed every sign-off item but the record of the release's wire; it
-  is not in release 1.4.
-- The compact's routed wire is 234,950 um, 2.9% more than the product's in
-  the larger tile, because inst_map and cfg_regs lie in a strip of 13.3 um
-  across the core; 298 inst_map cells stand at the foot of the first
-  channel.
-- The 1.0 GHz recovered and ECO levels keep +11.4 ps of setup at SS
-  (release 1.3: +30.7 ps); the recovery session read +25.9 ps. The compact's
-  recovered level keeps +34.0 ps.
-- The 1.25 GHz levels keep +1.3 to +1.8 ps of hold at FF on the bin read
-  enables. Their read paths start at about 79 ps, under the read margin of
-  105 ps (DR-44).
-- The spares take 1.77% (1.0 GHz and compact) and 1.69% (1.25 GHz) of the
-  placed cells, against about 1% in the plan.
+- Own check, compact clock report: the macro clock pins lead the mean
+  clk_core register arrival at SS by 69.2 to 74.2 ps on both compact
+  databases, against the window of 30 to 70 ps (release 1.4: 50.6 to 59.4
+  ps). The south strip guide moved inst_map's 1,792 map flops into the west
+  strip and the south-west corner, and the register tree's mean insertion
+  delay rose from 235.2 to 271.9 ps while the macro tree stayed; the flow
+  corrects only a macro tree that lags. Sign-off setup and hold pass on both
+  levels. The release build therefore ended with status 2, and the row
+  stands in signoff/pending.
+- The recovery session reads the router's own extraction of the routed
+  layout, while sign-off extracts again with its own rules. That setting
+  differs from sign-off's and is the only source of the session's optimism:
+  up to 25.9 ps on the paths of one toggle register in the product's
+  database of release 1.4, against the margin of 25 ps (run r40). The
+  recovered 1.0 GHz levels keep +18.1 ps of setup at SS in sign-off.
+- The compact's placed instance loop keeps +106.9 ps of slack against r36's
+  +114.4 ps, a target that every guide taken to layout missed (best +111.5
+  ps, r51). The loop lies in the east strip, outside the guide; its placed
+  slack follows the flavours that the placer's timing-driven repair picks
+  (runs/r41-south-strip.rst). The placed read path gained, +121.4 against
+  +54.8 ps.
+- The compact has 1,133 hold buffers against 942 in release 1.4; where the
+  extra ones stand was not read.
+- The 1.25 GHz levels keep +6.3 ps of setup at SS after ECO-1, and their
+  read paths start at 59.5 ps, under the read margin of 105 ps (DR-44; 78.5
+  ps in release 1.4). Their VDD drop is 0.937% against the 0.94% share.
+- The spares take 1.79% (1.0 GHz), 1.69% (1.25 GHz) and 1.76% (compact) of
+  the placed cells, against about 1% in the plan.
 - A change that copies an existing register in the complement fails the
   equiv check (DR-52), and the drop of a change that opens the grid, east
   or merge gate is not measured (DR-55).
-- The macro clock lead at FF lies under the clock report's window of 30 ps;
-  the report judges SS, and hold at FF passes in sign-off.
+- The product's macro clock lead at FF lies under the clock report's window
+  of 30 ps; the report judges SS, and hold at FF passes in sign-off.
 - DR-27: no run tells the bridge guard of DR-12 from its absence. A mutant
   that the prover counted as equivalent (seed 5, draw 0) is not shown
   unreachable by proof; nine older unobservable survivors stand as before.
@@ -189,12 +198,12 @@ models, writes the Vt mix reports, and runs the project's own checks, the
 equivalence of the routed, recovered and ECO netlists, the ECO figures and
 the drop share included, on every database. `make signoff
 SIGNOFF_FLAGS=--record` also records every level. Results go to `build/`.
-Releases 1.3.1, 1.3, 1.2 and 1.1 stay buildable from their commits,
-77e4e14, 94bcdd0, 8974b16 and 7a120f2. Release 1.3.1 was built again from
-77e4e14 beside the release run of 1.4, and `make compare-levels
-REFERENCE_BUILD=...` found its six databases equal to those of 1.4; release
-1.3 was rebuilt from 94bcdd0 during the work on 1.3.1, and 1.2 and 1.1 were
-not rebuilt then.
+Releases 1.4, 1.3.1, 1.3, 1.2 and 1.1 stay buildable from their commits,
+4d93fed, 77e4e14, 94bcdd0, 8974b16 and 7a120f2. The build of release 1.4
+was kept from its release run and compared with that of 1.4.1 by `make
+compare-levels REFERENCE_BUILD=...` (all six product databases differ, as
+the grid moved); 1.3.1 was built again beside the release run of 1.4, 1.3
+during the work on 1.3.1, and 1.2 and 1.1 were not rebuilt then.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its verdict SIGNOFF PASS counts as signed off. The
