@@ -175,7 +175,11 @@ product is worst too. Both rails are within the compact's share of 1.01%.
 5 CI
 ----
 
-CI_TEXT
+CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of
+197f5eb, the commit that holds the records of this build, with an empty
+home folder: 26 passed, 0 failed, in 9 min 12 s. It adds to release 1.4's
+steps the bad inputs of the south strip guide and of the M5 pairs, and the
+floorplan check of every grade now holds the M5 pair rule.
 
 6 Not run
 ---------
