@@ -76,7 +76,8 @@ Macro clock lead at SS                 50.6 to 59.4 ps      69.2 to 74.2 ps
 
 - The compact's clock report fails: macro clock lead 69.2 to 74.2 ps at SS
   against the window of 30 to 70 ps, after the register tree grew by 36.7
-  ps (runs/release-1.4.1.rst, section 2; signoff/pending).
+  ps and the clock tree step kept one delay buffer on the macro tree, not
+  two (runs/release-1.4.1.rst, section 2; signoff/pending).
 - The recovery session reads the router's own extraction, a setting that
   differs from sign-off's, and is optimistic by up to 25.9 ps on the paths
   of one toggle register (run r40).

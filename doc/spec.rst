@@ -1817,7 +1817,10 @@ Macro clock lead at SS                 50.6 to 59.4 ps         69.2 to 74.2 ps
 =====================================  ======================  ======================
 
 The guide moved the 1,792 map flops away from the clock root at the south
-edge, and the register tree's mean insertion delay rose by 36.7 ps, so the
-macro clock pins now lead by more than the clock report's window of 30 to
-70 ps around the planned 50 ps (section 9.2).
+edge, and the register tree's mean insertion delay rose by 36.7 ps. The
+clock tree step delays the macro tree by whole buffers and keeps a buffer
+only while the lead stays at 50 ps or more, so one buffer left the lead at
+72.6 ps by its estimate, and the macro clock pins now lead by more than the
+clock report's window of 30 to 70 ps around the planned 50 ps (section
+9.2).
 Sign-off's slack passes, and the miss stands open (runs/release-1.4.1.rst).

@@ -109,12 +109,21 @@ routed database (the recovered one reads within 0.3 ps of it):
 
 In release 1.4 the mean register insertion delay was 235.2 ps and the macro
 lead 50.6 to 59.4 ps. The south strip guide moved the 1,792 map flops of
-inst_map into the west strip and the south-west corner, the register tree
-grew by 36.7 ps on average, and the macro tree did not follow: the flow
-adds delay ahead of the register tree when the macro tree lags, and does
-nothing when it leads by more than the window. Sign-off's slack, hold at
-FF on the macro inputs included, passes on both levels. The miss stands in
-signoff/pending as a row of the project's own.
+inst_map into the west strip and the south-west corner, and the register
+tree grew by 36.7 ps on average. The clock tree step (flow/clock_tree_post.tcl)
+delays the macro tree by whole buffers, and keeps a buffer only while the
+lead stays at the offset of 50 ps or more. Its log reads:
+
+::
+
+   [INFO FLW-0961] The macro tree takes 1 delay buffers and the register tree 0, 22.6 ps from the offset.
+
+One buffer left the lead at 72.6 ps by the step's own estimate, and a
+second would have taken it under 50 ps. Keeping the buffer that brings the
+lead nearer the offset, as the step does on the register side, is the
+likely fix; it was not built. Sign-off's slack, hold at FF on the macro
+inputs included, passes on both levels. The miss stands in signoff/pending
+as a row of the project's own.
 
 3 Release run
 -------------

@@ -136,10 +136,15 @@ Open, each with its figure:
   databases, against the window of 30 to 70 ps (release 1.4: 50.6 to 59.4
   ps). The south strip guide moved inst_map's 1,792 map flops into the west
   strip and the south-west corner, and the register tree's mean insertion
-  delay rose from 235.2 to 271.9 ps while the macro tree stayed; the flow
-  corrects only a macro tree that lags. Sign-off setup and hold pass on both
-  levels. The release build therefore ended with status 2, and the row
-  stands in signoff/pending.
+  delay rose from 235.2 to 271.9 ps. The clock tree step delays the macro
+  tree by whole buffers and keeps a buffer only while the lead stays at 50
+  ps or more: one buffer left the compact's lead at 72.6 ps by the step's
+  own estimate, and a second would have taken it under 50 ps
+  (flow/clock_tree_post.tcl). Keeping the buffer that brings the lead
+  nearer 50 ps, as the register side does, is the likely fix; it was not
+  built, since a further clean build did not fit. Sign-off setup and hold
+  pass on both levels. The release build therefore ended with status 2,
+  and the row stands in signoff/pending.
 - The recovery session reads the router's own extraction of the routed
   layout, while sign-off extracts again with its own rules. That setting
   differs from sign-off's and is the only source of the session's optimism:
