@@ -87,7 +87,9 @@ proc macro_lead {macro_pins} {
   expr {[mean_clock_arrival clk_core slow] - $total / [llength $macro_pins]}
 }
 
-# Each delay buffer stays only if the lead stays at the offset or above.
+# Each delay buffer stays only if it brings the lead nearer the offset, so
+# that the last one may take the lead under the offset by less than it
+# would stand over it without that buffer.
 set macro_delays {}
 set miss [expr {[macro_lead $macro_pins] - $macro_offset}]
 while {$miss > 0 && [llength $macro_delays] < 20} {
@@ -95,7 +97,7 @@ while {$miss > 0 && [llength $macro_delays] < 20} {
                 -load_pins [get_pins [get_full_name $macro_root]/A] -location [list $core_x $core_y] \
                 -buffer_name macro_clock_delay -net_name macro_clock_delay]]
   set next [expr {[macro_lead $macro_pins] - $macro_offset}]
-  if {$next < 0} {
+  if {abs($next) >= abs($miss)} {
     take_out_buffer $buffer
     break
   }
