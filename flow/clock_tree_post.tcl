@@ -107,12 +107,15 @@ while {$miss > 0 && [llength $macro_delays] < 20} {
 
 # Where the macro tree is slower than the offset asks, buffers ahead of the
 # register tree's root delay the registers instead, as long as each brings
-# the lead nearer the offset.
+# the lead nearer the offset. They drive the register tree only: the head
+# of the macro tree on the port's net, its root or its first delay buffer,
+# stays on the port's net.
 set register_delays {}
 if {$miss < 0} {
+  set macro_chain [concat [list [get_full_name $macro_root]] $macro_delays]
   set register_pins {}
   foreach iterm [$core_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [get_full_name $macro_root]} {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $macro_chain} {
       lappend register_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
