@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 05f075f+dirty by
+.. Generated file, do not edit. Made at commit 1546278+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run base), after it (run leak) and after
-ECO-1 (run eco1), at commit 05f075f+dirty.
+ECO-1 (run eco1), at commit 1546278+dirty.
 
 1 Databases
 -----------

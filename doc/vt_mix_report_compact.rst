@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 05f075f+dirty by
+.. Generated file, do not edit. Made at commit 1546278+dirty by
 
      make vt-report GRADE=compact
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run eco)
-and after it (run leak), at commit 05f075f+dirty.
+and after it (run leak), at commit 1546278+dirty.
 
 1 Databases
 -----------
@@ -35,7 +35,7 @@ After recovery   leak  build/pwr_slice_compact/flow/results/asap7/pwr_slice/leak
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(73,482 before recovery) and the 10 macros are left out. The following table
+(73,545 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ============================
@@ -43,10 +43,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ============================
-SLVT        123    0.42 %      36    0.12 %  at most 28 %
-LVT      28,965   98.96 %   2,697    9.21 %
-RVT         180    0.62 %  26,535   90.66 %  at least 35 % after recovery
-All      29,268  100.00 %  29,268  100.00 %
+SLVT        195    0.66 %      45    0.15 %  at most 28 %
+LVT      28,960   98.63 %   2,556    8.71 %
+RVT         207    0.70 %  26,761   91.14 %  at least 35 % after recovery
+All      29,362  100.00 %  29,362  100.00 %
 =======  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery and met after it. The RVT target is met
@@ -77,9 +77,9 @@ gate        XOR2x1      0   38     0     0   38    0
 All                     0  514     0     0  514    0
 ==========  =======  ====  ===  ====  ====  ===  ===
 
-The spare cells are 1.76 % of the cells before recovery and 1.76 % after it.
-All of them are LVT in both databases. The RVT share after recovery is 90.66 %
-of all cells and would be 92.28 % of the cells without the spare cells. The
+The spare cells are 1.75 % of the cells before recovery and 1.75 % after it.
+All of them are LVT in both databases. The RVT share after recovery is 91.14 %
+of all cells and would be 92.77 % of the cells without the spare cells. The
 RVT target counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -94,32 +94,31 @@ the tie cells and the cells that synthesis left without a unit in their name.
 ---------------  -----------------  ------------------------------
 Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
 ===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,103    0     0    207     896    81.23 %
-gen_lane_sum[1]     0   1,094    0     0     66   1,028    93.97 %
-gen_lane_sum[2]     0   1,094    0     0     38   1,056    96.53 %
-gen_lane_sum[3]     0   1,094    0     0     39   1,055    96.44 %
-gen_lane_sum[4]     0   1,094    0     0    155     939    85.83 %
-gen_lane_sum[5]     0   1,091    0     0     10   1,081    99.08 %
-gen_lane_sum[6]     0   1,099    0     0    127     972    88.44 %
-gen_lane_sum[7]     0   1,091    0     0     14   1,077    98.72 %
-u_cfg_axi           1     220    0     0      1     220    99.55 %
-u_cfg_regs          1   1,368    0     0    194   1,175    85.83 %
-u_frame_total       2   3,044    0     0     13   3,033    99.57 %
-u_inst_bins        66   1,623    0     8     95   1,586    93.90 %
-u_inst_map          0   3,511    0     0    280   3,231    92.03 %
+gen_lane_sum[0]     0   1,105    0     0    116     989    89.50 %
+gen_lane_sum[1]     0   1,091    0     0     27   1,064    97.53 %
+gen_lane_sum[2]     0   1,094    0     0     42   1,052    96.16 %
+gen_lane_sum[3]     0   1,091    0     0     75   1,016    93.13 %
+gen_lane_sum[4]     0   1,094    0     0     39   1,055    96.44 %
+gen_lane_sum[5]     0   1,088    0     0      4   1,084    99.63 %
+gen_lane_sum[6]     0   1,099    0     0     44   1,055    96.00 %
+gen_lane_sum[7]     0   1,090    0     0      0   1,090   100.00 %
+u_cfg_axi           7     214    0     0      1     220    99.55 %
+u_cfg_regs          0   1,372    0     0    162   1,210    88.19 %
+u_frame_total       6   3,046    0     0    135   2,917    95.58 %
+u_inst_bins        91   1,632    0    20    193   1,510    87.64 %
+u_inst_map          1   3,511    0     0    277   3,235    92.11 %
 u_reset_pipe        0       3    0     0      0       3   100.00 %
-u_tog_ingress       0     765    0     0     55     710    92.81 %
-u_tree_merge        3   1,082    0     0     51   1,034    95.30 %
-u_weight_store      0   4,233    0     0     66   4,167    98.44 %
-top level           9     486    0     0     34     461    93.13 %
-clock tree         14     455    0    14    455       0     0.00 %
-hold buffers        1     974  158     0      0   1,133   100.00 %
-repair buffers     12   1,506    0     8    264   1,246    82.08 %
-port buffers        1     339   22     0      0     362   100.00 %
+u_tog_ingress       1     768    0     0     36     733    95.32 %
+u_tree_merge       36   1,052    0     4     62   1,022    93.93 %
+u_weight_store      2   4,236    0     0     64   4,174    98.49 %
+top level          13     487    0     1     31     468    93.60 %
+clock tree         14     456    0    14    456       0     0.00 %
+hold buffers        1   1,006  188     0      8   1,187    99.33 %
+repair buffers     20   1,539    0     6    261   1,292    82.87 %
+port buffers        1     342   19     0      1     361    99.72 %
 scan                2      30    0     0      8      24    75.00 %
 spare cells         0     514    0     0    514       0     0.00 %
-other              11      52    0     6     11      46    73.02 %
-All               123  28,965  180    36  2,697  26,535    90.66 %
+All               195  28,960  207    45  2,556  26,761    91.14 %
 ===============  ====  ======  ===  ====  =====  ======  =========
 
 5 Leakage
@@ -134,10 +133,10 @@ SRAMs and are estimates at both corners.
 -------------------  -------------------------  -------------------------
 Part                  Before    After   Change   Before    After   Change
 ===================  =======  =======  =======  =======  =======  =======
-Standard cells         46.87    10.51  -77.6 %   452.26   116.14  -74.3 %
+Standard cells         47.37    10.27  -78.3 %   454.71   113.80  -75.0 %
 Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1335.87  1299.51   -2.7 %  1741.26  1405.14  -19.3 %
-Standard-cell share   3.51 %   0.81 %           25.97 %   8.27 %
+Total                1336.37  1299.27   -2.8 %  1743.71  1402.80  -19.6 %
+Standard-cell share   3.54 %   0.79 %           26.08 %   8.11 %
 ===================  =======  =======  =======  =======  =======  =======
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -148,9 +147,9 @@ uW.
 -------  -------------  -------------
 Flavour  Before  After  Before  After
 =======  ======  =====  ======  =====
-SLVT       1.97   0.99   12.22   6.05
-LVT       44.89   5.39  439.97  53.11
-RVT        0.00   4.12    0.07  56.98
+SLVT       2.59   1.04   15.82   6.38
+LVT       44.78   5.08  438.81  50.09
+RVT        0.01   4.15    0.08  57.34
 =======  ======  =====  ======  =====
 
 6 Method

@@ -21,35 +21,35 @@ pwr_slice_compact,bench_frame_latency_cycles,6
 pwr_slice_compact,bench_nets_per_cycle,128
 pwr_slice_compact,bench_workload_end_ns,18483.5
 pwr_slice_compact,bench_workload_start_ns,16948.5
-pwr_slice_compact,cell_area_um2,4753.2
+pwr_slice_compact,cell_area_um2,4755.56
 pwr_slice_compact,core_area_um2,44059.6
 pwr_slice_compact,die_area_um2,45908.1
 pwr_slice_compact,excepted_endpoints,4096
 pwr_slice_compact,exceptions,4
-pwr_slice_compact,hold_slack_ns,0.009953
+pwr_slice_compact,hold_slack_ns,0.009812
 pwr_slice_compact,period_ns,1
-pwr_slice_compact,power_mw,84.0227
-pwr_slice_compact,setup_slack_ns,0.133116
+pwr_slice_compact,power_mw,84.0237
+pwr_slice_compact,setup_slack_ns,0.110929
 pwr_slice_compact,synth_cells,25196
 pwr_slice_compact,timed_endpoints,29858
-pwr_slice_compact,wire_length_um,234814
+pwr_slice_compact,wire_length_um,235946
 pwr_slice_compact_leak,bench_cycles,18717
 pwr_slice_compact_leak,bench_frame_latency_cycles,6
 pwr_slice_compact_leak,bench_nets_per_cycle,128
 pwr_slice_compact_leak,bench_workload_end_ns,18483.5
 pwr_slice_compact_leak,bench_workload_start_ns,16948.5
-pwr_slice_compact_leak,cell_area_um2,4753.2
+pwr_slice_compact_leak,cell_area_um2,4755.56
 pwr_slice_compact_leak,core_area_um2,44059.6
 pwr_slice_compact_leak,die_area_um2,45908.1
 pwr_slice_compact_leak,excepted_endpoints,4096
 pwr_slice_compact_leak,exceptions,4
-pwr_slice_compact_leak,hold_slack_ns,0.010211
+pwr_slice_compact_leak,hold_slack_ns,0.010408
 pwr_slice_compact_leak,period_ns,1
-pwr_slice_compact_leak,power_mw,83.8317
-pwr_slice_compact_leak,setup_slack_ns,0.026132
+pwr_slice_compact_leak,power_mw,83.832
+pwr_slice_compact_leak,setup_slack_ns,0.026559
 pwr_slice_compact_leak,synth_cells,25196
 pwr_slice_compact_leak,timed_endpoints,29858
-pwr_slice_compact_leak,wire_length_um,234814
+pwr_slice_compact_leak,wire_length_um,235946
 pwr_slice_eco1,bench_cycles,18717
 pwr_slice_eco1,bench_frame_latency_cycles,6
 pwr_slice_eco1,bench_nets_per_cycle,128
