@@ -940,7 +940,32 @@ product. The worst VSS node stays weight macro 4.
 The chip's grid over the compact tile must drop at most 0.99% at the
 1.0 GHz current, so that the two together stay within 2%.
 
-12.3 Views
+12.3 Clocks
+-----------
+
+The compact's register tree is longer than the product's, since its map
+flops stand in the west strip and the south-west corner, away from the
+clock pins (specification, section 14.6). Two delay buffers ahead of its
+macro tree keep the macros about 50 ps ahead of the mean register arrival.
+The clock report of pwr_slice_compact_leak (``make check-clocks-compact``
+with CHECK_DEF and CHECK_SPEF set to the recovered database, SS, extracted
+parasitics, clean build of release 1.4.1) gives the following figures in ps.
+
+=============================  ========  ========  =======  ========
+Clock pins                     Count     Earliest  Mean     Latest
+=============================  ========  ========  =======  ========
+clk_core registers             6,026     251.6     270.0    281.5
+clk_cfg registers              93        287.0     288.7    289.9
+Macro clock pins, lead on the  12        42.6      --       48.2
+mean clk_core arrival
+=============================  ========  ========  =======  ========
+
+The product's figures are those of section 3. ``make check-models-compact``,
+which passed in the same build, compares the port timing of the Liberty
+views of pwr_slice_compact_leak, which counts these insertion delays, with
+flat timing of this database, within 5 ps.
+
+12.4 Views
 ----------
 
 ``make views-compact`` writes the views of pwr_slice_compact_leak into

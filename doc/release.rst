@@ -20,17 +20,20 @@ session's timer was measured against sign-off's (run r40). The handed-over
 databases stay pwr_slice_eco1, pwr_slice_fast_eco1 and
 pwr_slice_compact_leak.
 
-The release is commit 05f075f. From a clean checkout of that commit, beside
+The release is commit 1546278. From a clean checkout of that commit, beside
 the locked limits, ``make signoff THREADS=12 HALF_THREADS=4 SIGNOFF_JOBS=4
 LEVEL_THREADS=3 SIGNOFF_FLAGS=--record`` rebuilt all eight levels to GDS,
-gave SIGNOFF PASS on each and recorded it, built the hand-off views, and ran
-the own checks on all eight databases. It ended with status 2, because the
-clock report failed on both compact databases: their macro clock pins lead
-the register tree by 69.2 to 74.2 ps at SS, over the window of 30 to 70 ps.
-Every other own check passed. The release run of pwr_slice_compact_leak
-(``signoff run ... --release``) passed on its databases. The product's
-databases differ from those of release 1.4, and their figures before and
-after are compared in runs/release-1.4.1.rst.
+gave SIGNOFF PASS on each and recorded it, built the hand-off views, ran
+the own checks on all eight databases, and ended with status 0 in 2 h 26
+min. The release run of pwr_slice_compact_leak (``signoff run ...
+--release``) ran to its end and passed (30
+passed, record 19 of 19) on its databases. An earlier clean build, of
+05f075f, had ended with status 2, because the compact's macro clock pins
+led the register tree by 69.2 to 74.2 ps at SS, over the clock report's
+window of 30 to 70 ps; the clock tree step was corrected in 06d2920 and
+1546278. The product's databases are those of that earlier build byte for
+byte, and differ from those of release 1.4; their figures before and after
+are compared in runs/release-1.4.1.rst.
 
 1.2 Changes
 -----------
@@ -53,31 +56,34 @@ by unit (``make place-nets``)
 Timer correlation (``make                   scripts/timer_correlation.tcl, scripts/timer_correlation.py,
 timer-correlation``)                        runs/r40-timer-correlation.rst
 ECO-1 frozen exceptions of the new spares   signoff/pwr_slice_eco1.toml, signoff/pwr_slice_fast_eco1.toml
+Macro delay buffers kept while they bring   flow/clock_tree_post.tcl, specification section 9.2
+the lead nearer 50 ps; register delay
+buffers leave the macro tree's head
 ==========================================  ==========================================================
 
 The compact of release 1.4 against that of release 1.4.1 is given in the
-following table (runs r38 and r52).
+following table (runs r38 and r54).
 
 =====================================  ===================  ===================
 Figure                                 Release 1.4          Release 1.4.1
 =====================================  ===================  ===================
 Global route, edges over capacity      3                    0
-Routed wire length                     234,950 µm           234,814 µm
-Setup at SS, routed / recovered        +150.8 / +34.0 ps    +133.1 / +26.1 ps
-Hold at FF, routed / recovered         +8.3 / +9.2 ps       +10.0 / +10.2 ps
-RVT after recovery                     91.28 %              90.66 %
-TT leakage after recovery              10.78 µW             10.51 µW
+Routed wire length                     234,950 µm           235,946 µm
+Setup at SS, routed / recovered        +150.8 / +34.0 ps    +110.9 / +26.6 ps
+Hold at FF, routed / recovered         +8.3 / +9.2 ps       +9.8 / +10.4 ps
+RVT after recovery                     91.28 %              91.14 %
+TT leakage after recovery              10.78 µW             10.27 µW
 VDD / VSS drop, handed over            0.902 / 0.663 %      0.796 / 0.664 %
-Macro clock lead at SS                 50.6 to 59.4 ps      69.2 to 74.2 ps
+Macro clock lead at SS                 50.6 to 59.4 ps      42.9 to 48.5 ps
 =====================================  ===================  ===================
 
 1.3 Open items
 --------------
 
-- The compact's clock report fails: macro clock lead 69.2 to 74.2 ps at SS
-  against the window of 30 to 70 ps, after the register tree grew by 36.7
-  ps and the clock tree step kept one delay buffer on the macro tree, not
-  two (runs/release-1.4.1.rst, section 2; signoff/pending).
+- The compact's routed wire, 235,946 µm, is 0.42% over release 1.4's
+  234,950 µm. The placement of the 05f075f build met it (234,814 µm); with
+  the macros clocked about 25 ps later, the timing repair after the clock
+  tree buffered fewer long nets (runs/release-1.4.1.rst, section 6).
 - The recovery session reads the router's own extraction, a setting that
   differs from sign-off's, and is optimistic by up to 25.9 ps on the paths
   of one toggle register (run r40).

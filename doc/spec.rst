@@ -670,7 +670,10 @@ tree from the south clock pin to the north macro row takes about 180 ps, and
 the register tree 230 to 250 ps, depending on placement. Delay buffers ahead
 of the macro tree's root, or ahead of the register tree's root where the
 macro tree is the slower one, bring the mean lead to 50 ps at SS in the
-estimate of the clock tree stage. The offsets measured in run r11 are given
+estimate of the clock tree stage. A buffer stays only if it brings the lead
+nearer 50 ps, so that the last one may leave it a little under, and the
+register tree's buffers drive the register tree alone, not the macro
+tree's head on the port's net (flow/clock_tree_post.tcl). The offsets measured in run r11 are given
 in the following table (``make check-clocks``, extracted parasitics, mean
 register arrival).
 
@@ -1806,21 +1809,24 @@ the placement density of 0.6, that is 18% of its area (9.1% in release
 release 1.4.1.
 
 =====================================  ======================  ======================
-Figure                                 Release 1.4 (r38)       Release 1.4.1 (r52)
+Figure                                 Release 1.4 (r38)       Release 1.4.1 (r54)
 =====================================  ======================  ======================
 Global route, edges over capacity      3                       0
-Routed wire                            234,950 µm              234,814 µm
+Routed wire                            234,950 µm              235,946 µm
 Placed read path, instance loop        +54.8, +114.4 ps        +121.4, +106.9 ps
-Recovered setup at SS, hold at FF      +34.0, +9.2 ps          +26.1, +10.2 ps
+Recovered setup at SS, hold at FF      +34.0, +9.2 ps          +26.6, +10.4 ps
 VDD, VSS drop (share 1.01%)            0.902%, 0.663%          0.796%, 0.664%
-Macro clock lead at SS                 50.6 to 59.4 ps         69.2 to 74.2 ps
+Macro clock lead at SS                 50.6 to 59.4 ps         42.9 to 48.5 ps
 =====================================  ======================  ======================
 
 The guide moved the 1,792 map flops away from the clock root at the south
-edge, and the register tree's mean insertion delay rose by 36.7 ps. The
-clock tree step delays the macro tree by whole buffers and keeps a buffer
-only while the lead stays at 50 ps or more, so one buffer left the lead at
-72.6 ps by its estimate, and the macro clock pins now lead by more than the
-clock report's window of 30 to 70 ps around the planned 50 ps (section
-9.2).
-Sign-off's slack passes, and the miss stands open (runs/release-1.4.1.rst).
+edge, and the register tree's mean insertion delay rose by 36.7 ps. A clock
+tree step that delayed the macro tree by whole buffers only while the lead
+stayed at 50 ps or more kept one buffer, which left the lead at 72.6 ps by
+its estimate and 69.2 to 74.2 ps routed (run r52), over the clock report's
+window of 30 to 70 ps. The step of release 1.4.1 keeps each buffer that
+brings the lead nearer 50 ps (section 9.2): the compact takes two, and its
+macro clock pins lead by 42.9 to 48.5 ps at SS. The routed wire then rose
+to 235,946 µm, over release 1.4's 234,950 µm, as the timing repair after
+the clock tree buffered fewer long nets (runs/release-1.4.1.rst, section
+6).

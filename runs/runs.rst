@@ -89,6 +89,8 @@ r49   compact: blockage 50 %, whole strip        GP        +21.4         0      
 r50   compact: guide from column 2               ECO       (+33.0)       0      (+10.1)        0         0    --        29244   1093 (0)
 r51   compact: guide from column 3               ECO       +27.2         0      +11.2          0         0    --        29083   957 (3)
 r52   compact: guide and new grid                ECO       +25.4         0      +10.4          0         0    --        29268   1133 (1)
+r53   compact: macro delay nearer the offset     ECO       +25 (+30.7)   0      +11.2 (+11.2)  0         0    --        29398   1231 (11)
+r54   compact: register delay off macro chain    ECO       +25.1         0      +10.4          0         0    --        29362   1195 (5)
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
@@ -139,8 +141,18 @@ product again with a region for inst_map and cfg_regs in its west strip,
 r42 to r49 are placement trials of the compact, judged by the placement
 report at SS (WNS is the placement's worst, overflow the gcell edges over
 in its scratch global route), and r50 to r52 take a guide through the whole
-layout. r52 adds the grid of release 1.4.1 and is its compact layout, which
-the clean build of the release made again byte for byte.
+layout. r52 adds the grid of release 1.4.1. Its clean build (commit
+05f075f) made it again byte for byte, and its clock report failed (macro
+lead 69.2 to 74.2 ps at SS against 30 to 70 ps).
+
+Rows r53 and r54 are the compact again from the clock tree step, in a
+scratch clone with the build of 05f075f copied in, at eight and three
+threads (runs/release-1.4.1.rst, section 2). In r53 the macro tree keeps
+the delay buffer that brings the lead nearer the offset; the register loop
+then took the macro delay chain among its loads. Sign-off of
+pwr_slice_compact_leak was stopped before its mutant and DRC items; the 26
+items that had run passed (bracketed figures). r54 leaves the macro
+chain out of the register loop, and is the compact layout of release 1.4.1.
 
 2 Records
 ---------
@@ -179,6 +191,11 @@ The runs that decided something have a record of their own:
 - ``release-1.4.rst``: ``make signoff`` of all eight levels from a clean
   checkout of release 1.4, the release run of pwr_slice_compact_leak, and
   the product's databases against those of release 1.3.1.
+- ``release-1.4.1.rst``: ``make signoff`` of all eight levels from a clean
+  checkout of release 1.4.1 and the earlier builds, the compact's macro
+  clock lead and its correction (r53, r54), the release run of
+  pwr_slice_compact_leak, and the compact's wire and hold buffers against
+  release 1.4.
 - ``r41-south-strip.rst``: the cause of the product's west-strip region,
   placement trials of guides for the compact's south strip, and the layouts
   with the chosen partial blockage (r41 to r52).

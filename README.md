@@ -40,30 +40,31 @@ in [doc/release.rst](doc/release.rst).
 
 The requirements' targets are compared with the measured results of the
 handed-over databases of release 1.4.1 in the following table. Every figure
-comes from the clean `make signoff` of the release commit 05f075f, which
+comes from the clean `make signoff` of the release commit 1546278, which
 recorded every level with `--record` (runs/signoff.csv,
-runs/release-1.4.1.rst). Its compact layout is that of run r52
-(runs/r41-south-strip.rst), rebuilt byte for byte, and the product's
-layouts are those of release 1.4 with the power grid of release 1.4.1. The
+runs/release-1.4.1.rst). Its compact layout is that of run r54
+(runs/release-1.4.1.rst, section 2), rebuilt byte for byte, and the
+product's layouts are those of release 1.4 with the power grid of release
+1.4.1. The
 bench figures come from the bench runs of the same sign-off.
 
-| Item | Target | 1.0 GHz grade (pwr_slice_eco1) | 1.25 GHz grade (pwr_slice_fast_eco1) | Compact derivative (pwr_slice_compact_leak, r52) | Source |
+| Item | Target | 1.0 GHz grade (pwr_slice_eco1) | 1.25 GHz grade (pwr_slice_fast_eco1) | Compact derivative (pwr_slice_compact_leak, r54) | Source |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS on pwr_slice, pwr_slice_leak and pwr_slice_eco1 | SIGNOFF PASS on pwr_slice_fast, pwr_slice_fast_leak and pwr_slice_fast_eco1 | SIGNOFF PASS on pwr_slice_compact and pwr_slice_compact_leak | sign-off, release build of 1.4.1 and release run |
-| Setup and hold | met at SS and FF, 5% OCV, func and shift | setup +18.1 ps (func, SS), hold +9.5 ps (FF) | setup +6.3 ps (func, SS), hold +5.5 ps (FF) | setup +26.1 ps (func, SS), hold +10.2 ps (FF) | sign-off slack |
+| Setup and hold | met at SS and FF, 5% OCV, func and shift | setup +18.1 ps (func, SS), hold +9.5 ps (FF) | setup +6.3 ps (func, SS), hold +5.5 ps (FF) | setup +26.6 ps (func, SS), hold +10.4 ps (FF) | sign-off slack |
 | Clock | 1.0 GHz or 1.25 GHz clk_core, clk_cfg at half | met | met | met at 1.0 GHz | sign-off slack |
-| SLVT | at most 28% of cells | 0.21% | 0.44% | 0.12% | scripts/vt_mix.py |
-| RVT after recovery | at least 35% of cells, timing met | 90.19% (also after ECO-1) | 75.15% (also after ECO-1) | 90.66% | scripts/vt_mix.py |
-| Leakage at TT | reported before and after | standard cells 47.54 to 10.70 uW, 10.68 uW after ECO-1 | standard cells 46.45 to 17.07 uW, 17.05 uW after ECO-1 | standard cells 46.87 to 10.51 uW | doc/vt_mix_report.rst, doc/vt_mix_report_fast.rst, doc/vt_mix_report_compact.rst |
+| SLVT | at most 28% of cells | 0.21% | 0.44% | 0.15% | scripts/vt_mix.py |
+| RVT after recovery | at least 35% of cells, timing met | 90.19% (also after ECO-1) | 75.15% (also after ECO-1) | 91.14% | scripts/vt_mix.py |
+| Leakage at TT | reported before and after | standard cells 47.54 to 10.70 uW, 10.68 uW after ECO-1 | standard cells 46.45 to 17.07 uW, 17.05 uW after ECO-1 | standard cells 47.37 to 10.27 uW | doc/vt_mix_report.rst, doc/vt_mix_report_fast.rst, doc/vt_mix_report_compact.rst |
 | Frame-total latency | at most 10 cycles | 6 cycles | 6 cycles | 6 cycles | bench workload run |
 | Throughput | 128 nets per cycle | 128 | 128 | 128 | bench workload run |
 | Static IR drop | 2% per rail with the chip's grid; block share 1.15% at 1.0 GHz current, 0.94% at 1.25 GHz, 1.01% in the compact tile | 0.752% VDD, 0.738% VSS | 0.937% VDD, 0.919% VSS | 0.796% VDD, 0.664% VSS | sign-off ir, make check-drop-share |
-| Placed cells | about 48,000 (estimate) | 28,736: 780 hold buffers, 514 spare cells | 30,428: 1,058 hold buffers, 514 spare cells | 29,268: 1,133 hold buffers, 514 spare cells | cell_count.rpt |
-| Spare cells | about 1% of placed cells, ECO-1 twice over beside tog_ingress and cfg_regs | 514 (1.79%), 26 islands beside them; ECO-1 uses 98 | 514 (1.69%), the same; ECO-1 uses 98 | 514 (1.76%), the same islands, groups and chain tails | scripts/check_floorplan.py, make eco1-report |
+| Placed cells | about 48,000 (estimate) | 28,736: 780 hold buffers, 514 spare cells | 30,428: 1,058 hold buffers, 514 spare cells | 29,362: 1,195 hold buffers, 514 spare cells | cell_count.rpt |
+| Spare cells | about 1% of placed cells, ECO-1 twice over beside tog_ingress and cfg_regs | 514 (1.79%), 26 islands beside them; ECO-1 uses 98 | 514 (1.69%), the same; ECO-1 uses 98 | 514 (1.75%), the same islands, groups and chain tails | scripts/check_floorplan.py, make eco1-report |
 | Metal-only change | only metal changes and spare cells, hold by spares or routing | no cell added, moved or resized; 145 nets routed again; new paths +69.7 ps setup at SS, +24.4 ps hold at FF | the same; 144 nets routed again; new paths +23.4 ps setup at SS, +23.5 ps hold at FF | none: revision 2 is in the netlist | sign-off frozen, make eco1-report |
 | Revision 2 | ID 0x5057_0280, STATUS[7], CONTROL[1] | netlist equal to the patched RTL (sign-off equiv, and the equivalence job with the spare map) | the same | placed, routed and recovered netlists equal to the patched RTL (equivalence job), sign-off equiv against its own synthesis | sign-off equiv, make equivalence-eco1, make equivalence-routed-compact, bench test=longframe |
 | Outline and pins | fixed at RTL freeze, the same for both grades; the compact tile given by the chip | 263.952 x 203.040 um (53,593 um2) | the same, every pin in the same place | 244.296 x 187.920 um (45,908 um2), pins on the product's edges in its order | sign-off goals, sign-off frozen |
-| Routing | M1 to M7, a third of M7 kept free | signals on M2 to M7, no metal in the 1,376-track bands | the same | signals on M2 to M7, bands of 1,276 of 3,817 tracks; global route ends with no gcell edge over its adjusted capacity, routed wire 234,814 um | scripts/check_floorplan.py, global route log |
+| Routing | M1 to M7, a third of M7 kept free | signals on M2 to M7, no metal in the 1,376-track bands | the same | signals on M2 to M7, bands of 1,276 of 3,817 tracks; global route ends with no gcell edge over its adjusted capacity, routed wire 235,946 um (target 234,950 um, missed) | scripts/check_floorplan.py, global route log |
 | Power at the workload | none | 83.9 mW (macros at 5 and 2 mW each on top of their views) | 104.6 mW (6.25 and 2.5 mW, workload at 0.8 ns) | 83.8 mW (as the product) | sign-off power |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage on the patched RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% | 100% and 95% | 100% and 95% | sign-off mutants on the patched RTL |
@@ -73,26 +74,29 @@ drop, the power and the macro leakage are estimates.
 
 ## Status
 
-Release 1.4.1 is commit 05f075f. It places the compact's global placement
+Release 1.4.1 is commit 1546278. It places the compact's global placement
 away from the east part of its south strip, places the core grid's M5 pairs
-of every grade clear of the macro halos and the core edges, and measures the
+of every grade clear of the macro halos and the core edges, keeps the
+compact's macro clocks in the clock report's window, and measures the
 recovery session's timer against sign-off's. From a clean clone of that
 commit beside the locked limits, `make signoff THREADS=12 HALF_THREADS=4
 SIGNOFF_JOBS=4 LEVEL_THREADS=3 SIGNOFF_FLAGS=--record` rebuilt all eight
 levels to GDS, gave SIGNOFF PASS on every level and recorded it, built the
-hand-off views of both ECO databases and of pwr_slice_compact_leak, and ran
-the own checks on all eight databases in 2 h 15 min. It ended with status
-2, because one own check failed: the clock report of both compact
-databases (below, and signoff/pending). Every other own check passed.
-`signoff run signoff/pwr_slice_compact_leak.toml --release` then ran on the
-release databases (runs/release-1.4.1.rst). The product's grid moved, so its
-six databases are not those of release 1.4; its figures before and after
-are compared in runs/release-1.4.1.rst. The commits after 05f075f hold
-records and documents. CI (`.ci/run`) passed on a clean clone of 197f5eb
-with no home folder: 26 passed, 0 failed, in 9 min 12 s.
+hand-off views of both ECO databases and of pwr_slice_compact_leak, ran
+every own check on all eight databases, and ended with status 0 in 2 h 26
+min. `signoff run signoff/pwr_slice_compact_leak.toml --release` then
+ran to its end and gave SIGNOFF PASS (30 passed, record 19 of 19, 24 min
+32 s) on the release databases (runs/release-1.4.1.rst). An
+earlier clean build, of 05f075f, had ended with status 2 on the compact's
+clock report; the six product databases of both builds are equal byte for
+byte. The product's grid moved, so its six databases are not those of
+release 1.4; its figures before and after are compared in
+runs/release-1.4.1.rst. The commits after 1546278 hold records, documents
+and two probe scripts.
 
-Changes from release 1.4 to release 1.4.1 (runs r40 to r52,
-runs/r40-timer-correlation.rst, runs/r41-south-strip.rst):
+Changes from release 1.4 to release 1.4.1 (runs r40 to r54,
+runs/r40-timer-correlation.rst, runs/r41-south-strip.rst,
+runs/release-1.4.1.rst):
 
 - The compact's global placement runs with a partial blockage at 30% over
   its south strip from the halo of the second weight column to the east
@@ -100,8 +104,8 @@ runs/r40-timer-correlation.rst, runs/r41-south-strip.rst):
   inst_map and cfg_regs stay together in the south-west corner, the west
   strip and the foot of the first channel, since every map bit loads both
   the lookup and the register file's read mux (run r41). The global route
-  of the routed layout ends with no edge over capacity, at 234,814 um of
-  wire (release 1.4: three edges, 234,950 um).
+  of the routed layout ends with no edge over capacity (release 1.4: three
+  edges).
 - The core grid takes its M5 offset by query, so that every M5 pair stands
   clear of the macro halos and inside the core: 0.108 um in the compact,
   0.156 um in the product, whose last pair had lost its VDD strap past the
@@ -109,6 +113,12 @@ runs/r40-timer-correlation.rst, runs/r41-south-strip.rst):
   M5 pair over a row segment keeps both straps, and the compact to its south
   strip guide, each with a bad input. The compact's VDD drop fell from
   0.902% to 0.796% of its 1.01% share.
+- The clock tree step keeps each macro delay buffer that brings the macro
+  lead nearer 50 ps, and its register delay buffers leave the macro tree's
+  head on the port's net (flow/clock_tree_post.tcl). The compact takes two
+  macro delay buffers, and its macro clock pins lead the registers by 42.9
+  to 48.5 ps at SS (window 30 to 70 ps). The product grades take none, and
+  their trees are unchanged.
 - Leakage recovery returns the cells that load a failing path's nets, and a
   last round restores the read margin of 105 ps; it failed at 104.7 ps in
   run r52 without it.
@@ -119,32 +129,36 @@ runs/r40-timer-correlation.rst, runs/r41-south-strip.rst):
 
 Closed:
 
-- SIGNOFF PASS on all eight levels from one clean `make signoff`, with every
-  record written.
+- SIGNOFF PASS on all eight levels from one clean `make signoff` that ends
+  with status 0, every own check passing and every record written, and the
+  compact's `--release` run (SIGNOFF PASS, 30 passed, record 19 of 19).
 - The compact's global route ends with no gcell edge over its adjusted
-  capacity (tightest area 94% at (85.5, 99.2) um), and its routed wire,
-  234,814 um, is within release 1.4's 234,950 um.
+  capacity (tightest area 94% at (85.5, 99.2) um).
 - Every M5 pair of the core grid keeps both straps on all three grades.
+- The compact's clock report: macro lead 42.9 to 48.5 ps at SS on the
+  routed database, 42.6 to 48.2 ps on the recovered one (the 05f075f build:
+  69.2 to 74.2 ps). The row is gone from signoff/pending, which is empty.
 - The recovery session's timer measured against sign-off on both recovered
   databases of release 1.4 (run r40).
+- Where the compact's hold buffers stand: 1,195 against 942 in release
+  1.4, of which 125 more at scan inputs (56 of them in inst_map) and 124
+  more at other logic (63 of them in tog_ingress), read by
+  `scripts/hold_buffers_by_unit.tcl` (runs/release-1.4.1.rst, section 6).
 - Review rows DR-59 to DR-62 (doc/design_review.rst).
 
 Open, each with its figure:
 
-- Own check, compact clock report: the macro clock pins lead the mean
-  clk_core register arrival at SS by 69.2 to 74.2 ps on both compact
-  databases, against the window of 30 to 70 ps (release 1.4: 50.6 to 59.4
-  ps). The south strip guide moved inst_map's 1,792 map flops into the west
-  strip and the south-west corner, and the register tree's mean insertion
-  delay rose from 235.2 to 271.9 ps. The clock tree step delays the macro
-  tree by whole buffers and keeps a buffer only while the lead stays at 50
-  ps or more: one buffer left the compact's lead at 72.6 ps by the step's
-  own estimate, and a second would have taken it under 50 ps
-  (flow/clock_tree_post.tcl). Keeping the buffer that brings the lead
-  nearer 50 ps, as the register side does, is the likely fix; it was not
-  built, since a further clean build did not fit. Sign-off setup and hold
-  pass on both levels. The release build therefore ended with status 2,
-  and the row stands in signoff/pending.
+- The compact's routed wire is 235,946 um against the target of 234,950 um
+  (release 1.4), 0.42% over. The placement of the 05f075f build routed
+  234,814 um, but with the macro clock lead out of its window. With the
+  macros clocked about 25 ps later, the timing repair after the clock tree
+  found no setup violation, removed and inserted fewer buffers (170 and 29
+  against 346 and 193), and added 14 more hold buffers, and the routed hold
+  repair 24 more: synthesis's named nets grew by 4,017 um and the buffer
+  nets shrank by 3,149 um (`scripts/def_wire_compare.py`). The layouts with
+  the guide since r52 (r51, r53, r54) routed 235,552, 236,008 and 235,946
+  um; no further trial was made against the miss, and the fallback of a
+  placement density of 0.5 (r39) routed 247,020 um.
 - The recovery session reads the router's own extraction of the routed
   layout, while sign-off extracts again with its own rules. That setting
   differs from sign-off's and is the only source of the session's optimism:
@@ -157,18 +171,19 @@ Open, each with its figure:
   slack follows the flavours that the placer's timing-driven repair picks
   (runs/r41-south-strip.rst). The placed read path gained, +121.4 against
   +54.8 ps.
-- The compact has 1,133 hold buffers against 942 in release 1.4; where the
-  extra ones stand was not read.
+- The compact's read path after recovery is 105.1 ps by the session's
+  timer, just over the margin of 105 ps (05f075f build: 113.5 ps).
 - The 1.25 GHz levels keep +6.3 ps of setup at SS after ECO-1, and their
   read paths start at 59.5 ps, under the read margin of 105 ps (DR-44; 78.5
   ps in release 1.4). Their VDD drop is 0.937% against the 0.94% share.
-- The spares take 1.79% (1.0 GHz), 1.69% (1.25 GHz) and 1.76% (compact) of
+- The spares take 1.79% (1.0 GHz), 1.69% (1.25 GHz) and 1.75% (compact) of
   the placed cells, against about 1% in the plan.
 - A change that copies an existing register in the complement fails the
   equiv check (DR-52), and the drop of a change that opens the grid, east
   or merge gate is not measured (DR-55).
 - The product's macro clock lead at FF lies under the clock report's window
-  of 30 ps; the report judges SS, and hold at FF passes in sign-off.
+  of 30 ps; the report judges SS, and hold at FF passes in sign-off. The
+  compact's lead at FF was not read.
 - DR-27: no run tells the bridge guard of DR-12 from its absence. A mutant
   that the prover counted as equivalent (seed 5, draw 0) is not shown
   unreachable by proof; nine older unobservable survivors stand as before.
@@ -208,7 +223,8 @@ Releases 1.4, 1.3.1, 1.3, 1.2 and 1.1 stay buildable from their commits,
 4d93fed, 77e4e14, 94bcdd0, 8974b16 and 7a120f2. The build of release 1.4
 was kept from its release run and compared with that of 1.4.1 by `make
 compare-levels REFERENCE_BUILD=...` (all six product databases differ, as
-the grid moved); 1.3.1 was built again beside the release run of 1.4, 1.3
+the grid moved), and the build of 05f075f with that of 1546278 (all six
+equal); 1.3.1 was built again beside the release run of 1.4, 1.3
 during the work on 1.3.1, and 1.2 and 1.1 were not rebuilt then.
 
 The project needs the installed sign-off command `signoff`, which is the
@@ -228,7 +244,7 @@ stock OpenROAD flow scripts are expected in `$FLOW_HOME`.
 | flow/ | Floorplan, macro, pin, power grid, M7 band, spare cell, scan, placement report, clock tree, hold repair, leakage recovery, ECO-1 and view scripts |
 | eco/ | Patches of revision 2 (ECO-1) to the RTL, and to the reference model and testbench |
 | tools/ | Tool-specific make includes, the synthesis script and the equivalence job |
-| scripts/ | The project's own checks, the Vt report and the layout picture |
+| scripts/ | The project's own checks, the Vt report, the layout picture and probe scripts |
 | signoff/ | Sign-off configurations of all eight levels and the locked limits |
 | runs/ | Run table, run records and the sign-off record |
 | doc/ | Specification, interface, design review, integration notes, Vt mix reports, release notes |
