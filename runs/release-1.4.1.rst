@@ -315,8 +315,12 @@ later.
 7 CI
 ----
 
-CI (``.ci/run``, which runs ``make ci``) is run on a clean clone of the
-commit that holds these records; its result is given in the README.
+CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of
+f59f927, the commit that holds the records and documents of this build,
+with an empty home folder: 26 passed, 0 failed, in 12 min 40 s. Its steps
+are those of the 05f075f build's CI (on 197f5eb: 26 passed, 9 min 12 s):
+the bad inputs of the south strip guide and of the M5 pairs included, and
+the floorplan check of every grade holding the M5 pair rule.
 
 8 Not run
 ---------

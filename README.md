@@ -92,7 +92,9 @@ clock report; the six product databases of both builds are equal byte for
 byte. The product's grid moved, so its six databases are not those of
 release 1.4; its figures before and after are compared in
 runs/release-1.4.1.rst. The commits after 1546278 hold records, documents
-and two probe scripts.
+and two probe scripts. CI (`.ci/run`) passed on a clean clone of f59f927,
+the commit with this build's records and documents, with no home folder:
+26 passed, 0 failed, in 12 min 40 s.
 
 Changes from release 1.4 to release 1.4.1 (runs r40 to r54,
 runs/r40-timer-correlation.rst, runs/r41-south-strip.rst,
