@@ -60,7 +60,6 @@ module pwr_slice #(
 
   logic        rst_core_sampled_n;
   logic        rst;
-  logic        rst_next;
   logic        core_in_reset;
   logic        init_done;
   logic        core_busy;
@@ -113,7 +112,6 @@ module pwr_slice #(
     .clk                (clk_core),
     .rst_core_sampled_n (rst_core_sampled_n),
     .rst                (rst),
-    .rst_next           (rst_next),
     .core_in_reset      (core_in_reset)
   );
 
@@ -198,7 +196,6 @@ module pwr_slice #(
   ) u_tog_ingress (
     .clk             (clk_core),
     .rst             (rst),
-    .rst_next        (rst_next),
     .tog_valid       (tog_valid),
     .tog_ready       (tog_ready),
     .tog_word        (tog_word),
