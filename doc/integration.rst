@@ -423,8 +423,15 @@ At power-up the block is started as follows:
 4. Write MAP for each group in use, load and commit the weight row of each
    group in use, set WINDOW_LEN, and then start the stream.
 
-Leaving shift mode requires both resets, and MAP and the staging register must
-then be written again.
+The trace DMA that takes the drain stream must be reset with rst_core_n. The
+stream does not mark a drain that a core reset cut, which looks like a drain
+paused by idle cycles, so a receiver that follows only the stream would count
+the next drain on from the cut one and lose that drain too.
+
+Leaving shift mode requires both resets. The weight rows are undefined after
+any use of shift mode, since a row can be written from the shifted-in state
+before the resets act, so MAP, the staging register and every weight row must
+then be loaded again.
 
 5 Routing reservation on M7
 ===========================

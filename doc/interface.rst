@@ -141,7 +141,8 @@ and its active-frame count in dr_data[63:48]. Drains leave in the order in
 which their windows ended, and the entries of a drain may be separated by idle
 cycles. Between two drains dr_valid is low for at least 3 cycles. While
 dr_valid is low after a drain, dr_data and dr_last keep the values of entry
-127, so dr_last stays high until the next drain begins.
+127, so dr_last stays high until the next drain begins. After a core reset
+dr_last is low and dr_data is undefined until the first drain.
 
 4 Register map
 ==============
@@ -631,11 +632,12 @@ with the flag set.
 
 Software that reports the flag per window waits until the window's last frame
 has ended, which WINDOW_COUNT shows when it has moved past the window. It then
-reads STATUS and writes CONTROL with bit 1 high and bit 0 low. The value read
-holds every set caused by the frames of that window. It also holds a set from
-a frame of the next window that passed 256 words before the read, and a frame
-of the next window whose words beyond the 256th all fall between the read and
-the clear is reported by neither read.
+reads STATUS. Only when that read returned LONG_FRAME = 1 does it write CONTROL
+with bit 1 high and bit 0 low, and after a read of 0 it writes nothing, because
+a clear then could remove a set that no read has reported. The value read holds
+every set caused by the frames of that window, and also a set from a frame of
+the next window that passed 256 words before the read. A set that falls between
+a read of 1 and its clear is reported with that read.
 
 The cases listed in the following table follow from these rules. Frame
 lengths are counted in accepted words.
@@ -757,12 +759,13 @@ s > h       Carried out at clk_core edge R + 3, with R = h + 1 in clk_cfg
 With both resets together, the rules of sections 7.1 and 7.2 both apply.
 Leaving shift mode requires both resets. The scan chains pass through MAP and
 the staging register. Their contents are undefined after shift mode, and
-software must write them again. Shifting alone keeps the weight rows, because
-the SRAM chip enables are held low while scan_en is high. A capture cycle runs
-with scan_en low, and when the state shifted in has commit_write high, it
-writes the staging register into the row at commit_group. After a scan test
-with capture cycles the weight rows are therefore undefined as well, and
-software must load them again. In revision 2 the word count and LONG_FRAME
+software must write them again. The weight rows are undefined after any use
+of shift mode, and software must load them again with MAP and the staging
+register. The SRAM chip enables are held low only while scan_en is high. The
+first clk_core edges after scan_en falls, and every capture cycle, start from
+the shifted-in state of commit_write, commit_req, commit_group and the staging
+words, and the reset flops also hold chain data, so a row can be written
+before the resets act. In revision 2 the word count and LONG_FRAME
 are on the chains too, and the core reset that ends shift mode clears them.
 
 7.4 Hold-off times

@@ -1234,9 +1234,10 @@ changes clock only through a lockup latch. Each scan_out pin is driven by
 scan_en AND the last flop of its chain. The pin then stays low in func mode,
 and the last flop drives no func-mode path to a port. In the RTL scan_in is
 read by nothing and scan_out is tied low, and the layout makes both
-connections. The SRAM chip enables are held low while scan_en is high, so
-shifting leaves the weight rows intact. A capture cycle can write one row
-(section 5.2.1). The project's checks flush each chain
+connections. The SRAM chip enables are held low only while scan_en is high.
+The first edges after scan_en falls and every capture cycle start from the
+shifted-in commit state, so a row can be written before the resets act, and
+the weight rows are undefined after any use of shift mode (section 5.2.1). The project's checks flush each chain
 in simulation and check, in four-state simulation, that no control output is
 unknown after reset.
 
@@ -1448,15 +1449,9 @@ therefore clears the flag at once, and the next word of that frame sets it
 again. The window that follows then starts with the flag set, although the
 long frame belongs to the window that the command ended.
 
-Software that reports the flag per window reads STATUS once the window's last
-frame has ended, and then writes CONTROL with bit 1 high. The window has ended
-when WINDOW_COUNT has moved past it, and a STATUS read accepted after that
-holds every set caused by the window's frames. Frames of the next window are
-already streaming by then. A frame of the next window that passes 256 words
-before the read is reported with the window that ended, and one whose words
-beyond the 256th all fall between the read and the clear is not reported.
-Both need a frame of the next window to reach its 257th word within the time
-that software takes.
+Software reports the flag per window by the procedure of the pwr_slice
+Interface Specification, section 6.14: it reads STATUS once the window's last
+frame has ended, and clears the flag only after a read that returned 1.
 
 12.4 Resets
 -----------
