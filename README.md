@@ -91,8 +91,8 @@ earlier clean build, of 05f075f, had ended with status 2 on the compact's
 clock report; the six product databases of both builds are equal byte for
 byte. The product's grid moved, so its six databases are not those of
 release 1.4; its figures before and after are compared in
-runs/release-1.4.1.rst. The commits after 1546278 hold records, documents
-and two probe scripts. CI (`.ci/run`) passed on a clean clone of f59f927,
+runs/release-1.4.1.rst. The commits after 1546278 hold records, documents,
+two probe scripts, and a port mend that is backed out again (see Open). CI (`.ci/run`) passed on a clean clone of f59f927,
 the commit with this build's records and documents, with no home folder:
 26 passed, 0 failed, in 12 min 40 s.
 
@@ -191,6 +191,22 @@ Open, each with its figure:
   unreachable by proof; nine older unobservable survivors stand as before.
 - The DRC deck runs on the windows that sign-off draws. Scan capture through
   the new logic of ECO-1 was not run.
+- Two reset-edge faults at the ports stand in the RTL of release 1.4.1.
+  tog_ready is cleared by the core reset alone, so it is still high in the
+  cycle in which the reset is first asserted in the core (clk_core edge
+  s + 3) and a word offered then is taken and dropped. BVALID and RVALID
+  stay high in the clk_cfg cycle that starts at the edge sampling a register
+  port reset. The mend (commit 3cfb514: tog_ready also cleared from the
+  reset pipeline's second stage, both response valids gated with the
+  sampled port reset) passed the locked bench, but the port cases that
+  predict the new timing and the rebuild and sign-off of all eight levels
+  were not run, so it is backed out (ac7af01) and every figure above is
+  still that of 1546278.
+- The pwr_slice Interface Specification still lacks the rules of a write
+  pending before a read (section 5), the READY timing after each reset
+  (sections 7, 7.1, 7.2 and 7.4), the late SLVERR of an access that a core
+  reset meets, DRAIN_ACTIVE and the back-to-back drain timing, and the
+  BVALID edge of a COMMIT (table 5.2).
 
 ## Building and testing
 
