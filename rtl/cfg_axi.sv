@@ -95,10 +95,12 @@ module cfg_axi (
   logic strobe_error;
   logic answer;
   logic refuse;
+  logic bvalid_q;
+  logic rvalid_q;
   logic response_error;
   logic response_taken;
 
-  assign idle           = ~(write_ready | read_ready | issue | bridge_req | s_axi_bvalid | s_axi_rvalid);
+  assign idle           = ~(write_ready | read_ready | issue | bridge_req | bvalid_q | rvalid_q);
   assign core_down      = ~rst_core_sampled_n | core_busy;
 
   // After rst_cfg_n the core can still be finishing an access of the
@@ -124,8 +126,8 @@ module cfg_axi (
       read_ready     <= 1'b0;
       issue          <= 1'b0;
       bridge_req     <= 1'b0;
-      s_axi_bvalid   <= 1'b0;
-      s_axi_rvalid   <= 1'b0;
+      bvalid_q       <= 1'b0;
+      rvalid_q       <= 1'b0;
       response_error <= 1'b0;
     end
     else begin
@@ -141,13 +143,13 @@ module cfg_axi (
       end
 
       if (answer || refuse) begin
-        s_axi_bvalid   <= bridge_write;
-        s_axi_rvalid   <= ~bridge_write;
+        bvalid_q       <= bridge_write;
+        rvalid_q       <= ~bridge_write;
         response_error <= refuse | bridge_error;
       end
       else if (response_taken) begin
-        s_axi_bvalid <= 1'b0;
-        s_axi_rvalid <= 1'b0;
+        bvalid_q <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end
@@ -166,11 +168,14 @@ module cfg_axi (
   // Port outputs
   // ----------------------------------------------------------------------
 
-  // A ready flop can still hold the decision of the cycle before a reset
-  // was sampled, so no ready is high while the sampled reset is low.
+  // A ready or valid flop can still hold its value of the cycle before a
+  // reset was sampled, so no ready and no response valid is high while the
+  // sampled reset is low.
   assign s_axi_awready = write_ready & rst_cfg_sampled_n;
   assign s_axi_wready  = write_ready & rst_cfg_sampled_n;
   assign s_axi_arready = read_ready & rst_cfg_sampled_n;
+  assign s_axi_bvalid  = bvalid_q & rst_cfg_sampled_n;
+  assign s_axi_rvalid  = rvalid_q & rst_cfg_sampled_n;
   assign s_axi_bresp   = {response_error, 1'b0};
   assign s_axi_rresp   = {response_error, 1'b0};
 

@@ -60,6 +60,7 @@ module pwr_slice #(
 
   logic        rst_core_sampled_n;
   logic        rst;
+  logic        rst_next;
   logic        core_in_reset;
   logic        init_done;
   logic        core_busy;
@@ -112,6 +113,7 @@ module pwr_slice #(
     .clk                (clk_core),
     .rst_core_sampled_n (rst_core_sampled_n),
     .rst                (rst),
+    .rst_next           (rst_next),
     .core_in_reset      (core_in_reset)
   );
 
@@ -196,6 +198,7 @@ module pwr_slice #(
   ) u_tog_ingress (
     .clk             (clk_core),
     .rst             (rst),
+    .rst_next        (rst_next),
     .tog_valid       (tog_valid),
     .tog_ready       (tog_ready),
     .tog_word        (tog_word),

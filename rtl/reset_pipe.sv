@@ -7,6 +7,7 @@ module reset_pipe (
   input  logic clk,
   input  logic rst_core_sampled_n,
   output logic rst,
+  output logic rst_next,
   output logic core_in_reset
 );
 
@@ -19,6 +20,10 @@ module reset_pipe (
   end
 
   assign rst = stage[2];
+
+  // The value that rst takes at the next edge. A ready flop cleared by it
+  // as well as by rst is low in every cycle in which rst is asserted.
+  assign rst_next = stage[1];
 
   // Covers the two clk_core cycles before rst reaches the core, so that
   // the register port holds off from the first sampled reset on

@@ -8,6 +8,7 @@ module tog_ingress #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_next,
 
   input  logic               tog_valid,
   output logic               tog_ready,
@@ -261,8 +262,11 @@ module tog_ingress #(
   assign ready_word = ready_base & (credits_idle != 5'd0) & ~bank_busy_kept[cur_bank];
   assign ready_last = ready_base & (credits_last != 5'd0) & ~bank_busy_last[bank_last];
 
+  // Cleared also from rst_next, so that tog_ready is low in every cycle in
+  // which rst is asserted and no word is taken at an edge at which the core
+  // resets.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       tog_ready <= 1'b0;
     end
     else if (accept_last) begin
