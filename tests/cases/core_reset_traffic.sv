@@ -13,16 +13,17 @@ module core_reset_traffic;
   // Checks around one core reset
   // ----------------------------------------------------------------------
 
-  // The outputs keep their stream rules up to cycle s + 3, are low from
-  // s + 4, and tog_ready is high again from S + 132.
+  // tog_ready is low from cycle s + 3, in which rst is asserted in the
+  // core. ft_valid and dr_valid keep their stream rules up to cycle s + 3
+  // and are low from s + 4. tog_ready is high again from S + 132.
   task automatic check_reset_outputs(bit streaming, bit totals_waiting, bit draining);
     longint low  = core_low_edge;
     longint high = core_high_edge;
     while (cycle < high + READY_AFTER + 4) begin
       next_cycle();
     end
-    if (streaming && !ready_seen[low + 3]) begin
-      fail("tog_ready low in cycle s + 3, before the reset reaches the core");
+    if (streaming && ready_seen[low + 3]) begin
+      fail("tog_ready high in cycle s + 3, in which rst is asserted in the core");
     end
     if (totals_waiting && !ft_valid_seen[low + 3]) begin
       fail("ft_valid low in cycle s + 3 with totals waiting");
@@ -41,7 +42,7 @@ module core_reset_traffic;
     end
   endtask
 
-  // The fabric offers words until tog_ready falls at s + 4, and then
+  // The fabric offers words until the core resets at s + 4, and then
   // abandons the interrupted frame.
   task automatic abandon_stream();
     while (cycle < core_low_edge + 4) begin

@@ -9,7 +9,8 @@
   // Constants
   // ----------------------------------------------------------------------
 
-  localparam int     LANES         = 128;
+  // Overridable from the command line, 96 to 128 in steps of 16
+  parameter  int     LANES         = 128;
   localparam int     CREDITS       = 16;
   localparam int     LATENCY       = 6;
   localparam int     READY_AFTER   = 132;
@@ -58,7 +59,9 @@
   logic [1:0]       s_axi_rresp;
   logic [7:0]       scan_out;
 
-  pwr_slice dut (
+  pwr_slice #(
+    .LANES (LANES)
+  ) dut (
     .clk_core      (clk_core),
     .clk_cfg       (clk_cfg),
     .rst_core_n    (rst_core_n),
@@ -178,12 +181,14 @@
     return random_range(0, 99) < percent;
   endfunction
 
+  // Filled in whole 32-bit parts and cut to LANES, which need not be a
+  // multiple of 32 (112)
   function automatic logic [LANES-1:0] random_word();
-    logic [LANES-1:0] word;
-    for (int part = 0; part < LANES / 32; part++) begin
+    logic [127:0] word;
+    for (int part = 0; part < 4; part++) begin
       word[32*part +: 32] = random32();
     end
-    return word;
+    return word[LANES-1:0];
   endfunction
 
   // ----------------------------------------------------------------------
@@ -299,7 +304,7 @@
   // Monitor state
   // ----------------------------------------------------------------------
 
-  pwr_slice_model model = new();
+  pwr_slice_model model = new(LANES);
 
   // Resets as the clk_cfg samplers see them: s is the edge that first
   // samples a reset low, S the edge that first samples it high again.
@@ -393,10 +398,22 @@
   // Reset windows
   // ----------------------------------------------------------------------
 
-  // tog_ready, ft_valid and dr_valid are low from s + 4 until
-  // initialization has finished, and tog_ready is high from S + 132.
+  // ft_valid and dr_valid are low from s + 4 until initialization has
+  // finished, and tog_ready is high again from S + 132.
   function automatic bit core_held(longint cycle_number);
     if (core_low_edge < 0 || cycle_number < core_low_edge + 4) begin
+      return 0;
+    end
+    if (core_high_edge < core_low_edge) begin
+      return 1;
+    end
+    return cycle_number < core_high_edge + READY_AFTER;
+  endfunction
+
+  // tog_ready is low already in cycle s + 3, in which rst is asserted in
+  // the core, because a word taken at edge s + 4 would be lost in the reset.
+  function automatic bit ingress_held(longint cycle_number);
+    if (core_low_edge < 0 || cycle_number < core_low_edge + 3) begin
       return 0;
     end
     if (core_high_edge < core_low_edge) begin
@@ -414,8 +431,9 @@
     return core_part || cfg_part;
   endfunction
 
+  // BVALID and RVALID are low from the cycle that starts at edge s
   function automatic bit response_held(longint cycle_number);
-    return cfg_low_edge >= 0 && cycle_number >= cfg_low_edge + 2
+    return cfg_low_edge >= 0 && cycle_number >= cfg_low_edge
            && (cfg_high_edge < cfg_low_edge || cycle_number < cfg_high_edge + 2);
   endfunction
 
@@ -598,7 +616,7 @@
         commit_bubble = 1;
       end
     end
-    return !core_held(cycle_number) && credit_count != 0 && !model.bank_busy[model.current_bank()]
+    return !ingress_held(cycle_number) && credit_count != 0 && !model.bank_busy[model.current_bank()]
            && !commit_bubble;
   endfunction
 
@@ -762,7 +780,8 @@
       fail("AXI READY high while a reset or the initialization holds the port off");
     end
     if (response_held(shown) && (s_axi_bvalid || s_axi_rvalid)) begin
-      fail("BVALID or RVALID high after the register port reset");
+      fail($sformatf("BVALID or RVALID high in cycle %0d, in the register port reset sampled at %0d", shown,
+                     cfg_low_edge));
     end
     write_handshake = s_axi_awvalid && s_axi_awready && s_axi_wvalid;
     read_handshake  = s_axi_arvalid && s_axi_arready;
@@ -825,8 +844,12 @@
       if (scan_out !== 8'h00) begin
         fail("scan_out not low in functional mode");
       end
-      if (core_held(previous) && (tog_ready || ft_valid || dr_valid)) begin
-        fail("tog_ready, ft_valid or dr_valid high during a core reset or the initialization");
+      if (ingress_held(previous) && tog_ready) begin
+        fail($sformatf("tog_ready high in cycle %0d, with the core in reset from cycle %0d", previous,
+                       core_low_edge + 3));
+      end
+      if (core_held(previous) && (ft_valid || dr_valid)) begin
+        fail("ft_valid or dr_valid high during a core reset or the initialization");
       end
       if (tog_ready !== ready_expected) begin
         fail($sformatf("tog_ready %b, the interface gives %b", tog_ready, ready_expected));
@@ -839,6 +862,9 @@
 
     accepted = live && tog_valid === 1'b1 && tog_ready === 1'b1;
     windows  = model.window_count;
+    if (accepted && ingress_held(previous)) begin
+      fail($sformatf("word taken at edge %0d, at which the core is in reset", k));
+    end
     apply_writes(k, accepted);
     if (accepted) begin
       accept_word(k);
@@ -882,7 +908,8 @@
   // ----------------------------------------------------------------------
 
   function automatic void drive_toggles();
-    bit offer;
+    bit           offer;
+    logic [127:0] noise_word;
     feed();
     offer = tog_enable && words.size() > 0 && (tog_every == 1 || cycle[0] == 1'b0);
     tog_valid = offer;
@@ -892,9 +919,10 @@
       tog_last  = words[0].last;
     end
     else begin
-      for (int part = 0; part < LANES / 32; part++) begin
-        tog_word[32*part +: 32] = noise32();
+      for (int part = 0; part < 4; part++) begin
+        noise_word[32*part +: 32] = noise32();
       end
+      tog_word = noise_word[LANES-1:0];
       tog_group = 8'(noise32());
       tog_last  = 1'(noise32());
     end
@@ -918,15 +946,16 @@
     end
   endfunction
 
-  // In its own reset the master drops its access, and it ignores the
-  // clk_cfg cycle after it, where BVALID and RVALID may still be high.
+  // In its own reset the master drops its access. It takes responses
+  // again from the first clk_cfg cycle in which its reset is high, which
+  // can start at the edge that samples the reset.
   function automatic void drive_register_port();
     if (!is_cfg_edge(cycle)) begin
       return;
     end
     if (rst_cfg_n !== 1'b1) begin
       abort_access();
-      response_from = cycle + 4;
+      response_from = cycle + 2;
     end
     if (access_active < 0 && access_queue.size() > 0 && rst_cfg_n === 1'b1) begin
       access_active     = access_queue.pop_front();
