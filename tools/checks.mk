@@ -319,15 +319,21 @@ check-reset-pulse-bad: $(SIM_CELLS)
 # Directed cases beside the bench. Each includes the harness of
 # tests/cases, which predicts tog_ready, the frame totals and the drains
 # cycle by cycle with the reference model, and each runs at both clock
-# periods. A case passes when its last line is CASE PASS.
-PORT_CASES        := west_edge east_edge south_edge core_reset_traffic cfg_reset_traffic
+# periods. A case passes when its last line is CASE PASS. The core reset
+# edge case also runs at the smaller lane counts, as the harness and the
+# model take LANES from the command line.
+PORT_CASES        := west_edge east_edge south_edge core_reset_traffic cfg_reset_traffic \
+                     core_reset_edge cfg_reset_edge
 PORT_CASE_PERIODS ?= 1.0 0.8
+PORT_LANES_CASES  := core_reset_edge
+PORT_CASE_LANES   ?= 96 112
 PORT_CASE_DIR     := $(CHECK_DIR)/port-cases
 
-# $(1) RTL files, $(2) case, $(3) period in ns, $(4) log
+# $(1) RTL files, $(2) case, $(3) period in ns, $(4) log, $(5) lanes or empty
 define port_case
 ( $(SIMULATOR) sim $(1) $(filter-out tb/%,$(BENCH_FILES)) +incdir+tests/cases tests/cases/$(2).sv \
-	    -v $(SIM_CELLS) --top $(2) --threads $(THREADS) +period_ns=$(3) < /dev/null > $(4) 2>&1; status=$$?; \
+	    -v $(SIM_CELLS) --top $(2) --threads $(THREADS) +period_ns=$(3) $(if $(5),-G LANES=$(5)) \
+	    < /dev/null > $(4) 2>&1; status=$$?; \
 	  grep -a -E '^(ERROR|CASE|period)' $(4) | head -n 8; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(4))" = "CASE PASS" ]; then exit 0; \
 	  elif grep -q '^CASE FAIL' $(4); then exit 1; else exit 2; fi )
@@ -344,6 +350,15 @@ check-port-edges: $(SIM_CELLS)
 	    echo "==== $$name at $$period ns"; \
 	    $(call port_case,$(RTL_FILES),$$name,$$period,$(PORT_CASE_DIR)/$$name-$$period.log) || \
 	      failed="$$failed $$name-$$period"; \
+	  done; \
+	done; \
+	for lanes in $(PORT_CASE_LANES); do \
+	  for period in $(PORT_CASE_PERIODS); do \
+	    for name in $(PORT_LANES_CASES); do \
+	      echo "==== $$name at $$period ns, LANES $$lanes"; \
+	      $(call port_case,$(RTL_FILES),$$name,$$period,$(PORT_CASE_DIR)/$$name-$$period-lanes$$lanes.log,$$lanes) || \
+	        failed="$$failed $$name-$$period-lanes$$lanes"; \
+	    done; \
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -365,6 +380,8 @@ check-port-edges-bad: $(SIM_CELLS)
 	$(call port_case_bad,shared_reset_sampler,cfg_axi.sv,cfg_reset_traffic)
 	$(call port_case_bad,stale_drain_output,inst_bins.sv,east_edge)
 	$(call port_case_bad,ready_low_at_two_credits,tog_ingress.sv,west_edge)
+	$(call port_case_bad,ready_through_reset_edge,tog_ingress.sv,core_reset_edge)
+	$(call port_case_bad,ungated_response_valid,cfg_axi.sv,cfg_reset_edge)
 
 # ----------------------------------------------------------------------
 # All
