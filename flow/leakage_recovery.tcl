@@ -269,6 +269,26 @@ proc side_loads {side limit to} {
   return [dict keys $found]
 }
 
+# Cells on the clock nets of the answer register. A flop swapped there
+# changes the load of the leaf that clocks the register, which moves its
+# capture edge and its setup time (0.7 ps on the 1.25 GHz grade of the
+# build of 8a02b80, with no cell of the read path swapped).
+proc answer_clock_loads {} {
+  set found [dict create]
+  foreach pin $::answer_pins {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        dict set found [[$load getInst] getName] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 proc read_worst_ps {} {
   set worst 1e6
   foreach path_end [find_timing_paths -path_delay max -to $::answer_pins -group_path_count 1 -endpoint_path_count 1] {
@@ -416,11 +436,13 @@ foreach headroom [lrange $steps end-2 end] {
 
 # A step can leave the read path under its margin although every cell of
 # that step on the path or on its nets' loads went back (step 35 of run
-# r52, 0.8 ps). The cells on those paths and their loads then return to
-# their first flavour, whichever step swapped them.
+# r52, 0.8 ps). The cells on those paths, their loads and the cells on the
+# answer register's clock nets then return to their first flavour,
+# whichever step swapped them.
 for {set round 0} {$round < 10 && [read_worst_ps] < $read_margin} {incr round} {
   set undone 0
-  foreach name [concat [read_path_instances $read_margin] [side_loads max $read_margin $answer_pins]] {
+  foreach name [concat [read_path_instances $read_margin] [side_loads max $read_margin $answer_pins] \
+                  [answer_clock_loads]] {
     if {![dict exists $original $name]} {
       continue
     }
