@@ -390,22 +390,23 @@ cycles, those after n in clk_cfg cycles (section 7.4 of the same document).
 +----------------+--------------------------------+---------------------------+---------------------------+
 | Reset alone    | State                          | Ports                     | After release             |
 +================+================================+===========================+===========================+
-| rst_core_n     | Clears the core control, the   | tog_ready, ft_valid and   | Bin banks written to zero |
-|                | pipeline valid bits, the frame | dr_valid low from s + 4.  | from S + 4 to S + 131.    |
-|                | and window counters, the bank  | AWREADY, WREADY and       | tog_ready high at S + 132.|
-|                | tag, the queues, the credits,  | ARREADY low until the     | First AXI handshake at    |
-|                | the drain engine and the       | initialization ends. A    | clk_cfg n + 68.           |
-|                | registers WINDOW_LEN, COMMIT,  | drain in progress ends    |                           |
-|                | STATUS, FRAME_COUNT and        | without dr_last.          |                           |
+| rst_core_n     | Clears the core control, the   | tog_ready low from s + 3, | Bin banks written to zero |
+|                | pipeline valid bits, the frame | ft_valid and dr_valid     | from S + 4 to S + 131.    |
+|                | and window counters, the bank  | from s + 4. AWREADY,      | tog_ready high at S + 132.|
+|                | tag, the queues, the credits,  | WREADY and ARREADY low    | First AXI handshake at    |
+|                | the drain engine and the       | until the initialization  | clk_cfg n + 68.           |
+|                | registers WINDOW_LEN, COMMIT,  | ends. A drain in progress |                           |
+|                | STATUS, FRAME_COUNT and        | ends without dr_last.     |                           |
 |                | WINDOW_COUNT. Weight rows,     |                           |                           |
 |                | staging register and MAP keep  |                           |                           |
 |                | their contents.                |                           |                           |
 +----------------+--------------------------------+---------------------------+---------------------------+
-| rst_cfg_n      | Resets the AXI slave and the   | BVALID and RVALID low, a  | READY high at clk_cfg     |
-|                | cfg side of the register       | response not yet taken is | n + 2, first handshake at |
-|                | bridge. The core keeps         | lost. AWREADY, WREADY and | n + 3.                    |
-|                | streaming and the registers    | ARREADY low while the     |                           |
-|                | keep their values.             | reset is sampled low.     |                           |
+| rst_cfg_n      | Resets the AXI slave and the   | BVALID, RVALID, AWREADY,  | READY high at clk_cfg     |
+|                | cfg side of the register       | WREADY and ARREADY low    | n + 2, first handshake at |
+|                | bridge. The core keeps         | from s, while the reset   | n + 3, when the core has  |
+|                | streaming and the registers    | is sampled low. A         | no access to finish.      |
+|                | keep their values.             | response not yet taken is |                           |
+|                |                                | lost.                     |                           |
 +----------------+--------------------------------+---------------------------+---------------------------+
 
 After a core reset the fabric must abandon a frame that the reset interrupted

@@ -138,10 +138,11 @@ The drain stream holds its data in the same way as the frame total stream. A
 drain is 128 transfers, entries 0 to 127 of one bank in order, with dr_last
 high on entry 127 only. Entry i holds the sum of instance i in dr_data[47:0]
 and its active-frame count in dr_data[63:48]. Drains leave in the order in
-which their windows ended, and the entries of a drain may be separated by idle
-cycles. Between two drains dr_valid is low for at least 3 cycles. While
-dr_valid is low after a drain, dr_data and dr_last keep the values of entry
-127, so dr_last stays high until the next drain begins. After a core reset
+which their windows ended. While dr_ready is high the entries of a drain
+follow one per cycle, and an idle cycle comes only after a cycle with dr_ready
+low. Between two drains dr_valid is low for at least 3 cycles (section 6.5).
+While dr_valid is low after a drain, dr_data and dr_last keep the values of
+entry 127, so dr_last stays high until the next drain begins. After a core reset
 dr_last is low and dr_data is undefined until the first drain.
 
 4 Register map
@@ -206,7 +207,8 @@ while their condition holds. Bit 7 exists in revision 2 only and is sticky.
 +------+------------------+----------------------------------------------------------+
 | 3    | BANK1_BUSY       | The same for bank 1.                                     |
 +------+------------------+----------------------------------------------------------+
-| 4    | DRAIN_ACTIVE     | A drain is in progress.                                  |
+| 4    | DRAIN_ACTIVE     | A drain is in progress, from edge E6 of section 6.5 to   |
+|      |                  | edge D, the transfer of its entry 127.                   |
 +------+------------------+----------------------------------------------------------+
 | 5    | CUR_BANK         | Bank of the current window, equal to WINDOW_COUNT[0].    |
 +------+------------------+----------------------------------------------------------+
@@ -242,7 +244,9 @@ rules listed below.
   slave has captured the matching VALID. AWREADY and WREADY rise together, and
   only after AWVALID and WVALID have both been captured high.
 * When a write and a read are both pending at the same decision, the write is
-  taken first.
+  taken first. A write is pending once AWVALID and WVALID have both been
+  captured high. A read captured while only one of them has been captured is
+  served first.
 * AWREADY, WREADY and ARREADY stay low during the resets and hold-offs of
   section 7.
 * BVALID and RVALID stay high, with their response and data, until BREADY and
@@ -252,10 +256,11 @@ rules listed below.
   after the weight row has been written.
 
 AWVALID, WVALID, ARVALID, the address, data and strobe inputs and both resets
-are captured by clk_cfg flops, and every AXI output comes from a flop. BREADY
-and RREADY have no capture flop. They pass through a small gate into the
-BVALID and RVALID flops, because a ready seen one cycle late would keep the
-valid high for a second, false handshake.
+are captured by clk_cfg flops, and every AXI output comes from a flop.
+AWREADY, WREADY, ARREADY, BVALID and RVALID are their flops gated with the
+sampled rst_cfg_n (section 7). BREADY and RREADY have no capture flop. They
+pass through a small gate into the BVALID and RVALID flops, because a ready
+seen one cycle late would keep the valid high for a second, false handshake.
 
 5.1 Responses
 -------------
@@ -305,14 +310,14 @@ v + 3       Handshake
 v + 4       SLVERR response for a WSTRB error or a core in reset or
             initializing, without a core access. Otherwise the request is
             raised to the core, at edge R of section 5.3
-v + 6       BVALID or RVALID high, except for a COMMIT, which waits for its
-            bubble (section 6.10)
+v + 6       BVALID or RVALID high, except for a COMMIT
+v + 7       BVALID of a COMMIT high, after its bubble (section 6.10)
 z           Response handshake
 z + 1       READY high again at the earliest
 ==========  ==================================================================
 
 With VALID and BREADY or RREADY held high, one access therefore takes 6
-clk_cfg cycles.
+clk_cfg cycles, and a COMMIT 7.
 
 5.3 Core side of an access
 --------------------------
@@ -436,9 +441,13 @@ Edge        Event
 E5          Bank queued for draining
 E6          Drain started, STATUS.DRAIN_ACTIVE high
 E8          dr_valid high with entry 0, followed by one entry per cycle
-E0 + 136    Entry 127 transferred with dr_last. The bank is released in the
-            cycle that starts at this edge
+E0 + 136    Edge D: entry 127 transferred with dr_last, STATUS.DRAIN_ACTIVE
+            low. The bank is released in the cycle that starts at this edge
 ==========  ==================================================================
+
+A bank that waited starts its drain at D + 1 of the drain before it.
+STATUS.DRAIN_ACTIVE is high again from D + 1, and its entry 0 is valid from
+D + 3.
 
 6.6 Throughput and tog_ready
 ----------------------------
@@ -453,7 +462,8 @@ write never does.
 tog_ready comes from a flop. It is set high at an edge when all the
 conditions listed below hold, and it is low otherwise.
 
-* Initialization has finished (section 7.1).
+* Initialization has finished (section 7.1), and the core reset is not
+  asserted in the cycle that starts at the edge (section 7.4).
 * The credit count after the edge is not 0 (section 6.8).
 * The bank of the window that is current after the edge is not busy (section
   6.9).
@@ -669,15 +679,13 @@ lengths are counted in accepted words.
 ========
 
 Both resets are synchronous and active low, and each is sampled by a clk_cfg
-flop. A value that is low at one clk_cfg rising edge is a reset. No port
-accepts a transfer while the logic behind it is in reset or initializing, with
-one exception at the register port. Because the samplers are flops, a READY
-can still be high in the clk_cfg cycle that starts at the edge that samples a
-reset. After rst_core_n, that transaction gets SLVERR and never reaches the
-core. After rst_cfg_n, the slave resets at the edge of the handshake and the
-handshake is lost, and a master on the same reset drives VALID low by then.
-BVALID and RVALID can likewise stay high for one cycle after rst_cfg_n has
-been sampled.
+flop. A value that is low at one clk_cfg rising edge is a reset, and s is the
+first clk_cfg edge that samples it low. No port accepts a transfer while the
+logic behind it is in reset or initializing, with one exception at the
+register port: after rst_core_n, a READY can still be high in the clk_cfg
+cycle that starts at edge s, because the sampler is a flop, and that access
+gets SLVERR and never reaches the core. After rst_cfg_n, no READY and neither
+BVALID nor RVALID is high from edge s.
 
 7.1 Core reset alone
 --------------------
@@ -704,17 +712,19 @@ drain in progress ends without dr_last. The receiver discards a drain that has
 no dr_last.
 
 tog_ready, ft_valid and dr_valid stay low until initialization has finished.
-AWREADY, WREADY and ARREADY stay low while rst_core_n is sampled low, while
-any of the three stages of the core reset pipeline asserts reset, and until
-initialization has finished. The initialization writes one entry of both
-banks in each cycle, 128 cycles in all. The resulting times are given in
-section 7.4.
+AWREADY, WREADY and ARREADY are low from the clk_cfg edge after s, while
+rst_core_n is sampled low, while any of the three stages of the core reset
+pipeline asserts reset, and until initialization has finished. The
+initialization writes one entry of both banks in each cycle, 128 cycles in
+all. The resulting times are given in section 7.4.
 
 If the core is seen in reset before or at the edge at which the answer to an
-access would be taken, the response is SLVERR, with RDATA 0 for a read. A
-write refused in this way may already have taken effect on MAP, STAGING or a
-weight row, which survive the reset. A COMMIT leaves its row either old or
-new, never a mix.
+access would be taken, the response is SLVERR, with RDATA 0 for a read. For
+an access that the reset meets after its handshake, BVALID or RVALID rises at
+the later of clk_cfg edge v + 4 of section 5.2 and the clk_cfg edge after s,
+when that edge comes at or before the normal answer. A write refused in this
+way may already have taken effect on MAP, STAGING or a weight row, which
+survive the reset. A COMMIT leaves its row either old or new, never a mix.
 
 The first word accepted after the core reset starts frame 0 of window 0 in
 bank 0. The fabric must abandon a frame that the reset interrupted and resume
@@ -725,14 +735,17 @@ from a new one.
 -----------------------------
 
 A register port reset (rst_cfg_n) resets the AXI slave and the cfg side of the
-register bridge. BVALID and RVALID go low, and a response not yet transferred
-is lost. The master must drop its outstanding transaction. The core keeps
-streaming, and the registers keep their values. An access that the core had
-already taken completes in the core. A COMMIT still writes its row and a
-window-end command still takes effect. AWREADY, WREADY and ARREADY stay low
+register bridge. BVALID and RVALID are low from edge s, and a response not
+yet transferred is lost. The master must drop its outstanding transaction.
+The core keeps streaming, and the registers keep their values. An access
+that the core had already taken completes in the core. A COMMIT still writes
+its row and a window-end command still takes effect. AWREADY, WREADY and ARREADY stay low
 while rst_cfg_n is sampled low, and afterwards until the core has finished any
 access that it took before the reset, such as a COMMIT that waits for its
-bubble. The times are given in section 7.4.
+bubble. READY then rises at the later of clk_cfg edge n + 2 of section 7.4
+and the clk_cfg edge at which the response of the access that the core took
+would have risen. For a COMMIT whose row was written in cycle c + 2 (section 6.10), it rises
+one clk_cfg edge later. The times are given in section 7.4.
 
 In revision 2, rst_cfg_n alone changes neither STATUS.LONG_FRAME nor the word
 count. A LONG_FRAME clear is carried out when the core has taken its request
@@ -772,8 +785,7 @@ are on the chains too, and the core reset that ends shift mode clears them.
 ------------------
 
 The events that follow each reset are listed in the following table, as the
-RTL of commit c63f43b gives them. Edge s is the clk_cfg edge that first
-samples rst_core_n low. The reset port is high again from clk_cfg edge n, and
+RTL gives them. Edge s is the clk_cfg edge that first samples rst_core_n low. The reset port is high again from clk_cfg edge n, and
 S = n + 1 is the clk_cfg edge that first samples it high. Edges after s and S
 are counted in clk_core cycles, and those after n in clk_cfg cycles. The AXI
 events assume that VALID is high from the cycle that starts at edge n and that
@@ -782,11 +794,10 @@ the core has no earlier access to finish.
 +---------------------+-----------------+--------------------------------------------------+
 | Reset               | Edge            | Event                                            |
 +=====================+=================+==================================================+
-| rst_core_n asserted | s + 3           | Reset asserted in the core                       |
+| rst_core_n asserted | s + 3           | Reset asserted in the core, tog_ready low        |
 |                     +-----------------+--------------------------------------------------+
-|                     | s + 4           | tog_ready, ft_valid and dr_valid low. In         |
-|                     |                 | revision 2, LONG_FRAME and the word count        |
-|                     |                 | cleared                                          |
+|                     | s + 4           | ft_valid and dr_valid low. In revision 2,        |
+|                     |                 | LONG_FRAME and the word count cleared            |
 +---------------------+-----------------+--------------------------------------------------+
 | rst_core_n released | S + 3           | Core reset pipeline released                     |
 |                     +-----------------+--------------------------------------------------+

@@ -123,10 +123,12 @@ exception, for the reason given in the pwr_slice Interface Specification,
 section 5.
 
 Each reset port is sampled by one clk_cfg flop that has no reset. The sampled
-rst_cfg_n resets cfg_axi. The sampled rst_core_n enters reset_pipe, three
-clk_core flops in series, whose last stage drives the active-high synchronous
-reset ``rst`` of all core units. The signal core_in_reset is high while any of
-the three stages asserts reset. When ``rst`` falls, inst_bins writes zeros
+rst_cfg_n resets cfg_axi and gates its READY and response valid outputs. The
+sampled rst_core_n enters reset_pipe, three clk_core flops in series, whose
+last stage drives the active-high synchronous reset ``rst`` of all core units.
+The second stage, ``rst_next``, also clears the tog_ready flop, so that
+tog_ready is low in every cycle in which ``rst`` is asserted. The signal
+core_in_reset is high while any of the three stages asserts reset. When ``rst`` falls, inst_bins writes zeros
 into all 128 entries of both bin banks at once and raises init_done at the
 edge that writes the last entry. The weight macros, the staging register and
 the instance map are not reset. What each reset alone does, and the hold-off
@@ -920,7 +922,8 @@ LVT to RVT, as long as the pin keeps 3 ps of setup and the worst setup of
 the block keeps its start.
 
 tog_ready, ft_* and dr_* leave flops at their edges, and the s_axi outputs
-leave clk_cfg flops. An east output has 270 ps for the flop's clock to output,
+leave clk_cfg flops, the READYs and the response valids through an AND with
+the sampled rst_cfg_n. An east output has 270 ps for the flop's clock to output,
 the port buffer and the wire. In the recovered database of run r11 the latest
 east output reached its pin 520.1 ps after the clock edge at the block's clock
 pin, which is 284.2 ps after the mean arrival of 235.9 ps (pwr_slice
