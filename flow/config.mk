@@ -192,9 +192,12 @@ export ECO_SETUP_MARGIN              = 3
 # inputs, which the RTL now computes ahead, and not by these. A larger
 # hold margin for the fast grade put buffers on 4,558 scan inputs (r16).
 # The fast grade adds the hold repair on its routed database (Makefile,
-# HOLD_ECO), and keeps its input port nets from repair: its repair after
-# the tree took five west port buffers into logic in run r15.
-ifeq ($(GRADE),fast)
+# HOLD_ECO). Both product grades keep their input port nets from repair:
+# the repair after the tree took five west port buffers into logic in run
+# r15 of the fast grade, and four tog_group buffers of the base grade in
+# the build of 6b23503. The compact's repair kept every port buffer in
+# that build, and its layout stays as it is.
+ifneq ($(GRADE),compact)
 export KEEP_PORT_NETS                = 1
 endif
 

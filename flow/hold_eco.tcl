@@ -49,6 +49,45 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
 
+# Sign-off wants a buffer between every input port and its logic. The
+# port buffering of the placement repair passes over some inputs near
+# their logic (tog_group[4] and [5] of this grade in the build of
+# 6b23503), so an input whose net reaches no buffer gets one beside its
+# pin here, on the routed layout, and is placed and routed with the hold
+# buffers. The kept port net is opened for the insertion only.
+set port_buffers 0
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name in {clk_core clk_cfg}} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set net   [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $port] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name port_buffer -net_name port_buffered
+  $net setDoNotTouch $kept
+  incr port_buffers
+}
+utl::info FLW 997 [format "%d input ports without a buffer got one; setup %.1f ps, hold %.1f ps." \
+  $port_buffers [worst_ps max] [worst_ps min]]
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -verbose
 
 # The repair can leave an endpoint under the margin (RSZ-0064). Such an
