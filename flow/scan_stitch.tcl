@@ -129,6 +129,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # placement, so its scan input net is weighted to keep it at the pin.
   [$pin getNet] setWeight 10
   utl::info FLW 944 "Chain $chain starts on [$best getName], [format %.1f $best_distance] um from its scan input."
+
+  # A head that the global placement left farther from its pin than the
+  # floorplan check allows (30 um; chain 7 of the 1.0 GHz grade and chain
+  # 0 of the 1.25 GHz grade in the build of 52051d6, at 36.2 and 31.1 um)
+  # is moved beside the pin, and the later placement legalizes it there.
+  if {$best_distance > 30.0} {
+    $best setLocation [expr {round(($pin_x + 1.0) * $dbu)}] [expr {[$box yMax] + round(1.0 * $dbu)}]
+    $best setPlacementStatus PLACED
+    utl::info FLW 939 "Chain $chain head [$best getName] moved beside its scan input."
+  }
 }
 
 # ----------------------------------------------------------------------
