@@ -36,41 +36,41 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers", 
 # used spare list (spare_map.txt.used) without the tie-high cells, whose
 # own pins keep their nets.
 except = ["spare_grid_02_inv0", "spare_grid_02_inv1", "spare_south_01_inv0",
-          "spare_south_01_inv1", "spare_south_01_nor0", "spare_south_01_nor1",
+          "spare_south_01_inv1", "spare_south_01_nand1",
+          "spare_south_01_nor0", "spare_south_01_nor1",
           "spare_south_02_nand1", "spare_south_03_inv0",
-          "spare_south_03_inv1", "spare_south_03_nand1",
-          "spare_south_03_nor1", "spare_south_04_inv0", "spare_south_04_inv1",
-          "spare_south_04_nand1", "spare_south_04_nor0",
-          "spare_south_05_flop1", "spare_south_05_inv0",
-          "spare_south_05_inv1", "spare_south_05_nor0", "spare_south_05_nor1",
-          "spare_south_06_inv0", "spare_south_06_inv1",
-          "spare_south_06_nand0", "spare_south_06_nand1",
+          "spare_south_03_inv1", "spare_south_04_inv0",
+          "spare_south_04_nand1", "spare_south_05_flop1",
+          "spare_south_05_inv0", "spare_south_05_inv1",
+          "spare_south_05_nand1", "spare_south_05_nor0",
+          "spare_south_05_nor1", "spare_south_06_inv0", "spare_south_06_inv1",
           "spare_south_06_nor0", "spare_south_06_nor1", "spare_south_07_inv0",
           "spare_south_07_inv1", "spare_south_07_nor1", "spare_south_07_xor0",
-          "spare_south_09_nor1", "spare_south_09_xor0", "spare_south_11_inv0",
+          "spare_south_09_inv0", "spare_south_09_nor0", "spare_south_09_nor1",
+          "spare_south_09_xor0", "spare_south_10_nor1", "spare_south_11_inv0",
           "spare_south_11_inv1", "spare_south_11_nand0",
-          "spare_south_11_nor0", "spare_south_11_nor1", "spare_south_11_xor0",
-          "spare_south_13_inv0", "spare_south_13_inv1",
-          "spare_south_13_nand0", "spare_south_13_nand1",
-          "spare_south_13_nor0", "spare_south_13_nor1",
-          "spare_south_clock_gate", "spare_west_01_aoi0",
-          "spare_west_01_inv0", "spare_west_01_inv1", "spare_west_02_aoi0",
-          "spare_west_02_inv0", "spare_west_02_inv1", "spare_west_02_nor1",
-          "spare_west_03_aoi0", "spare_west_03_flop0", "spare_west_03_nor0",
-          "spare_west_04_aoi0", "spare_west_04_flop0", "spare_west_04_nand0",
-          "spare_west_05_aoi0", "spare_west_05_flop0", "spare_west_05_inv0",
-          "spare_west_05_inv1", "spare_west_05_nand0", "spare_west_05_nand1",
-          "spare_west_05_nor0", "spare_west_06_aoi0", "spare_west_06_flop0",
-          "spare_west_06_inv1", "spare_west_06_nor1", "spare_west_06_xor0",
-          "spare_west_07_aoi0", "spare_west_07_flop0", "spare_west_07_nand0",
-          "spare_west_07_nor0", "spare_west_08_aoi0", "spare_west_08_flop0",
-          "spare_west_09_aoi0", "spare_west_09_buf0", "spare_west_09_flop0",
-          "spare_west_09_inv0", "spare_west_09_nand1", "spare_west_09_nor1",
-          "spare_west_10_aoi0", "spare_west_10_flop0", "spare_west_11_aoi0",
-          "spare_west_11_flop0", "spare_west_11_nand0", "spare_west_11_nand1",
-          "spare_west_11_nor0", "spare_west_12_aoi0", "spare_west_12_flop0",
-          "spare_west_12_inv1", "spare_west_13_aoi0", "spare_west_13_inv0",
-          "spare_west_13_inv1", "spare_west_clock_gate",
+          "spare_south_11_nand1", "spare_south_11_nor0",
+          "spare_south_11_nor1", "spare_south_11_xor0", "spare_south_13_inv0",
+          "spare_south_13_inv1", "spare_south_13_nand0",
+          "spare_south_13_nand1", "spare_south_13_nor0",
+          "spare_south_13_nor1", "spare_south_clock_gate",
+          "spare_west_01_aoi0", "spare_west_01_inv0", "spare_west_01_inv1",
+          "spare_west_02_aoi0", "spare_west_02_inv0", "spare_west_02_inv1",
+          "spare_west_02_nor1", "spare_west_03_aoi0", "spare_west_03_flop0",
+          "spare_west_03_nor0", "spare_west_04_aoi0", "spare_west_04_flop0",
+          "spare_west_04_nand0", "spare_west_05_aoi0", "spare_west_05_flop0",
+          "spare_west_05_inv0", "spare_west_05_inv1", "spare_west_05_nand0",
+          "spare_west_05_nand1", "spare_west_05_nor0", "spare_west_06_aoi0",
+          "spare_west_06_flop0", "spare_west_06_inv1", "spare_west_06_nor1",
+          "spare_west_06_xor0", "spare_west_07_aoi0", "spare_west_07_flop0",
+          "spare_west_07_nand0", "spare_west_07_nor0", "spare_west_08_aoi0",
+          "spare_west_08_flop0", "spare_west_09_aoi0", "spare_west_09_buf0",
+          "spare_west_09_flop0", "spare_west_09_inv0", "spare_west_09_nand1",
+          "spare_west_09_nor1", "spare_west_10_aoi0", "spare_west_10_flop0",
+          "spare_west_11_aoi0", "spare_west_11_flop0", "spare_west_11_nand0",
+          "spare_west_11_nand1", "spare_west_11_nor0", "spare_west_12_aoi0",
+          "spare_west_12_flop0", "spare_west_12_inv1", "spare_west_13_aoi0",
+          "spare_west_13_inv0", "spare_west_13_inv1", "spare_west_clock_gate",
           "u_cfg_regs.bridge_rdata[7]$_DFFE_PP_",
           "u_cfg_regs.bridge_rdata[8]$_DFFE_PP_",
           "u_cfg_regs.bridge_rdata[9]$_DFFE_PP_"]
