@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 1546278+dirty by
+.. Generated file, do not edit. Made at commit aeb1fe3+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run base), after it (run leak) and after
-ECO-1 (run eco1), at commit 1546278+dirty.
+ECO-1 (run eco1), at commit aeb1fe3+dirty.
 
 1 Databases
 -----------
@@ -40,7 +40,7 @@ After ECO-1      eco1  build/pwr_slice_eco1/pwr_slice.def                       
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(98,575 before recovery) and the 10 macros are left out. The following table
+(98,380 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ======  ========  ============================
@@ -48,10 +48,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT        280    0.97 %      60    0.21 %      60    0.21 %  at most 28 %
-LVT      28,456   99.03 %   2,759    9.60 %   2,759    9.60 %
-RVT           0    0.00 %  25,917   90.19 %  25,917   90.19 %  at least 35 % after recovery
-All      28,736  100.00 %  28,736  100.00 %  28,736  100.00 %
+SLVT        308    1.08 %      69    0.24 %      69    0.24 %  at most 28 %
+LVT      28,338   98.92 %   2,262    7.90 %   2,262    7.90 %
+RVT           0    0.00 %  26,315   91.86 %  26,315   91.86 %  at least 35 % after recovery
+All      28,646  100.00 %  28,646  100.00 %  28,646  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery, met after it and met after ECO-1. The
@@ -96,9 +96,9 @@ The used cells keep their spare_* names and their flavour.
 
 The spare cells are 1.79 % of the cells before recovery, 1.79 % after it and
 1.79 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 90.19 % of all cells and would be
-91.83 % of the cells without the spare cells. After ECO-1 it is 90.19 % and
-would be 91.51 % without the 416 spare cells left unused. The RVT target
+databases. The RVT share after recovery is 91.86 % of all cells and would be
+93.54 % of the cells without the spare cells. After ECO-1 it is 91.86 % and
+would be 93.22 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -115,33 +115,33 @@ cells, and the RVT share is that of the database after ECO-1.
 ----------------  -----------------  -------------------  ------------------------------
 Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
-gen_lane_sum[0]      0   1,100    0     0    213     887     0    213     887    80.64 %
-gen_lane_sum[1]      1   1,097    0     0     35   1,063     0     35   1,063    96.81 %
-gen_lane_sum[2]      0   1,094    0     0    145     949     0    145     949    86.75 %
-gen_lane_sum[3]      0   1,090    0     0     52   1,038     0     52   1,038    95.23 %
-gen_lane_sum[4]      2   1,098    0     0    113     987     0    113     987    89.73 %
-gen_lane_sum[5]      1   1,096    0     0     92   1,005     0     92   1,005    91.61 %
-gen_lane_sum[6]      0   1,097    0     0     91   1,006     0     91   1,006    91.70 %
-gen_lane_sum[7]      0   1,096    0     0    139     957     0    139     957    87.32 %
-u_cfg_axi            0     226    0     0      1     225     0      1     225    99.56 %
-u_cfg_regs           0   1,355    0     0    127   1,228     0    127   1,228    90.63 %
-u_frame_total        6   2,905    0     6     50   2,855     6     50   2,855    98.08 %
-u_inst_bins        137   1,588    0    23    115   1,587    23    115   1,587    92.00 %
-u_inst_map           1   3,517    0     0    256   3,262     0    256   3,262    92.72 %
-u_reset_pipe         0       3    0     0      0       3     0      0       3   100.00 %
-u_tog_ingress        2     732    0     0     32     702     0     32     702    95.64 %
-u_tree_merge        24   1,087    0     0     71   1,040     0     71   1,040    93.61 %
-u_weight_store       0   4,238    0     0     65   4,173     0     65   4,173    98.47 %
-top level           11     476    0     0     28     459     0     28     459    94.25 %
-clock tree          13     351    0    13    351       0    13    351       0     0.00 %
-hold buffers         0     780    0     0      0     780     0      0     780   100.00 %
-repair buffers      80   1,524    0    18    260   1,326    18    260   1,326    82.67 %
-port buffers         2     359    0     0      0     361     0      0     361   100.00 %
-scan                 0      32    0     0      8      24     0      8      24    75.00 %
+gen_lane_sum[0]      0   1,098    0     0    141     957     0    141     957    87.16 %
+gen_lane_sum[1]      0   1,096    0     0     65   1,031     0     65   1,031    94.07 %
+gen_lane_sum[2]      0   1,097    0     0     27   1,070     0     27   1,070    97.54 %
+gen_lane_sum[3]      0   1,097    0     0      0   1,097     0      0   1,097   100.00 %
+gen_lane_sum[4]      0   1,099    0     0    143     956     0    143     956    86.99 %
+gen_lane_sum[5]      0   1,094    0     0     71   1,023     0     71   1,023    93.51 %
+gen_lane_sum[6]      0   1,101    0     0    125     976     0    125     976    88.65 %
+gen_lane_sum[7]      0   1,093    0     0     27   1,066     0     27   1,066    97.53 %
+u_cfg_axi            0     220    0     0      1     219     0      1     219    99.55 %
+u_cfg_regs          16   1,366    0     7     71   1,304     7     71   1,304    94.36 %
+u_frame_total       14   2,946    0    14     32   2,914    14     32   2,914    98.45 %
+u_inst_bins        167   1,543    0    25     30   1,655    25     30   1,655    96.78 %
+u_inst_map           0   3,522    0     0    256   3,266     0    256   3,266    92.73 %
+u_reset_pipe         1       2    0     0      0       3     0      0       3   100.00 %
+u_tog_ingress        3     723    0     0     33     693     0     33     693    95.45 %
+u_tree_merge        20   1,085    0     0     31   1,074     0     31   1,074    97.19 %
+u_weight_store       1   4,233    0     0     65   4,169     0     65   4,169    98.46 %
+top level           11     481    0     0     25     467     0     25     467    94.92 %
+clock tree          14     374    0    14    374       0    14    374       0     0.00 %
+hold buffers         0     879    0     0      5     874     0      5     874    99.43 %
+repair buffers      39   1,254    0     1    212   1,080     1    212   1,080    83.53 %
+port buffers         2     353    0     0      0     355     0      0     355   100.00 %
+scan                 3      29    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
-other                0       1    0     0      1       0     0      1       0     0.00 %
-All                280  28,456    0    60  2,759  25,917    60  2,759  25,917    90.19 %
+other               17      39    0     8      6      42     8      6      42    75.00 %
+All                308  28,338    0    69  2,262  26,315    69  2,262  26,315    91.86 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,10 +158,10 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         47.54    10.70    10.68   -77.5 %    -0.2 %   454.32   117.21   117.18   -74.2 %    -0.0 %
+Standard cells         48.48    10.32    10.30   -78.7 %    -0.2 %   459.30   112.76   112.72   -75.5 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1336.54  1299.70  1299.68    -2.8 %    -0.0 %  1743.31  1406.21  1406.18   -19.3 %    -0.0 %
-Standard-cell share   3.56 %   0.82 %   0.82 %                      26.06 %   8.34 %   8.33 %
+Total                1337.48  1299.32  1299.30    -2.9 %    -0.0 %  1748.30  1401.76  1401.72   -19.8 %    -0.0 %
+Standard-cell share   3.63 %   0.79 %   0.79 %                      26.27 %   8.04 %   8.04 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -172,12 +172,12 @@ uW.
 -------  --------------------  --------------------
 Flavour  Before  After  ECO-1  Before  After  ECO-1
 =======  ======  =====  =====  ======  =====  =====
-SLVT       3.28   1.07   1.07   20.69   6.59   6.59
-LVT       44.26   5.58   5.56  433.63  54.68  54.64
-RVT        0.00   4.05   4.05    0.00  55.94  55.94
+SLVT       4.44   1.38   1.38   28.09   8.70   8.70
+LVT       44.04   4.82   4.81  431.22  47.28  47.24
+RVT        0.00   4.11   4.11    0.00  56.78  56.78
 =======  ======  =====  =====  ======  =====  =====
 
-ECO-1 changes the standard-cell leakage at TT by -0.2 %, from 10.70 to 10.68
+ECO-1 changes the standard-cell leakage at TT by -0.2 %, from 10.32 to 10.30
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.

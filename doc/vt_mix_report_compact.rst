@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 1546278+dirty by
+.. Generated file, do not edit. Made at commit aeb1fe3+dirty by
 
      make vt-report GRADE=compact
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run eco)
-and after it (run leak), at commit 1546278+dirty.
+and after it (run leak), at commit aeb1fe3+dirty.
 
 1 Databases
 -----------
@@ -35,7 +35,7 @@ After recovery   leak  build/pwr_slice_compact/flow/results/asap7/pwr_slice/leak
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(73,545 before recovery) and the 10 macros are left out. The following table
+(74,016 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ============================
@@ -43,10 +43,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ============================
-SLVT        195    0.66 %      45    0.15 %  at most 28 %
-LVT      28,960   98.63 %   2,556    8.71 %
-RVT         207    0.70 %  26,761   91.14 %  at least 35 % after recovery
-All      29,362  100.00 %  29,362  100.00 %
+SLVT        245    0.83 %     106    0.36 %  at most 28 %
+LVT      28,937   98.61 %   3,410   11.62 %
+RVT         163    0.56 %  25,829   88.02 %  at least 35 % after recovery
+All      29,345  100.00 %  29,345  100.00 %
 =======  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery and met after it. The RVT target is met
@@ -78,8 +78,8 @@ All                     0  514     0     0  514    0
 ==========  =======  ====  ===  ====  ====  ===  ===
 
 The spare cells are 1.75 % of the cells before recovery and 1.75 % after it.
-All of them are LVT in both databases. The RVT share after recovery is 91.14 %
-of all cells and would be 92.77 % of the cells without the spare cells. The
+All of them are LVT in both databases. The RVT share after recovery is 88.02 %
+of all cells and would be 89.59 % of the cells without the spare cells. The
 RVT target counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -94,31 +94,31 @@ the tie cells and the cells that synthesis left without a unit in their name.
 ---------------  -----------------  ------------------------------
 Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
 ===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,105    0     0    116     989    89.50 %
-gen_lane_sum[1]     0   1,091    0     0     27   1,064    97.53 %
-gen_lane_sum[2]     0   1,094    0     0     42   1,052    96.16 %
-gen_lane_sum[3]     0   1,091    0     0     75   1,016    93.13 %
-gen_lane_sum[4]     0   1,094    0     0     39   1,055    96.44 %
-gen_lane_sum[5]     0   1,088    0     0      4   1,084    99.63 %
-gen_lane_sum[6]     0   1,099    0     0     44   1,055    96.00 %
-gen_lane_sum[7]     0   1,090    0     0      0   1,090   100.00 %
-u_cfg_axi           7     214    0     0      1     220    99.55 %
-u_cfg_regs          0   1,372    0     0    162   1,210    88.19 %
-u_frame_total       6   3,046    0     0    135   2,917    95.58 %
-u_inst_bins        91   1,632    0    20    193   1,510    87.64 %
-u_inst_map          1   3,511    0     0    277   3,235    92.11 %
+gen_lane_sum[0]     0   1,104    0     0     47   1,057    95.74 %
+gen_lane_sum[1]     0   1,101    0     0    115     986    89.55 %
+gen_lane_sum[2]     0   1,100    0     0     95   1,005    91.36 %
+gen_lane_sum[3]     3   1,099    0     0    104     998    90.56 %
+gen_lane_sum[4]    20   1,084    0     0    209     895    81.07 %
+gen_lane_sum[5]     4   1,098    0     0    143     959    87.02 %
+gen_lane_sum[6]     0   1,098    0     0    174     924    84.15 %
+gen_lane_sum[7]     4   1,099    0     0    282     821    74.43 %
+u_cfg_axi           0     232    0     0      1     231    99.57 %
+u_cfg_regs          2   1,360    0     2    158   1,202    88.25 %
+u_frame_total      15   2,894    0    15      8   2,886    99.21 %
+u_inst_bins       108   1,614    0    64     83   1,575    91.46 %
+u_inst_map          1   3,514    0     0    280   3,235    92.03 %
 u_reset_pipe        0       3    0     0      0       3   100.00 %
-u_tog_ingress       1     768    0     0     36     733    95.32 %
-u_tree_merge       36   1,052    0     4     62   1,022    93.93 %
-u_weight_store      2   4,236    0     0     64   4,174    98.49 %
-top level          13     487    0     1     31     468    93.60 %
-clock tree         14     456    0    14    456       0     0.00 %
-hold buffers        1   1,006  188     0      8   1,187    99.33 %
-repair buffers     20   1,539    0     6    261   1,292    82.87 %
-port buffers        1     342   19     0      1     361    99.72 %
-scan                2      30    0     0      8      24    75.00 %
+u_tog_ingress       0     775    0     0     50     725    93.55 %
+u_tree_merge        5   1,093    0     0     90   1,008    91.80 %
+u_weight_store      0   4,238    0     0     64   4,174    98.49 %
+top level          19     462    0     0     31     450    93.56 %
+clock tree         15     492    0    15    492       0     0.00 %
+hold buffers        0     734  162     0      3     893    99.67 %
+repair buffers     49   1,837    0    10    459   1,417    75.13 %
+port buffers        0     360    1     0      0     361   100.00 %
+scan                0      32    0     0      8      24    75.00 %
 spare cells         0     514    0     0    514       0     0.00 %
-All               195  28,960  207    45  2,556  26,761    91.14 %
+All               245  28,937  163   106  3,410  25,829    88.02 %
 ===============  ====  ======  ===  ====  =====  ======  =========
 
 5 Leakage
@@ -133,10 +133,10 @@ SRAMs and are estimates at both corners.
 -------------------  -------------------------  -------------------------
 Part                  Before    After   Change   Before    After   Change
 ===================  =======  =======  =======  =======  =======  =======
-Standard cells         47.37    10.27  -78.3 %   454.71   113.80  -75.0 %
+Standard cells         46.99    11.84  -74.8 %   449.56   125.64  -72.1 %
 Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1336.37  1299.27   -2.8 %  1743.71  1402.80  -19.6 %
-Standard-cell share   3.54 %   0.79 %           26.08 %   8.11 %
+Total                1335.99  1300.84   -2.6 %  1738.56  1414.64  -18.6 %
+Standard-cell share   3.52 %   0.91 %           25.86 %   8.88 %
 ===================  =======  =======  =======  =======  =======  =======
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -147,9 +147,9 @@ uW.
 -------  -------------  -------------
 Flavour  Before  After  Before  After
 =======  ======  =====  ======  =====
-SLVT       2.59   1.04   15.82   6.38
-LVT       44.78   5.08  438.81  50.09
-RVT        0.01   4.15    0.08  57.34
+SLVT       3.18   1.88   19.88  11.83
+LVT       43.81   6.01  429.62  59.18
+RVT        0.00   3.95    0.07  54.63
 =======  ======  =====  ======  =====
 
 6 Method

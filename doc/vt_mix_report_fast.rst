@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit 1546278+dirty by
+.. Generated file, do not edit. Made at commit aeb1fe3+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run eco), after it (run leak) and after ECO-1
-(run eco1), at commit 1546278+dirty.
+(run eco1), at commit aeb1fe3+dirty.
 
 1 Databases
 -----------
@@ -40,7 +40,7 @@ After ECO-1      eco1  build/pwr_slice_fast_eco1/pwr_slice.def                  
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(98,705 before recovery) and the 10 macros are left out. The following table
+(98,129 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ======  ========  ============================
@@ -48,10 +48,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT        243    0.80 %     133    0.44 %     133    0.44 %  at most 28 %
-LVT      30,127   99.01 %   7,429   24.42 %   7,429   24.42 %
-RVT          58    0.19 %  22,866   75.15 %  22,866   75.15 %  at least 35 % after recovery
-All      30,428  100.00 %  30,428  100.00 %  30,428  100.00 %
+SLVT        135    0.46 %      97    0.33 %      97    0.33 %  at most 28 %
+LVT      29,002   99.20 %   7,083   24.23 %   7,083   24.23 %
+RVT          98    0.34 %  22,055   75.44 %  22,055   75.44 %  at least 35 % after recovery
+All      29,235  100.00 %  29,235  100.00 %  29,235  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery, met after it and met after ECO-1. The
@@ -94,11 +94,11 @@ tie cells) and leaves 416 spare. A spare cell counts as used where the change
 moved one of its pins to another net, or gave the net of a tie cell a new pin.
 The used cells keep their spare_* names and their flavour.
 
-The spare cells are 1.69 % of the cells before recovery, 1.69 % after it and
-1.69 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 75.15 % of all cells and would be
-76.44 % of the cells without the spare cells. After ECO-1 it is 75.15 % and
-would be 76.19 % without the 416 spare cells left unused. The RVT target
+The spare cells are 1.76 % of the cells before recovery, 1.76 % after it and
+1.76 % after ECO-1, the used ones included. All of them are LVT in the three
+databases. The RVT share after recovery is 75.44 % of all cells and would be
+76.79 % of the cells without the spare cells. After ECO-1 it is 75.44 % and
+would be 76.53 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -115,33 +115,33 @@ cells, and the RVT share is that of the database after ECO-1.
 ----------------  -----------------  -------------------  ------------------------------
 Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
-gen_lane_sum[0]      5   1,175    0     3    355     822     3    355     822    69.66 %
-gen_lane_sum[1]      2   1,190    0     0    427     765     0    427     765    64.18 %
-gen_lane_sum[2]      0   1,184    0     0    406     778     0    406     778    65.71 %
-gen_lane_sum[3]      1   1,186    0     1    372     814     1    372     814    68.58 %
-gen_lane_sum[4]      2   1,183    0     1    363     821     1    363     821    69.28 %
-gen_lane_sum[5]      0   1,175    0     0    363     812     0    363     812    69.11 %
-gen_lane_sum[6]      0   1,175    0     0    323     852     0    323     852    72.51 %
-gen_lane_sum[7]      2   1,176    0     1    444     733     1    444     733    62.22 %
-u_cfg_axi            6     222    0     0      1     227     0      1     227    99.56 %
-u_cfg_regs           4   1,629    0     4    772     857     4    772     857    52.48 %
-u_frame_total        4   3,228    0     4    353   2,875     4    353   2,875    88.95 %
-u_inst_bins         61   1,740    0    53    387   1,361    53    387   1,361    75.57 %
-u_inst_map           1   3,597    0     0    294   3,304     0    294   3,304    91.83 %
-u_reset_pipe         1       2    0     0      0       3     0      0       3   100.00 %
-u_tog_ingress        8     744    0     2    278     472     2    278     472    62.77 %
-u_tree_merge         9   1,131    0     5    550     585     5    550     585    51.32 %
-u_weight_store       0   4,238    0     0     69   4,169     0     69   4,169    98.37 %
-top level           14     452    0     5     53     408     5     53     408    87.55 %
-clock tree          12     353    0    12    353       0    12    353       0     0.00 %
-hold buffers         0   1,001   57     0    303     755     0    303     755    71.36 %
-repair buffers     106   1,413    1    39    419   1,062    39    419   1,062    69.87 %
-port buffers         3     357    0     2      4     354     2      4     354    98.33 %
+gen_lane_sum[0]      0   1,141    0     0    365     776     0    365     776    68.01 %
+gen_lane_sum[1]      0   1,145    0     0    449     696     0    449     696    60.79 %
+gen_lane_sum[2]      0   1,137    0     0    381     756     0    381     756    66.49 %
+gen_lane_sum[3]      1   1,137    0     1    434     703     1    434     703    61.78 %
+gen_lane_sum[4]      0   1,162    0     0    389     773     0    389     773    66.52 %
+gen_lane_sum[5]      0   1,159    0     0    478     681     0    478     681    58.76 %
+gen_lane_sum[6]      0   1,161    0     0    366     795     0    366     795    68.48 %
+gen_lane_sum[7]      0   1,147    0     0    394     753     0    394     753    65.65 %
+u_cfg_axi            1     222    0     0      2     221     0      2     221    99.10 %
+u_cfg_regs           5   1,365    0     5    886     479     5    886     479    34.96 %
+u_frame_total        7   2,912    0     5    180   2,734     5    180   2,734    93.66 %
+u_inst_bins         24   1,754    0    21    283   1,474    21    283   1,474    82.90 %
+u_inst_map           0   3,615    0     0    340   3,275     0    340   3,275    90.59 %
+u_reset_pipe         1       2    0     1      0       2     1      0       2    66.67 %
+u_tog_ingress       19     711    0     4    181     545     4    181     545    74.66 %
+u_tree_merge        22   1,107    0    19    373     737    19    373     737    65.28 %
+u_weight_store       0   4,238    0     0     68   4,170     0     68   4,170    98.40 %
+top level           10     464    0     2     61     411     2     61     411    86.71 %
+clock tree          12     343    0    12    343       0    12    343       0     0.00 %
+hold buffers         0     784   92     0    195     681     0    195     681    77.74 %
+repair buffers      31   1,398    1    25    391   1,014    25    391   1,014    70.91 %
+port buffers         2     350    5     2      2     353     2      2     353    98.88 %
 scan                 0      32    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
-other                2      30    0     1     18      13     1     18      13    40.62 %
-All                243  30,127   58   133  7,429  22,866   133  7,429  22,866    75.15 %
+other                0       2    0     0      0       2     0      0       2   100.00 %
+All                135  29,002   98    97  7,083  22,055    97  7,083  22,055    75.44 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,10 +158,10 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         46.45    17.07    17.05   -63.3 %    -0.1 %   444.82   174.04   173.99   -60.9 %    -0.0 %
+Standard cells         46.16    16.80    16.79   -63.6 %    -0.1 %   443.40   171.57   171.54   -61.3 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1335.45  1306.07  1306.05    -2.2 %    -0.0 %  1733.82  1463.04  1462.99   -15.6 %    -0.0 %
-Standard-cell share   3.48 %   1.31 %   1.31 %                      25.66 %  11.90 %  11.89 %
+Total                1335.16  1305.80  1305.79    -2.2 %    -0.0 %  1732.40  1460.57  1460.54   -15.7 %    -0.0 %
+Standard-cell share   3.46 %   1.29 %   1.29 %                      25.59 %  11.75 %  11.75 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -172,12 +172,12 @@ uW.
 -------  --------------------  ----------------------
 Flavour  Before  After  ECO-1  Before   After   ECO-1
 =======  ======  =====  =====  ======  ======  ======
-SLVT       2.39   1.64   1.64   14.71   10.17   10.17
-LVT       44.06  12.08  12.06  430.10  117.98  117.93
-RVT        0.00   3.34   3.34    0.02   45.89   45.89
+SLVT       1.95   1.57   1.57   12.03    9.75    9.75
+LVT       44.21  11.86  11.84  431.34  115.40  115.37
+RVT        0.00   3.37   3.37    0.04   46.42   46.42
 =======  ======  =====  =====  ======  ======  ======
 
-ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 17.07 to 17.05
+ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 16.80 to 16.79
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.
