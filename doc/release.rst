@@ -2,10 +2,73 @@
 pwr_slice Releases
 =====================
 
-1 Release 1.4.1
-===============
+1 Release 1.5
+=============
 
 1.1 Release
+-----------
+
+Release 1.5 mends two faults at the ports, both at the edge at which a
+reset acts. tog_ready was still high in clk_core cycle s + 3, in which the
+core reset is first asserted, so a word offered then was taken and dropped.
+BVALID and RVALID stayed high in the clk_cfg cycle that starts at the edge
+sampling a register port reset. All three grades carry the logic, so every
+level is a new run from RTL. The handed-over databases stay pwr_slice_eco1,
+pwr_slice_fast_eco1 and pwr_slice_compact_leak.
+
+The release is built from commit aeb1fe3. From a clean checkout of that
+commit, beside the locked limits, ``make signoff THREADS=12 HALF_THREADS=4
+SIGNOFF_JOBS=4 LEVEL_THREADS=3 SIGNOFF_FLAGS=--record`` rebuilt all eight
+levels to GDS, gave SIGNOFF PASS on each and recorded it, built the hand-off
+views of both ECO databases and of pwr_slice_compact_leak, ran the own
+checks on all eight databases, and ended with status 0 in 1 h 9 min. The
+release runs of pwr_slice_eco1, pwr_slice_fast_eco1 and
+pwr_slice_compact_leak (``signoff run ... --release``) passed on their
+databases (30 passed, record 19 of 19). The
+figures and the three earlier clean builds, which did not give the
+release, are given in runs/release-1.5.rst.
+
+1.2 Changes
+-----------
+
+The changes from release 1.4.1 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+tog_ready cleared from the second stage     rtl/reset_pipe.sv, rtl/tog_ingress.sv, rtl/pwr_slice.sv,
+of the core reset pipeline                  interface specification 6.6 and 7.4
+BVALID and RVALID gated with the sampled    rtl/cfg_axi.sv, interface specification 5, 7 and 7.2
+rst_cfg_n
+Port cases of both reset edges, with bad    tests/cases/core_reset_edge.sv, tests/cases/cfg_reset_edge.sv,
+inputs                                      tests/cases/port_harness.svh, tools/checks.mk
+Recovery returns the answer register's      flow/leakage_recovery.tcl
+clock net loads under the read margin
+Input port nets kept from repair on both    flow/config.mk, flow/hold_eco.tcl
+product grades; an unbuffered input gets
+a buffer in the 1.25 GHz hold repair
+Chain heads moved beside their scan input   flow/scan_stitch.tcl
+beyond 30 µm
+ECO-1 frozen exceptions of the new spares   signoff/pwr_slice_eco1.toml, signoff/pwr_slice_fast_eco1.toml
+Interface rules of the register port, the   doc/interface.rst, doc/integration.rst, doc/spec.rst
+drain stream and the resets
+==========================================  ==========================================================
+
+1.3 Open items
+--------------
+
+- The compact's routed wire, 240,755 µm, is 2.47% over
+  release 1.4's 234,950 µm, and its placed instance loop keeps +86.1 ps
+  against +114.4 ps.
+- The 1.25 GHz read paths start at 46.1 ps, under the read margin of
+  105 ps.
+- The open items of release 1.4.1 that concern neither the compact's wire
+  nor its instance loop stand.
+
+2 Release 1.4.1
+===============
+
+2.1 Release
 -----------
 
 Release 1.4.1 cleans up the compact derivative and keeps its tile, its RTL
@@ -35,7 +98,7 @@ window of 30 to 70 ps; the clock tree step was corrected in 06d2920 and
 byte, and differ from those of release 1.4; their figures before and after
 are compared in runs/release-1.4.1.rst.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.4 are given in the following table.
@@ -77,7 +140,7 @@ VDD / VSS drop, handed over            0.902 / 0.663 %      0.796 / 0.664 %
 Macro clock lead at SS                 50.6 to 59.4 ps      42.9 to 48.5 ps
 =====================================  ===================  ===================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - The compact's routed wire, 235,946 µm, is 0.42% over release 1.4's
@@ -92,10 +155,10 @@ Macro clock lead at SS                 50.6 to 59.4 ps      42.9 to 48.5 ps
 - The open items of release 1.4 that concern neither the south strip nor
   the grid stand.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 adds the compact derivative of the slice, revision 2 in a tile
@@ -123,7 +186,7 @@ and the compact derivative as three groups side by side (commit 6b87796):
 run one step after another, it took 22 min 18 s on an idle machine, over
 the 20 minutes allowed, and in groups 10 min 43 s.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.3.1 are given in the following table.
@@ -163,7 +226,7 @@ VDD / VSS drop, handed over      0.752 / 0.738 %      0.902 / 0.663 %
 Drop share                       1.15 %               1.01 %
 ===============================  ===================  ===================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - The compact's drop on VDD is 0.902% against its share of 1.01%, and on
@@ -178,10 +241,10 @@ Drop share                       1.15 %               1.01 %
   cfg_regs lie in the 13.3 µm south strip across the core.
 - The open items of release 1.3.1 stand.
 
-3 Release 1.3.1
+4 Release 1.3.1
 ===============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3.1 hands over the same function as release 1.3, revision 2 of the
@@ -202,7 +265,7 @@ own checks on all six databases. It ended with status 0 after 91 minutes.
 The release runs of the two ECO levels (``signoff run ... --release``),
 run after the clean build on its databases, passed to their end. The figures are given in runs/release-1.3.1.rst.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.3 are given in the following table.
@@ -242,7 +305,7 @@ level
 Placed cells, spares      28,778, 514          29,010, 514          30,335, 514          30,333, 514
 ========================  ===================  ===================  ===================  ===================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - The 1.0 GHz recovered and ECO levels keep +11.4 ps of setup at SS, against
@@ -259,10 +322,10 @@ Placed cells, spares      28,778, 514          29,010, 514          30,335, 514 
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 puts spare cell islands into the base of both speed grades and
@@ -286,7 +349,7 @@ release runs (``--release``) of the two ECO levels, started on byte-identical
 databases, were stopped after 24 checks. The main figures of the six levels
 are given in runs/release-1.3.rst, section 1.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes from release 1.2 are given in the following table.
@@ -315,7 +378,7 @@ Hand-off views and picture from the ECO     Makefile (views, picture)
 databases
 ==========================================  ==========================================================
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The open items of release 1.3 are given in the following list.
@@ -340,10 +403,10 @@ The open items of release 1.3 are given in the following list.
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 hands over two speed grades of pwr_slice from one RTL, in the
@@ -381,7 +444,7 @@ clock inverter that its tracer did not know, and ``make signoff`` ended with
 status 2. The tracer was mended after the release (commit 833e473), and the
 flush then passed on both databases of the grade.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes from release 1.1 are given in the following table.
@@ -411,7 +474,7 @@ Directed port cases and their bad inputs    tests/cases, make check-port-edges (
 The interface is unchanged in both grades. The hand-off SDC of the
 functional mode sets its grade's clk_core period ahead of the constraints.
 
-5.3 Views
+6.3 Views
 ---------
 
 ``make views`` and ``make views-fast`` write the files of section 6.2 for
@@ -420,7 +483,7 @@ build/pwr_slice_fast/views/leak. ``make check-models`` and ``make
 check-abstract`` pass on both grades (pwr_slice Integration Notes, sections 8
 and 9).
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The following items are open at release 1.2.
@@ -438,10 +501,10 @@ The following items are open at release 1.2.
   ASAP7 has no LVS deck, so the LVS check traces metal and vias to the
   cells' pins and extracts no device.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 hands the pwr_slice block over as the recovered database
@@ -467,7 +530,7 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
                                                    and faults not applicable
 ===================  ==============  ============  ===========================================
 
-6.2 Changes
+7.2 Changes
 -----------
 
 The changes from release 1.0 are given in the following table.
@@ -493,7 +556,7 @@ specification, section 7.3). The level above must keep the write data
 exception when it times the block flat (pwr_slice Integration Notes, section
 3).
 
-6.3 Views
+7.3 Views
 ---------
 
 ``make views`` writes the same files as for release 1.0 (section 6.2) from the
@@ -501,7 +564,7 @@ recovered database of run r11. ``make check-models`` passes at SS and FF, with
 no arc more than 0.63 ps from the flat block, and ``make check-abstract``
 passes.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The following items are open at release 1.1.
@@ -518,10 +581,10 @@ The following items are open at release 1.1.
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
@@ -532,7 +595,7 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-7.2 Views
+8.2 Views
 ---------
 
 ``make views`` writes the views of the recovered database to
@@ -554,7 +617,7 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-7.3 Sign-off
+8.3 Sign-off
 ------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
@@ -577,7 +640,7 @@ with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The following items are open at release 1.0.

@@ -191,6 +191,10 @@ The runs that decided something have a record of their own:
 - ``release-1.4.rst``: ``make signoff`` of all eight levels from a clean
   checkout of release 1.4, the release run of pwr_slice_compact_leak, and
   the product's databases against those of release 1.3.1.
+- ``release-1.5.rst``: the port cases of the two reset-edge faults, the
+  three clean builds that did not give the release and what each changed,
+  ``make signoff`` of all eight levels from a clean checkout of the
+  release, its own checks and release runs.
 - ``release-1.4.1.rst``: ``make signoff`` of all eight levels from a clean
   checkout of release 1.4.1 and the earlier builds, the compact's macro
   clock lead and its correction (r53, r54), the release run of
