@@ -93,7 +93,9 @@ SIGNOFF_FLAGS=--record` did the following, in 1 h 8 min 54 s:
 `signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS (30
 passed, record 19 of 19) on all three handed-over levels, pwr_slice_eco1,
 pwr_slice_fast_eco1 and pwr_slice_compact_leak, on the release databases. The runs are in runs/release-1.5.rst. The commits
-after aeb1fe3 hold only records and documents.
+after aeb1fe3 hold only records and documents. CI (`.ci/run`) passed on a
+clean clone of 001674a, the commit with this build's records and documents,
+with no home folder: 26 passed, 0 failed, in 5 min 57 s.
 
 Changes from release 1.4.1 to release 1.5 (runs/release-1.5.rst):
 
@@ -143,8 +145,8 @@ Closed:
   - Each fault has a port case that fails on the RTL of release 1.4.1,
     and every port case passes at both periods.
 - SIGNOFF PASS on all eight levels of the new layouts, from one clean
-  `make signoff` that records every level. The `--release` runs of all three handed-over levels passed
-  (record 19 of 19).
+  `make signoff` that records every level. The `--release` runs of all
+  three handed-over levels passed (record 19 of 19).
 - The interface rules that were missing or false:
   - the long-frame clear after a read of 1 (6.14);
   - the weight rows after shift mode (7.3);
@@ -162,10 +164,10 @@ Closed:
 
 Open, each with its figure:
 
-- The compact's routed wire is 240,755 um against the target of
-  234,950 um (release 1.4), 2.47% over (release 1.4.1:
-  235,946 um). The compact's layout is new with the mended RTL, and no
-  trial was made against the miss.
+- The compact's routed wire is 240,755 um against the target of 234,950
+  um (release 1.4), 2.47% over (release 1.4.1: 235,946 um). The compact's
+  layout is new with the mended RTL, and no trial was made against the
+  miss.
 - The compact's placed instance loop keeps +86.1 ps of slack, against
   the target of +114.4 ps from r36 (release 1.4.1: +106.9 ps). The loop
   lies in the east strip, outside the guide (runs/r41-south-strip.rst).
