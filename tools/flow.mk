@@ -33,7 +33,7 @@ SYNTHESIS := gatesyn
 define run_synthesis
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_AIM_SDC="$(SYNTH_AIM_SDC)" \
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	  $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

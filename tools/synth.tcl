@@ -69,6 +69,12 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# A grade may give synthesis aims of its own beyond the constraints of
+# sign-off (Makefile, SYNTH_AIM_SDC).
+if {$::env(SYNTH_AIM_SDC) ne ""} {
+    read_sdc $::env(SYNTH_AIM_SDC)
+}
+
 # ----------------------------------------------------------------------
 # Synthesis and reports
 # ----------------------------------------------------------------------
