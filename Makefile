@@ -97,8 +97,12 @@ define patch_sources
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(1)
 endef
 
+# Synthesis aims of the compact beyond the constraints of sign-off: its
+# placed figures are judged before the clock tree (make place-report).
 SOURCE_DIR :=
+SYNTH_AIM_SDC :=
 ifeq ($(GRADE),compact)
+SYNTH_AIM_SDC := constraints/$(DESIGN)_compact_synth.sdc
 SOURCE_DIR  := build/$(LEVEL)/src
 RTL_FILES   := $(addprefix $(SOURCE_DIR)/,$(RELEASE_RTL_FILES))
 BENCH_FILES := $(addprefix $(SOURCE_DIR)/,$(RELEASE_BENCH_FILES))
@@ -129,7 +133,7 @@ endef
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+SYNTH_INPUTS  := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_AIM_SDC) tools/synth.tcl tools/flow.mk
 
 $(STAMPS)/synth.sha: $(if $(SOURCE_DIR),$(SOURCE_DIR)/design.json) FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(RTL_FILES) $(CORE_PERIOD_PS))
