@@ -165,7 +165,7 @@ RESULTS      := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/m7_bands.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/south_strip.tcl
-CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl tools/macro_clock_tree.tcl
+CTS_SCRIPTS       := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/global_route_post.tcl tools/macro_clock_tree.tcl
 FINISH_SCRIPTS    := flow/layer_rc.tcl flow/cell_count.tcl
 
 FLOW_INPUTS  := $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk \

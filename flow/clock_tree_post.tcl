@@ -191,6 +191,45 @@ foreach scene {slow fast} {
 }
 
 # ----------------------------------------------------------------------
+# Read path aim
+# ----------------------------------------------------------------------
+
+# Leakage recovery keeps the paths into the answer register of cfg_regs
+# at the read margin (leakage_recovery.tcl), but it can keep only the
+# slack that the layout left there, and the repairs stop at zero slack.
+# In a grade that sets READ_PATH_AIM_PS (flow/config.mk), the answer register's
+# clock pins carry a setup uncertainty that much above the clock's own
+# until the global route has been repaired, so that the repairs after the
+# tree and after the global route work these paths to that slack.
+# global_route_post.tcl takes the pin uncertainty off again, so that the
+# routed stages and the constraints that they write see the clock's own
+# uncertainty. The clock's own value is read from the timer: a pin
+# uncertainty of 0 frees exactly that much slack.
+if {[info exists ::env(READ_PATH_AIM_PS)] && $::env(READ_PATH_AIM_PS) ne ""} {
+  set answer_clock_pins [get_pins -quiet {u_cfg_regs.bridge_rdata*/CLK}]
+  set answer_data_pins  [get_pins -quiet {u_cfg_regs.bridge_rdata*/D}]
+  if {[llength $answer_clock_pins] == 0 || [llength $answer_clock_pins] != [llength $answer_data_pins]} {
+    utl::error FLW 1012 "The answer register of cfg_regs is not found."
+  }
+  proc answer_worst_slack {pins} {
+    set worst ""
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+  set read_slack [answer_worst_slack $answer_data_pins]
+  set_clock_uncertainty -setup 0 $answer_clock_pins
+  set own_uncertainty [expr {[answer_worst_slack $answer_data_pins] - $read_slack}]
+  set_clock_uncertainty -setup [expr {$own_uncertainty + $::env(READ_PATH_AIM_PS)}] $answer_clock_pins
+  utl::info FLW 1013 [format "Read path aim %.0f ps over the clock's %.1f ps of setup uncertainty: %.1f ps into the answer register before repair." \
+    $::env(READ_PATH_AIM_PS) $own_uncertainty $read_slack]
+}
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 

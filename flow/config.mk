@@ -154,6 +154,19 @@ export POST_CTS_TCL                  = $(LAYOUT_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING        = 1
 export CLOCKED_SDC_FILE              = $(SDC_FILE)
 
+# In the 1.25 GHz grade, the repairs after the tree and after the global
+# route work the paths into the answer register of cfg_regs to this slack
+# at SS, in ps: the read margin that leakage recovery keeps there
+# (leakage_recovery.tcl, clock_tree_post.tcl, global_route_post.tcl).
+# Without the aim, the repairs stop at zero slack, and that grade's
+# layout can start recovery under the margin. The 1.0 GHz grade starts
+# recovery far above it without the aim, and the compact's synthesis aims
+# at these paths (constraints/pwr_slice_compact_synth.sdc).
+ifeq ($(GRADE),fast)
+export POST_GLOBAL_ROUTE_TCL         = $(LAYOUT_DIR)/global_route_post.tcl
+export READ_PATH_AIM_PS              = 105
+endif
+
 # The macro clock pins lead the mean clk_core register arrival at SS by
 # this offset, in ps, after the tree (clock_tree_post.tcl).
 export MACRO_CLOCK_LEAD_PS           = 50
