@@ -46,6 +46,15 @@ set hold_margin  10.0
 # 11.1).
 set read_margin 105.0
 
+# The extraction that the session reads puts less load than sign-off's on
+# a few nets (above), so slews are held under the kit's Liberty limit of
+# 320 ps by this share: on a net of 76 um behind a swapped OAI22x1 the
+# session read 317.1 ps where sign-off read 332.9 ps, 5% more. A net that
+# already stands between the lower limit and 320 ps before any swap is
+# not counted against the recovery.
+set slew_limit_ps     320.0
+set slew_margin_share 0.10
+
 # Headroom steps, in ps of setup slack above the margin. A cell is swapped
 # in the first step whose headroom it exceeds, so the cells on the least
 # critical paths go first.
@@ -338,6 +347,14 @@ proc count_swapped {flavour} {
 # by more than its headroom. Paths that then fall below the margin, or
 # nets that break a limit, get their cells of this step back, and those
 # cells stay out of later steps.
+set_max_transition [expr {(1.0 - $slew_margin_share) * $slew_limit_ps}] [current_design]
+set start_electrical [dict create]
+foreach name [electrical_violators] {
+  dict set start_electrical $name 1
+}
+utl::info FLW 979 [format "Slews held to %.0f ps; %d drivers already above it before recovery." \
+  [expr {(1.0 - $slew_margin_share) * $slew_limit_ps}] [dict size $start_electrical]]
+
 set start_setup [worst_ps max]
 set start_hold  [worst_ps min]
 set start_read  [read_worst_ps]
@@ -561,8 +578,13 @@ for {set round 0} {$round < 10} {incr round} {
 
 set final_setup [worst_ps max]
 set final_hold  [worst_ps min]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 974 [format "End: setup %.1f ps, hold %.1f ps, %d of %d candidates RVT, %d LVT, %d SLVT, %d slew and capacitance violations." \
+set electrical  0
+foreach name [electrical_violators] {
+  if {![dict exists $start_electrical $name]} {
+    incr electrical
+  }
+}
+utl::info FLW 974 [format "End: setup %.1f ps, hold %.1f ps, %d of %d candidates RVT, %d LVT, %d SLVT, %d new slew and capacitance violations." \
   $final_setup $final_hold [count_swapped R] [dict size $original] [count_swapped L] [count_swapped SL] $electrical]
 report_check_types -max_slew -max_capacitance -violators
 
