@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit aeb1fe3+dirty by
+.. Generated file, do not edit. Made at commit 758d013+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run base), after it (run leak) and after
-ECO-1 (run eco1), at commit aeb1fe3+dirty.
+ECO-1 (run eco1), at commit 758d013+dirty.
 
 1 Databases
 -----------
@@ -48,9 +48,9 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT        308    1.08 %      69    0.24 %      69    0.24 %  at most 28 %
-LVT      28,338   98.92 %   2,262    7.90 %   2,262    7.90 %
-RVT           0    0.00 %  26,315   91.86 %  26,315   91.86 %  at least 35 % after recovery
+SLVT        308    1.08 %      72    0.25 %      72    0.25 %  at most 28 %
+LVT      28,338   98.92 %   2,267    7.91 %   2,267    7.91 %
+RVT           0    0.00 %  26,307   91.83 %  26,307   91.83 %  at least 35 % after recovery
 All      28,646  100.00 %  28,646  100.00 %  28,646  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
@@ -96,9 +96,9 @@ The used cells keep their spare_* names and their flavour.
 
 The spare cells are 1.79 % of the cells before recovery, 1.79 % after it and
 1.79 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 91.86 % of all cells and would be
-93.54 % of the cells without the spare cells. After ECO-1 it is 91.86 % and
-would be 93.22 % without the 416 spare cells left unused. The RVT target
+databases. The RVT share after recovery is 91.83 % of all cells and would be
+93.51 % of the cells without the spare cells. After ECO-1 it is 91.83 % and
+would be 93.19 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -131,17 +131,17 @@ u_inst_map           0   3,522    0     0    256   3,266     0    256   3,266   
 u_reset_pipe         1       2    0     0      0       3     0      0       3   100.00 %
 u_tog_ingress        3     723    0     0     33     693     0     33     693    95.45 %
 u_tree_merge        20   1,085    0     0     31   1,074     0     31   1,074    97.19 %
-u_weight_store       1   4,233    0     0     65   4,169     0     65   4,169    98.46 %
-top level           11     481    0     0     25     467     0     25     467    94.92 %
+u_weight_store       1   4,233    0     1     65   4,168     1     65   4,168    98.44 %
+top level           11     481    0     1     25     466     1     25     466    94.72 %
 clock tree          14     374    0    14    374       0    14    374       0     0.00 %
 hold buffers         0     879    0     0      5     874     0      5     874    99.43 %
-repair buffers      39   1,254    0     1    212   1,080     1    212   1,080    83.53 %
+repair buffers      39   1,254    0     2    217   1,074     2    217   1,074    83.06 %
 port buffers         2     353    0     0      0     355     0      0     355   100.00 %
 scan                 3      29    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
 other               17      39    0     8      6      42     8      6      42    75.00 %
-All                308  28,338    0    69  2,262  26,315    69  2,262  26,315    91.86 %
+All                308  28,338    0    72  2,267  26,307    72  2,267  26,307    91.83 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,10 +158,10 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         48.48    10.32    10.30   -78.7 %    -0.2 %   459.30   112.76   112.72   -75.5 %    -0.0 %
+Standard cells         48.48    10.36    10.35   -78.6 %    -0.2 %   459.30   113.09   113.05   -75.4 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1337.48  1299.32  1299.30    -2.9 %    -0.0 %  1748.30  1401.76  1401.72   -19.8 %    -0.0 %
-Standard-cell share   3.63 %   0.79 %   0.79 %                      26.27 %   8.04 %   8.04 %
+Total                1337.48  1299.36  1299.35    -2.9 %    -0.0 %  1748.30  1402.09  1402.05   -19.8 %    -0.0 %
+Standard-cell share   3.63 %   0.80 %   0.80 %                      26.27 %   8.07 %   8.06 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -172,12 +172,12 @@ uW.
 -------  --------------------  --------------------
 Flavour  Before  After  ECO-1  Before  After  ECO-1
 =======  ======  =====  =====  ======  =====  =====
-SLVT       4.44   1.38   1.38   28.09   8.70   8.70
-LVT       44.04   4.82   4.81  431.22  47.28  47.24
-RVT        0.00   4.11   4.11    0.00  56.78  56.78
+SLVT       4.44   1.42   1.42   28.09   8.94   8.94
+LVT       44.04   4.84   4.82  431.22  47.39  47.35
+RVT        0.00   4.11   4.11    0.00  56.76  56.76
 =======  ======  =====  =====  ======  =====  =====
 
-ECO-1 changes the standard-cell leakage at TT by -0.2 %, from 10.32 to 10.30
+ECO-1 changes the standard-cell leakage at TT by -0.2 %, from 10.36 to 10.35
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.

@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit aeb1fe3+dirty by
+.. Generated file, do not edit. Made at commit 758d013+dirty by
 
      make vt-report GRADE=compact
 
@@ -16,7 +16,7 @@ The slice is laid out in LVT cells, with SLVT cells where timing repair needed
 them. Leakage recovery then moves cells to their RVT twins of the same
 footprint and keeps placement and wires. This report counts the cells of each
 flavour and gives the leakage of the routed database before recovery (run eco)
-and after it (run leak), at commit aeb1fe3+dirty.
+and after it (run leak), at commit 758d013+dirty.
 
 1 Databases
 -----------
@@ -35,7 +35,7 @@ After recovery   leak  build/pwr_slice_compact/flow/results/asap7/pwr_slice/leak
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(74,016 before recovery) and the 10 macros are left out. The following table
+(73,883 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ============================
@@ -43,10 +43,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ============================
-SLVT        245    0.83 %     106    0.36 %  at most 28 %
-LVT      28,937   98.61 %   3,410   11.62 %
-RVT         163    0.56 %  25,829   88.02 %  at least 35 % after recovery
-All      29,345  100.00 %  29,345  100.00 %
+SLVT        253    0.87 %      77    0.27 %  at most 28 %
+LVT      28,559   98.51 %   2,421    8.35 %
+RVT         180    0.62 %  26,494   91.38 %  at least 35 % after recovery
+All      28,992  100.00 %  28,992  100.00 %
 =======  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery and met after it. The RVT target is met
@@ -77,9 +77,9 @@ gate        XOR2x1      0   38     0     0   38    0
 All                     0  514     0     0  514    0
 ==========  =======  ====  ===  ====  ====  ===  ===
 
-The spare cells are 1.75 % of the cells before recovery and 1.75 % after it.
-All of them are LVT in both databases. The RVT share after recovery is 88.02 %
-of all cells and would be 89.59 % of the cells without the spare cells. The
+The spare cells are 1.77 % of the cells before recovery and 1.77 % after it.
+All of them are LVT in both databases. The RVT share after recovery is 91.38 %
+of all cells and would be 93.03 % of the cells without the spare cells. The
 RVT target counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -94,31 +94,32 @@ the tie cells and the cells that synthesis left without a unit in their name.
 ---------------  -----------------  ------------------------------
 Unit             SLVT     LVT  RVT  SLVT    LVT     RVT  RVT share
 ===============  ====  ======  ===  ====  =====  ======  =========
-gen_lane_sum[0]     0   1,104    0     0     47   1,057    95.74 %
-gen_lane_sum[1]     0   1,101    0     0    115     986    89.55 %
-gen_lane_sum[2]     0   1,100    0     0     95   1,005    91.36 %
-gen_lane_sum[3]     3   1,099    0     0    104     998    90.56 %
-gen_lane_sum[4]    20   1,084    0     0    209     895    81.07 %
-gen_lane_sum[5]     4   1,098    0     0    143     959    87.02 %
-gen_lane_sum[6]     0   1,098    0     0    174     924    84.15 %
-gen_lane_sum[7]     4   1,099    0     0    282     821    74.43 %
-u_cfg_axi           0     232    0     0      1     231    99.57 %
-u_cfg_regs          2   1,360    0     2    158   1,202    88.25 %
-u_frame_total      15   2,894    0    15      8   2,886    99.21 %
-u_inst_bins       108   1,614    0    64     83   1,575    91.46 %
-u_inst_map          1   3,514    0     0    280   3,235    92.03 %
-u_reset_pipe        0       3    0     0      0       3   100.00 %
-u_tog_ingress       0     775    0     0     50     725    93.55 %
-u_tree_merge        5   1,093    0     0     90   1,008    91.80 %
-u_weight_store      0   4,238    0     0     64   4,174    98.49 %
-top level          19     462    0     0     31     450    93.56 %
-clock tree         15     492    0    15    492       0     0.00 %
-hold buffers        0     734  162     0      3     893    99.67 %
-repair buffers     49   1,837    0    10    459   1,417    75.13 %
-port buffers        0     360    1     0      0     361   100.00 %
-scan                0      32    0     0      8      24    75.00 %
+gen_lane_sum[0]     0   1,102    0     0    157     945    85.75 %
+gen_lane_sum[1]     1   1,100    0     0    130     971    88.19 %
+gen_lane_sum[2]     0   1,097    0     0      0   1,097   100.00 %
+gen_lane_sum[3]     0   1,094    0     0     50   1,044    95.43 %
+gen_lane_sum[4]     0   1,094    0     0     70   1,024    93.60 %
+gen_lane_sum[5]     0   1,095    0     0     24   1,071    97.81 %
+gen_lane_sum[6]     0   1,096    0     0     16   1,080    98.54 %
+gen_lane_sum[7]     0   1,078    0     0     77   1,001    92.86 %
+u_cfg_axi           0     224    0     0      1     223    99.55 %
+u_cfg_regs         11   1,342    0     6    102   1,245    92.02 %
+u_frame_total      12   2,921    0     8     47   2,878    98.12 %
+u_inst_bins       102   1,635    0    28    104   1,605    92.40 %
+u_inst_map          4   3,512    0     0    256   3,260    92.72 %
+u_reset_pipe        1       2    0     0      0       3   100.00 %
+u_tog_ingress      16     748    0     0     51     713    93.32 %
+u_tree_merge       36   1,050    0     0     71   1,015    93.46 %
+u_weight_store      0   4,237    0     0     66   4,171    98.44 %
+top level          18     472    0     0     22     468    95.51 %
+clock tree         14     394    0    14    394       0     0.00 %
+hold buffers        0     774  172     0      1     945    99.89 %
+repair buffers     27   1,542    0    18    245   1,306    83.24 %
+port buffers        5     336    8     0      0     349   100.00 %
+scan                1      31    0     0      8      24    75.00 %
 spare cells         0     514    0     0    514       0     0.00 %
-All               245  28,937  163   106  3,410  25,829    88.02 %
+other               5      69    0     3     15      56    75.68 %
+All               253  28,559  180    77  2,421  26,494    91.38 %
 ===============  ====  ======  ===  ====  =====  ======  =========
 
 5 Leakage
@@ -133,10 +134,10 @@ SRAMs and are estimates at both corners.
 -------------------  -------------------------  -------------------------
 Part                  Before    After   Change   Before    After   Change
 ===================  =======  =======  =======  =======  =======  =======
-Standard cells         46.99    11.84  -74.8 %   449.56   125.64  -72.1 %
+Standard cells         47.88    10.60  -77.9 %   457.03   115.53  -74.7 %
 Macros (estimate)    1289.00  1289.00   +0.0 %  1289.00  1289.00   +0.0 %
-Total                1335.99  1300.84   -2.6 %  1738.56  1414.64  -18.6 %
-Standard-cell share   3.52 %   0.91 %           25.86 %   8.88 %
+Total                1336.88  1299.60   -2.8 %  1746.03  1404.53  -19.6 %
+Standard-cell share   3.58 %   0.82 %           26.18 %   8.23 %
 ===================  =======  =======  =======  =======  =======  =======
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -147,9 +148,9 @@ uW.
 -------  -------------  -------------
 Flavour  Before  After  Before  After
 =======  ======  =====  ======  =====
-SLVT       3.18   1.88   19.88  11.83
-LVT       43.81   6.01  429.62  59.18
-RVT        0.00   3.95    0.07  54.63
+SLVT       3.33   1.45   20.93   9.13
+LVT       44.55   5.02  436.03  49.32
+RVT        0.01   4.14    0.08  57.08
 =======  ======  =====  ======  =====
 
 6 Method

@@ -1,4 +1,4 @@
-.. Generated file, do not edit. Made at commit aeb1fe3+dirty by
+.. Generated file, do not edit. Made at commit 758d013+dirty by
 
      make vt-report
 
@@ -20,7 +20,7 @@ footprint and keeps placement and wires. The first metal-only change, ECO-1,
 is made on the recovered database by wiring spare cells into the function.
 This report counts the cells of each flavour and gives the leakage of the
 routed database before recovery (run eco), after it (run leak) and after ECO-1
-(run eco1), at commit aeb1fe3+dirty.
+(run eco1), at commit 758d013+dirty.
 
 1 Databases
 -----------
@@ -40,7 +40,7 @@ After ECO-1      eco1  build/pwr_slice_fast_eco1/pwr_slice.def                  
 
 Cells are counted by the rule of scripts/vt_mix.py. Every standard cell of the
 netlist counts, tie cells and spare cells included, while taps, fill and decap
-(98,129 before recovery) and the 10 macros are left out. The following table
+(98,006 before recovery) and the 10 macros are left out. The following table
 gives the count of each flavour and its share of the cells.
 
 =======  ======  ========  ======  ========  ======  ========  ============================
@@ -48,10 +48,10 @@ gives the count of each flavour and its share of the cells.
 -------  ----------------  ----------------  ----------------  ----------------------------
 Flavour   Cells     Share   Cells     Share   Cells     Share  Target
 =======  ======  ========  ======  ========  ======  ========  ============================
-SLVT        135    0.46 %      97    0.33 %      97    0.33 %  at most 28 %
-LVT      29,002   99.20 %   7,083   24.23 %   7,083   24.23 %
-RVT          98    0.34 %  22,055   75.44 %  22,055   75.44 %  at least 35 % after recovery
-All      29,235  100.00 %  29,235  100.00 %  29,235  100.00 %
+SLVT        276    0.94 %     170    0.58 %     170    0.58 %  at most 28 %
+LVT      28,814   98.57 %   6,598   22.57 %   6,598   22.57 %
+RVT         141    0.48 %  22,463   76.85 %  22,463   76.85 %  at least 35 % after recovery
+All      29,231  100.00 %  29,231  100.00 %  29,231  100.00 %
 =======  ======  ========  ======  ========  ======  ========  ============================
 
 The SLVT target is met before recovery, met after it and met after ECO-1. The
@@ -96,9 +96,9 @@ The used cells keep their spare_* names and their flavour.
 
 The spare cells are 1.76 % of the cells before recovery, 1.76 % after it and
 1.76 % after ECO-1, the used ones included. All of them are LVT in the three
-databases. The RVT share after recovery is 75.44 % of all cells and would be
-76.79 % of the cells without the spare cells. After ECO-1 it is 75.44 % and
-would be 76.53 % without the 416 spare cells left unused. The RVT target
+databases. The RVT share after recovery is 76.85 % of all cells and would be
+78.22 % of the cells without the spare cells. After ECO-1 it is 76.85 % and
+would be 77.96 % without the 416 spare cells left unused. The RVT target
 counts them, as it counts every placed cell.
 
 4 Cells by unit
@@ -115,33 +115,33 @@ cells, and the RVT share is that of the database after ECO-1.
 ----------------  -----------------  -------------------  ------------------------------
 Unit              SLVT     LVT  RVT  SLVT    LVT     RVT  SLVT    LVT     RVT  RVT share
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
-gen_lane_sum[0]      0   1,141    0     0    365     776     0    365     776    68.01 %
-gen_lane_sum[1]      0   1,145    0     0    449     696     0    449     696    60.79 %
-gen_lane_sum[2]      0   1,137    0     0    381     756     0    381     756    66.49 %
-gen_lane_sum[3]      1   1,137    0     1    434     703     1    434     703    61.78 %
-gen_lane_sum[4]      0   1,162    0     0    389     773     0    389     773    66.52 %
-gen_lane_sum[5]      0   1,159    0     0    478     681     0    478     681    58.76 %
-gen_lane_sum[6]      0   1,161    0     0    366     795     0    366     795    68.48 %
-gen_lane_sum[7]      0   1,147    0     0    394     753     0    394     753    65.65 %
+gen_lane_sum[0]      0   1,141    0     0    374     767     0    374     767    67.22 %
+gen_lane_sum[1]      0   1,145    0     0    458     687     0    458     687    60.00 %
+gen_lane_sum[2]      0   1,137    0     0    386     751     0    386     751    66.05 %
+gen_lane_sum[3]      1   1,137    0     1    416     721     1    416     721    63.36 %
+gen_lane_sum[4]      0   1,162    0     0    390     772     0    390     772    66.44 %
+gen_lane_sum[5]      0   1,159    0     0    522     637     0    522     637    54.96 %
+gen_lane_sum[6]      0   1,161    0     0    429     732     0    429     732    63.05 %
+gen_lane_sum[7]      0   1,147    0     0    459     688     0    459     688    59.98 %
 u_cfg_axi            1     222    0     0      2     221     0      2     221    99.10 %
-u_cfg_regs           5   1,365    0     5    886     479     5    886     479    34.96 %
-u_frame_total        7   2,912    0     5    180   2,734     5    180   2,734    93.66 %
-u_inst_bins         24   1,754    0    21    283   1,474    21    283   1,474    82.90 %
-u_inst_map           0   3,615    0     0    340   3,275     0    340   3,275    90.59 %
-u_reset_pipe         1       2    0     1      0       2     1      0       2    66.67 %
-u_tog_ingress       19     711    0     4    181     545     4    181     545    74.66 %
-u_tree_merge        22   1,107    0    19    373     737    19    373     737    65.28 %
-u_weight_store       0   4,238    0     0     68   4,170     0     68   4,170    98.40 %
-top level           10     464    0     2     61     411     2     61     411    86.71 %
+u_cfg_regs         108   1,266    0    55    178   1,141    55    178   1,141    83.04 %
+u_frame_total        7   2,912    0     6    259   2,654     6    259   2,654    90.92 %
+u_inst_bins         25   1,753    0    21    370   1,387    21    370   1,387    78.01 %
+u_inst_map           0   3,615    0     0    260   3,355     0    260   3,355    92.81 %
+u_reset_pipe         1       2    0     0      1       2     0      1       2    66.67 %
+u_tog_ingress       19     711    0     5    185     540     5    185     540    73.97 %
+u_tree_merge        20   1,109    0    14    393     722    14    393     722    63.95 %
+u_weight_store       0   4,238    0     0     65   4,173     0     65   4,173    98.47 %
+top level           26     445    0    14     37     420    14     37     420    89.17 %
 clock tree          12     343    0    12    343       0    12    343       0     0.00 %
-hold buffers         0     784   92     0    195     681     0    195     681    77.74 %
-repair buffers      31   1,398    1    25    391   1,014    25    391   1,014    70.91 %
-port buffers         2     350    5     2      2     353     2      2     353    98.88 %
+hold buffers         0     745  122     0    191     676     0    191     676    77.97 %
+repair buffers      54   1,379    1    40    355   1,039    40    355   1,039    72.45 %
+port buffers         2     337   18     2      3     352     2      3     352    98.60 %
 scan                 0      32    0     0      8      24     0      8      24    75.00 %
 spare cells          0     514    0     0    514       0     0    416       0     0.00 %
 used spare cells     0       0    0     0      0       0     0     98       0     0.00 %
 other                0       2    0     0      0       2     0      0       2   100.00 %
-All                135  29,002   98    97  7,083  22,055    97  7,083  22,055    75.44 %
+All                276  28,814  141   170  6,598  22,463   170  6,598  22,463    76.85 %
 ================  ====  ======  ===  ====  =====  ======  ====  =====  ======  =========
 
 5 Leakage
@@ -158,10 +158,10 @@ are estimates at both corners.
 -------------------  ---------------------------------------------  ---------------------------------------------
 Part                  Before    After    ECO-1  Recovery  By ECO-1   Before    After    ECO-1  Recovery  By ECO-1
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
-Standard cells         46.16    16.80    16.79   -63.6 %    -0.1 %   443.40   171.57   171.54   -61.3 %    -0.0 %
+Standard cells         48.48    17.13    17.11   -64.7 %    -0.1 %   458.14   171.67   171.63   -62.5 %    -0.0 %
 Macros (estimate)    1289.00  1289.00  1289.00    +0.0 %    +0.0 %  1289.00  1289.00  1289.00    +0.0 %    +0.0 %
-Total                1335.16  1305.80  1305.79    -2.2 %    -0.0 %  1732.40  1460.57  1460.54   -15.7 %    -0.0 %
-Standard-cell share   3.46 %   1.29 %   1.29 %                      25.59 %  11.75 %  11.75 %
+Total                1337.48  1306.13  1306.11    -2.3 %    -0.0 %  1747.14  1460.67  1460.63   -16.4 %    -0.0 %
+Standard-cell share   3.62 %   1.31 %   1.31 %                      26.22 %  11.75 %  11.75 %
 ===================  =======  =======  =======  ========  ========  =======  =======  =======  ========  ========
 
 The standard-cell leakage splits by flavour as the following table shows, in
@@ -172,12 +172,12 @@ uW.
 -------  --------------------  ----------------------
 Flavour  Before  After  ECO-1  Before   After   ECO-1
 =======  ======  =====  =====  ======  ======  ======
-SLVT       1.95   1.57   1.57   12.03    9.75    9.75
-LVT       44.21  11.86  11.84  431.34  115.40  115.37
-RVT        0.00   3.37   3.37    0.04   46.42   46.42
+SLVT       4.40   2.58   2.58   28.57   16.38   16.38
+LVT       44.07  11.10  11.08  429.51  107.78  107.74
+RVT        0.00   3.46   3.46    0.06   47.51   47.51
 =======  ======  =====  =====  ======  ======  ======
 
-ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 16.80 to 16.79
+ECO-1 changes the standard-cell leakage at TT by -0.1 %, from 17.13 to 17.11
 uW. It adds, removes and swaps no cell, so the difference comes only from the
 state weights, which change at the inputs that it rewired and in the logic
 that these drive.
