@@ -564,15 +564,17 @@ The findings and cases are listed in the following table.
 |       | spare that fed a spare flop or a scan_out gate |          |                                          |                              |        |
 |       | was decided.                                   |          |                                          |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
-| DR-44 | Release 1.3 keeps the whole fan-in of the      | medium   | The recovery swaps the cone down to a    | Recovery session and make    | partly |
+| DR-44 | Release 1.3 keeps the whole fan-in of the      | medium   | The recovery swaps the cone down to a    | Recovery session and make    | passed |
 |       | answer register of cfg_regs (about 3,300       |          | read margin of 105 ps at the answer      | eco1-report of both grades   |        |
 |       | cells) out of the recovery, and TT leakage     |          | register, the 80 ps that ECO-1 cost      | in the release run of 1.3.1, |        |
-|       | after recovery rises from 9.71 to 16.46 uW     |          | these paths plus the 25 ps of the        | and make vt-report           |        |
-|       | (1.0 GHz) and from 15.13 to 21.40 uW (1.25     |          | recovery session (specification, section |                              |        |
-|       | GHz), while a read change needs only a bounded |          | 11.1). The 1.25 GHz read paths start at  |                              |        |
-|       | margin at that register.                       |          | 78.5 ps and keep it, so a read change    |                              |        |
-|       |                                                |          | there has about 55 ps where the margin   |                              |        |
-|       |                                                |          | asks for 80.                             |                              |        |
+|       | after recovery rises from 9.71 to 16.46 uW     |          | these paths plus the 25 ps of the        | make vt-report, and make     |        |
+|       | (1.0 GHz) and from 15.13 to 21.40 uW (1.25     |          | recovery session (specification, section | check-read-start of every    |        |
+|       | GHz), while a read change needs only a bounded |          | 11.1). From release 1.5.1 the 1.25 GHz   | grade in the build of        |        |
+|       | margin at that register.                       |          | layout aims its repairs at the read      | release 1.5.1                |        |
+|       |                                                |          | margin (section 9.5.7): its read paths   |                              |        |
+|       |                                                |          | start recovery at 137.8 ps and end at    |                              |        |
+|       |                                                |          | 105.6 ps, and every grade starts above   |                              |        |
+|       |                                                |          | the margin.                              |                              |        |
 +-------+------------------------------------------------+----------+------------------------------------------+------------------------------+--------+
 | DR-45 | With spares of several groups in one chain     | high     | One group a tail (DR-43). Every first-   | Scratch changes of the run   | passed |
 |       | tail (run r31), ECO-1 leaves                   |          | of-tail spare, used alone with only its  | r32 base, equiv check of the |        |

@@ -2,10 +2,74 @@
 pwr_slice Releases
 =====================
 
-1 Release 1.5
-=============
+1 Release 1.5.1
+===============
 
 1.1 Release
+-----------
+
+Release 1.5.1 keeps the RTL of release 1.5 and restores the figures that
+the layouts of release 1.5 had lost against release 1.4.1, since no step
+of the flow held them and no check failed on them. The 1.25 GHz grade's
+repairs after the clock tree and after the global route now aim at the
+read margin on the paths into the answer register. The compact's synthesis
+aims 50 ps past the period at its instance loop, its merge tree's carry
+chains and its register read. Leakage recovery holds slews 10% under the
+limit, after the first clean build failed sign-off's slew item on
+pwr_slice_compact_leak by 12.9 ps. The 1.0 GHz layout is the same as in
+release 1.5 byte for byte up to recovery. The handed-over databases stay
+pwr_slice_eco1, pwr_slice_fast_eco1 and pwr_slice_compact_leak.
+
+The release is built from commit 758d013. From a clean checkout of that
+commit, beside the locked limits, ``make signoff THREADS=12 HALF_THREADS=4
+SIGNOFF_JOBS=4 LEVEL_THREADS=3 SIGNOFF_FLAGS=--record`` rebuilt all eight
+levels to GDS, gave SIGNOFF PASS on each and recorded it, built the hand-off
+views and ran the own checks on all eight databases in 1 h 5 min. It ended
+with status 2, since ``check-placement`` fails on the compact's
+half-perimeter wire, 0.55% over release 1.4.1's. Every other own check
+passed. The release runs of pwr_slice_eco1, pwr_slice_fast_eco1 and
+pwr_slice_compact_leak (``signoff run ... --release``) passed on their
+databases (30 passed, record 19 of 19). The causes, the trials, the earlier
+clean build that failed sign-off, and the figures are given in
+runs/release-1.5.1.rst.
+
+1.2 Changes
+-----------
+
+The changes from release 1.5 are given in the following table.
+
+==========================================  ==========================================================
+Change                                      Where
+==========================================  ==========================================================
+Synthesis reads a grade's aims file         tools/synth.tcl, tools/flow.mk, Makefile (SYNTH_AIM_SDC)
+Compact: path margins of 50 ps at the bin   constraints/pwr_slice_compact_synth.sdc, specification
+macros' write data, the merge tree's group  section 14.3
+sums and the answer register
+1.25 GHz: repairs after the tree and the    flow/clock_tree_post.tcl, flow/global_route_post.tcl,
+global route aim at the read margin         flow/config.mk, specification section 9.5.7
+Recovery holds slews at 288 ps              flow/leakage_recovery.tcl, specification section 11.1
+Held figures: the compact's placement and   scripts/check_held_figures.py, Makefile (check-placement,
+the read path at the start of recovery      check-read-start), tests/cases
+==========================================  ==========================================================
+
+1.3 Open items
+--------------
+
+- The compact's placed half-perimeter wire is 212,768 µm against release
+  1.4.1's 211,595 µm, and ``check-placement-compact`` fails on it.
+- The compact's routed wire, 235,695 µm, is 0.32% over release 1.4's
+  234,950 µm, and its placed instance loop keeps +112.5 ps against +114.4
+  ps.
+- Some figures of release 1.5 moved the wrong way, each still met: at
+  1.25 GHz, hold +5.2 ps after ECO-1 (+5.3), SLVT 0.58% (0.33%) and
+  leakage 17.13 µW (16.80); at 1.0 GHz, RVT 91.83% (91.86%); the compact's
+  spares 1.77% (1.75%).
+- The other open items of release 1.5 stand.
+
+2 Release 1.5
+=============
+
+2.1 Release
 -----------
 
 Release 1.5 mends two faults at the ports, both at the edge at which a
@@ -28,7 +92,7 @@ databases (30 passed, record 19 of 19). The
 figures and the three earlier clean builds, which did not give the
 release, are given in runs/release-1.5.rst.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.4.1 are given in the following table.
@@ -54,7 +118,7 @@ Interface rules of the register port, the   doc/interface.rst, doc/integration.r
 drain stream and the resets
 ==========================================  ==========================================================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - The compact's routed wire, 240,755 µm, is 2.47% over
@@ -65,10 +129,10 @@ drain stream and the resets
 - The open items of release 1.4.1 that concern neither the compact's wire
   nor its instance loop stand.
 
-2 Release 1.4.1
+3 Release 1.4.1
 ===============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4.1 cleans up the compact derivative and keeps its tile, its RTL
@@ -98,7 +162,7 @@ window of 30 to 70 ps; the clock tree step was corrected in 06d2920 and
 byte, and differ from those of release 1.4; their figures before and after
 are compared in runs/release-1.4.1.rst.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.4 are given in the following table.
@@ -140,7 +204,7 @@ VDD / VSS drop, handed over            0.902 / 0.663 %      0.796 / 0.664 %
 Macro clock lead at SS                 50.6 to 59.4 ps      42.9 to 48.5 ps
 =====================================  ===================  ===================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - The compact's routed wire, 235,946 µm, is 0.42% over release 1.4's
@@ -155,10 +219,10 @@ Macro clock lead at SS                 50.6 to 59.4 ps      42.9 to 48.5 ps
 - The open items of release 1.4 that concern neither the south strip nor
   the grid stand.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 adds the compact derivative of the slice, revision 2 in a tile
@@ -186,7 +250,7 @@ and the compact derivative as three groups side by side (commit 6b87796):
 run one step after another, it took 22 min 18 s on an idle machine, over
 the 20 minutes allowed, and in groups 10 min 43 s.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.3.1 are given in the following table.
@@ -226,7 +290,7 @@ VDD / VSS drop, handed over      0.752 / 0.738 %      0.902 / 0.663 %
 Drop share                       1.15 %               1.01 %
 ===============================  ===================  ===================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - The compact's drop on VDD is 0.902% against its share of 1.01%, and on
@@ -241,10 +305,10 @@ Drop share                       1.15 %               1.01 %
   cfg_regs lie in the 13.3 µm south strip across the core.
 - The open items of release 1.3.1 stand.
 
-4 Release 1.3.1
+5 Release 1.3.1
 ===============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3.1 hands over the same function as release 1.3, revision 2 of the
@@ -265,7 +329,7 @@ own checks on all six databases. It ended with status 0 after 91 minutes.
 The release runs of the two ECO levels (``signoff run ... --release``),
 run after the clean build on its databases, passed to their end. The figures are given in runs/release-1.3.1.rst.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes from release 1.3 are given in the following table.
@@ -305,7 +369,7 @@ level
 Placed cells, spares      28,778, 514          29,010, 514          30,335, 514          30,333, 514
 ========================  ===================  ===================  ===================  ===================
 
-4.3 Open items
+5.3 Open items
 --------------
 
 - The 1.0 GHz recovered and ECO levels keep +11.4 ps of setup at SS, against
@@ -322,10 +386,10 @@ Placed cells, spares      28,778, 514          29,010, 514          30,335, 514 
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.3 puts spare cell islands into the base of both speed grades and
@@ -349,7 +413,7 @@ release runs (``--release``) of the two ECO levels, started on byte-identical
 databases, were stopped after 24 checks. The main figures of the six levels
 are given in runs/release-1.3.rst, section 1.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes from release 1.2 are given in the following table.
@@ -378,7 +442,7 @@ Hand-off views and picture from the ECO     Makefile (views, picture)
 databases
 ==========================================  ==========================================================
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The open items of release 1.3 are given in the following list.
@@ -403,10 +467,10 @@ The open items of release 1.3 are given in the following list.
 - The open items of release 1.2 on the macro clock lead at FF, DR-27, the
   mutant counted equivalent without a proof and the DRC windows stand.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.2 hands over two speed grades of pwr_slice from one RTL, in the
@@ -444,7 +508,7 @@ clock inverter that its tracer did not know, and ``make signoff`` ended with
 status 2. The tracer was mended after the release (commit 833e473), and the
 flush then passed on both databases of the grade.
 
-6.2 Changes
+7.2 Changes
 -----------
 
 The changes from release 1.1 are given in the following table.
@@ -474,7 +538,7 @@ Directed port cases and their bad inputs    tests/cases, make check-port-edges (
 The interface is unchanged in both grades. The hand-off SDC of the
 functional mode sets its grade's clk_core period ahead of the constraints.
 
-6.3 Views
+7.3 Views
 ---------
 
 ``make views`` and ``make views-fast`` write the files of section 6.2 for
@@ -483,7 +547,7 @@ build/pwr_slice_fast/views/leak. ``make check-models`` and ``make
 check-abstract`` pass on both grades (pwr_slice Integration Notes, sections 8
 and 9).
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The following items are open at release 1.2.
@@ -501,10 +565,10 @@ The following items are open at release 1.2.
   ASAP7 has no LVS deck, so the LVS check traces metal and vias to the
   cells' pins and extracts no device.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.1 hands the pwr_slice block over as the recovered database
@@ -530,7 +594,7 @@ signoff --release    pwr_slice_leak  SIGNOFF PASS  30 passed; antenna, rebuilt, 
                                                    and faults not applicable
 ===================  ==============  ============  ===========================================
 
-7.2 Changes
+8.2 Changes
 -----------
 
 The changes from release 1.0 are given in the following table.
@@ -556,7 +620,7 @@ specification, section 7.3). The level above must keep the write data
 exception when it times the block flat (pwr_slice Integration Notes, section
 3).
 
-7.3 Views
+8.3 Views
 ---------
 
 ``make views`` writes the same files as for release 1.0 (section 6.2) from the
@@ -564,7 +628,7 @@ recovered database of run r11. ``make check-models`` passes at SS and FF, with
 no arc more than 0.63 ps from the flat block, and ``make check-abstract``
 passes.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The following items are open at release 1.1.
@@ -581,10 +645,10 @@ The following items are open at release 1.1.
   scan_en at 0. The scan flush of the project covers every chain.
 - Nine mutants survive because no output can show them (runs/bench.rst).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 hands the pwr_slice block over to chip integration as the
@@ -595,7 +659,7 @@ release is commit 7204eca. From a clean checkout of that commit,
 the sign-off command, the hand-off views and the project's own checks, and
 the release run followed (runs/release-1.0.rst).
 
-8.2 Views
+9.2 Views
 ---------
 
 ``make views`` writes the views of the recovered database to
@@ -617,7 +681,7 @@ SDC of the flow            pwr_slice_func_6_final.sdc                  source of
 
 The pwr_slice Integration Notes, section 8, say what made each view.
 
-8.3 Sign-off
+9.3 Sign-off
 ------------
 
 The verdicts of the clean ``make signoff`` of commit 7204eca and of the
@@ -640,7 +704,7 @@ with exit status 2. The abstract check, the floorplan and scan check, the
 scan flush, the four-state reset check, the Vt mix, the clock report and the
 utilization check passed.
 
-8.4 Open items
+9.4 Open items
 --------------
 
 The following items are open at release 1.0.

@@ -1101,6 +1101,22 @@ levels, and its cells stay off RVT in recovery. Run r12 showed no map path
 among its worst paths after global placement. The measured figures are in the
 run record.
 
+The timing repairs of the layout stop at zero slack, so a placement can
+leave the register read anywhere above that, also under the read margin of
+105 ps that leakage recovery keeps for a change of the register map
+(section 11.1). From the repair after the clock tree to that after the
+global route, the 1.25 GHz grade therefore gives the clock pins of the
+answer register bridge_rdata a setup uncertainty 105 ps above the clock's
+own, so that both repairs work the register read to the read margin
+(READ_PATH_AIM_PS in flow/config.mk, flow/clock_tree_post.tcl). The pin
+uncertainty comes off before the global route's constraints are written
+(flow/global_route_post.tcl), so detailed routing, the routed repairs,
+recovery and sign-off time with the constraints alone. The 1.0 GHz grade
+starts recovery far above the margin without the aim, and the compact aims
+at the register read in synthesis (section 14.3). ``make check-read-start``
+holds the read path of every grade at the start of recovery to the read
+margin.
+
 9.5.8 Macro clock lead
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1286,8 +1302,9 @@ session against sign-off, 80 + 25 = 105 ps. A cell of the cone is swapped
 only where its slack exceeds 105 ps plus the headroom of the step, and after
 each step every path into the answer register that ends below 105 ps gets
 the cells of that step back. A grade whose read paths start below 105 ps
-keeps them at their start, since no cell on them is then swapped. Release
-1.3 left the whole cone in its flavours instead.
+keeps them at their start, since no cell on them is then swapped, and the
+layout of each grade leaves them above 105 ps at the start of recovery
+(section 9.5.7). Release 1.3 left the whole cone in its flavours instead.
 
 A cell's slack is the worst setup slack at the slow corner over its outputs,
 in a session that reads the routed database, its extracted parasitics and
@@ -1295,7 +1312,12 @@ the functional constraints. Cells are swapped in steps of headroom above a
 margin of 25 ps: first every cell with more than 300 ps, then 200, 150, 100,
 70, 50, 35, 25 and 15 ps. After each step, every path that ends below the
 margin, and every net that breaks a slew or capacitance limit, gets the cells
-of that step back, and those cells stay out of later steps. SLVT cells that
+of that step back, and those cells stay out of later steps. Slews are held
+to 288 ps, 10% under the kit's Liberty limit of 320 ps, because the
+session's extraction puts less load than sign-off's on a few nets: behind a
+swapped OAI22x1 on a net of 76 µm the session read 317.1 ps where sign-off
+read 332.9 ps. A driver whose net already stands above 288 ps before any
+swap is not counted against the recovery. SLVT cells that
 stay out of RVT are then swapped to LVT in the last three steps. A swap only
 slows data, which helps hold, but an RVT flop has a longer hold time. An
 endpoint that ends below 10 ps of hold and below its slack before recovery
@@ -1755,8 +1777,25 @@ loop and the half-perimeter wire length, and routes the placement globally
 as a scratch estimate. Without a guide, inst_map and cfg_regs fill the south
 strip across the core and reach into the foot of the first channel, and
 inst_bins stays in the rows west of the bin macros (runs/r35-compact.rst).
-Since release 1.4.1 a partial blockage keeps the two units out of the south
-strip east of the first channel (section 14.6).
+A partial blockage keeps the two units out of the south strip east of the
+first channel (section 14.6).
+
+Synthesis builds every path to the clock period and keeps no margin of its
+own, so the slack that a path keeps after placement follows the draw of its
+cells, which any change of the RTL renews. The compact's synthesis therefore
+gives three path ends a margin of 50 ps beyond the period
+(constraints/pwr_slice_compact_synth.sdc, which sign-off and the layout do
+not read): the bin macros' write data, which ends the instance loop; the
+group sum registers of tree_merge, which end its carry chains and the worst
+setup path; and the answer register of cfg_regs, which ends the register
+read (section 9.5.7). The aims cost 54 cells (25,132 against 25,078). ``make
+check-placement-compact`` holds the placement to the figures of release
+1.4.1, or to their targets where they have one: the worst setup at least
++92.0 ps, the instance loop at least +106.9 ps (target +114.4 ps, run r36),
+the register read at least the read margin of 105 ps, and the half-perimeter
+wire at most 211,595 µm. The placement of release 1.5.1 gives +105.3,
++112.5 and +107.0 ps and 212,768 µm, so the check fails on the wire, 0.55%
+over (runs/release-1.5.1.rst).
 
 14.4 M7 share
 -------------
@@ -1788,43 +1827,45 @@ Compact                    1.01%   0.99%        2.00%
 ----------------
 
 The south strip is 13.3 µm high. Without a guide, global placement spreads
-inst_map and cfg_regs along its whole width, and in release 1.4 the global
-route of the routed layout ended with three gcell edges one track over their
-adjusted capacity below the middle columns (runs/r35-compact.rst). The two
-units must stay together, because every map bit loads both the lookup of
-inst_map and the read mux of cfg_regs (section 7.2). A region for inst_map
-alone in the west strip raised the placement's wire length from 211.8k to
-337.7k µm (run r42). A partial placement blockage at 30% over the south
-strip, from the halo of the second weight column to the east strip, keeps
-both units in the south-west corner, the west strip and the foot of the
-first channel (flow/south_strip.tcl, runs/r41-south-strip.rst). The
-blockage steers the global placement only. It is removed before the spare
-islands are fixed and the cells are legalized, because detailed placement
-treats it as a full blockage. The floorplan check holds the cells in the
-blocked strip, spare islands and taps included, to the blockage's 30% of
-the placement density of 0.6, that is 18% of its area (9.1% in release
-1.4.1). The following table compares the compact of release 1.4 with that of
-release 1.4.1.
+inst_map and cfg_regs along its whole width, and the global route of the
+routed layout then ended with three gcell edges one track over their
+adjusted capacity below the middle columns (run r38, runs/r35-compact.rst).
+The two units must stay together, because every map bit loads both the
+lookup of inst_map and the read mux of cfg_regs (section 7.2). A region
+for inst_map alone in the west strip raised the placement's wire length
+from 211.8k to 337.7k µm (run r42). A partial placement blockage at 30%
+over the south strip, from the halo of the second weight column to the
+east strip, keeps both units out of the strip east of the first channel
+(flow/south_strip.tcl, runs/r41-south-strip.rst). Where they stand west of
+it follows the draw of the placement. In the layout of release 1.5.1,
+inst_map has 1,662 cells in the south strip, 72 in the west strip and 1,782
+up the middle of the first channel to about 90 µm, and cfg_regs has 763 in
+the south strip and 608 in the first channel (make place-report). A second
+blockage over the middle of the first channel drove inst_map further into
+the channels and raised the wire to 234.7k and 269.8k µm (runs r61 and
+r62). The blockage steers the global placement only. It is removed before
+the spare islands are fixed and the cells are legalized, because detailed
+placement treats it as a full blockage. The floorplan check holds the cells
+in the blocked strip, spare islands and taps included, to the blockage's
+30% of the placement density of 0.6, that is 18% of its area; the layout
+gives 11.0%. The compact's layout of release 1.5.1 gives the following
+figures (runs/release-1.5.1.rst).
 
-=====================================  ======================  ======================
-Figure                                 Release 1.4 (r38)       Release 1.4.1 (r54)
-=====================================  ======================  ======================
-Global route, edges over capacity      3                       0
-Routed wire                            234,950 µm              235,946 µm
-Placed read path, instance loop        +54.8, +114.4 ps        +121.4, +106.9 ps
-Recovered setup at SS, hold at FF      +34.0, +9.2 ps          +26.6, +10.4 ps
-VDD, VSS drop (share 1.01%)            0.902%, 0.663%          0.796%, 0.664%
-Macro clock lead at SS                 50.6 to 59.4 ps         42.9 to 48.5 ps
-=====================================  ======================  ======================
+=====================================  ======================
+Figure                                 Release 1.5.1 (r59)
+=====================================  ======================
+Global route, edges over capacity      0
+Routed wire                            235,695 µm
+Placed read path, instance loop        +107.0, +112.5 ps
+Recovered setup at SS, hold at FF      +35.2, +10.0 ps
+VDD, VSS drop (share 1.01%)            0.796%, 0.664%
+Macro clock lead at SS                 50.4 to 55.8 ps
+=====================================  ======================
 
-The guide moved the 1,792 map flops away from the clock root at the south
-edge, and the register tree's mean insertion delay rose by 36.7 ps. A clock
-tree step that delayed the macro tree by whole buffers only while the lead
-stayed at 50 ps or more kept one buffer, which left the lead at 72.6 ps by
-its estimate and 69.2 to 74.2 ps routed (run r52), over the clock report's
-window of 30 to 70 ps. The step of release 1.4.1 keeps each buffer that
-brings the lead nearer 50 ps (section 9.2): the compact takes two, and its
-macro clock pins lead by 42.9 to 48.5 ps at SS. The routed wire then rose
-to 235,946 µm, over release 1.4's 234,950 µm, as the timing repair after
-the clock tree buffered fewer long nets (runs/release-1.4.1.rst, section
-6).
+The guide moves the 1,792 map flops away from the clock root at the south
+edge, which lengthens the register tree. The clock tree step keeps each
+delay buffer that brings the macro lead nearer 50 ps (section 9.2). In the
+layout of release 1.5.1 the lead comes within 2.5 ps of 50 ps by the
+step's estimate with no delay buffer, and the macro clock pins lead by
+50.4 to 55.8 ps at SS in the clock report, inside its window of 30 to
+70 ps.

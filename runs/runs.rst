@@ -91,6 +91,14 @@ r51   compact: guide from column 3               ECO       +27.2         0      
 r52   compact: guide and new grid                ECO       +25.4         0      +10.4          0         0    --        29268   1133 (1)
 r53   compact: macro delay nearer the offset     ECO       +25 (+30.7)   0      +11.2 (+11.2)  0         0    --        29398   1231 (11)
 r54   compact: register delay off macro chain    ECO       +25.1         0      +10.4          0         0    --        29362   1195 (5)
+r55   fast: read path aim after tree and GR      ECO       +11.5 (+8.7)  0      +6.3 (+5.2)    0         0    --        29231   867 (9)
+r56   product: the same read path aim (trial)    ECO       +25.7         0      +10.1          0         0    --        28704   874 (11)
+r57   compact: synthesis aims, loop and merge    ECO       +25.4         0      +11.0          0         0    --        29029   885 (3)
+r58   compact: r57 and the read path, 3 threads  ECO       +25.0         0      +10.3          0         0    --        28914   945 (8)
+r59   compact: r58 at four threads               ECO       +26.5         0      +10.4          0         0    --        28992   946 (5)
+r60   compact: r59, placement density 0.62       ECO       +25.6         0      +10.1          --        --   --        --      --
+r61   compact: r59, blockage in channel 1 above  GP        +96.8         0      --             --        --   --        --      --
+r62   compact: r59, wider channel 1 blockage     GP        +80.8         0      --             --        --   --        --      --
 ====  =========================================  ========  ============  =====  =============  ========  ===  ========  ======  =============
 
 Stages: GR global route, DR detailed route, GDS the whole flow, ECO the
@@ -154,6 +162,17 @@ pwr_slice_compact_leak was stopped before its mutant and DRC items; the 26
 items that had run passed (bracketed figures). r54 leaves the macro
 chain out of the register loop, and is the compact layout of release 1.4.1.
 
+Rows r55 to r62 start from the netlists of release 1.5, each in a scratch
+clone with a build folder of its own, at four threads but for the placement
+of r58 (three) (runs/release-1.5.1.rst). r55 aims the repairs after the tree
+and after the global route at the read margin on the paths into the answer
+register; its bracketed figures are sign-off's slack item on the ECO-1
+database, and it is the 1.25 GHz layout of release 1.5.1. r56 tried the
+same aim on the 1.0 GHz grade, which kept no aim. r57 to r59 add the
+synthesis aims of the compact, r59 being its layout of release 1.5.1. r60
+to r62 were judged at the placement report (WNS is the placement's worst
+setup) and not taken.
+
 2 Records
 ---------
 
@@ -191,6 +210,10 @@ The runs that decided something have a record of their own:
 - ``release-1.4.rst``: ``make signoff`` of all eight levels from a clean
   checkout of release 1.4, the release run of pwr_slice_compact_leak, and
   the product's databases against those of release 1.3.1.
+- ``release-1.5.1.rst``: the figures that the layouts of release 1.5 lost,
+  their causes, the read path aim of the 1.25 GHz grade and the synthesis
+  aims of the compact (r55 to r62), ``make signoff`` of all eight levels
+  from a clean checkout, and the release runs.
 - ``release-1.5.rst``: the port cases of the two reset-edge faults, the
   three clean builds that did not give the release and what each changed,
   ``make signoff`` of all eight levels from a clean checkout of the

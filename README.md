@@ -39,29 +39,29 @@ in [doc/release.rst](doc/release.rst).
 ## Targets and results
 
 The requirements' targets are compared with the measured results of the
-handed-over databases of release 1.5 in the following table. Every figure
-comes from the clean `make signoff` of commit aeb1fe3, which recorded every
-level with `--record` (runs/signoff.csv, runs/release-1.5.rst). The bench
+handed-over databases of release 1.5.1 in the following table. Every figure
+comes from the clean `make signoff` of commit 758d013, which recorded every
+level with `--record` (runs/signoff.csv, runs/release-1.5.1.rst). The bench
 figures come from the bench runs of the same sign-off.
 
 | Item | Target | 1.0 GHz grade (pwr_slice_eco1) | 1.25 GHz grade (pwr_slice_fast_eco1) | Compact derivative (pwr_slice_compact_leak) | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on pwr_slice, pwr_slice_leak and pwr_slice_eco1 | SIGNOFF PASS on pwr_slice_fast, pwr_slice_fast_leak and pwr_slice_fast_eco1 | SIGNOFF PASS on pwr_slice_compact and pwr_slice_compact_leak | sign-off, release build of 1.5 and release runs |
-| Setup and hold | met at SS and FF, 5% OCV, func and shift | setup +34.6 ps (func, SS), hold +9.1 ps (FF) | setup +8.3 ps (func, SS), hold +5.3 ps (FF) | setup +24.4 ps (func, SS), hold +9.8 ps (FF) | sign-off slack |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on pwr_slice, pwr_slice_leak and pwr_slice_eco1 | SIGNOFF PASS on pwr_slice_fast, pwr_slice_fast_leak and pwr_slice_fast_eco1 | SIGNOFF PASS on pwr_slice_compact and pwr_slice_compact_leak | sign-off, release build of 1.5.1 and release runs |
+| Setup and hold | met at SS and FF, 5% OCV, func and shift | setup +34.6 ps (func, SS), hold +9.1 ps (FF) | setup +8.7 ps (func, SS), hold +5.2 ps (FF) | setup +35.2 ps (func, SS), hold +10.0 ps (FF) | sign-off slack |
 | Clock | 1.0 GHz or 1.25 GHz clk_core, clk_cfg at half | met | met | met at 1.0 GHz | sign-off slack |
-| SLVT | at most 28% of cells | 0.24% | 0.33% | 0.36% | scripts/vt_mix.py |
-| RVT after recovery | at least 35% of cells, timing met | 91.86% (also after ECO-1) | 75.44% (also after ECO-1) | 88.02% | scripts/vt_mix.py |
-| Leakage at TT | reported before and after | standard cells 48.48 to 10.32 uW, 10.30 uW after ECO-1 | standard cells 46.16 to 16.80 uW, 16.79 uW after ECO-1 | standard cells 46.99 to 11.84 uW | doc/vt_mix_report.rst, doc/vt_mix_report_fast.rst, doc/vt_mix_report_compact.rst |
+| SLVT | at most 28% of cells | 0.25% | 0.58% | 0.27% | scripts/vt_mix.py |
+| RVT after recovery | at least 35% of cells, timing met | 91.83% (also after ECO-1) | 76.85% (also after ECO-1) | 91.38% | scripts/vt_mix.py |
+| Leakage at TT | reported before and after | standard cells 48.48 to 10.36 uW, 10.35 uW after ECO-1 | standard cells 48.48 to 17.13 uW, 17.11 uW after ECO-1 | standard cells 47.88 to 10.60 uW | doc/vt_mix_report.rst, doc/vt_mix_report_fast.rst, doc/vt_mix_report_compact.rst |
 | Frame-total latency | at most 10 cycles | 6 cycles | 6 cycles | 6 cycles | bench workload run |
 | Throughput | 128 nets per cycle | 128 | 128 | 128 | bench workload run |
 | Static IR drop | 2% per rail with the chip's grid; block share 1.15% at 1.0 GHz current, 0.94% at 1.25 GHz, 1.01% in the compact tile | 0.752% VDD, 0.738% VSS | 0.937% VDD, 0.920% VSS | 0.796% VDD, 0.664% VSS | sign-off ir, make check-drop-share |
-| Placed cells | about 48,000 (estimate) | 28,646: 879 hold buffers, 514 spare cells | 29,235: 876 hold buffers, 514 spare cells | 29,345: 896 hold buffers, 514 spare cells | cell_count.rpt |
-| Spare cells | about 1% of placed cells, ECO-1 twice over beside tog_ingress and cfg_regs | 514 (1.79%), 26 islands beside them; ECO-1 uses 98 | 514 (1.76%), the same; ECO-1 uses 98 | 514 (1.75%), the same islands, groups and chain tails | scripts/check_floorplan.py, make eco1-report |
-| Metal-only change | only metal changes and spare cells, hold by spares or routing | no cell added, moved or resized; 147 nets routed again; new paths +93.0 ps setup at SS, +23.9 ps hold at FF | the same; 145 nets routed again; new paths +37.2 ps setup at SS, +19.5 ps hold at FF | none: revision 2 is in the netlist | sign-off frozen, make eco1-report |
+| Placed cells | about 48,000 (estimate) | 28,646: 879 hold buffers, 514 spare cells | 29,231: 867 hold buffers, 514 spare cells | 28,992: 946 hold buffers, 514 spare cells | cell_count.rpt |
+| Spare cells | about 1% of placed cells, ECO-1 twice over beside tog_ingress and cfg_regs | 514 (1.79%), 26 islands beside them; ECO-1 uses 98 | 514 (1.76%), the same; ECO-1 uses 98 | 514 (1.77%), the same islands, groups and chain tails | scripts/check_floorplan.py, make eco1-report |
+| Metal-only change | only metal changes and spare cells, hold by spares or routing | no cell added, moved or resized; 147 nets routed again; new paths +93.0 ps setup at SS, +23.9 ps hold at FF | the same; 145 nets routed again; new paths +37.3 ps setup at SS, +19.9 ps hold at FF | none: revision 2 is in the netlist | sign-off frozen, make eco1-report |
 | Revision 2 | ID 0x5057_0280, STATUS[7], CONTROL[1] | netlist equal to the patched RTL (sign-off equiv, and the equivalence job with the spare map) | the same | placed, routed and recovered netlists equal to the patched RTL (equivalence job), sign-off equiv against its own synthesis | sign-off equiv, make equivalence-eco1, make equivalence-routed-compact, bench test=longframe |
 | Outline and pins | fixed at RTL freeze, the same for both grades; the compact tile given by the chip | 263.952 x 203.040 um (53,593 um2) | the same, every pin in the same place | 244.296 x 187.920 um (45,908 um2), pins on the product's edges in its order | sign-off goals, sign-off frozen |
-| Routing | M1 to M7, a third of M7 kept free | signals on M2 to M7, no metal in the 1,376-track bands | the same | signals on M2 to M7, bands of 1,276 of 3,817 tracks; global route ends with no gcell edge over its adjusted capacity, routed wire 240,755 um (target 234,950 um, missed) | scripts/check_floorplan.py, global route log |
-| Power at the workload | none | 83.9 mW (macros at 5 and 2 mW each on top of their views) | 104.5 mW (6.25 and 2.5 mW, workload at 0.8 ns) | 84.0 mW (as the product) | sign-off power |
+| Routing | M1 to M7, a third of M7 kept free | signals on M2 to M7, no metal in the 1,376-track bands | the same | signals on M2 to M7, bands of 1,276 of 3,817 tracks; global route ends with no gcell edge over its adjusted capacity, routed wire 235,695 um (target 234,950 um, missed by 0.32%) | scripts/check_floorplan.py, global route log |
+| Power at the workload | none | 83.9 mW (macros at 5 and 2 mW each on top of their views) | 104.5 mW (6.25 and 2.5 mW, workload at 0.8 ns) | 83.8 mW (as the product) | sign-off power |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage on the patched RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95% | 100% and 95% | 100% and 95% | sign-off mutants on the patched RTL |
 
@@ -70,123 +70,100 @@ drop, the power and the macro leakage are estimates.
 
 ## Status
 
-Release 1.5 is built from commit aeb1fe3. It mends two faults at the ports,
-both at the edge at which a reset acts:
+Release 1.5.1 is built from commit 758d013. It keeps the RTL of release
+1.5 and restores the figures that the layouts of release 1.5 had lost
+against release 1.4.1, since no step of the flow held them and no check
+failed on them (runs/release-1.5.1.rst):
 
-- tog_ready is low from clk_core edge s + 3, the edge at which the core
-  reset is first asserted;
-- BVALID and RVALID are low from the clk_cfg edge that samples a register
-  port reset.
+- The 1.25 GHz grade's repairs after the clock tree and after the global
+  route aim at the read margin of 105 ps on the paths into the answer
+  register (flow/clock_tree_post.tcl, flow/global_route_post.tcl).
+- The compact's synthesis aims 50 ps past the period at its instance loop,
+  its merge tree's carry chains and its register read
+  (constraints/pwr_slice_compact_synth.sdc).
+- Leakage recovery holds slews 10% under the 320 ps limit
+  (flow/leakage_recovery.tcl). The first clean build, of 7f17c87, failed
+  sign-off's slew item on pwr_slice_compact_leak: a swapped cell drove a
+  76 um net at 332.9 ps, which the session had read at 317.1 ps.
+- `make check-placement-compact` and `make check-read-start` hold these
+  figures (scripts/check_held_figures.py). Both fail on the layouts of
+  release 1.5.
 
-All three grades carry the logic, so every level was built again from RTL.
-From a clean clone of aeb1fe3 beside the locked limits, `make signoff
+From a clean clone of 758d013 beside the locked limits, `make signoff
 THREADS=12 HALF_THREADS=4 SIGNOFF_JOBS=4 LEVEL_THREADS=3
-SIGNOFF_FLAGS=--record` did the following, in 1 h 8 min 54 s:
+SIGNOFF_FLAGS=--record` did the following, in 1 h 5 min:
 
-- rebuilt all eight levels to GDS;
+- rebuilt all eight levels to GDS; the 1.0 GHz grade's routed layout is
+  that of release 1.5 byte for byte, and its recovery returns two more
+  cells to LVT;
 - gave SIGNOFF PASS on every level and recorded it;
-- built the hand-off views of both ECO databases and of
-  pwr_slice_compact_leak;
-- ran every own check on all eight databases, and ended with status
-  0.
+- built the hand-off views and ran every own check on all eight
+  databases.
 
+It ended with status 2, because `check-placement` fails on the compact's
+half-perimeter wire, a listed miss (below). Every other own check passed.
 `signoff run signoff/LEVEL.toml --release` then gave SIGNOFF PASS (30
 passed, record 19 of 19) on all three handed-over levels, pwr_slice_eco1,
-pwr_slice_fast_eco1 and pwr_slice_compact_leak, on the release databases. The runs are in runs/release-1.5.rst. The commits
-after aeb1fe3 hold only records and documents. CI (`.ci/run`) passed on a
-clean clone of 001674a, the commit with this build's records and documents,
-with no home folder: 26 passed, 0 failed, in 5 min 57 s.
+pwr_slice_fast_eco1 and pwr_slice_compact_leak, on the release databases.
+CI (`.ci/run`) passed on a clean clone of 758d013 with no
+home folder: 27 passed, 0 failed, in 5 min 48 s. The commits after 758d013
+hold only records and documents.
 
-Changes from release 1.4.1 to release 1.5 (runs/release-1.5.rst):
+The figures of the five regressions (runs/release-1.5.1.rst, section 6):
 
-- The ports at the reset edges (rtl/reset_pipe.sv, rtl/tog_ingress.sv,
-  rtl/cfg_axi.sv). The reset pipeline gives rst_next, its second stage,
-  and tog_ready is cleared by it as well as by rst. BVALID and RVALID are
-  their flops gated with the sampled rst_cfg_n, as the READYs are. Two new
-  port cases, core_reset_edge (at LANES 96, 112 and 128) and
-  cfg_reset_edge, have bad inputs ready_through_reset_edge and
-  ungated_response_valid. On the RTL of release 1.4.1 both end in CASE
-  FAIL.
-- Leakage recovery: while the read path is under its margin, its rounds
-  also return the cells on the answer register's clock nets. At 1.25 GHz,
-  swapped flops on that leaf had moved the capture edge 0.7 ps and stopped
-  the build.
-- Every input port keeps a buffer:
-  - Both product grades keep their input port nets from the repair after
-    the clock tree. At 1.0 GHz it had folded four tog_group buffers into
-    logic.
-  - The 1.25 GHz hold repair on the routed layout gives the two inputs
-    that the placement's port buffering passed over a buffer beside their
-    pin.
-- Scan stitching moves a chain head that the global placement left more
-  than 30 um from its scan input beside the pin.
-- ECO-1's frozen exceptions list the spares that it takes on the new
-  layouts.
-- The interface specification now gives:
-  - the write-before-read rule of the register port;
-  - the READY timing after each reset;
-  - the late SLVERR of an access that a core reset meets;
-  - DRAIN_ACTIVE and the back-to-back drain timing;
-  - the BVALID edge of a COMMIT, and that the entries of a drain follow
-    one per cycle while dr_ready is high.
-
-  The integration notes and the specification follow the new reset
-  timing.
+| Figure | Target | Release 1.4.1 | Release 1.5 | Release 1.5.1 |
+|---|---|---|---|---|
+| Compact, placed instance loop at SS | +114.4 ps (r36) | +106.9 ps | +86.1 ps | +112.5 ps |
+| Compact, placed worst setup at SS | none | +92.0 ps | +58.8 ps | +105.3 ps |
+| Compact, placed half-perimeter wire | none | 211,595 um | 216,597 um | 212,768 um |
+| Compact, routed wire | 234,950 um (r38) | 235,946 um | 240,755 um | 235,695 um |
+| 1.25 GHz, read path at recovery start | 105 ps (DR-44) | 59.5 ps | 46.1 ps | 137.8 ps |
 
 Closed:
 
-- The two reset-edge faults.
-  - tog_ready is low in every cycle in which rst is asserted, at LANES 96,
-    112 and 128. No word is accepted at the edge at which the core resets.
-  - BVALID and RVALID are low from the edge that samples rst_cfg_n, so no
-    response handshake follows a reset.
-  - The rule of section 7 of the interface specification holds at the
-    ingress with no exception.
-  - Each fault has a port case that fails on the RTL of release 1.4.1,
-    and every port case passes at both periods.
-- SIGNOFF PASS on all eight levels of the new layouts, from one clean
-  `make signoff` that records every level. The `--release` runs of all
-  three handed-over levels passed (record 19 of 19).
-- The interface rules that were missing or false:
-  - the long-frame clear after a read of 1 (6.14);
-  - the weight rows after shift mode (7.3);
-  - dr_last and dr_data after a core reset (3.3);
-  - the trace DMA reset (Integration Notes, section 4);
-  - the write-before-read rule and the gated response valids (5);
-  - the BVALID edge of a COMMIT (table 5.2);
-  - DRAIN_ACTIVE and the drain that waits (STATUS table, 6.5);
-  - entries one per cycle (3.3);
-  - READY and SLVERR after each reset (7, 7.1, 7.2, table 7.4).
-- Every input port of every database has a buffer or pad (sign-off
-  electrical, port_buffers).
-- Every scan chain head stands within 30 um of its scan input on all
-  three grades (floorplan check).
+- The 1.25 GHz read paths start recovery at 137.8 ps, over the read
+  margin of 105 ps, and end it at 105.6 ps (DR-44 passed).
+- The compact's placed instance loop and worst setup, and its routed wire,
+  are at least as good as in release 1.4.1.
+- A check of the project fails on each of the five figures of release 1.5.
 
 Open, each with its figure:
 
-- The compact's routed wire is 240,755 um against the target of 234,950
-  um (release 1.4), 2.47% over (release 1.4.1: 235,946 um). The compact's
-  layout is new with the mended RTL, and no trial was made against the
-  miss.
-- The compact's placed instance loop keeps +86.1 ps of slack, against
-  the target of +114.4 ps from r36 (release 1.4.1: +106.9 ps). The loop
-  lies in the east strip, outside the guide (runs/r41-south-strip.rst).
-  The placed read path is +173.1 ps.
+- The compact's placed half-perimeter wire is 212,768 um, 1,173 um (0.55%)
+  over release 1.4.1's 211,595 um (release 1.5: 216,597 um).
+  `check-placement-compact` fails on it, in `make signoff`. A denser
+  placement (r60) and a second blockage in the first channel (r61, r62)
+  did not hold the other figures or made the wire longer.
+- The compact's routed wire is 235,695 um against the target of 234,950
+  um (release 1.4), 0.32% over.
+- The compact's placed instance loop keeps +112.5 ps against the target of
+  +114.4 ps from r36.
+- Figures of release 1.5 that moved the wrong way in the new layouts:
+  - 1.25 GHz, hold at FF: +5.2 ps on pwr_slice_fast_eco1 (+5.3), +4.4 ps
+    on pwr_slice_fast_leak (+5.5);
+  - 1.25 GHz, setup at SS: +13.1 ps on pwr_slice_fast (+14.6), +13.2 ps on
+    pwr_slice_fast_leak (+13.8);
+  - 1.25 GHz, SLVT 0.58% (0.33%), and standard-cell leakage at TT 17.13 uW
+    after recovery (16.80 uW);
+  - 1.0 GHz, RVT 91.83% (91.86%) and 10.36 uW (10.32 uW), from the two
+    cells that the slew margin keeps in LVT;
+  - the compact's routed level, hold at FF +8.9 ps (+9.8);
+  - the compact's spares are 1.77% of its placed cells (1.75%), as it
+    places 353 fewer cells.
+  Each stays met against its limit.
 - The recovery session reads the router's own extraction of the routed
   layout, while sign-off extracts again with its own rules.
   - That setting is the only source of the session's optimism: up to
     25.9 ps on the paths of one toggle register in the product's database
-    of release 1.4, against the margin of 25 ps (run r40).
+    of release 1.4, against the margin of 25 ps (run r40), and 5% of slew
+    on the net of the failed build.
   - The recovered 1.0 GHz levels keep +34.6 ps of setup at SS in
     sign-off.
-- The compact's read path after recovery is 105.3 ps by the session's
+- The recovered read paths end at 105.6 to 107.8 ps by the session's
   timer, just over the margin of 105 ps.
-- The 1.25 GHz levels:
-  - they keep +8.3 ps of setup at SS after ECO-1;
-  - their read paths start at 46.1 ps, under the read margin of 105 ps
-    (DR-44; 59.5 ps in release 1.4.1);
-  - their VDD drop is 0.937% against the 0.94% share.
-- The spares take 1.79% (1.0 GHz), 1.76% (1.25 GHz) and 1.75% (compact)
+- The 1.25 GHz levels keep +8.7 ps of setup at SS after ECO-1, and their
+  VDD drop is 0.937% against the 0.94% share.
+- The spares take 1.79% (1.0 GHz), 1.76% (1.25 GHz) and 1.77% (compact)
   of the placed cells, against about 1% in the plan.
 - The equiv check and the drop:
   - a change that copies an existing register in the complement fails the
@@ -219,7 +196,9 @@ and, for each grade and the compact derivative, the layout through global
 placement with the spare cells, the equivalence check of the placed netlist
 against its RTL, the early sign-off on the placed DEF (both compact levels),
 and the floorplan, spare and scan check, with the equivalence check on a bad
-netlist and the compact floorplan check on a bad placement once. The function
+netlist, the compact floorplan check on a bad placement, and the compact's
+held-figure check on its placement report with the instance loop of release
+1.5, once each. The function
 checks of the 1.25 GHz levels differ only in the bench's period, and the
 coverage and mutants of revision 2 run in the full sign-off. The steps of
 the 1.0 GHz grade, the 1.25 GHz grade and the compact derivative run as
@@ -233,9 +212,10 @@ models, writes the Vt mix reports, and runs the project's own checks, the
 equivalence of the routed, recovered and ECO netlists, the ECO figures and
 the drop share included, on every database. `make signoff
 SIGNOFF_FLAGS=--record` also records every level. Results go to `build/`.
-Releases 1.4.1, 1.4, 1.3.1, 1.3, 1.2 and 1.1 stay buildable from their
-commits, 1546278, 4d93fed, 77e4e14, 94bcdd0, 8974b16 and 7a120f2; 1.4.1 was
-not rebuilt for release 1.5. The build of release 1.4
+Releases 1.5, 1.4.1, 1.4, 1.3.1, 1.3, 1.2 and 1.1 stay buildable from
+their commits, aeb1fe3, 1546278, 4d93fed, 77e4e14, 94bcdd0, 8974b16 and
+7a120f2; release 1.5's compact placement was rebuilt from e79fa51 and
+1.4.1's from 60703b4 for release 1.5.1, each through `make place-report`. The build of release 1.4
 was kept from its release run and compared with that of 1.4.1 by `make
 compare-levels REFERENCE_BUILD=...` (all six product databases differ, as
 the grid moved), and the build of 05f075f with that of 1546278 (all six
