@@ -107,7 +107,9 @@ passed, record 19 of 19) on all three handed-over levels, pwr_slice_eco1,
 pwr_slice_fast_eco1 and pwr_slice_compact_leak, on the release databases.
 CI (`.ci/run`) passed on a clean clone of 758d013 with no
 home folder: 27 passed, 0 failed, in 5 min 48 s. The commits after 758d013
-hold only records and documents.
+hold only records and documents, and CI passed on a clean clone of
+5af2c43, the commit with this build's records and documents, in the same
+way: 27 passed, 0 failed, in 7 min 13 s.
 
 The figures of the five regressions (runs/release-1.5.1.rst, section 6):
 
