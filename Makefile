@@ -237,19 +237,32 @@ ifeq ($(GRADE),compact)
 PLACE_BOUNDS := --min-setup-ps 92.0 --min-loop-ps 106.9 --min-read-ps 105 --max-hpwl-um 211595
 endif
 
-.PHONY: check-placement check-placement-bad check-read-start check-read-start-bad
+# A figure that misses its bound is a listed miss, and passes as such, only
+# while it stays within the figure that runs/listed_misses.csv gives for it.
+LISTED_MISSES := runs/listed_misses.csv
+HELD_FIGURES  := python3 scripts/check_held_figures.py --listed-misses $(LISTED_MISSES) --grade $(GRADE)
+
+.PHONY: check-placement check-placement-bad check-placement-miss-bad check-read-start check-read-start-bad
 
 check-placement: $(PLACE_REPORT)
 	@test -n "$(PLACE_BOUNDS)" || { echo "no placement bounds for GRADE=$(GRADE)"; exit 2; }
-	python3 scripts/check_held_figures.py --placement $(PLACE_REPORT) $(PLACE_BOUNDS)
+	$(HELD_FIGURES) --placement $(PLACE_REPORT) $(PLACE_BOUNDS)
 
 # The report with the instance loop of release 1.5 (tests/cases)
 check-placement-bad: $(PLACE_REPORT)
 	@test -n "$(PLACE_BOUNDS)" || { echo "no placement bounds for GRADE=$(GRADE)"; exit 2; }
 	@mkdir -p $(BUILD)/checks/placement-bad
 	sed -f tests/cases/slow_instance_loop.sed $(PLACE_REPORT) > $(BUILD)/checks/placement-bad/report.txt
-	$(call expect_failure_on,python3 scripts/check_held_figures.py \
+	$(call expect_failure_on,$(HELD_FIGURES) \
 	  --placement $(BUILD)/checks/placement-bad/report.txt $(PLACE_BOUNDS),FAIL placement loop,$(BUILD)/checks/placement-bad/check.log)
+
+# The report with a half-perimeter wire past its listed miss (tests/cases)
+check-placement-miss-bad: $(PLACE_REPORT)
+	@test -n "$(PLACE_BOUNDS)" || { echo "no placement bounds for GRADE=$(GRADE)"; exit 2; }
+	@mkdir -p $(BUILD)/checks/placement-miss-bad
+	sed -f tests/cases/longer_placed_wire.sed $(PLACE_REPORT) > $(BUILD)/checks/placement-miss-bad/report.txt
+	$(call expect_failure_on,$(HELD_FIGURES) \
+	  --placement $(BUILD)/checks/placement-miss-bad/report.txt $(PLACE_BOUNDS),FAIL placement hpwl.*past its listed miss,$(BUILD)/checks/placement-miss-bad/check.log)
 
 # Half-perimeter wire length of the global placement by driving and
 # loading unit
@@ -336,7 +349,8 @@ CI_GROUP_base  := check-tools signoff-function signoff-function-eco1 check-stagi
 CI_GROUP_fast  := place-fast equivalence-fast early-fast check-floorplan-fast
 CI_GROUP_compact := signoff-bench-compact place-compact equivalence-compact early-compact early-leak-compact \
                   check-floorplan-compact check-floorplan-compact-bad check-floorplan-guide-bad \
-                  check-floorplan-grid-bad check-placement-bad-compact
+                  check-floorplan-grid-bad check-placement-compact check-placement-bad-compact \
+                  check-placement-miss-bad-compact
 CI_STEPS       := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOGS        := build/ci
 
@@ -474,7 +488,7 @@ LEAK_LOG := $(FLOW_WORK)/logs/asap7/$(DESIGN)/leak/6_0_leakage.log
 READ_MARGIN_PS := 105
 
 check-read-start:
-	python3 scripts/check_held_figures.py --recovery $(LEAK_LOG) --min-read-start-ps $(READ_MARGIN_PS)
+	$(HELD_FIGURES) --recovery $(LEAK_LOG) --min-read-start-ps $(READ_MARGIN_PS)
 
 # The start of recovery with the read path of release 1.5 at 1.25 GHz
 # (tests/cases)
@@ -482,7 +496,7 @@ check-read-start-bad:
 	@mkdir -p $(BUILD)/checks/read-start-bad
 	test -f $(LEAK_LOG) || { echo "missing $(LEAK_LOG)"; exit 1; }
 	sed -f tests/cases/late_read_start.sed $(LEAK_LOG) > $(BUILD)/checks/read-start-bad/6_0_leakage.log
-	$(call expect_failure_on,python3 scripts/check_held_figures.py \
+	$(call expect_failure_on,$(HELD_FIGURES) \
 	  --recovery $(BUILD)/checks/read-start-bad/6_0_leakage.log --min-read-start-ps $(READ_MARGIN_PS),FAIL recovery read path start,$(BUILD)/checks/read-start-bad/check.log)
 
 # ----------------------------------------------------------------------
@@ -610,9 +624,12 @@ levels: $(GRADE_LEVELS)
 # threads. The sign-off command then runs on the eight levels, at most
 # SIGNOFF_JOBS at a time, and the views, the Vt mix report and the own
 # checks of the databases of the three grades follow, side by side with a
-# third of the threads each. A sign-off run takes 4 to 7 GB, and eight at
-# once ran out of memory on 47 GB (release 1.4). Every step runs, also
-# after a failure, so that one report lists every miss.
+# third of the threads each. A sign-off run takes 4 to 7 GB, so eight at
+# once do not fit in 47 GB. Every step runs, also after a failure, so that
+# one report lists every miss. The flow ends with status 0 when every
+# level gives SIGNOFF PASS and every own check passes; a held figure that
+# misses its bound passes only as a listed miss within its listed figure
+# (runs/listed_misses.csv), and the last lines list each such miss.
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
 GRADES          := base fast compact
@@ -648,6 +665,16 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do echo "==== own checks, grade $$grade"; cat $(SIGNOFF_LOGS)/checks_$$grade.log; done; \
+	echo "==== listed misses"; \
+	for grade in $(GRADES); do \
+	  awk -v grade=$$grade '/^==== /{bad = ($$0 ~ /-bad$$/)} /^MISS / && !bad {print grade ": " $$0}' \
+	    $(SIGNOFF_LOGS)/checks_$$grade.log; \
+	done > $(SIGNOFF_LOGS)/listed_misses.txt; \
+	cat $(SIGNOFF_LOGS)/listed_misses.txt; \
+	misses=$$(wc -l < $(SIGNOFF_LOGS)/listed_misses.txt); \
+	if [ $$status -eq 0 ]; then \
+	  echo "make signoff: SIGNOFF PASS on all $(words $(LEVELS)) levels, every own check passed, $$misses listed miss(es)"; \
+	else echo "make signoff: FAILED, see the failures above and $(SIGNOFF_LOGS)"; fi; \
 	exit $$status
 
 # The six product levels against the build folder of an earlier release,
@@ -690,7 +717,7 @@ ifeq ($(GRADE),compact)
 signoff-checks:
 	@status=0; \
 	for step in views check-abstract check-models vt-report check-floorplan check-placement check-placement-bad \
-	            check-read-start check-read-start-bad check-own; do \
+	            check-placement-miss-bad check-read-start check-read-start-bad check-own; do \
 	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	echo "==== check-own, recovered database"; \

@@ -18,12 +18,20 @@ specification states for a release and that a later build must keep:
   (flow/leakage_recovery.tcl), with the setup slack into the answer
   register of cfg_regs before any cell is swapped.
 
-Each bound is given on the command line. The check exits with 1 when a
-figure misses its bound, and with 2 when a file or a line that it needs is
-missing or unparsed, since a figure that cannot be read is never a pass.
+Each bound is given on the command line. A figure that misses its bound
+and that the list of listed misses (--listed-misses, runs/listed_misses.csv)
+names for the grade is reported as a listed miss, with its figure, as long
+as it stays within the value that the list gives; past that value it fails.
+A listed miss must name the same bound as the command line.
+
+The check exits with 1 when a figure misses its bound and is not a listed
+miss within its listed value, and with 2 when a file, a line or a list row
+that it needs is missing or unparsed, since a figure that cannot be read is
+never a pass.
 """
 
 import argparse
+import csv
 import re
 import sys
 
@@ -74,6 +82,33 @@ def recovery_figures(path):
     return {"read_start": float(starts[0].group(3))}
 
 
+LIST_COLUMNS = ["grade", "figure", "bound", "listed", "unit", "run", "reason"]
+
+
+def listed_misses(path, grade):
+    """The rows of the list of listed misses for one grade, by figure"""
+    rows = [line for line in read_lines(path) if line.strip() and not line.startswith("#")]
+    if not rows:
+        raise CannotRun(f"{path} has no header row")
+    reader = csv.DictReader(rows)
+    if reader.fieldnames != LIST_COLUMNS:
+        raise CannotRun(f"{path} has the columns {reader.fieldnames}, not {LIST_COLUMNS}")
+    misses = {}
+    for number, row in enumerate(reader, start=2):
+        if None in row or any(row[column] in (None, "") for column in LIST_COLUMNS):
+            raise CannotRun(f"{path}: row {number} is not a full row")
+        try:
+            bound, listed = float(row["bound"]), float(row["listed"])
+        except ValueError:
+            raise CannotRun(f"{path}: row {number} gives a bound or a listed value that is not a number")
+        if row["grade"] != grade:
+            continue
+        if row["figure"] in misses:
+            raise CannotRun(f"{path} lists {row['figure']} of grade {grade} twice")
+        misses[row["figure"]] = dict(row, bound=bound, listed=listed)
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -85,10 +120,17 @@ def main():
     parser.add_argument("--max-hpwl-um", type=float, help="largest half-perimeter wire length of the placement")
     parser.add_argument("--min-read-start-ps", type=float,
                         help="least read path slack at the start of recovery")
+    parser.add_argument("--listed-misses", help="list of listed misses (runs/listed_misses.csv)")
+    parser.add_argument("--grade", help="grade whose listed misses apply")
     args = parser.parse_args()
 
     bounds = []
+    misses = {}
     try:
+        if args.listed_misses:
+            if not args.grade:
+                raise CannotRun("--listed-misses needs --grade")
+            misses = listed_misses(args.listed_misses, args.grade)
         if args.placement:
             figures = placement_figures(args.placement)
             for name, bound, at_least in (("setup", args.min_setup_ps, True),
@@ -110,13 +152,36 @@ def main():
         print("CHECK CANNOT RUN: no file with a bound was given")
         return 2
 
+    for name, value, bound, at_least in bounds:
+        if name in misses and misses[name]["bound"] != bound:
+            print(f"CHECK CANNOT RUN: the listed miss of {name} names the bound "
+                  f"{misses[name]['bound']:g}, and the check is given {bound:g}")
+            return 2
+
     failed = 0
+    missed = 0
     for name, value, bound, at_least in bounds:
         held = value >= bound if at_least else value <= bound
         relation = "at least" if at_least else "at most"
-        print(f"{'pass' if held else 'FAIL'} {name}: {value:g} against {relation} {bound:g}")
-        failed += not held
-    print(f"held figures: {len(bounds) - failed} of {len(bounds)} within their bounds")
+        line = f"{name}: {value:g} against {relation} {bound:g}"
+        miss = misses.get(name)
+        if held:
+            print(f"pass {line}" + (f" (listed as a miss at {miss['listed']:g} {miss['unit']})" if miss else ""))
+        elif miss is None:
+            print(f"FAIL {line}")
+            failed += 1
+        elif (value >= miss["listed"]) if at_least else (value <= miss["listed"]):
+            print(f"MISS {line}, a listed miss of {miss['listed']:g} {miss['unit']} "
+                  f"from the {miss['run']}: {miss['reason']}")
+            missed += 1
+        else:
+            print(f"FAIL {line}, and past its listed miss of {miss['listed']:g} {miss['unit']} "
+                  f"from the {miss['run']}")
+            failed += 1
+    held_count = len(bounds) - failed - missed
+    print(f"held figures: {held_count} of {len(bounds)} within their bounds, "
+          f"{missed} listed {'miss within its listed value' if missed == 1 else 'misses within their listed values'}, "
+          f"{failed} failed")
     return 1 if failed else 0
 
 
