@@ -162,6 +162,10 @@ pwr_slice_compact_leak was stopped before its mutant and DRC items; the 26
 items that had run passed (bracketed figures). r54 leaves the macro
 chain out of the register loop, and is the compact layout of release 1.4.1.
 
+Run r63 is ``make signoff`` with its default thread counts, from clean
+clones of d37557f and 3a44bd6, and has no row: its databases are those of
+release 1.5.1 (runs/r63-make-signoff-defaults.rst).
+
 Rows r55 to r62 start from the netlists of release 1.5, each in a scratch
 clone with a build folder of its own, at four threads but for the placement
 of r58 (three) (runs/release-1.5.1.rst). r55 aims the repairs after the tree
@@ -210,6 +214,10 @@ The runs that decided something have a record of their own:
 - ``release-1.4.rst``: ``make signoff`` of all eight levels from a clean
   checkout of release 1.4, the release run of pwr_slice_compact_leak, and
   the product's databases against those of release 1.3.1.
+- ``r63-make-signoff-defaults.rst``: ``make signoff`` with its default
+  thread counts from clean clones of d37557f and 3a44bd6, the listed miss
+  of the held figures, and the databases at one and at four threads a grade
+  (r63).
 - ``release-1.5.1.rst``: the figures that the layouts of release 1.5 lost,
   their causes, the read path aim of the 1.25 GHz grade and the synthesis
   aims of the compact (r55 to r62), ``make signoff`` of all eight levels
