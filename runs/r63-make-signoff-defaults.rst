@@ -111,3 +111,7 @@ and the same compact global placement database.
 ``.ci/run`` with an empty HOME and THREADS=2, on a clean clone of 3a44bd6:
 29 passed, 0 failed, in 8 min 24 s, with check-placement-compact (listed
 miss) and check-placement-miss-bad-compact among the compact group's steps.
+
+``.ci/run`` with an empty HOME and the default thread count, on a clean
+clone of f8de54f, which adds this record and the documents: 29 passed, 0
+failed, in 7 min 2 s.

@@ -110,7 +110,9 @@ in 3 h 3 min, most of it beside a second run (run r63). Its eight databases
 equal those of a build at four threads a grade, the release build's
 setting, byte for byte. CI (`.ci/run`) passed on a clean clone of
 3a44bd6 with no home folder and THREADS=2: 29 passed, 0 failed, in 8 min
-24 s.
+24 s; and on a clean clone of f8de54f, the commit with this run's
+documents, with the default thread count: 29 passed, 0 failed, in 7 min
+2 s.
 
 The figures of the five regressions (runs/release-1.5.1.rst, section 6):
 
